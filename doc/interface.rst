@@ -1,0 +1,100 @@
+Culiacan-MF interface
+=====================
+
+Ports of ``culiacan_mf``
+------------------------
+
+=======================  ===  =====  =========  ====  ============================
+port                     dir  width  clock      edge  meaning
+=======================  ===  =====  =========  ====  ============================
+clk                      in   1                 S     core clock, 1.0 GHz
+rst_n                    in   1      async      S     core reset, low active
+scan_en                  in   1      clk        S     scan shift enable
+scan_mode                in   1      static     S     test mode
+scan_in                  in   12     clk        S     scan chain inputs
+scan_out                 out  12     clk        S     scan chain outputs
+s_axis_tdata             in   32     clk        W     input bytes, first in 7:0
+s_axis_tvalid            in   1      clk        W
+s_axis_tready            out  1      clk        W
+s_axis_tlast             in   1      clk        W     last beat of a block
+m_seq_valid              out  1      clk        E
+m_seq_ready              in   1      clk        E
+m_seq_lit_data           out  32     clk        E     literal bytes, first in 7:0
+m_seq_lit_count          out  3      clk        E     0 to 4
+m_seq_rec_valid          out  1      clk        E     the beat holds a record
+m_seq_rec                out  40     clk        E     sequence record
+m_seq_last               out  1      clk        E     last beat of a block
+axil_clk                 in   1                 N     register clock, 500 MHz
+axil_rst_n               in   1      async      N     register reset, low active
+s_axil_awaddr            in   12     axil_clk   N
+s_axil_awvalid           in   1      axil_clk   N
+s_axil_awready           out  1      axil_clk   N
+s_axil_wdata             in   32     axil_clk   N
+s_axil_wstrb             in   4      axil_clk   N
+s_axil_wvalid            in   1      axil_clk   N
+s_axil_wready            out  1      axil_clk   N
+s_axil_bresp             out  2      axil_clk   N
+s_axil_bvalid            out  1      axil_clk   N
+s_axil_bready            in   1      axil_clk   N
+s_axil_araddr            in   12     axil_clk   N
+s_axil_arvalid           in   1      axil_clk   N
+s_axil_arready           out  1      axil_clk   N
+s_axil_rdata             out  32     axil_clk   N
+s_axil_rresp             out  2      axil_clk   N
+s_axil_rvalid            out  1      axil_clk   N
+s_axil_rready            in   1      axil_clk   N
+=======================  ===  =====  =========  ====  ============================
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. The low two address bits
+are ignored. A write honours ``s_axil_wstrb`` byte by byte. An address not in
+the table answers SLVERR (``2'b10``), reads as zero and ignores writes.
+
+=======  ===========  ======  ========  =========================================
+offset   name         access  reset     fields
+=======  ===========  ======  ========  =========================================
+0x000    ID           RO      0x4D460001
+0x004    CTRL         RW      0         [0] sns_en, [2:1] sns_sel, [13:8] sns_thr
+0x008    STATUS       mixed   0         [0] droop_sticky (W1C), [1] droop_live
+                                        (RO), [2] starting (RO, reset or start-up
+                                        counter active)
+0x00C    SENSOR       RO      0         [9:0] data of the last sample, [13:12]
+                                        its sns_sel, [16] new (set by a sample,
+                                        cleared by reading this register)
+0x010    BLOCKS       RO      0         blocks whose last beat left the east
+                                        port, wrapping
+0x014    SCRATCH      RW      0         free for software
+=======  ===========  ======  ========  =========================================
+
+CTRL and SCRATCH are ``axil_clk`` registers and are reset by ``axil_rst_n``
+only. STATUS, SENSOR and BLOCKS are held in the ``clk`` domain and are reset
+by ``rst_n`` only.
+
+AXI4-Lite protocol
+~~~~~~~~~~~~~~~~~~
+
+A write is accepted when both the address and the data are valid:
+``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle, and
+``s_axil_bvalid`` follows in the next cycle and holds until ``s_axil_bready``.
+No new write is accepted while a response waits. A read is accepted with
+``s_axil_arready`` for one cycle, ``s_axil_rvalid`` follows in the next cycle
+and holds until ``s_axil_rready``. One read and one write may be in progress
+together.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+==========================================  ==============================================
+requests                                    outcome
+==========================================  ==============================================
+a write and a read of one register accepted  the read returns the value before the write
+in the same ``axil_clk`` cycle
+a W1C of droop_sticky in the cycle a droop   the bit stays set
+sets it
+a sensor sample reaching SENSOR in the       the read returns the old sample, and new stays
+cycle a read of SENSOR is accepted           set for the sample just taken
+a block's last beat leaving in the cycle     the read returns the old count
+BLOCKS is read
+==========================================  ==============================================

@@ -1,0 +1,28 @@
+// Simulation models of the kit cells that the RTL instantiates, for runs
+// outside sign-off (which brings its own)
+module ICGx2_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg open;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      open = ENA | SE;
+  end
+
+  assign GCLK = CLK & open;
+
+endmodule
+
+module BUFx4_ASAP7_75t_R (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = A;
+
+endmodule
