@@ -93,8 +93,12 @@ Window and the skipped group
 Every bank keeps one window copy for each way, and ``mf_seq`` keeps three,
 one for each repeat offset. Line *m* is written in the window slot of group
 *8m+1*. Group *8m+1* therefore reads no window in any partition, so **groups
-with g mod 8 = 1 have no candidates at all**, neither hash nor repeat. This is
-the price of sharing one single-port macro between the line write and the read.
+with g mod 8 = 1 have no candidates at all**, neither hash nor repeat. Their
+lookups and inserts still take place, since the hash macros are apart from the
+window. This is the price of sharing one single-port macro between the line
+write and the read. A line *m* is therefore read only by groups *g > 8m+1*.
+The repeat cap is below 32 only where *s* is 30 or 31, that is for offsets
+that leave 1 or 2 modulo 4 against the group start.
 
 Match length
 ~~~~~~~~~~~~
@@ -179,7 +183,8 @@ Group *g* gives one beat when it holds a literal or starts a sequence, and
 none otherwise. The beat carries the group's literal bytes in order in
 ``m_seq_lit_data`` (first literal in bits 7:0, unused bytes zero) with their
 count in ``m_seq_lit_count``, and, where a sequence starts in the group, its
-record in ``m_seq_rec`` with ``m_seq_rec_valid`` set. The literals of a beat
+record in ``m_seq_rec`` with ``m_seq_rec_valid`` set (``m_seq_rec`` is zero
+on a beat without a record). The literals of a beat
 come before its record and belong to it. The record is
 
 =========  ==============================================
