@@ -1,8 +1,10 @@
 // Pulse catcher and synchronizer for an asynchronous alert. The catcher sets
 // asynchronously, so an alert shorter than a clock period is never lost, and
-// clears once the synchronizer has seen it and the alert has gone.
+// clears once the synchronizer has seen it and the alert has gone. The clear
+// input also empties it during start-up, so a power-up value never counts.
 module mf_pulse_sync (
   input  wire clk,
+  input  wire clear,
   input  wire alert,
   output wire alert_sync
 );
@@ -13,7 +15,7 @@ module mf_pulse_sync (
   always @(posedge clk or posedge alert) begin
     if (alert)
       caught <= 1'b1;
-    else if (seen)
+    else if (seen || clear)
       caught <= 1'b0;
   end
 

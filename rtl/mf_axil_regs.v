@@ -1,0 +1,161 @@
+// AXI4-Lite register block. Each ready rises for one cycle once its request
+// is valid and no response of the same kind waits, and the response follows
+// in the next cycle. The clk-domain registers are read directly, since
+// axil_clk rises with clk and the crossing is timed.
+module mf_axil_regs (
+  input  wire        axil_clk,
+  input  wire        rst_n,
+  input  wire        port_enable,
+
+  // Address bits 1:0 are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [11:0] s_axil_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire        s_axil_awvalid,
+  output wire        s_axil_awready,
+  input  wire [31:0] s_axil_wdata,
+  input  wire [3:0]  s_axil_wstrb,
+  input  wire        s_axil_wvalid,
+  output wire        s_axil_wready,
+  output wire [1:0]  s_axil_bresp,
+  output reg         s_axil_bvalid,
+  input  wire        s_axil_bready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [11:0] s_axil_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire        s_axil_arvalid,
+  output wire        s_axil_arready,
+  output reg  [31:0] s_axil_rdata,
+  output wire [1:0]  s_axil_rresp,
+  output reg         s_axil_rvalid,
+  input  wire        s_axil_rready,
+
+  input  wire        droop_sticky,
+  input  wire        droop_live,
+  input  wire        starting,
+  input  wire [9:0]  sensor_data,
+  input  wire [1:0]  sensor_sel,
+  input  wire        sensor_new,
+  input  wire [31:0] block_count,
+
+  output reg         ctrl_sns_en,
+  output reg  [1:0]  ctrl_sns_sel,
+  output reg  [5:0]  ctrl_sns_thr,
+  output reg         sticky_clear,
+  output reg         sensor_read
+);
+
+  localparam [31:0] ID_VALUE = 32'h4D46_0001;
+  localparam [9:0]  ID_INDEX = 10'd0;
+  localparam [9:0]  CTRL_INDEX = 10'd1;
+  localparam [9:0]  STATUS_INDEX = 10'd2;
+  localparam [9:0]  SENSOR_INDEX = 10'd3;
+  localparam [9:0]  BLOCKS_INDEX = 10'd4;
+  localparam [9:0]  SCRATCH_INDEX = 10'd5;
+
+  // Write channel
+  reg        write_ready;
+  reg        write_error;
+  reg [31:0] scratch;
+
+  wire       write_request = s_axil_awvalid & s_axil_wvalid;
+  wire       write_accept = write_request & write_ready & port_enable;
+  wire [9:0] write_index = s_axil_awaddr[11:2];
+
+  assign s_axil_awready = write_ready & port_enable;
+  assign s_axil_wready = write_ready & port_enable;
+  assign s_axil_bresp = {write_error, 1'b0};
+
+  always @(posedge axil_clk) begin
+    if (!rst_n) begin
+      write_ready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      write_error <= 1'b0;
+    end else begin
+      write_ready <= write_request & !write_ready & !s_axil_bvalid;
+      if (write_accept) begin
+        s_axil_bvalid <= 1'b1;
+        write_error <= (write_index > SCRATCH_INDEX);
+      end else if (s_axil_bready) begin
+        s_axil_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Writable registers
+  wire ctrl_write = write_accept & (write_index == CTRL_INDEX);
+  wire scratch_write = write_accept & (write_index == SCRATCH_INDEX);
+
+  always @(posedge axil_clk) begin
+    if (!rst_n) begin
+      ctrl_sns_en <= 1'b0;
+      ctrl_sns_sel <= 2'd0;
+      ctrl_sns_thr <= 6'd0;
+      scratch <= 32'd0;
+      sticky_clear <= 1'b0;
+    end else begin
+      if (ctrl_write & s_axil_wstrb[0]) begin
+        ctrl_sns_en <= s_axil_wdata[0];
+        ctrl_sns_sel <= s_axil_wdata[2:1];
+      end
+      if (ctrl_write & s_axil_wstrb[1])
+        ctrl_sns_thr <= s_axil_wdata[13:8];
+      if (scratch_write & s_axil_wstrb[0])
+        scratch[7:0] <= s_axil_wdata[7:0];
+      if (scratch_write & s_axil_wstrb[1])
+        scratch[15:8] <= s_axil_wdata[15:8];
+      if (scratch_write & s_axil_wstrb[2])
+        scratch[23:16] <= s_axil_wdata[23:16];
+      if (scratch_write & s_axil_wstrb[3])
+        scratch[31:24] <= s_axil_wdata[31:24];
+      sticky_clear <= write_accept & (write_index == STATUS_INDEX) & s_axil_wstrb[0] & s_axil_wdata[0];
+    end
+  end
+
+  // Read channel
+  reg        read_ready;
+  reg        read_error;
+  reg [31:0] read_value;
+
+  wire       read_accept = s_axil_arvalid & read_ready & port_enable;
+  wire [9:0] read_index = s_axil_araddr[11:2];
+
+  assign s_axil_arready = read_ready & port_enable;
+  assign s_axil_rresp = {read_error, 1'b0};
+
+  always @(*) begin
+    case (read_index)
+      ID_INDEX:      read_value = ID_VALUE;
+      CTRL_INDEX:    read_value = {18'd0, ctrl_sns_thr, 5'd0, ctrl_sns_sel, ctrl_sns_en};
+      STATUS_INDEX:  read_value = {29'd0, starting, droop_live, droop_sticky};
+      SENSOR_INDEX:  read_value = {15'd0, sensor_new, 2'd0, sensor_sel, 2'd0, sensor_data};
+      BLOCKS_INDEX:  read_value = block_count;
+      SCRATCH_INDEX: read_value = scratch;
+      default:       read_value = 32'd0;
+    endcase
+  end
+
+  always @(posedge axil_clk) begin
+    if (!rst_n) begin
+      read_ready <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+      read_error <= 1'b0;
+      sensor_read <= 1'b0;
+    end else begin
+      read_ready <= s_axil_arvalid & !read_ready & !s_axil_rvalid;
+      if (read_accept) begin
+        s_axil_rvalid <= 1'b1;
+        read_error <= (read_index > SCRATCH_INDEX);
+      end else if (s_axil_rready) begin
+        s_axil_rvalid <= 1'b0;
+      end
+      sensor_read <= read_accept & (read_index == SENSOR_INDEX);
+    end
+  end
+
+  always @(posedge axil_clk) begin
+    if (read_accept)
+      s_axil_rdata <= read_value;
+  end
+
+endmodule

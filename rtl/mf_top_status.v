@@ -1,0 +1,97 @@
+// Status, sensor sample and block count registers, held in clk for the
+// register block. A clear from axil_clk arrives as a register that is high
+// for one axil_clk cycle, so it takes effect at the first clk edge that sees
+// it, and a set at that edge or the one before wins.
+module mf_top_status (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        started,
+  input  wire        droop_sync,
+
+  input  wire        sample_load,
+  input  wire [9:0]  sample_data,
+  input  wire [1:0]  sample_sel,
+
+  input  wire        sticky_clear,
+  input  wire        sensor_read,
+
+  input  wire        m_seq_valid,
+  input  wire        m_seq_ready,
+  input  wire        m_seq_last,
+
+  output reg         droop_sticky,
+  output reg  [9:0]  sensor_data,
+  output reg  [1:0]  sensor_sel,
+  output reg         sensor_new,
+  output reg  [31:0] block_count
+);
+
+  // Clears from axil_clk, once per request
+  reg clear_seen;
+  reg read_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clear_seen <= 1'b0;
+      read_seen <= 1'b0;
+    end else begin
+      clear_seen <= sticky_clear;
+      read_seen <= sensor_read;
+    end
+  end
+
+  wire clear_now = sticky_clear & !clear_seen;
+  wire read_now = sensor_read & !read_seen;
+
+  // Droop sticky bit, masked during start-up
+  wire droop_set = droop_sync & started;
+  reg  droop_set_prev;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      droop_set_prev <= 1'b0;
+      droop_sticky <= 1'b0;
+    end else begin
+      droop_set_prev <= droop_set;
+      if (droop_set)
+        droop_sticky <= 1'b1;
+      else if (clear_now & !droop_set_prev)
+        droop_sticky <= 1'b0;
+    end
+  end
+
+  // Last sensor sample
+  reg sample_load_prev;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sample_load_prev <= 1'b0;
+      sensor_data <= 10'd0;
+      sensor_sel <= 2'd0;
+      sensor_new <= 1'b0;
+    end else begin
+      sample_load_prev <= sample_load;
+      if (sample_load) begin
+        sensor_data <= sample_data;
+        sensor_sel <= sample_sel;
+        sensor_new <= 1'b1;
+      end else if (read_now & !sample_load_prev) begin
+        sensor_new <= 1'b0;
+      end
+    end
+  end
+
+  // Blocks whose last beat left the east port
+  reg last_beat_out;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_beat_out <= 1'b0;
+      block_count <= 32'd0;
+    end else begin
+      last_beat_out <= m_seq_valid & m_seq_ready & m_seq_last;
+      block_count <= block_count + {31'd0, last_beat_out};
+    end
+  end
+
+endmodule
