@@ -52,21 +52,20 @@ Addresses are byte addresses of 32-bit registers. The low two address bits
 are ignored. A write honours ``s_axil_wstrb`` byte by byte. An address not in
 the table answers SLVERR (``2'b10``), reads as zero and ignores writes.
 
-=======  ===========  ======  ========  =========================================
-offset   name         access  reset     fields
-=======  ===========  ======  ========  =========================================
-0x000    ID           RO      0x4D460001
-0x004    CTRL         RW      0         [0] sns_en, [2:1] sns_sel, [13:8] sns_thr
-0x008    STATUS       mixed   0         [0] droop_sticky (W1C), [1] droop_live
-                                        (RO), [2] starting (RO, reset or start-up
-                                        counter active)
-0x00C    SENSOR       RO      0         [9:0] data of the last sample, [13:12]
-                                        its sns_sel, [16] new (set by a sample,
-                                        cleared by reading this register)
-0x010    BLOCKS       RO      0         blocks whose last beat left the east
-                                        port, wrapping
-0x014    SCRATCH      RW      0         free for software
-=======  ===========  ======  ========  =========================================
+=======  ========  ======  ==========  ==============================================
+offset   name      access  reset       fields
+=======  ========  ======  ==========  ==============================================
+0x000    ID        RO      0x4D460001  identification
+0x004    CTRL      RW      0           [0] sns_en, [2:1] sns_sel, [13:8] sns_thr
+0x008    STATUS    mixed   0           [0] droop_sticky (W1C), [1] droop_live (RO),
+                                       [2] starting (RO, reset or start-up active)
+0x00C    SENSOR    RO      0           [9:0] data of the last sample, [13:12] its
+                                       sns_sel, [16] new (set by a sample, cleared
+                                       by reading this register)
+0x010    BLOCKS    RO      0           blocks whose last beat left the east port,
+                                       wrapping
+0x014    SCRATCH   RW      0           free for software
+=======  ========  ======  ==========  ==============================================
 
 CTRL and SCRATCH are ``axil_clk`` registers and are reset by ``axil_rst_n``
 only. STATUS, SENSOR and BLOCKS are held in the ``clk`` domain and are reset
@@ -81,20 +80,28 @@ A write is accepted when both the address and the data are valid:
 No new write is accepted while a response waits. A read is accepted with
 ``s_axil_arready`` for one cycle, ``s_axil_rvalid`` follows in the next cycle
 and holds until ``s_axil_rready``. One read and one write may be in progress
-together.
+together. Each ready rises one cycle after its request is seen, so
+back-to-back transfers of one kind are at least two ``axil_clk`` cycles
+apart.
+
+A W1C of STATUS and a clearing read of SENSOR take effect at the first
+``clk`` edge after the ``axil_clk`` handshake edge. STATUS.droop_live shows
+the synchronized alert and is not masked during start-up. SENSOR[13:12] is
+the select that was applied at the edge that took the sample, and a CTRL
+change reaches the sensor's pins at most 9 ``clk`` cycles after the write.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-==========================================  ==============================================
-requests                                    outcome
-==========================================  ==============================================
-a write and a read of one register accepted  the read returns the value before the write
+=============================================  ===============================================
+requests                                       outcome
+=============================================  ===============================================
+a write and a read of one register accepted    the read returns the value before the write
 in the same ``axil_clk`` cycle
-a W1C of droop_sticky in the cycle a droop   the bit stays set
-sets it
-a sensor sample reaching SENSOR in the       the read returns the old sample, and new stays
-cycle a read of SENSOR is accepted           set for the sample just taken
-a block's last beat leaving in the cycle     the read returns the old count
-BLOCKS is read
-==========================================  ==============================================
+a W1C of droop_sticky taking effect at the     the bit stays set
+edge where a droop sets it
+a sensor sample reaching SENSOR at the edge    the read returns the old sample, and new stays
+where a read of SENSOR clears new              set for the sample just taken
+a block's last beat leaving less than two      the read returns the old count
+``clk`` edges before the read's edge
+=============================================  ===============================================

@@ -228,9 +228,11 @@ nothing. The flush slots run in the eight cycles after ``tlast`` is accepted,
 whatever ``s_axis_tvalid`` does, while beats 0 to 7 of the next block are
 accepted alongside. In a cycle where both happen, the slot carries the flush
 slot's compare and the new beat's hash issue and window slot; the tables above
-never give two jobs of one kind in one cycle. Where a block of fewer than nine
-beats ends while a flush is still running, ``s_axis_tready`` stays low until
-that flush is over.
+never give two jobs of one kind in one cycle. Where a block of fewer than
+eight beats ends while the previous flush is still running, its own flush
+starts right after the previous flush's eighth slot, and ``s_axis_tready``
+stays low from its last beat until then. A line write from a flush slot
+writes zero for the bytes past the block end.
 
 Stages after the lookahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
