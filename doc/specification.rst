@@ -9,8 +9,8 @@ corner of ASAP7. Every block is compressed on its own, and its output is a
 function of its bytes alone, never of the valid/ready timing at either port.
 
 This document is the reference for the RTL, the reference model and the
-testbench. The ports and registers seen by an integrator are listed in
-``interface.rst``.
+testbench. The ports and registers seen by an integrator are listed in the
+interface document.
 
 Terms
 -----
@@ -265,9 +265,10 @@ Offset-history loop
 ~~~~~~~~~~~~~~~~~~~
 
 The history register is written at E4. ``mf_seq`` keeps the history left by
-each of the last eight groups in a ring indexed by group number, and the
-window slot of group *g* (one cycle before its E0 with the input streaming)
-addresses the three repeat window copies from the entry of group *g-5*. With
+each of the last eight groups in a ring indexed by group number. The window
+slot of group *g* (beat *g+6*) reaches the partitions' edge registers one edge
+later, and in the cycle before E0 the three repeat copies are addressed from
+the ring entry of group *g-5*. With
 the input streaming, the loop from one commit to the next is therefore 5
 cycles: E4 of *g-5*, the address cycle, then E0 to E4 of *g*, against the
 limit of 7. With gaps the entry simply waits in the ring.
@@ -440,12 +441,14 @@ sns_clk     clk divided by 8 in the top, behind   8.0 ns   sensor control and
             the clock mux                                  capture registers
 ==========  ====================================  =======  ====================
 
-Every flop has a synchronous reset, but for the reset synchronizers and the
-droop pulse catcher. Each reset input passes a two-flop synchronizer that
-asserts asynchronously. Its asynchronously asserted output gates the ready
-outputs of its domain and does nothing else. Two more flops of the same clock
-follow it, and the second drives every synchronous reset of the domain, so
-that logic still running never sees a reset edge inside its setup window.
+Every flop has a synchronous reset, but for the reset synchronizers, the
+droop pulse catcher and its synchronizer, and data registers that are always
+written before they are read. Each reset input passes a two-flop synchronizer
+that asserts asynchronously. Its asynchronously asserted output gates the
+ready outputs of its domain and does nothing else. Two more flops of the same
+clock follow it, and the second drives every synchronous reset of the domain,
+directly or through one register copy for each partition, so that logic still
+running never sees a reset edge inside its setup window.
 
 Reset of ``clk`` (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,7 +460,9 @@ minimum length is 4 ``clk`` cycles. After the synchronous reset ends, a
 start-up counter of 24 ``clk`` cycles runs: the divider already runs, the
 sensor-domain reset stays asserted (three ``sns_clk`` edges fall in the 24
 cycles), ``s_axis_tready`` stays low, and the droop alert neither drops
-ready nor sets the sticky bit. A false alert that the sensor raised at power
+ready nor sets the sticky bit. ``s_axis_tready`` first rises 29 ``clk`` cycles after
+``rst_n`` is released, and the AXI4-Lite port accepts a request within 6
+``axil_clk`` cycles of the release of ``axil_rst_n``. A false alert that the sensor raised at power
 up with random control bits is thus cleared before it can count.
 
 Reset of ``axil_clk`` (``axil_rst_n``)
@@ -486,6 +491,11 @@ high, after a reset too. The sticky status bit is set in the ``clk`` domain.
 
 Sensor interface
 ~~~~~~~~~~~~~~~~
+
+The sensor's figures (outputs valid 0.2 to 1.2 ns after the sample, controls
+with 0.5 ns setup and 0.2 ns hold) apply at its internal sample edge, which
+lies 150 ps after its clock pin. At the pins this gives 0.35 ns setup,
+0.35 ns hold, and outputs valid 0.35 to 1.35 ns after the clock.
 
 The divider counts ``clk`` cycles from the end of the synchronous reset, and
 ``sns_clk`` rises on the first of each eight. In mode ``shift``, ``scan_mode``

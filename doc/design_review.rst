@@ -1,0 +1,181 @@
+Design review
+=============
+
+Before design work the plan was reviewed by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row is a fault shown with a failing case. DR-1 to DR-9 came
+from that review, and DR-10 to DR-13 from reading the plan against the
+requirements later. Every fix is in the specification.
+
+A fault is high where it gives a wrong output, a lost transfer or a stuck
+port, and medium where it makes a block's output depend on the blocks before
+it, leaves the output open to two readings, or is a timing or routing risk. A run marked planned has not
+been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A window line is read before it is written. Line m is written two
+       slots after its last beat, but group 8m read bytes 32m to p-1 of it
+       from the window. After an all-'A' block, a block of 'B' then 'A's gives
+       position 1 a stale 'A' at offset 1 and a 32-byte match that decodes
+       as 'B's.
+     - high
+     - Candidate bytes at or after 4g come from the lookahead. Line m is
+       written in the window slot of group 8m+1 in all five partitions, and
+       that group reads no window.
+     - ``+test=directed``, case ``dr1_stale_window``. Planned: an assertion
+       that each line write falls in group 8m+1's slot.
+   * - DR-2
+     - A 35-byte repeat field that starts at byte 30 or 31 of line L reaches
+       line L+2 (offset 37 at group 25 needs bytes 96 and 97). A 6-bit
+       aligner wraps and can confirm a false 32-byte match.
+     - high
+     - A repeat compare ends at the end of line L+1, at most 64 - s - j
+       bytes for position j. The model carries the same cap.
+     - ``+test=directed``, case ``dr2_repeat_far`` (offsets 33 to 69, data
+       changed at byte 96).
+   * - DR-3
+     - Offset codes without literals were wrong. A repeat of 'abc' longer
+       than 32 bytes gives a second sequence with LL 0 at offset 3, which
+       equals Rep1 and was sent as code 1, which means Rep2. Coding after the
+       group's own history update broke the first sequence too.
+     - high
+     - The specification's code table, applied at E4 to the history before
+       the group's own commit.
+     - ``+test=directed``, case ``dr3_codes`` (offsets 1 to 8, every row of
+       the table with and without literals), decoded in the testbench.
+   * - DR-4
+     - History and hash inserts leak across a block boundary. Block N ends
+       with history 3, 3, 1 and block N+1's groups 0 to 4 test offset 3.
+       Inserts of block N's last groups land after block N+1's table was
+       emptied.
+     - medium
+     - Groups 0 to 4 of every block test 1, 4 and 8. Lookups and inserts
+       carry a block bit, and a bank drops inserts of the previous block
+       after the new block's first lookup.
+     - ``+test=directed``, case ``dr4_boundary``. ``+test=workload``, whose
+       back-to-back blocks must each match the model's output for the
+       block alone.
+   * - DR-5
+     - The last eight groups of a block wait for beats of the next block. A
+       block followed by idle input never sends its last records or
+       ``m_seq_last``, and with a 20-cycle gap the last record takes 27
+       cycles.
+     - high
+     - Eight flush slots run after ``tlast`` whatever ``s_axis_tvalid``
+       does, beside the next block's first beats. The latency limit is
+       stated for streaming input and a ready sink, and the effect of a
+       pause is written down.
+     - ``+test=directed`` (every case ends with idle input, last beat within
+       14 cycles of ``tlast``). ``+test=workload`` (``bytes_per_kcycle``,
+       ``latency_max_cycles``). ``+test=stalls``.
+   * - DR-6
+     - The droop path can miss a short alert (high from 10.1 to 10.8 ns
+       between edges at 10 and 11 ns), lose the sticky bit when
+       ``axil_clk`` samples a one-cycle pulse, and raise ready for two beats
+       after a reset while the alert stays high.
+     - high
+     - A pulse catcher with asynchronous set ahead of a two-stage
+       synchronizer that has no reset. The sticky bit is set in ``clk``.
+     - ``+test=droop``: short pulses at seven phases, a pulse between two
+       edges, an alert held across ``rst_n``, the sticky bit read and
+       cleared, ``droop_ready_cycles``.
+   * - DR-7
+     - A registered ready accepts one transfer at the edge where a reset
+       takes effect. ``rst_n`` falls at 10.4 ns, the beat is taken at 11.0
+       ns and lost. On AXI4-Lite the write gets no response.
+     - high
+     - Each ready output is gated by its reset synchronizer's asynchronously
+       asserted output. A reset asserted within setup time of an edge leaves
+       that one transfer undefined.
+     - ``+test=reset_clk``, ``reset_axil``, ``reset_both``, case ``reset``:
+       resets between edges in mid-traffic, no handshake at or after the
+       asserting edge.
+   * - DR-8
+     - The phase of ``sns_clk`` against ``axil_clk`` depends on the ``clk``
+       edge at which the divider leaves reset, so a direct path between them,
+       timed at 2 ns, can get 1 ns.
+     - medium
+     - No direct path between ``sns_clk`` and ``axil_clk``. Sensor fields
+       pass through ``clk`` registers both ways.
+     - Planned: the top's timing report, with no path between the two
+       clocks in either mode. ``+test=sensor``, divider released on an odd
+       and an even ``clk`` edge.
+   * - DR-9
+     - About 630 wires pass the sensor in the spine. With 8 um lanes, M4 and
+       M6 offer only 582 tracks.
+     - medium
+     - Routing is barred only over the sensor's 24 um body, so the lanes are
+       12 um each (874 tracks). Recounted from the port tables, 686 wires
+       pass, 78% of the tracks. The spine height is confirmed at the top's
+       first global route and widened to 56 um at most.
+     - Planned: the top's first global route, with the congestion map and
+       overflow around the sensor.
+   * - DR-10
+     - The reset synchronizers' asynchronously asserted outputs drove
+       synchronous resets. ``rst_n`` falling just before a ``clk`` edge
+       reaches the reset logic of running flops inside their setup window:
+       the divider can send a runt ``sns_clk`` pulse, ``m_seq_valid`` can go
+       metastable into a live sink, and ``clk`` status bits can corrupt a
+       live AXI4-Lite read. With ``axil_rst_n`` alone, control bits could
+       reset on different edges. Static timing covers only the
+       synchronizer's clocked arc, and RTL simulation has no setup window.
+     - high
+     - The asynchronously asserted output only gates the ready ports. Two
+       more flops of the same clock follow it, and the second drives every
+       synchronous reset, which is then a timed path.
+     - ``+test=reset_clk``, ``reset_axil``, ``reset_both``: each reset at its
+       minimum length, in each of eight phases of a transfer between
+       clocks. Sign-off runs on the netlists from random start states.
+       Planned: sign-off timing of the reset nets.
+   * - DR-11
+     - A bank that gets no lookup during a whole block misses the block
+       change. Blocks A, B and C carry block bits 0, 1 and 0, B is all
+       zeros and looks up only in another bank. C's first lookup in the bank
+       has bit 0, the same as the last it saw, so the table keeps A's
+       entries and returns a stale candidate. The lookahead's block flag
+       comes about eight beats too late.
+     - medium
+     - ``lkp_start``, a block-start strobe sent to every bank with each
+       block's first hash issue, in order with the lookups, empties the
+       table.
+     - ``+test=directed``, case ``bank_no_lookup``.
+   * - DR-12
+     - The sensor-domain registers could not be reset, because the same
+       reset held the divider and stopped ``sns_clk``. Random ``sns_en`` and
+       ``sns_thr`` at power-up raise a false droop alert. After reset the
+       catcher passes it on, ``s_axis_tready`` stays low, and the sticky bit
+       records a droop that never happened. An old captured sample can be
+       reported as new.
+     - high
+     - The divider runs as soon as the synchronous reset ends. A 24-cycle
+       start-up keeps the sensor-domain reset asserted over three ``sns_clk``
+       edges, holds ``s_axis_tready`` low and masks the droop alert.
+     - ``+test=sensor``: the sensor model powers up enabled with the highest
+       threshold, and STATUS must read zero after the start-up.
+   * - DR-13
+     - Which beat carries ``m_seq_last`` when a block ends inside a match was
+       open. In an all-zero block the last match starts at byte 4065 in
+       group 1016 and covers the last 31 bytes, and groups 1017 to 1023 have
+       neither literals nor a record. One reading sets ``m_seq_last`` on
+       group 1016's beat, the other sends an empty beat for group 1023.
+     - medium
+     - ``m_seq_last`` is on the beat whose literals or record cover byte
+       N-1, and a beat with neither is never sent.
+     - ``+test=directed``, case ``zeros_runs``.
+
+The same review found these parts of the plan sound: the macro count and
+sizes, the die's aspect ratio of 1.96, the partition areas at 54%, the pin
+counts on the spine edges, the latency of 14 cycles against 16 with streaming
+input, the offset-history loop of 5 cycles against 7 with the derated SRAM
+access time, the droop response within 4 cycles, the IR split, 12 scan chains
+at 100 MHz, the hash insert order and bypass, and the output beat rate.

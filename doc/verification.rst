@@ -1,0 +1,217 @@
+Verification plan
+=================
+
+We verify Culiacan-MF at its ports against a reference model. The output of
+a block is a function of its bytes alone, so one expected beat list per
+block serves every pattern of input gaps, output stalls and resets. The
+self-checking testbench drives the top, compares every output beat with the
+model's, and decodes the beats back to the input bytes. Each partition is
+tested where it stands, inside the top.
+
+Reference model and vectors
+---------------------------
+
+``model/mf_model.py`` follows the specification's algorithm one group at a
+time, in slot order: bank arbitration, the skipped group 8m+1, the repeat cap
+at the end of line L+1, the history each group tests, and the code table. It
+has no notion of cycles. The same file holds a decoder that rebuilds a block
+from its beats and stops at the first illegal beat or record.
+``model/gen_cases.py`` writes the vectors into ``tests/cases/`` from fixed
+seeds, checks each case's purpose with the model (for example that a stale
+window would change a match), and fails where it does not hold. Its
+``--check`` option regenerates them into a temporary folder and fails on any
+difference from the committed files.
+
+=====================  ====================================================
+case                   content
+=====================  ====================================================
+``workload``           8 blocks of 4 KB: text records, runs, zeros, random
+                       and periodic data
+``dr1_stale_window``   pairs of an all-'A' block and a block whose unwritten
+                       lines would give false matches at each repeat offset
+                       or at every line start
+``dr2_repeat_far``     one block for each offset 33 to 69, periodic at that
+                       offset and changed at byte 96
+``dr3_codes``          periodic data at offsets 1 to 8, and every row of the
+                       code table with and without literals
+``dr4_boundary``       blocks that start with the tail of the block before
+                       and end with a history other than 1, 4, 8
+``short_blocks``       blocks of 4, 8, 12, 32, 36, 100, 1,000 and 4,096 bytes
+``zeros_runs``         an all-zero block, a run-length block and a random
+                       block
+``bank_no_lookup``     a block with a string at byte 41, an all-zero block
+                       that looks up in another bank, and a block where the
+                       string loses its bank and recurs at byte 200
+``regs_traffic``       4 blocks of 4 KB of mixed data
+``reset``              4 blocks of 4 KB of mixed data
+=====================  ====================================================
+
+Testbench runs
+--------------
+
+The testbench is written from the specification and the interface document,
+independently of the RTL. It reads the vectors with ``$readmemh``, models the
+sensor from the analog team's figures, and checks the rules below in every
+run. It ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
+
+* Every output beat equals the model's, in order, and decodes to the input.
+* ``m_seq_valid`` and the beat hold while the sink stalls, and no beat is
+  empty.
+* No transfer completes at or after the edge at which a reset is asserted,
+  nor while the logic behind the port is in reset or starting.
+* AXI4-Lite responses follow their requests in the next cycle and hold until
+  taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - run
+     - content
+     - case
+   * - ``workload``
+     - Streaming input and a sink that is always ready. The throughput and
+       power run.
+     - ``workload``
+   * - ``stalls``
+     - Random input gaps and output stalls, short and long. The output must
+       equal the workload's.
+     - ``workload``
+   * - ``reset_clk``
+     - ``rst_n`` alone at its minimum length, in mid-block, in each of eight
+       phases against ``axil_clk`` and ``sns_clk``, with register traffic
+       running through it in every other phase. The first beat after the
+       start-up and a register read at the first edge after the release.
+     - ``reset``
+   * - ``reset_axil``
+     - ``axil_rst_n`` alone in the same way. The stream must run undisturbed,
+       the registers return to their defaults, the sensor stops sampling, and a
+       read at the first edge after the release returns the default.
+     - ``reset``
+   * - ``reset_both``
+     - Both resets together, and staggered by up to three cycles.
+     - ``reset``
+   * - ``droop``
+     - Pulses of 0.3 cycles at seven phases, a 0.7-cycle pulse between two
+       edges, an alert from the sensor model's supply code, an alert held
+       across ``rst_n``, the sticky bit read and cleared.
+     - ``reset``
+   * - ``regs``
+     - Every register and write strobe, unmapped addresses, a write and a read
+       of one register in one cycle, a second write waiting for its response,
+       sensor samples on every channel and the block count, all during stream
+       traffic.
+     - ``regs_traffic``
+   * - ``directed``
+     - The directed cases back to back, each ending with idle input, so that
+       its last beat must leave within 14 cycles of ``tlast``.
+     - the four ``dr`` cases, ``short_blocks``, ``zeros_runs``,
+       ``bank_no_lookup``
+   * - ``sensor``
+     - Power-up with a false alert from random sensor controls, then ``rst_n``
+       released on an odd and on an even ``clk`` edge, each followed by a
+       sample on every channel.
+     - ``short_blocks``
+
+Three runs print the figures that the specification's goals bound.
+
+==========================  ================================================  ===========  =====
+figure                      definition                                        goal         plan
+==========================  ================================================  ===========  =====
+``bytes_per_kcycle``        input bytes accepted times 1,000 over the cycles  4,000 at     4,000
+                            from the first to the last accepted beat,         least
+                            inclusive (``workload``)
+``latency_max_cycles``      largest number of cycles from accepting the beat  16 at most   14
+                            with a sequence's last byte to its record's
+                            handshake (``workload``)
+``droop_ready_cycles``      largest number of cycles, rounded up, from the    4 at most    3
+                            rise of the alert to the fall of
+                            ``s_axis_tready`` (``droop``)
+==========================  ================================================  ===========  =====
+
+The runs must stay under 40 seconds together, since gate-level simulation and
+mutants repeat them many times.
+
+Partitions
+----------
+
+``mf_bank`` and ``mf_seq`` have no testbench of their own. Their sign-off
+configurations run the top's testbench with the partition as the instance
+under test, so all four banks are exercised, and the partition's power comes
+from the workload run.
+
+Sign-off checks
+---------------
+
+The sign-off command runs the testbench on the RTL, and on the synthesized
+and the final netlists from three random start states and from all ones.
+That gate-level pass also starts each reset test from a random state. The
+same command checks equivalence, clock-domain crossings, timing in both
+modes at the slow and fast corners, the layout and the power grid.
+
+Mutants run in CI from the first landing whose testbench passes, and a
+surviving mutant gets a better test. Line and branch coverage join CI at RTL
+freeze. CI also runs the command's early check on every level and the flow
+through global placement of the main partition, whose netlist the
+equivalence checker then proves equal to the RTL.
+
+Own scripts
+-----------
+
+Four short scripts cover what the sign-off command leaves out.
+
+===========================  ==============================================
+script                       check
+===========================  ==============================================
+scan chain simulation        a pattern shifted through every chain of every
+                             level's final netlist in mode ``shift``, so
+                             each chain's length, order and polarity are
+                             seen
+four-state simulation        a short run of the top's netlist from unknown
+                             state. After reset, no control output
+                             (``s_axis_tready``, ``m_seq_valid``,
+                             ``m_seq_rec_valid``, ``m_seq_last``, the
+                             AXI4-Lite readies and valids) may be unknown.
+flat timing                  the final netlists of all levels linked, with
+                             each level's extracted parasitics, timed in
+                             both modes at the slow and fast corners
+floorplan and scan check     in CI, on the placed design and the flow's
+                             settings: utilization, the sensor keep-out,
+                             pin sides, macro orientation, channel widths,
+                             routing layers per level, 12 chains that mix
+                             no clocks, SLVT share at most 35%
+===========================  ==============================================
+
+A script that cannot run, or a check it cannot decide, is a failure. Until
+the design is signed off, each miss stands in ``signoff/pending`` with its
+figure.
+
+Coverage of the review
+----------------------
+
+=================================  ===========================================
+run                                review rows
+=================================  ===========================================
+``+test=directed``                 DR-1, DR-2, DR-3, DR-4, DR-5, DR-11, DR-13
+``+test=workload``                 DR-4, DR-5
+``+test=stalls``                   DR-5
+``+test=droop``                    DR-6
+``+test=reset_clk``,               DR-7, DR-10
+``reset_axil``, ``reset_both``
+``+test=sensor``                   DR-8, DR-12
+timing report of the top           DR-8, DR-10 (planned)
+the top's first global route       DR-9 (planned)
+=================================  ===========================================
+
+Not covered
+-----------
+
+RTL simulation has no setup window, so metastability in the synchronizers
+and a reset asserted inside a setup window are covered by structure and
+timing alone. The droop response of four edges, where the first synchronizer
+stage misses an edge, is shown by the argument in the timing budgets, not by
+a run. The sensor is a black box whose model we wrote from its stated
+figures. The SRAM macros are not tested by scan. No assertion checks yet
+that each line write falls in group 8m+1's slot (DR-1), so only its outcome
+is covered, by ``dr1_stale_window``.
+
