@@ -276,7 +276,8 @@ limit of 7. With gaps the entry simply waits in the ring.
 Credits
 ~~~~~~~
 
-``mf_seq`` holds an output buffer of 24 beats. The top keeps a credit counter
+``mf_seq`` holds an output buffer of 24 beats (23 entries and the output
+register). The top keeps a credit counter
 that starts at 24, takes one credit for each accepted input beat and gets
 credits back on ``cr_count``: one for each group that ends E4 without a beat,
 and one for each beat that leaves the east port. Since every beat of input is
@@ -289,7 +290,9 @@ Partition interfaces
 
 Every signal between the top and a partition is registered at the receiving
 partition's edge, and driven from a register on the sending side, so each
-crossing has one full cycle. The tables give the partition's view. Widths
+crossing has one full cycle. The one exception is ``m_seq_ready``, which
+``mf_seq`` uses unregistered to choose between values prepared in advance,
+since a registered ready would halve the beat rate or need a skid buffer. The tables give the partition's view. Widths
 assume ``HASH_WAYS`` = 2.
 
 Common ports (both partitions)
@@ -340,8 +343,7 @@ written at the next edge.
 port               width   meaning
 =================  ======  ==================================================
 ww_slot            1       a window slot for group ``ww_group``
-ww_group           10      group *g* of the window slot
-ww_block           1       block bit of that group
+ww_group           10      group *g* of the window slot (banks take bits 2:0)
 ww_en              1       write ``ww_data`` to line ``ww_line`` in place of
                            the read (only when *g mod 8 = 1*)
 ww_line            7       line *m*
@@ -358,8 +360,8 @@ E1.
 port               width   meaning
 =================  ======  ==================================================
 la_valid           1       a compare slot for group ``la_group``
-la_group           10      group *g*
-la_block           1       block bit
+la_group           3       group *g* modulo 8 (banks take bit 0), which pairs
+                           the compare with the waiting window data
 la_count           6       lookahead bytes inside the block, min(35, N - 4g)
 la_data            280     bytes 4g to 4g+34, byte 4g in bits 7:0; bytes past
                            ``la_count`` are zero
@@ -410,9 +412,11 @@ and each repeat tester        64x256    even lines in one, odd in the
 
 A read of lines *L* and *L+1* (modulo 128) takes one word from each macro of
 a copy: the even macro at word ``(L+1) >> 1``, the odd macro at ``L >> 1``.
-An emptied table is made with one valid flop per row and way, cleared on
-``lkp_start``; a row whose valid flop is clear reads as zero, and the first
-write to it writes all four lanes, with zero in the three others.
+An emptied table is made with one valid flop per row, shared by the ways
+since every insert writes the same row of every way, and cleared on
+``lkp_start``. A row whose valid flop is clear reads as zero, and the first
+write to it writes all four lanes, with zero in the three others. An insert
+is written only if its block bit equals that of the latest ``lkp_start``.
 
 Macro models
 ~~~~~~~~~~~~

@@ -101,13 +101,11 @@ module culiacan_mf #(
   wire [55:0]  issue_bytes;
   wire         ww_slot;
   wire [9:0]   ww_group;
-  wire         ww_block;
   wire         ww_en;
   wire [6:0]   ww_line;
   wire [255:0] ww_data;
   wire         la_valid;
   wire [9:0]   la_group;
-  wire         la_block;
   wire [5:0]   la_count;
   wire [279:0] la_data;
 
@@ -129,13 +127,11 @@ module culiacan_mf #(
     .issue_bytes   (issue_bytes),
     .ww_slot       (ww_slot),
     .ww_group      (ww_group),
-    .ww_block      (ww_block),
     .ww_en         (ww_en),
     .ww_line       (ww_line),
     .ww_data       (ww_data),
     .la_valid      (la_valid),
     .la_group      (la_group),
-    .la_block      (la_block),
     .la_count      (la_count),
     .la_data       (la_data)
   );
@@ -223,14 +219,12 @@ module culiacan_mf #(
     .lkp_bucket (lkp_bucket[8:0]),
     .lkp_tag    (lkp_tag[3:0]),
     .ww_slot    (ww_slot),
-    .ww_group   (ww_group),
-    .ww_block   (ww_block),
+    .ww_group   (ww_group[2:0]),
     .ww_en      (ww_en),
     .ww_line    (ww_line),
     .ww_data    (ww_data),
     .la_valid   (la_valid),
-    .la_group   (la_group),
-    .la_block   (la_block),
+    .la_group   (la_group[0]),
     .la_count   (la_count),
     .la_data    (la_data),
     .res_valid  (res_valid[0]),
@@ -255,14 +249,12 @@ module culiacan_mf #(
     .lkp_bucket (lkp_bucket[17:9]),
     .lkp_tag    (lkp_tag[7:4]),
     .ww_slot    (ww_slot),
-    .ww_group   (ww_group),
-    .ww_block   (ww_block),
+    .ww_group   (ww_group[2:0]),
     .ww_en      (ww_en),
     .ww_line    (ww_line),
     .ww_data    (ww_data),
     .la_valid   (la_valid),
-    .la_group   (la_group),
-    .la_block   (la_block),
+    .la_group   (la_group[0]),
     .la_count   (la_count),
     .la_data    (la_data),
     .res_valid  (res_valid[1]),
@@ -287,14 +279,12 @@ module culiacan_mf #(
     .lkp_bucket (lkp_bucket[26:18]),
     .lkp_tag    (lkp_tag[11:8]),
     .ww_slot    (ww_slot),
-    .ww_group   (ww_group),
-    .ww_block   (ww_block),
+    .ww_group   (ww_group[2:0]),
     .ww_en      (ww_en),
     .ww_line    (ww_line),
     .ww_data    (ww_data),
     .la_valid   (la_valid),
-    .la_group   (la_group),
-    .la_block   (la_block),
+    .la_group   (la_group[0]),
     .la_count   (la_count),
     .la_data    (la_data),
     .res_valid  (res_valid[2]),
@@ -319,14 +309,12 @@ module culiacan_mf #(
     .lkp_bucket (lkp_bucket[35:27]),
     .lkp_tag    (lkp_tag[15:12]),
     .ww_slot    (ww_slot),
-    .ww_group   (ww_group),
-    .ww_block   (ww_block),
+    .ww_group   (ww_group[2:0]),
     .ww_en      (ww_en),
     .ww_line    (ww_line),
     .ww_data    (ww_data),
     .la_valid   (la_valid),
-    .la_group   (la_group),
-    .la_block   (la_block),
+    .la_group   (la_group[0]),
     .la_count   (la_count),
     .la_data    (la_data),
     .res_valid  (res_valid[3]),
@@ -345,13 +333,11 @@ module culiacan_mf #(
     .scan_out        (scan_out[9:8]),
     .ww_slot         (ww_slot),
     .ww_group        (ww_group),
-    .ww_block        (ww_block),
     .ww_en           (ww_en),
     .ww_line         (ww_line),
     .ww_data         (ww_data),
     .la_valid        (la_valid),
-    .la_group        (la_group),
-    .la_block        (la_block),
+    .la_group        (la_group[2:0]),
     .la_count        (la_count),
     .la_data         (la_data),
     .res0_valid      (res_valid[0]),

@@ -22,15 +22,13 @@ module mf_bank #(
   input  wire [3:0]   lkp_tag,
 
   input  wire         ww_slot,
-  input  wire [9:0]   ww_group,
-  input  wire         ww_block,
+  input  wire [2:0]   ww_group,
   input  wire         ww_en,
   input  wire [6:0]   ww_line,
   input  wire [255:0] ww_data,
 
   input  wire         la_valid,
-  input  wire [9:0]   la_group,
-  input  wire         la_block,
+  input  wire         la_group,
   input  wire [5:0]   la_count,
   input  wire [279:0] la_data,
 
@@ -97,7 +95,7 @@ module mf_bank #(
   end
 
   always @(posedge clk) begin
-    ww_group_q <= ww_group[2:0];
+    ww_group_q <= ww_group;
   end
 
   mf_clock_gate u_ww_gate (
@@ -135,7 +133,7 @@ module mf_bank #(
   );
 
   always @(posedge la_clk) begin
-    la_index_q <= la_group[0];
+    la_index_q <= la_group;
     la_count_q <= la_count;
     la_data_q <= la_data;
   end

@@ -25,14 +25,12 @@ module mf_ingress (
 
   output reg          ww_slot,
   output reg  [9:0]   ww_group,
-  output reg          ww_block,
   output reg          ww_en,
   output reg  [6:0]   ww_line,
   output reg  [255:0] ww_data,
 
   output reg          la_valid,
   output reg  [9:0]   la_group,
-  output reg          la_block,
   output reg  [5:0]   la_count,
   output reg  [279:0] la_data
 );
@@ -189,14 +187,12 @@ module mf_ingress (
       ww_slot <= 1'b0;
       ww_en <= 1'b0;
       ww_group <= 10'd0;
-      ww_block <= 1'b0;
       ww_line <= 7'd0;
     end else begin
       ww_slot <= window_job;
       ww_en <= window_write;
       if (window_job) begin
         ww_group <= window_group;
-        ww_block <= flush_window ? flush_block : block_bit;
         ww_line <= window_group[9:3];
       end
     end
@@ -244,12 +240,10 @@ module mf_ingress (
   always @(posedge lookahead_clk) begin
     if (flush_active) begin
       la_group <= flush_compare_group;
-      la_block <= flush_block;
       la_count <= {flush_beats_left, 2'b00};
       la_data <= {24'd0, flush_source};
     end else begin
       la_group <= beat_count - 10'd8;
-      la_block <= block_bit;
       la_count <= FULL_COUNT;
       la_data <= {s_axis_tdata[23:0], recent};
     end
