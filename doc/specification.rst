@@ -505,7 +505,11 @@ The divider counts ``clk`` cycles from the end of the synchronous reset, and
 ``sns_clk`` rises on the first of each eight. In mode ``shift``, ``scan_mode``
 selects ``clk`` in place of the divided clock. The sensor control fields are
 copied from the AXI4-Lite register into a ``clk`` register and from there into
-``sns_clk`` registers that drive ``sns_en``, ``sns_sel`` and ``sns_thr``. The
+``sns_clk`` registers that drive ``sns_en``, ``sns_sel`` and ``sns_thr``.
+These registers load on the falling edge of ``sns_clk``, so the controls hold
+for half a period after the sensor's clock pin, far beyond its 0.35 ns hold.
+In mode ``shift`` they are clocked by the inverted ``clk`` and stand at the
+head of their scan chain. The
 sensor's outputs ``sns_data`` and ``sns_valid`` are captured at the next
 ``sns_clk`` edge, copied into a ``clk`` register when valid, and read from
 there. No path runs directly between ``sns_clk`` and ``axil_clk``.

@@ -3,9 +3,7 @@
 // one of the four banks, broadcasts the window lines and the lookahead to the
 // banks and the sequence partition, and holds the credit counter, the
 // register block and the sensor interface.
-module culiacan_mf #(
-  parameter HASH_WAYS = 2
-) (
+module culiacan_mf (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
@@ -202,9 +200,7 @@ module culiacan_mf #(
   wire [23:0] res_len;
   wire [47:0] res_offset;
 
-  mf_bank #(
-    .HASH_WAYS (HASH_WAYS)
-  ) u_bank0 (
+  mf_bank u_bank0 (
     .clk        (clk),
     .rst_n      (bank_rst_n[0]),
     .scan_en    (scan_en),
@@ -232,9 +228,7 @@ module culiacan_mf #(
     .res_len    (res_len[5:0]),
     .res_offset (res_offset[11:0])
   );
-  mf_bank #(
-    .HASH_WAYS (HASH_WAYS)
-  ) u_bank1 (
+  mf_bank u_bank1 (
     .clk        (clk),
     .rst_n      (bank_rst_n[1]),
     .scan_en    (scan_en),
@@ -262,9 +256,7 @@ module culiacan_mf #(
     .res_len    (res_len[11:6]),
     .res_offset (res_offset[23:12])
   );
-  mf_bank #(
-    .HASH_WAYS (HASH_WAYS)
-  ) u_bank2 (
+  mf_bank u_bank2 (
     .clk        (clk),
     .rst_n      (bank_rst_n[2]),
     .scan_en    (scan_en),
@@ -292,9 +284,7 @@ module culiacan_mf #(
     .res_len    (res_len[17:12]),
     .res_offset (res_offset[35:24])
   );
-  mf_bank #(
-    .HASH_WAYS (HASH_WAYS)
-  ) u_bank3 (
+  mf_bank u_bank3 (
     .clk        (clk),
     .rst_n      (bank_rst_n[3]),
     .scan_en    (scan_en),

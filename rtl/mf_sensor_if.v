@@ -62,21 +62,30 @@ module mf_sensor_if (
     end
   end
 
-  // sns_clk registers, held in reset through the start-up
+  // Sensor controls, launched on the falling edge of sns_clk. The sensor
+  // holds its controls for 0.35 ns after its clock pin, which a launch on
+  // the rising edge can't give without a long chain of hold buffers.
+  always @(negedge sns_clk) begin
+    if (!started) begin
+      sns_en <= 1'b0;
+      sns_sel <= 2'd0;
+      sns_thr <= 6'd0;
+    end else begin
+      sns_en <= ctrl_en_q;
+      sns_sel <= ctrl_sel_q;
+      sns_thr <= ctrl_thr_q;
+    end
+  end
+
+  // Sample capture, held in reset through the start-up
   reg [1:0] applied_sel;
   reg       sample_valid;
 
   always @(posedge sns_clk) begin
     if (!started) begin
-      sns_en <= 1'b0;
-      sns_sel <= 2'd0;
-      sns_thr <= 6'd0;
       applied_sel <= 2'd0;
       sample_valid <= 1'b0;
     end else begin
-      sns_en <= ctrl_en_q;
-      sns_sel <= ctrl_sel_q;
-      sns_thr <= ctrl_thr_q;
       applied_sel <= sns_sel;
       sample_valid <= sns_valid;
     end

@@ -1,0 +1,50 @@
+# Culiacan-MF partition mf_bank, functional mode (times in ps, loads in fF)
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memory macros have a typical view alone, so their own delays carry a
+# wider derate at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+
+# Mode
+# Functional mode holds scan shift off and the macros' enables free.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Port loads
+set_load 5 [all_outputs]
+
+# Port drivers
+# Block timing views are written from this file without the line below,
+# because the abstract would count the clock port's driver into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Every port is registered at the partition edge. These first budgets give
+# the top's wire about half the cycle, and will be replaced by budgets
+# derived from the top's flat timing.
+set core_clock [at_mean_arrival clk]
+
+# Spine edge: lookups, window writes and lookahead in, results out
+set edge_inputs [get_ports {rst_n lkp_* ww_* la_*}]
+set edge_outputs [get_ports res_*]
+set_input_delay {*}$core_clock -max 550 $edge_inputs
+set_input_delay {*}$core_clock -min 0 $edge_inputs
+set_output_delay {*}$core_clock -max 550 $edge_outputs
+set_output_delay {*}$core_clock -min 0 $edge_outputs
+
+# Scan chains
+set_input_delay {*}$core_clock -max 550 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 550 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

@@ -1,0 +1,40 @@
+# Culiacan-MF partition mf_seq, scan shift mode (times in ps, loads in fF)
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memory macros have a typical view alone, so their own delays carry a
+# wider derate at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+# Mode
+# Shift mode opens every clock gate and holds the macros' enables low.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Port loads
+set_load 5 [all_outputs]
+
+# Port drivers
+# Block timing views are written from this file without the line below,
+# because the abstract would count the clock port's driver into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Every port
+set core_clock [at_mean_arrival clk]
+set edge_inputs [get_ports {rst_n scan_in* ww_* la_* res* m_seq_*} -filter "direction == input"]
+set edge_outputs [get_ports {scan_out* cr_* m_seq_*} -filter "direction == output"]
+set_input_delay {*}$core_clock -max 2000 $edge_inputs
+set_input_delay {*}$core_clock -min 0 $edge_inputs
+set_output_delay {*}$core_clock -max 2000 $edge_outputs
+set_output_delay {*}$core_clock -min 0 $edge_outputs
