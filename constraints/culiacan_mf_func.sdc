@@ -78,4 +78,4 @@ set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 # clock hold does not apply. The sample interface (sns_en, sns_sel, sns_thr,
 # sns_data, sns_valid) is timed by the sensor's Liberty against sns_clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_pins u_sensor/sns_droop]
-set_false_path -hold -from [get_pins u_sensor/sns_droop]
+set_false_path -hold -through [get_pins u_sensor/sns_droop]
