@@ -1,0 +1,49 @@
+# Clock gate check: SE on scan_en, GCLK to registers only, every clock timed
+
+source $::env(FLOW_SCRIPTS)/util.tcl
+
+set scan_enable [port_net scan_en]
+set faults {}
+set gated_registers 0
+set gates [insts_of_master ICG*]
+
+foreach gate $gates {
+  set name [$gate getName]
+  if {[[$gate findITerm SE] getNet] ne $scan_enable} {
+    lappend faults "$name: SE is not on scan_en"
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    lappend faults "$name: GCLK drives nothing"
+    continue
+  }
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "CLK" && [regexp {^(DFF|SDF|ICG)} [$load getName]]} {
+      incr gated_registers
+    } elseif {![regexp {^(BUF|INV|CKINV|HB)} [$load getName]]} {
+      lappend faults "$name: GCLK reaches [[$iterm getInst] getName]/$pin"
+    }
+  }
+}
+
+set report_file $::env(REPORTS_DIR)/2_clock_gates.rpt
+check_setup -verbose -no_clock -clock_gating > $report_file
+set report [open $report_file a]
+puts $report "clock gates [llength $gates], registers behind them $gated_registers"
+foreach fault $faults {
+  puts $report "fault: $fault"
+}
+close $report
+
+set channel [open $report_file]
+set unclocked [regexp -all -line {^Warning} [read $channel]]
+close $channel
+puts "clock gates: [llength $gates] gates, $gated_registers registers behind them, [llength $faults] faults, $unclocked timer warnings"
+if {[llength $faults] || $unclocked} {
+  error "clock gate check failed, see $report_file"
+}

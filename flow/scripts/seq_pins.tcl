@@ -1,0 +1,29 @@
+# Sequence partition pin placement
+
+source $::env(FLOW_SCRIPTS)/util.tcl
+
+set macros [insts_of_master fakeram7_64x256]
+set band_y0 0.0
+set band_y1 1e9
+foreach inst $macros {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  if {$y0 < 1.0} {
+    set band_y0 [expr {max($band_y0, $y1)}]
+  } else {
+    set band_y1 [expr {min($band_y1, $y0)}]
+  }
+}
+
+# Ports that meet the top's logic face the spine on the west edge, within
+# the logic band. The output stream and its ready go to the die's east edge.
+set east_ports [port_names m_seq_*]
+set west_ports {}
+foreach name [port_names *] {
+  if {[lsearch -exact $east_ports $name] < 0} {
+    lappend west_ports $name
+  }
+}
+
+set region [format %.3f-%.3f [expr {$band_y0 + 2.0}] [expr {$band_y1 - 2.0}]]
+set_io_pin_constraint -pin_names $west_ports -region left:$region
+set_io_pin_constraint -pin_names $east_ports -region right:$region

@@ -1,0 +1,137 @@
+# Procedures common to the floorplan, scan and report scripts
+
+proc flow_block {} {
+  return [ord::get_db_block]
+}
+
+proc flow_dbu {} {
+  return [[flow_block] getDbUnitsPerMicron]
+}
+
+proc to_dbu {microns} {
+  return [expr {round($microns * [flow_dbu])}]
+}
+
+proc to_um {dbu} {
+  return [expr {double($dbu) / [flow_dbu]}]
+}
+
+# Core area in microns as {x0 y0 x1 y1}
+proc core_box {} {
+  set core [[flow_block] getCoreArea]
+  return [list [to_um [$core xMin]] [to_um [$core yMin]] \
+    [to_um [$core xMax]] [to_um [$core yMax]]]
+}
+
+proc die_box {} {
+  set die [[flow_block] getDieArea]
+  return [list [to_um [$die xMin]] [to_um [$die yMin]] \
+    [to_um [$die xMax]] [to_um [$die yMax]]]
+}
+
+# Site width and row height of the core rows, in microns
+proc row_pitch {} {
+  set site [[lindex [[flow_block] getRows] 0] getSite]
+  return [list [to_um [$site getWidth]] [to_um [$site getHeight]]]
+}
+
+# Round a coordinate down onto the row grid that starts at the core origin
+proc snap_down {value origin pitch} {
+  return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
+}
+
+proc snap_up {value origin pitch} {
+  return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
+}
+
+# Instances whose master matches a glob pattern, sorted by name
+proc insts_of_master {pattern} {
+  set found {}
+  foreach inst [[flow_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [to_um [$master getWidth]] [to_um [$master getHeight]]]
+}
+
+# Place a macro with the lower left corner of its oriented outline at x y
+# (microns), snapped down onto the site and row grid, and fix it there.
+proc place_macro_at {inst x y orient} {
+  lassign [core_box] core_x core_y
+  lassign [row_pitch] site_width row_height
+  set x [snap_down $x $core_x $site_width]
+  set y [snap_down $y $core_y $row_height]
+  $inst setOrient $orient
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro %-48s %-4s at %8.3f %8.3f to %8.3f %8.3f" [$inst getName] \
+    $orient [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+
+# Block ports whose names match any of the glob patterns
+proc port_names {args} {
+  set names {}
+  foreach bterm [[flow_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $args {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# The net on a block port, made when the netlist left the port unconnected
+proc port_net {name} {
+  set block [flow_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Centre of an instance in microns
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Instance name without the escapes that the netlist reader keeps
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# Soft placement blockage in microns: global placement keeps out, and
+# buffers that repairs add later may still go in
+proc soft_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [flow_block] \
+    [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+  $blockage setSoft
+  puts [format "soft blockage %8.3f %8.3f to %8.3f %8.3f" $x0 $y0 $x1 $y1]
+  return $blockage
+}
+
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
