@@ -102,6 +102,6 @@ a W1C of droop_sticky taking effect at the     the bit stays set
 edge where a droop sets it
 a sensor sample reaching SENSOR at the edge    the read returns the old sample, and new stays
 where a read of SENSOR clears new              set for the sample just taken
-a block's last beat leaving less than two      the read returns the old count
+a block's last beat leaving less than three    the read returns the old count
 ``clk`` edges before the read's edge
 =============================================  ===============================================

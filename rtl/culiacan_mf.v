@@ -414,6 +414,17 @@ module culiacan_mf (
   wire        sensor_new;
   wire [31:0] block_count;
 
+  // Last-beat handshake, registered beside the east port so that
+  // m_seq_ready does not have to cross the die to the block counter
+  reg last_beat_out;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      last_beat_out <= 1'b0;
+    else
+      last_beat_out <= m_seq_valid & m_seq_ready & m_seq_last;
+  end
+
   mf_top_status u_status (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -424,9 +435,7 @@ module culiacan_mf (
     .sample_sel   (sample_sel),
     .sticky_clear (sticky_clear),
     .sensor_read  (sensor_read),
-    .m_seq_valid  (m_seq_valid),
-    .m_seq_ready  (m_seq_ready),
-    .m_seq_last   (m_seq_last),
+    .last_beat_out (last_beat_out),
     .droop_sticky (droop_sticky),
     .sensor_data  (sensor_data),
     .sensor_sel   (sensor_sel),

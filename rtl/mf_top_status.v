@@ -15,9 +15,7 @@ module mf_top_status (
   input  wire        sticky_clear,
   input  wire        sensor_read,
 
-  input  wire        m_seq_valid,
-  input  wire        m_seq_ready,
-  input  wire        m_seq_last,
+  input  wire        last_beat_out,
 
   output reg         droop_sticky,
   output reg  [9:0]  sensor_data,
@@ -81,16 +79,17 @@ module mf_top_status (
     end
   end
 
-  // Blocks whose last beat left the east port
-  reg last_beat_out;
+  // Blocks whose last beat left the east port. The handshake arrives from
+  // the far end of the die, so it is registered once more beside the counter.
+  reg last_beat_seen;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      last_beat_out <= 1'b0;
+      last_beat_seen <= 1'b0;
       block_count <= 32'd0;
     end else begin
-      last_beat_out <= m_seq_valid & m_seq_ready & m_seq_last;
-      block_count <= block_count + {31'd0, last_beat_out};
+      last_beat_seen <= last_beat_out;
+      block_count <= block_count + {31'd0, last_beat_seen};
     end
   end
 
