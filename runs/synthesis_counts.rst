@@ -32,7 +32,8 @@ and two window macros to every bank. Two ways are the only setting that gives
 30 macros, so ``HASH_WAYS`` stays at 2. At that setting the design is 18% below
 the cell estimate at synthesis. Placement with scan and repair brings the
 partitions to 21,854 (``mf_bank``) and 27,027 (``mf_seq``) placed cells,
-taps included, and the top to 14,386, so about 116,000 placed cells in all
+taps included, and the top to 14,386 (most of them taps and buffers), so about
+129,000 placed cells in all, taps included
 (``runs/runs.csv``, rows ``bank_place``, ``seq_place`` and ``top_place``).
 
 The top's own logic is half its estimate. It holds the ingress, four hashes,
