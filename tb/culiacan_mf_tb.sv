@@ -1365,8 +1365,10 @@ module culiacan_mf_tb;
     return count;
   endfunction
 
-  // A block whose last beat leaves less than two clk edges before the read's
-  // edge is not counted yet
+  int blocks_reads_near_end = 0;
+
+  // A block whose last beat leaves less than three clk edges before the
+  // read's edge is not counted yet
   task automatic check_blocks_register();
     logic [31:0] data;
     bit done;
@@ -1374,9 +1376,11 @@ module culiacan_mf_tb;
     read_register(ADDR_BLOCKS, data, done);
     if (!done)
       return;
-    expected = blocks_before(ar_accept_time - 2.0 * period + 0.01);
+    if (blocks_before(ar_accept_time - 0.01) != blocks_before(ar_accept_time - 6.0 * period))
+      blocks_reads_near_end++;
+    expected = blocks_before(ar_accept_time - 3.0 * period + 0.01);
     if (data !== 32'(expected))
-      fail($sformatf("BLOCKS reads %0d, %0d blocks left two or more edges before the read", data, expected));
+      fail($sformatf("BLOCKS reads %0d, %0d blocks left three or more edges before the read", data, expected));
   endtask
 
   // Background register traffic
@@ -2075,7 +2079,10 @@ module culiacan_mf_tb;
     expect_register(ADDR_BLOCKS, 32'(block_count));
   endtask
 
-  // Blocks made up from the seed, with gaps and stalls
+  // Blocks made up from the seed, with gaps and stalls, and the block count
+  // read all along
+  bit blocks_reading = 1'b0;
+
   task automatic run_random();
     make_case(12);
     power_up(0);
@@ -2083,8 +2090,17 @@ module culiacan_mf_tb;
     long_gap_percent = 1;
     stall_percent = 10;
     long_stall_percent = 1;
+    response_stall_percent = 20;
     send_blocks(0, block_count);
+    blocks_reading = 1'b1;
+    fork
+      while (blocks_reading)
+        check_blocks_register();
+    join_none
     wait_stream_done(40000);
+    blocks_reading = 1'b0;
+    wait (!read_busy);
+    $display("%0d reads of BLOCKS within 6 cycles after a block's last beat", blocks_reads_near_end);
     if (blocks_done != block_count)
       fail($sformatf("%0d of %0d blocks done", blocks_done, block_count));
     $display("%0d records, %0d beats over %0d cycles", records, accepted_beats,

@@ -11,7 +11,7 @@ module mf_sensor (
   output wire       sns_droop
 );
 
-  // Outputs settle within 0.2 to 1.2 ns of the sample edge
+  // Outputs are valid 0.35 to 1.35 ns after the clock pin
   localparam real OUTPUT_DELAY = 0.7;
 
   reg       started;
