@@ -491,7 +491,9 @@ register drops ``s_axis_tready`` at the edge after the second synchronizer
 stage, at most 3 cycles after the first ``clk`` edge that follows the rise
 of the alert. ``s_axis_tready`` stays low while the synchronized alert is
 high. The synchronizer has no reset, so ready stays low while the alert is
-high, after a reset too. The sticky status bit is set in the ``clk`` domain.
+high, after a reset too. The sticky status bit is set in the ``clk`` domain,
+and an alert still high when the start-up ends sets it, since that droop is
+real.
 
 Sensor interface
 ~~~~~~~~~~~~~~~~
@@ -513,6 +515,20 @@ head of their scan chain. The
 sensor's outputs ``sns_data`` and ``sns_valid`` are captured at the next
 ``sns_clk`` edge, copied into a ``clk`` register when valid, and read from
 there. No path runs directly between ``sns_clk`` and ``axil_clk``.
+
+Sensor model
+~~~~~~~~~~~~
+
+The testbench drives a behavioural model of the sensor (``views/mf_sensor``).
+Channel 0 is the die temperature, 1 the core supply, 2 ``VDD_SNS`` and 3 a
+reference, all as 10-bit codes. At each rising ``sns_clk`` the model takes
+``sns_en``, ``sns_sel`` and ``sns_thr``; with ``sns_en`` high it drives the
+sample of channel ``sns_sel`` on ``sns_data`` and raises ``sns_valid`` 0.7 ns
+after the clock pin, and with ``sns_en`` low it drops ``sns_valid`` and holds
+``sns_data``. ``sns_droop`` is high while the bench forces an alert, or while
+the enable is high and the supply code (channel 1, bits 9:4) is below the
+threshold. Before its first clock edge the model uses control values that the
+bench sets, which stands in for a random state at power-up.
 
 Modes
 ~~~~~
