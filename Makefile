@@ -181,6 +181,15 @@ build/stamps/bench.pass: build/stamps/bench.sha256
 
 bench: build/stamps/bench.pass
 
+# Mutants of the top's RTL against the same bench
+build/stamps/mutants.pass: build/stamps/bench.sha256
+	@rm -f $@
+	$(SIGNOFF) run signoff/culiacan_mf.toml -j $(THREADS) --only mutants --out build/signoff/culiacan_mf.mutants
+	@touch $@
+
+.PHONY: mutants
+mutants: build/stamps/mutants.pass
+
 # Continuous integration
 .PHONY: ci
 ci:

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 steps=(
   check-tools
   bench
+  mutants
   synth-mf_bank
   synth-mf_seq
   synth-culiacan_mf

@@ -24,3 +24,32 @@ name = "mf_sensor"
 lef = "views/mf_sensor/mf_sensor.lef"
 lib = { slow = "views/mf_sensor/mf_sensor_ss.lib", typical = "views/mf_sensor/mf_sensor_tt.lib", fast = "views/mf_sensor/mf_sensor_ff.lib" }
 model = ["views/mf_sensor/mf_sensor.v"]
+
+[files]
+synth = "build/culiacan_mf/synth/culiacan_mf.v"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/culiacan_mf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/culiacan_mf_shift.sdc"]
+
+# Ports that the specification's limits leave open in mode func: the clock
+# and reset pins, and the scan pins, which are static there
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"

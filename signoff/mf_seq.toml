@@ -15,3 +15,41 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "mf_sensor"
 model = ["views/mf_sensor/mf_sensor.v"]
+
+[files]
+synth = "build/mf_seq/synth/mf_seq.v"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mf_seq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mf_seq_shift.sdc"]
+
+# Port budgets of the partition. Every port is registered at the partition's
+# edge, so the budget leaves the top's wire most of the cycle. These figures
+# stand until the flat timing of the top gives the derived budgets.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
