@@ -7,3 +7,4 @@ seq_place,mf_seq,place,0.000,0.000,-,-,-,3752.0,27027,c1e2164,worst slack +0.083
 top_pdn_stacked,culiacan_mf,floorplan,-,-,-,-,-,-,-,c1e2164,failed: PDN-0179 with M6 joined to M8 by stacked vias alone
 top_place_first,culiacan_mf,place,-0.123,-0.692,-,-,-,1514.3,14456,c1e2164,partitions as placement abstracts; m_seq_ready paths; estimate
 top_place,culiacan_mf,place,-0.062,-0.307,-,-,-,1511.3,14386,c1e2164,partitions as placement abstracts; m_seq_ready paths; estimate; flow from the working tree
+top_place_counter,culiacan_mf,place,-0.059,-0.059,-,-,-,1519.6,14560,537c3b2,block counter input registered at the east port and beside the counter; worst path a flop-to-flop wire of about 300 um before timing repair; estimate

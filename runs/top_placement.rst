@@ -46,3 +46,32 @@ by hand, because the mux had been mapped to an OA222 that the timer reported
 as a clock gate without a check (``check_setup -clock_gating``, ``_07455_/B2``).
 The current netlist and SDC pass that check unaided. The spine's height is
 still to be confirmed at the first global route, which was not run.
+
+Second placement, with the handshake registered twice
+-----------------------------------------------------
+
+Commit ``537c3b2`` registers the east port's last-beat handshake beside the
+port and again beside the counter. The ``m_seq_ready`` paths now meet, and
+the one path left is the plain wire between the two flops::
+
+  Startpoint: last_beat_out$_SDFF_PP0_
+  Endpoint: u_status.last_beat_seen$_SDFF_PP0_
+     224.75  224.75 ^ last_beat_out$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+     ...     five repair buffers of 1x to 3x on the way
+                 997.74   data arrival time
+                  -59.31   slack (VIOLATED)
+
+The first flop sits at (382.6, 83.7) um in the east channel and the second at
+(189.6, 203.0) um in the north channel, so the wire runs about 300 um through
+the spine. Placement repairs only slew and load, and the small buffers it
+chose give 1 ns for a wire that a repaired chain crosses in about 250 ps.
+Timing repair after the clock tree is expected to clear it; the run that
+shows this is recorded with the routed top.
+
+===================  ===============  ===============
+figure               first placement  second placement
+===================  ===============  ===============
+WNS (ns)             -0.062           -0.059
+TNS (ns)             -0.307           -0.059
+failing endpoints    about 10         1
+===================  ===============  ===============
