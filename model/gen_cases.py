@@ -380,6 +380,465 @@ def case_bank_no_lookup():
     raise CaseError("no content found for the arbitration conditions")
 
 
+# Models with one fault
+#
+# Each model below gets one part of the datapath wrong as a hardware fault
+# would, and the case built for it must give beats that differ from the
+# model's.
+
+INVERSE_MULTIPLIER = pow(model.HASH_MULTIPLIER, -1, 1 << 32)
+
+
+def hash_word(bank, bucket, tag, low):
+    """Four bytes whose hash has these fields and low bits h[16:0]."""
+    product = bank << 30 | bucket << 21 | tag << 17 | low
+    word = (product * INVERSE_MULTIPLIER) & 0xFFFFFFFF
+    return word.to_bytes(4, "little")
+
+
+def nonzero_bytes(rng, count):
+    return bytes(1 + rng.below(255) for _ in range(count))
+
+
+class OriginModel(model.BlockModel):
+    """The model with the bank and way of every hash candidate kept. Its
+    lookup repeats the model's, and each case checks that it gives the
+    model's beats before a fault is put in."""
+
+    def __init__(self, data, **options):
+        self.origins = {}
+        self.buckets = {}
+        super().__init__(data, **options)
+
+    def _lookup(self, group):
+        base = 4 * group
+        won = {}
+        skipped = []
+        for position in range(base, base + 4):
+            if position + 3 >= self.size:
+                continue
+            bank, bucket, tag = self._hash(position)
+            if bank in won:
+                skipped.append((position, bank))
+                continue
+            won[bank] = (position, bucket, tag)
+
+        candidates = {}
+        lookups = {}
+        for bank, (position, bucket, tag) in sorted(won.items(),
+                                                     key=lambda item: item[1][0]):
+            ways = self.tables[bank][bucket]
+            self.buckets[position] = list(ways)
+            self.origins[position] = [
+                (entry_position, bank, way)
+                for way, (entry_tag, entry_position) in enumerate(ways)
+                if entry_tag == tag and entry_position < position]
+            candidates[position] = [entry for entry, _, _
+                                    in self.origins[position]]
+            self.tables[bank][bucket] = [(tag, position)] + ways[:-1]
+            lookups[position] = (bank, bucket, tag)
+        return candidates, lookups, skipped
+
+    def _hash_length(self, group, position, candidate, cap, bank, way):
+        return model.match_length(self.data, candidate, position, cap)
+
+    def _candidates(self, group, position, tested, hash_candidates):
+        found = super()._candidates(group, position, tested, [])
+        origins = self.origins.get(position, [])
+        if [entry for entry, _, _ in origins] != list(hash_candidates):
+            raise CaseError("candidate origins out of step at %d" % position)
+        limit = min(model.MAX_MATCH, self.size - position)
+        for candidate, bank, way in origins:
+            length = self._hash_length(group, position, candidate, limit,
+                                       bank, way)
+            found.append(model.Candidate(length, "hash", position - candidate,
+                                         limit, length))
+        return found
+
+
+class CompareFaultModel(OriginModel):
+    """One way of one bank whose lookahead compare at one distance never
+    finds lookahead byte k equal to byte k - distance."""
+
+    def __init__(self, data, bank, way, distance, byte, **options):
+        self.fault = (bank, way, distance, byte)
+        super().__init__(data, **options)
+
+    def _hash_length(self, group, position, candidate, cap, bank, way):
+        length = super()._hash_length(group, position, candidate, cap,
+                                      bank, way)
+        fault_bank, fault_way, distance, byte = self.fault
+        slot = position - 4 * group
+        count = min(35, self.size - 4 * group)
+        if ((bank, way) == (fault_bank, fault_way)
+                and position - candidate == distance
+                and byte < count and slot + length > byte):
+            length = byte - slot
+        return length
+
+
+class WindowFaultModel(OriginModel):
+    """One way of one bank that also accepts lookahead byte k where its
+    window copy holds an equal byte. A line that this block has not written
+    yet still holds the previous block there."""
+
+    def __init__(self, data, previous, bank, way, byte, **options):
+        self.previous = previous
+        self.fault = (bank, way, byte)
+        super().__init__(data, **options)
+
+    def _hash_length(self, group, position, candidate, cap, bank, way):
+        fault_bank, fault_way, byte = self.fault
+        if (bank, way) != (fault_bank, fault_way) or position - candidate > byte:
+            return super()._hash_length(group, position, candidate, cap,
+                                        bank, way)
+        slot = position - 4 * group
+        count = min(35, self.size - 4 * group)
+        written = 0 if group < 2 else 32 * ((group - 2) // 8 + 1)
+        length = 0
+        while length < cap:
+            value = self.data[position + length]
+            address = candidate + length
+            equal = self.data[address] == value
+            if (not equal and slot + length == byte and byte < count
+                    and address >= written):
+                equal = self.previous[address] == value
+            if not equal:
+                break
+            length += 1
+        return length
+
+
+class HashCarryModel(model.BlockModel):
+    """A hash whose product gains a constant at one position of the group."""
+
+    def __init__(self, data, slot, carry, **options):
+        self.fault = (slot, carry)
+        super().__init__(data, **options)
+
+    def _hash(self, position):
+        slot, carry = self.fault
+        if position % 4 != slot:
+            return super()._hash(position)
+        word = int.from_bytes(self.data[position:position + 4], "little")
+        product = (word * model.HASH_MULTIPLIER + carry) & 0xFFFFFFFF
+        return product >> 30, product >> 21 & 0x1FF, product >> 17 & 0xF
+
+
+class TesterFaultModel(model.BlockModel):
+    """One repeat tester that takes lookahead byte k from the shifted
+    lookahead, a zero, for offsets low + 1 to high instead of from the
+    window."""
+
+    def __init__(self, data, tester, byte, low, high, **options):
+        self.fault = (tester, byte, low, high)
+        super().__init__(data, **options)
+
+    def _candidates(self, group, position, tested, hash_candidates):
+        found = super()._candidates(group, position, tested, hash_candidates)
+        tester, byte, low, high = self.fault
+        offset = tested[tester]
+        if position - offset < 0 or not low < offset <= high:
+            return found
+        index = sum(1 for other in tested[:tester] if position - other >= 0)
+        entry = found[index]
+        slot = position - 4 * group
+        length = 0
+        while length < entry.cap:
+            value = self.data[position + length]
+            candidate = self.data[position - offset + length]
+            if slot + length == byte:
+                candidate = 0
+            if candidate != value:
+                break
+            length += 1
+        found[index] = entry._replace(length=length, full_length=length)
+        return found
+
+
+class RingFaultModel(model.BlockModel):
+    """Groups 8m+5 that test the history left by group 8m+2, the last one
+    committed before their window slot when beats come four cycles apart.
+    Groups whose window slot is a flush slot keep the true history."""
+
+    def _tested(self, group, history_after):
+        if (group % 8 == 5 and model.HISTORY_DELAY <= group
+                and group + 6 < self.size // 4):
+            return history_after[group - 3]
+        return super()._tested(group, history_after)
+
+
+def require_true_model(block, built, **options):
+    """The origin model must agree with the model on a case's block."""
+    require(OriginModel(block, **options).beats == built.beats,
+            "origin model differs from the model")
+
+
+def way1_block(rng, size, bank, offset, position, run, finish=None):
+    """A block in which position finds its bank's way-1 entry at offset with
+    a run of at least `run` bytes, while way 0 holds a later position of the
+    same bucket with another tag. finish may change the bytes after the
+    position, and returns False to reject them."""
+    candidate = position - offset
+    for attempt in range(2000):
+        data = bytearray(nonzero_bytes(rng, size))
+        bucket = rng.below(model.BUCKETS)
+        tag = rng.below(16)
+        other = (tag + 1 + rng.below(15)) % 16
+        between = rng.between(4, offset - 4)
+        data[candidate:candidate + 4] = hash_word(bank, bucket, tag,
+                                                  rng.below(1 << 17))
+        data[candidate + between:candidate + between + 4] = hash_word(
+            bank, bucket, other, rng.below(1 << 17))
+        for index in range(run):
+            data[position + index] = data[candidate + index]
+        if finish is not None and not finish(data):
+            continue
+        found = OriginModel(bytes(data))
+        if found.buckets.get(position) != [(other, candidate + between),
+                                           (tag, candidate)]:
+            continue
+        return data, attempt
+    raise CaseError("no block with a way-1 candidate at offset %d" % offset)
+
+
+def case_forward_way1():
+    rng = Prng(0x5EED000B)
+    blocks = []
+
+    # Bank 2, way 1, offset 17: a 32-byte match of which lookahead bytes 17
+    # and up come from the lookahead itself
+    for attempt in range(64):
+        block, tries = way1_block(rng, 512, 2, 17, 120, 32)
+        block = bytes(block)
+        alone = model.BlockModel(block)
+        faulty = CompareFaultModel(block, bank=2, way=1, distance=17, byte=22)
+        if faulty.beats != alone.beats:
+            break
+    else:
+        raise CaseError("lookahead compare of bank 2 way 1 never decides")
+    require_true_model(block, alone)
+    blocks.append(block)
+    print("  bank 2 way 1 at offset 17 decides a match through lookahead"
+          " byte 22 (content attempt %d)" % tries)
+
+    # Bank 0, way 1, offset 20 in group 8m, before line m is written: the
+    # true run ends at lookahead byte 25, where the stale window of the
+    # previous block holds the lookahead's byte
+    previous = b"Z" * 4096
+    position = 256
+
+    def stale_end(data):
+        if data[position + 5] == ord("Z"):
+            return False
+        data[position + 25] = ord("Z")
+        for index in range(26, 32):
+            data[position + index] = data[position - 20 + index]
+        return True
+
+    for attempt in range(64):
+        block, tries = way1_block(rng, 1024, 0, 20, position, 25, stale_end)
+        block = bytes(block)
+        alone = model.BlockModel(block)
+        faulty = WindowFaultModel(block, previous, bank=0, way=1, byte=25)
+        if faulty.beats != alone.beats:
+            break
+    else:
+        raise CaseError("stale window byte of bank 0 way 1 never decides")
+    require((position // 4) % 8 == 0, "position not in a group 8m")
+    require_true_model(block, alone)
+    blocks += [previous, block]
+    print("  bank 0 way 1 at offset 20 in group %d meets a stale window at"
+          " lookahead byte 25 (content attempt %d)" % (position // 4, tries))
+    return blocks
+
+
+def case_hash_carry():
+    rng = Prng(0x5EED000C)
+    blocks = []
+
+    # h[16:3] all ones, so that a carry into bit 3 reaches the tag (tag 5)
+    # or the bucket (tag 15). The copy sits at slot 2 and the repeat at slot
+    # 1, or the other way round.
+    for tag, first_slot, second_slot in ((5, 2, 1), (15, 2, 1), (9, 1, 0)):
+        for attempt in range(500):
+            data = bytearray(nonzero_bytes(rng, 256))
+            word = hash_word(rng.below(4), rng.below(model.BUCKETS), tag,
+                             0x3FFF << 3 | rng.below(8))
+            first = 4 * rng.between(10, 20) + first_slot
+            second = 4 * rng.between(30, 50) + second_slot
+            if (second // 4) % 8 == 1:
+                continue
+            tail = nonzero_bytes(rng, 8)
+            data[first:first + 12] = word + tail
+            data[second:second + 12] = word + tail
+            block = bytes(data)
+            traced = model.BlockModel(block, keep_trace=True)
+            if first not in traced.groups[first // 4].lookups:
+                continue
+            if second not in traced.groups[second // 4].lookups:
+                continue
+            alone = model.BlockModel(block)
+            faulty = HashCarryModel(block, slot=1, carry=8)
+            if faulty.beats != alone.beats:
+                break
+        else:
+            raise CaseError("hash carry at tag %d never decides" % tag)
+        blocks.append(block)
+        print("  tag %d: copy at %d, repeat at %d (content attempt %d)"
+              % (tag, first, second, attempt))
+    return blocks
+
+
+def case_block_bit():
+    rng = Prng(0x5EED000D)
+    short_size = 64
+    repeat = 104
+
+    for attempt in range(2000):
+        string = nonzero_bytes(rng, 4)
+        extension = nonzero_bytes(rng, 4)
+        bank, bucket, _ = model.hash_fields(string, 0)
+        row = bucket >> 2
+
+        # Block A: the string at 21, where it wins its bank, and as the last
+        # word, whose insert comes from the flush slot
+        short = bytearray(nonzero_bytes(rng, short_size))
+        short[21:25] = string
+        short[short_size - 4:] = string
+        if model.hash_fields(short, 20)[0] == bank:
+            continue
+
+        # Block B: the string at 21 loses its bank to 20, and recurs at a
+        # position that wins it
+        full = bytearray(nonzero_bytes(rng, 4096))
+        full[21:29] = string + extension
+        full[repeat:repeat + 8] = string + extension
+        for value in range(1, 256):
+            full[20] = value
+            if model.hash_fields(full, 20)[0] == bank:
+                break
+        else:
+            continue
+        short = bytes(short)
+        full = bytes(full)
+
+        first = model.BlockModel(short, keep_trace=True)
+        if first.groups[5].lookups.get(21, (None,))[0] != bank:
+            continue
+        late = {(lookup[0], lookup[1]) for group in first.groups[-2:]
+                for lookup in group.lookups.values()}
+        if (bank, bucket) not in late:
+            continue
+
+        second = model.BlockModel(full, keep_trace=True)
+        if (21, bank) not in second.groups[5].skipped:
+            continue
+        if second.groups[repeat // 4].lookups.get(repeat, (None,))[0] != bank:
+            continue
+        early = [lookup for group in second.groups[:2]
+                 for lookup in group.lookups.values()]
+        if any((entry[0], entry[1] >> 2) == (bank, row)
+               or (entry[0], entry[1]) in late for entry in early):
+            continue
+
+        # The stale row: an insert from A's flush slot lands after B's table
+        # is emptied and makes the whole row of A visible again
+        tables = model.new_tables()
+        model.BlockModel(short, tables=tables)
+        leaked = model.new_tables()
+        for lane in range(4):
+            leaked[bank][4 * row + lane] = list(tables[bank][4 * row + lane])
+        stale = model.BlockModel(full, tables=leaked)
+        if stale.beats == second.beats:
+            continue
+        print("  the string at 21 wins bank %d in the %d-byte block and loses"
+              " it in the next, the stale row gives %d a candidate"
+              " (content attempt %d)" % (bank, short_size, repeat, attempt))
+        return [short, full]
+    raise CaseError("no content found for the block bit conditions")
+
+
+def case_repeat_window():
+    rng = Prng(0x5EED000E)
+    blocks = []
+    position = 128
+    for offset in range(27, 31):
+        for attempt in range(200):
+            data = bytearray(nonzero_bytes(rng, 256))
+            for index in range(8):
+                data[64 + index] = data[64 - offset + index]
+            for index in range(8):
+                data[84 + index] = data[84 - 45 + index]
+            for index in range(32):
+                data[position + index] = data[position - offset + index]
+            data[position + 26] = 0
+            block = bytes(data)
+            traced = model.BlockModel(block, keep_trace=True)
+            tested = traced.groups[position // 4].tested
+            if tested[1] != offset or offset in (tested[0], tested[2]):
+                continue
+            faulty = TesterFaultModel(block, tester=1, byte=26, low=26,
+                                      high=30)
+            if faulty.beats != traced.beats:
+                break
+        else:
+            raise CaseError("Rep2 at offset %d never decides" % offset)
+        blocks.append(block)
+        print("  Rep2 %d tested by group %d with history %s (content attempt"
+              " %d)" % (offset, position // 4, tested, attempt))
+    return blocks
+
+
+def case_history_ring():
+    rng = Prng(0x5EED000F)
+    blocks = []
+    for first_group in (34, 66):
+        for attempt in range(500):
+            offset = rng.between(40, 90)
+            data = bytearray(nonzero_bytes(rng, 512))
+            start = 4 * first_group
+            for index in range(8):
+                data[start + index] = data[start - offset + index]
+
+            # The repeat in group 8m+5 is skipped by its bank, so only the
+            # offset history can find it
+            repeat = start + 13
+            for index in range(8):
+                data[repeat + index] = data[repeat - offset + index]
+            for value in range(1, 256):
+                data[repeat - 1] = value
+                if (model.hash_fields(data, repeat - 1)[0]
+                        == model.hash_fields(data, repeat)[0]):
+                    break
+            else:
+                continue
+            block = bytes(data)
+            traced = model.BlockModel(block, keep_trace=True)
+            sequence = traced.groups[first_group].sequence
+            if (sequence is None or sequence[0] != start
+                    or sequence[1].offset != offset or sequence[2] <= 3):
+                continue
+            groups = len(block) // 4
+            histories = [trace.history for trace in traced.groups[1:]]
+            histories.append(traced.history)
+            settled = all(len(set(histories[group - 5:group - 1])) == 1
+                          for group in range(groups - 6, groups)
+                          if group % 8 == 5)
+            if not settled:
+                continue
+            faulty = RingFaultModel(block)
+            if faulty.beats != traced.beats:
+                break
+        else:
+            raise CaseError("history of group %d never decides" % first_group)
+        blocks.append(block)
+        print("  offset %d committed in group %d, repeated at %d in group %d"
+              " (content attempt %d)" % (offset, first_group, repeat,
+                                         repeat // 4, attempt))
+    return blocks
+
+
 def case_regs_traffic():
     rng = Prng(0x5EED0008)
     return [mixed_block(rng, 4096) for _ in range(4)]
@@ -399,6 +858,11 @@ CASE_LIST = [
     ("short_blocks", case_short_blocks),
     ("zeros_runs", case_zeros_runs),
     ("bank_no_lookup", case_bank_no_lookup),
+    ("forward_way1", case_forward_way1),
+    ("hash_carry", case_hash_carry),
+    ("block_bit", case_block_bit),
+    ("repeat_window", case_repeat_window),
+    ("history_ring", case_history_ring),
     ("regs_traffic", case_regs_traffic),
     ("reset", case_reset),
 ]

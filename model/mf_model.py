@@ -149,6 +149,15 @@ class BlockModel:
         self.history = self.start_history
         self._run()
 
+    def _hash(self, position):
+        return hash_fields(self.data, position)
+
+    def _tested(self, group, history_after):
+        """History whose offsets the group tests."""
+        if group < HISTORY_DELAY:
+            return self.start_history
+        return history_after[group - HISTORY_DELAY]
+
     def _lookup(self, group):
         """Bank arbitration, hash lookup and insert for one group."""
         base = 4 * group
@@ -157,7 +166,7 @@ class BlockModel:
         for position in range(base, base + 4):
             if position + 3 >= self.size:
                 continue
-            bank, bucket, tag = hash_fields(self.data, position)
+            bank, bucket, tag = self._hash(position)
             if bank in won:
                 skipped.append((position, bank))
                 continue
@@ -226,10 +235,7 @@ class BlockModel:
             base = 4 * group
             hash_candidates, lookups, skipped = self._lookup(group)
 
-            if group < HISTORY_DELAY:
-                tested = self.start_history
-            else:
-                tested = history_after[group - HISTORY_DELAY]
+            tested = self._tested(group, history_after)
             trace = GroupTrace(group, tested, history)
             trace.lookups = lookups
             trace.skipped = skipped

@@ -637,6 +637,7 @@ module culiacan_mf_tb;
   int gap_percent = 0;
   int long_gap_percent = 0;
   int gap_left = 0;
+  int beat_spacing = 0;
   int stall_percent = 0;
   int long_stall_percent = 0;
   int stall_left = 0;
@@ -702,6 +703,8 @@ module culiacan_mf_tb;
         continue;
       if (s_axis_tvalid && !input_accepted)
         continue;
+      if (input_accepted && beat_spacing > 0)
+        gap_left = beat_spacing;
       if (gap_left > 0) begin
         gap_left--;
         hide_beat();
@@ -1465,6 +1468,9 @@ module culiacan_mf_tb;
       if (input_accepted) begin
         hide_beat();
         restart_edges = edges;
+        if (!droop_held && edges > READY_EDGE)
+          fail($sformatf("beat accepted %0d edges after the release of rst_n, expected at edge %0d",
+                         edges, READY_EDGE));
         break;
       end
       if (edges > (droop_held ? 10 * READY_EDGE : READY_EDGE)) begin
@@ -2112,18 +2118,23 @@ module culiacan_mf_tb;
   endtask
 
   // Each directed case ends with idle input, which gives the check of DR-5
-  // on its last block
+  // on its last block. The history ring case sends a beat every fifth
+  // cycle, so that each group's window slot comes after the commits of the
+  // groups up to three before it.
   task automatic run_directed();
-    string cases [0:6] = '{"dr1_stale_window", "dr2_repeat_far", "dr3_codes", "dr4_boundary",
-                           "short_blocks", "zeros_runs", "bank_no_lookup"};
+    string cases [0:11] = '{"dr1_stale_window", "dr2_repeat_far", "dr3_codes", "dr4_boundary",
+                            "short_blocks", "zeros_runs", "bank_no_lookup", "forward_way1",
+                            "hash_carry", "block_bit", "repeat_window", "history_ring"};
     int last;
     int edges;
     foreach (cases[i]) begin
       load_case(cases[i]);
       if (i == 0)
         power_up(0);
+      beat_spacing = cases[i] == "history_ring" ? 4 : 0;
       send_blocks(0, block_count);
-      wait_stream_done(20000 + 2 * in_count);
+      wait_stream_done(20000 + 6 * in_count);
+      beat_spacing = 0;
       last = block_count - 1;
       edges = int'(last_out_edge[last] - tlast_edge[last]);
       $display("case %s: m_seq_last %0d cycles after tlast of the last block", case_name, edges);
@@ -2193,6 +2204,35 @@ module culiacan_mf_tb;
                        status, 6 + 8 * (i % 3)));
       $display("alert held %0d, ending %0d cycles after the release: beat taken %0d edges after it",
                i < 3, 6 + 8 * (i % 3), restart_edges);
+      wait_stream_done(4000);
+      block = (block + 1) % (block_count - 1);
+    end
+
+    // Pulses late in the start-up, between edges 24 and 25 or 25 and 26
+    // after the release. The ready register would act on them at edge 27 or
+    // 28, before it first rises at edge 29, so they must leave no trace.
+    for (int i = 0; i < 2; i++) begin
+      align_to_cycle(i);
+      assert_rst_n(block);
+      #(RESET_CYCLES * period);
+      release_rst_n();
+      fork
+        check_stream_restart(1'b0);
+        begin
+          while (edge_count - rst_n_release_edge < longint'(24 + i))
+            wait_clk_drive();
+          #(0.3 * period - drive_delay);
+          droop_force = 1'b1;
+          #(0.4 * period);
+          droop_force = 1'b0;
+        end
+      join
+      read_status(status);
+      if (status[2:0] !== 3'b000)
+        fail($sformatf("STATUS reads %08h after an alert between edges %0d and %0d of the start-up",
+                       status, 24 + i, 25 + i));
+      $display("alert between edges %0d and %0d after the release: beat taken %0d edges after it",
+               24 + i, 25 + i, restart_edges);
       wait_stream_done(4000);
       block = (block + 1) % (block_count - 1);
     end
