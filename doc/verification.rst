@@ -42,6 +42,17 @@ case                   content
 ``bank_no_lookup``     a block with a string at byte 41, an all-zero block
                        that looks up in another bank, and a block where the
                        string loses its bank and recurs at byte 200
+``forward_way1``       bank 2's second way at offset 17 and 20 with a
+                       32-byte match through the lookahead, and a way-1
+                       candidate whose line is not yet written
+``hash_carry``         hash words whose partial products carry into the
+                       bank, bucket and tag fields of position 4g+1
+``block_bit``          a 64-byte block whose last insert rewrites a table
+                       row after the next block has started, and a block in
+                       which the old row must stay empty
+``repeat_window``      Rep2 at 27 to 30 with a zero lookahead byte at 26
+``history_ring``       a new Rep1 that the group five later must test, sent
+                       with one beat every fifth cycle
 ``regs_traffic``       4 blocks of 4 KB of mixed data
 ``reset``              4 blocks of 4 KB of mixed data
 =====================  ====================================================
@@ -106,11 +117,13 @@ run. It ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
      - The directed cases back to back, each ending with idle input, so that
        its last beat must leave within 14 cycles of ``tlast``.
      - the four ``dr`` cases, ``short_blocks``, ``zeros_runs``,
-       ``bank_no_lookup``
+       ``bank_no_lookup``, ``forward_way1``, ``hash_carry``, ``block_bit``,
+       ``repeat_window``, ``history_ring`` (the last with spaced beats)
    * - ``sensor``
      - Power-up with a false alert from random sensor controls, then ``rst_n``
        released on an odd and on an even ``clk`` edge, each followed by a
-       sample on every channel.
+       sample on every channel, and alert pulses in the last cycles of the
+       start-up, which must leave no trace.
      - ``short_blocks``
 
 Three runs print the figures that the specification's goals bound.
