@@ -1,12 +1,19 @@
-# Layout flow: floorplan and placement of every level on the stock flow
+# Layout flow of every level on the stock flow, from floorplan to GDS and
+# the partitions' hand-off views
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_THREADS ?= 8
 FLOW_VIEWER  ?= openroad
+FLOW_PYTHON  ?= python3
 FLOW_LEVELS  := mf_bank mf_seq culiacan_mf
 FLOW_BUILD   ?= build
-FLOW_SCRIPT_FILES := $(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl))
+# Scripts of the stages after placement count from the clock tree on, so
+# that a change to them leaves the placement standing.
+FLOW_ROUTE_SCRIPT_FILES := $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post.tcl grt_pre.tcl \
+  grt_hold.tcl check_grt.tcl drt_post.tcl final_pre.tcl report_final.tcl report_layout.tcl report_bumps.tcl \
+  gds_unique.py)
+FLOW_SCRIPT_FILES := $(filter-out $(FLOW_ROUTE_SCRIPT_FILES),$(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl)))
 
 include tools/pnr.mk
 
@@ -27,7 +34,9 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_SCRIPTS=$(abspath $(FLOW_DIR)/scripts) \
   FLOW_VIEWS=$(abspath $(FLOW_BUILD)) \
   FLOW_ROOT=$(abspath .) \
-  FLOW_OUT=$(abspath $(FLOW_BUILD)/$(1)/place) \
+  FLOW_OUT=$(abspath $(FLOW_BUILD)/$(1)/$(or $(3),place)) \
+  FLOW_TOP_VIEWS=$(FLOW_TOP_VIEWS) \
+  PNR_TREE_ARGS='$(PNR_TREE_ARGS)' \
   NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(or $(2),$(OPENROAD_EXE)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
@@ -38,10 +47,13 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_netlist = $(SYNTH_DIR.$(1))/$(TOP.$(1)).v
 flow_sdc     = $(SDC.$(1))
 
-# The top reads the partitions as abstracts
-FLOW_AFTER.culiacan_mf  = abstract-mf_bank abstract-mf_seq
-FLOW_INPUTS.culiacan_mf = $(foreach level,mf_bank mf_seq,$(FLOW_BUILD)/$(level)/abstract/$(level).lef \
-  $(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/abstract/$(level)_$(corner).lib)) \
+# The top reads the partitions' hand-off views. With FLOW_TOP_VIEWS set to
+# abstract it reads their placement abstracts instead, which lets the top
+# start before the partitions are routed, with estimated clock latencies.
+FLOW_TOP_VIEWS ?= views
+FLOW_AFTER.culiacan_mf  = $(FLOW_TOP_VIEWS)-mf_bank $(FLOW_TOP_VIEWS)-mf_seq
+FLOW_INPUTS.culiacan_mf = $(foreach level,mf_bank mf_seq,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level).lef \
+  $(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level)_$(corner).lib)) \
   $(wildcard views/mf_sensor/*.lef views/mf_sensor/*.lib)
 
 define flow_rules
@@ -104,6 +116,107 @@ $(FLOW_BUILD)/$(1)/abstract/$(1)_slow.lib $(FLOW_BUILD)/$(1)/abstract/$(1)_fast.
 abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1).lef
 endef
 $(foreach level,mf_bank mf_seq,$(eval $(call abstract_rules,$(level))))
+
+# Clock tree to GDS
+# Each stage runs in the stock flow's own results folder and starts from the
+# one before. The global route is judged before detailed routing (overflow
+# and slack, check_grt.tcl), and the final stage writes the hand-off files,
+# reports for every mode and corner and a picture into build/<level>/final.
+FLOW_MODES   := func shift
+FLOW_CORNERS := slow fast
+
+flow_final   = $(abspath $(FLOW_BUILD)/$(1)/final)
+flow_logs    = $(call flow_work,$(1))/logs/asap7/$(1)/base
+flow_reports = $(call flow_work,$(1))/reports/asap7/$(1)/base
+
+# A script of the flow in a session of its own: $(1) level, $(2) script,
+# $(3) log name, $(4) settings
+flow_run = $(call flow_make,$(1),,final) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/$(2)) \
+  RUN_LOG_NAME_STEM=$(3) $(4) > $(call flow_final,$(1))/$(3).log 2>&1 \
+  || { tail -n 30 $(call flow_final,$(1))/$(3).log; exit 1; }
+
+define final_rules
+$(FLOW_BUILD)/$(1)/stamps/route.sha256: FORCE
+	@$$(call stamp,$$@,,$(wildcard $(FLOW_ROUTE_SCRIPT_FILES)))
+
+$(call flow_results,$(1))/4_cts.odb: $(FLOW_BUILD)/$(1)/place/$(1).def $(FLOW_BUILD)/$(1)/stamps/route.sha256
+	@echo "clock tree of $(1)"
+	@rm -rf $(call flow_results,$(1))/[4-6]_* $(call flow_final,$(1))
+	@mkdir -p $(call flow_final,$(1))
+	$$(call flow_make,$(1),,final) do-cts > $(call flow_final,$(1))/cts.log 2>&1 \
+	  || { tail -n 30 $(call flow_final,$(1))/cts.log; exit 1; }
+
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb
+	@echo "global route of $(1)"
+	@rm -f $(call flow_results,$(1))/5_* $(call flow_results,$(1))/6_* $(call flow_reports,$(1))/congestion*.rpt
+	$$(call flow_make,$(1),,final) do-5_1_grt > $(call flow_final,$(1))/grt.log 2>&1 \
+	  || { tail -n 30 $(call flow_final,$(1))/grt.log; exit 1; }
+	$$(call flow_run,$(1),grt_hold.tcl,5_1_hold_shift,FLOW_MODE=shift FLOW_MODE_SDC=$(abspath constraints/$(1)_shift.sdc))
+
+$(call flow_final,$(1))/grt.txt: $(call flow_results,$(1))/5_1_grt.odb
+	@echo "global route check of $(1)"
+	$$(call flow_run,$(1),check_grt.tcl,5_1_check)
+
+$(call flow_results,$(1))/5_route.odb: $(call flow_final,$(1))/grt.txt
+	@echo "detailed route of $(1)"
+	@rm -f $(call flow_results,$(1))/5_[2-9]_* $(call flow_results,$(1))/5_route.* $(call flow_results,$(1))/6_*
+	$$(call flow_make,$(1),,final) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(call flow_final,$(1))/route.log 2>&1 || { tail -n 30 $(call flow_final,$(1))/route.log; exit 1; }
+
+$(call flow_final,$(1))/$(1).def: $(call flow_results,$(1))/5_route.odb
+	@echo "final of $(1)"
+	$$(call flow_make,$(1),,final) do-finish do-gds > $(call flow_final,$(1))/finish.log 2>&1 \
+	  || { tail -n 30 $(call flow_final,$(1))/finish.log; exit 1; }
+	$$(foreach mode,$(FLOW_MODES),$$(foreach corner,$(FLOW_CORNERS),\
+	  $$(call flow_run,$(1),report_final.tcl,6_9_report_$$(mode)_$$(corner),\
+	  FLOW_MODE=$$(mode) FLOW_CORNER=$$(corner) FLOW_MODE_SDC=$(abspath constraints/$(1)_$$(mode).sdc));))
+	$$(call flow_run,$(1),report_layout.tcl,6_9_report_layout)
+	$(if $(filter culiacan_mf,$(1)),$$(call flow_run,$(1),report_bumps.tcl,6_9_report_bumps))
+	cp $(call flow_results,$(1))/6_final.v $(call flow_final,$(1))/$(1).v
+	cp $(call flow_results,$(1))/6_final.spef $(call flow_final,$(1))/$(1).spef
+	$(FLOW_PYTHON) $(FLOW_DIR)/scripts/gds_unique.py $(call flow_results,$(1))/6_final.gds \
+	  $(call flow_final,$(1))/$(1).gds
+	cp $(call flow_results,$(1))/6_final.def $(call flow_final,$(1))/$(1).def
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(call flow_final,$(1)) \
+	  $$(call flow_make,$(1),$$(shell command -v $(FLOW_VIEWER)),final) run \
+	  RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/picture.tcl) RUN_LOG_NAME_STEM=6_9_picture \
+	  > $(call flow_final,$(1))/picture.log 2>&1 || { tail -n 30 $(call flow_final,$(1))/picture.log; exit 1; }
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(call flow_logs,$(1)) > $(call flow_final,$(1))/runtime.txt 2>&1
+	cat $(call flow_final,$(1))/layout.txt $(call flow_final,$(1))/grt.txt \
+	  $$(foreach mode,$(FLOW_MODES),$$(foreach corner,$(FLOW_CORNERS),$(call flow_final,$(1))/timing_$$(mode)_$$(corner).txt)) \
+	  > $(call flow_final,$(1))/summary.txt
+	@cat $(call flow_final,$(1))/summary.txt
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(call flow_results,$(1))/4_cts.odb
+grt-$(1): $(call flow_final,$(1))/grt.txt
+route-$(1): $(call flow_results,$(1))/5_route.odb
+final-$(1): $(call flow_final,$(1))/$(1).def
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call final_rules,$(level))))
+
+# Hand-off views of a routed partition: LEF abstract, and Liberty at the
+# slow, typical and fast corners, each written in a session of its own
+define view_rules
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(call flow_final,$(1))/$(1).def
+	@echo "views of $(1)"
+	@mkdir -p $(FLOW_BUILD)/$(1)/views
+	$$(foreach corner,slow typical fast,$$(call flow_make,$(1),,views) run \
+	  RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$(corner) \
+	  FLOW_CORNER=$$(corner) FLOW_ABSTRACT=$(abspath $(FLOW_BUILD)/$(1)/views) FLOW_ABSTRACT_STAGE=6_final \
+	  > $(FLOW_BUILD)/$(1)/views/$$(corner).log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/$(1)/views/$$(corner).log; exit 1; };)
+
+$(foreach corner,slow typical fast,$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib): $(FLOW_BUILD)/$(1)/views/$(1).lef
+
+.PHONY: views-$(1)
+views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
+endef
+$(foreach level,mf_bank mf_seq,$(eval $(call view_rules,$(level))))
+
+.PHONY: final views
+final: $(addprefix final-,$(FLOW_LEVELS))
+views: views-mf_bank views-mf_seq
 
 .PHONY: floorplan place check-floorplan
 floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))

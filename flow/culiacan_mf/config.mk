@@ -1,4 +1,4 @@
-# Layout settings of the top level, with the partitions as abstracts
+# Layout settings of the top level, with the partitions as blocks
 
 export PLATFORM    = asap7
 export DESIGN_NAME = culiacan_mf
@@ -10,17 +10,18 @@ export SDC_FILE            = $(FLOW_SDC)
 export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
-export ADDITIONAL_LEFS = $(FLOW_VIEWS)/mf_bank/abstract/mf_bank.lef \
-                         $(FLOW_VIEWS)/mf_seq/abstract/mf_seq.lef \
+# The partitions come as their hand-off views (FLOW_TOP_VIEWS = views) or
+# as placement abstracts (abstract).
+PARTITION_VIEWS = $(foreach level,mf_bank mf_seq,$(FLOW_VIEWS)/$(level)/$(FLOW_TOP_VIEWS)/$(level))
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS)) \
                          $(FLOW_ROOT)/views/mf_sensor/mf_sensor.lef
-export ADDITIONAL_LIBS = $(FLOW_VIEWS)/mf_bank/abstract/mf_bank_slow.lib \
-                         $(FLOW_VIEWS)/mf_seq/abstract/mf_seq_slow.lib \
+export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(PARTITION_VIEWS)) \
                          $(FLOW_ROOT)/views/mf_sensor/mf_sensor_ss.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
-                         $(FLOW_VIEWS)/mf_bank/abstract/mf_bank_fast.lib \
-                         $(FLOW_VIEWS)/mf_seq/abstract/mf_seq_fast.lib \
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITION_VIEWS)) \
                          $(FLOW_ROOT)/views/mf_sensor/mf_sensor_ff.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(addsuffix _typical.lib,$(PARTITION_VIEWS)) \
+                           $(FLOW_ROOT)/views/mf_sensor/mf_sensor_tt.lib
 
 # Floorplan
 # Die 490.05 x 250.02 um: 9075 sites by 926 rows. Rows keep 4 um from every
@@ -51,3 +52,51 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The tree counts each partition's own insertion delay from its view, so
+# that the partitions' registers and the top's see the clock together, and
+# clk and axil_clk are built to the same latency because their crossings
+# are timed. The skew limit is that of the partitions.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SKEW_LIMIT         = 30
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_TREE_ARGS)
+export CTS_BALANCE_CLOCKS     = axil_clk:clk
+export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
+
+# Timing repair
+# The test controls are constant in every mode, and their nets get their
+# slew repaired apart, after the global route.
+export TEST_CONTROL_PORTS = scan_en scan_mode
+# The clk tree extracts about 20 ps faster at the fast corner than it is
+# estimated, while the delay buffers on axil_clk do not, so the crossings
+# from clk into axil_clk carry 20 ps of hold uncertainty on top of the
+# specification's 8 ps.
+export HOLD_SLACK_MARGIN            = 10
+export CTS_BALANCE_HOLD_UNCERTAINTY = 28
+
+# Global route
+# As in the partitions, a tenth of each layer is held back from the global
+# router, and the global route is judged before detailed routing.
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt_pre.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.10
+export GRT_BLOCK_REACH          = 5.0
+export GRT_SETUP_FLOOR          = -25
+export GRT_HOLD_FLOOR           = 0
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_post.tcl
+
+# Finishing
+# The partitions' own GDS is merged in. The kit's memories inside them and
+# the sensor, a black box, have no layout.
+export ADDITIONAL_GDS        = $(foreach level,mf_bank mf_seq,$(FLOW_VIEWS)/$(level)/final/$(level).gds)
+export GDS_ALLOW_EMPTY       = fake.*|mf_sensor
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_pre.tcl
+
+# Bumps for the static drop analysis: a 40 um array with 16 um pads, one
+# site over the sensor's centre (report_bumps.tcl)
+export BUMP_PITCH = 40
+export BUMP_PAD   = 16

@@ -16,6 +16,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # Outline 181.008 x 95.04 um: 3352 sites by 352 rows. The core keeps
@@ -45,3 +46,44 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The memories' clock pins stay on the clock net, and the tree builder
+# balances them with the registers, which cts_post.tcl checks. A skew limit
+# of 30 ps keeps every port register within the sign-off tolerance of the
+# mean arrival.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SKEW_LIMIT         = 30
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_TREE_ARGS)
+
+# Timing repair
+# The test controls are constant in every mode, and their nets get their
+# slew repaired apart, after the global route.
+export TEST_CONTROL_PORTS = scan_en scan_mode
+# 10 ps of hold margin covers the difference between the block alone and
+# the flat design, and between the flow's extraction and sign-off's.
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# A tenth of each layer is held back from the global router, against the
+# platform's quarter, which left overflow at the mouths of the macro
+# channels where the detailed router closes with free tracks.
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt_pre.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.10
+
+# The global route is judged before detailed routing: no overflow farther
+# than 5 um from the edges of macros and partitions, setup within 25 ps of
+# met (detailed routing has gained 20 to 45 ps on this kit) and hold met, at
+# both corners. Slacks in ps.
+export GRT_BLOCK_REACH = 5.0
+export GRT_SETUP_FLOOR = -25
+export GRT_HOLD_FLOOR  = 0
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_post.tcl
+
+# Finishing
+# The kit's memories have no layout.
+export GDS_ALLOW_EMPTY = fake.*

@@ -14,6 +14,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # Outline 100.008 x 230.04 um: 1852 sites by 852 rows. The core keeps
@@ -30,8 +31,11 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
 # Pins
+# The west pins share the top's spine height of 48.06 um, centred on the
+# partition, with alternate M4 and M6 tracks.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/seq_pins.tcl
-export IO_PLACER_H          = M4
+export SPINE_HEIGHT         = 48.06
+export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5
 
 # Scan
@@ -43,3 +47,44 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The memories' clock pins stay on the clock net, and the tree builder
+# balances them with the registers, which cts_post.tcl checks. A skew limit
+# of 30 ps keeps every port register within the sign-off tolerance of the
+# mean arrival.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SKEW_LIMIT         = 30
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_TREE_ARGS)
+
+# Timing repair
+# The test controls are constant in every mode, and their nets get their
+# slew repaired apart, after the global route.
+export TEST_CONTROL_PORTS = scan_en scan_mode
+# 10 ps of hold margin covers the difference between the block alone and
+# the flat design, and between the flow's extraction and sign-off's.
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# A tenth of each layer is held back from the global router, against the
+# platform's quarter, which left overflow at the mouths of the macro
+# channels where the detailed router closes with free tracks.
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt_pre.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.10
+
+# The global route is judged before detailed routing: no overflow farther
+# than 5 um from the edges of macros and partitions, setup within 25 ps of
+# met (detailed routing has gained 20 to 45 ps on this kit) and hold met, at
+# both corners. Slacks in ps.
+export GRT_BLOCK_REACH = 5.0
+export GRT_SETUP_FLOOR = -25
+export GRT_HOLD_FLOOR  = 0
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_post.tcl
+
+# Finishing
+# The kit's memories have no layout.
+export GDS_ALLOW_EMPTY = fake.*

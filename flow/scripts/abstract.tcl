@@ -1,4 +1,4 @@
-# Abstract of a placed partition: LEF, and Liberty at one corner
+# Abstract of a partition, placed or routed: LEF, and Liberty at one corner
 
 set level $::env(DESIGN_NAME)
 set corner $::env(FLOW_CORNER)
@@ -25,8 +25,15 @@ close $source
 close $sdc
 read_sdc $out/${level}_$corner.sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed partition is timed on its extracted wires and its built tree
+set spef $::env(RESULTS_DIR)/$::env(FLOW_ABSTRACT_STAGE).spef
+if {[file exists $spef]} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 if {$corner eq "slow"} {

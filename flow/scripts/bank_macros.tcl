@@ -45,9 +45,14 @@ place_macro_at $window(0,odd) $west_odd_x $window_y R0
 place_macro_at $window(1,even) $east_even_x $window_y MY
 place_macro_at $window(1,odd) [expr {$core_x1 - $window_width}] $window_y R0
 
-# Hash ways back to back with the inner window macros, facing each other
-set table0_x [snap_up [expr {$west_odd_x + $window_width}] $core_x0 $site_width]
-set table1_x [snap_down [expr {$east_even_x - $table_width}] $core_x0 $site_width]
+# Hash ways back to back with the inner window macros, facing each other.
+# Abutted, the hash macros' M4 supply bars break the spacing to the window
+# macros' obstructions. A gap of eight sites (0.432 um) clears them and is a
+# whole number of M3 and M5 pitches, so the vertical tracks still meet the
+# hash macros' small pins.
+set back_gap [expr {8 * $site_width}]
+set table0_x [snap_up [expr {$west_odd_x + $window_width + $back_gap}] $core_x0 $site_width]
+set table1_x [snap_down [expr {$east_even_x - $table_width - $back_gap}] $core_x0 $site_width]
 place_macro_at $table(0) $table0_x $table_y MY
 place_macro_at $table(1) $table1_x $table_y R0
 

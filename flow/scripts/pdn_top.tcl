@@ -42,7 +42,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 stripes meet the M7 straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mf_bank mf_seq}
+# The top's own stripes stop 1 um short of them. Where its M6 stripes ran up
+# to the edge, their line ends hemmed in the wires to u_seq's M6 pins.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mf_bank mf_seq} \
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Sensor supply

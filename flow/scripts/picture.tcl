@@ -1,4 +1,4 @@
-# Layout picture of the placed design, small enough for the documents
+# Layout picture of a placed or routed design, small enough for the documents
 
 set level $::env(DESIGN_NAME)
 set out $::env(FLOW_OUT)
@@ -10,6 +10,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $out/$level.def
 
+# Fill, decap and tap cells would cover every row, so the picture leaves
+# them out. The session writes no database.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 proc draw_picture {file} {
   set box [[ord::get_db_block] getBBox]
   set size [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
@@ -20,6 +28,8 @@ proc draw_picture {file} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  # Cells far smaller than a pixel show only when highlighted
+  select -type Inst -name * -highlight 0
   save_image -resolution [expr {$size / 900.0}] $file
 }
 

@@ -24,6 +24,13 @@ foreach name [port_names *] {
   }
 }
 
-set region [format %.3f-%.3f [expr {$band_y0 + 2.0}] [expr {$band_y1 - 2.0}]]
-set_io_pin_constraint -pin_names $west_ports -region left:$region
-set_io_pin_constraint -pin_names $east_ports -region right:$region
+# At the top the partition is centred on the spine, and its west pins stay
+# within the spine's height, where the top's wires arrive. Below it the
+# channel to the banks is too narrow for them.
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+set spine_y0 [expr {($die_y0 + $die_y1 - $::env(SPINE_HEIGHT)) / 2}]
+set spine_y1 [expr {$spine_y0 + $::env(SPINE_HEIGHT)}]
+set west_region [format %.3f-%.3f [expr {max($band_y0, $spine_y0) + 2.0}] [expr {min($band_y1, $spine_y1) - 2.0}]]
+set east_region [format %.3f-%.3f [expr {$band_y0 + 2.0}] [expr {$band_y1 - 2.0}]]
+set_io_pin_constraint -pin_names $west_ports -region left:$west_region
+set_io_pin_constraint -pin_names $east_ports -region right:$east_region

@@ -32,10 +32,18 @@ set west_x [snap_up [expr {$core_x0 + 1.0}] $core_x0 $site_width]
 set south_y [snap_down [expr {($die_y0 + $die_y1 - 2 * $bank_height - $spine) / 2}] $core_y0 $row_height]
 set north_y [expr {$south_y + $bank_height + $spine}]
 set east_x [expr {$west_x + $bank_width + $channel}]
-set seq_x [expr {$east_x + $bank_width + $channel}]
 set seq_y [snap_down [expr {$south_y + ($bank_height * 2 + $spine - $seq_height) / 2}] $core_y0 $row_height]
-if {$seq_x + $seq_width > $core_x1} {
-  error "the partitions need [format %.3f [expr {$seq_x + $seq_width - $core_x1}]] um more width"
+
+# u_seq keeps a column of rows between itself and the east edge for the
+# output stream's port buffers, which would otherwise sit in the south
+# margin and send all 79 wires along the edge. The channel west of u_seq,
+# which carries no wires along it, takes what is left.
+set port_column 3.0
+set seq_x [snap_down [expr {$core_x1 - $::env(MACRO_ROWS_HALO_X) - $port_column - $seq_width}] \
+  $core_x0 $site_width]
+set seq_channel [expr {$seq_x - $east_x - $bank_width}]
+if {$seq_channel < 2.0} {
+  error "the partitions need [format %.3f [expr {2.0 - $seq_channel}]] um more width"
 }
 
 # The south row is mirrored about x, so every bank turns its pins to the spine
@@ -52,5 +60,5 @@ set sensor_x [expr {$west_x + $bank_width + ($channel - $sensor_width) / 2}]
 set sensor_y [expr {$south_y + $bank_height + ($spine - $sensor_height) / 2}]
 place_macro_at $sensor [snap_up $sensor_x $core_x0 $site_width] [snap_up $sensor_y $core_y0 $row_height] R0
 
-puts [format "spine %.2f um from %.3f to %.3f, channels %.3f um" \
-  $spine [expr {$south_y + $bank_height}] $north_y $channel]
+puts [format "spine %.2f um from %.3f to %.3f, channels %.3f and %.3f um" \
+  $spine [expr {$south_y + $bank_height}] $north_y $channel $seq_channel]

@@ -65,14 +65,15 @@ proc master_size {inst} {
 }
 
 # Place a macro with the lower left corner of its oriented outline at x y
-# (microns), snapped down onto the site and row grid, and fix it there.
+# (microns), snapped down onto the site and row grid, and fix it there. The
+# placer then moves it by less than a track so that its pins lie on the
+# tracks of their layers, without which the router finds no access to them.
 proc place_macro_at {inst x y orient} {
   lassign [core_box] core_x core_y
   lassign [row_pitch] site_width row_height
   set x [snap_down $x $core_x $site_width]
   set y [snap_down $y $core_y $row_height]
-  $inst setOrient $orient
-  $inst setLocation [to_dbu $x] [to_dbu $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "macro %-48s %-4s at %8.3f %8.3f to %8.3f %8.3f" [$inst getName] \
@@ -134,4 +135,19 @@ proc soft_blockage {x0 y0 x1 y1} {
 proc inst_box {inst} {
   set box [$inst getBBox]
   return [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+
+# Extra hold uncertainty on the paths from a clock into one whose tree was
+# built to its latency with delay buffers (CTS_BALANCE_CLOCKS). The estimate
+# prices the tree's wires slower than they extract, and the buffers do not
+# move with it, so these crossings lose hold after routing.
+proc balanced_clock_hold_uncertainty {} {
+  if {![info exists ::env(CTS_BALANCE_CLOCKS)]} {
+    return
+  }
+  foreach pair $::env(CTS_BALANCE_CLOCKS) {
+    lassign [split $pair :] early late
+    set_clock_uncertainty -hold $::env(CTS_BALANCE_HOLD_UNCERTAINTY) \
+      -from [get_clocks $late] -to [get_clocks $early]
+  }
 }

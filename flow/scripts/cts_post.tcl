@@ -1,0 +1,111 @@
+# After the clock tree: constraints again, memory clocks checked, setup and
+# hold repair
+
+source $::env(FLOW_SCRIPTS)/util.tcl
+
+# Constraints again
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean latency of a clock at its own registers, late at the slow corner.
+# Macros, clock gates and registers that drive a clock are left out.
+proc mean_latency {clock} {
+  set latencies {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set cell [get_property $pin instance]
+    set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+    if {$master eq "NULL" || [$master getType] eq "BLOCK" || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set drives_clock 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set drives_clock 1
+      }
+    }
+    if {!$drives_clock} {
+      lappend latencies [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# Clocks built to a common latency
+# The tree builder balances each clock on its own. For each pair early:late
+# in CTS_BALANCE_CLOCKS, buffers go one at a time onto the early clock's
+# port net until it lags the other clock's registers by less than half a
+# buffer. They are kept from later repairs. The estimate prices the clock
+# trunks slower than they extract once routed, so the late clock comes out
+# ahead of the chain by a few tens of ps, and the crossings into the early
+# clock get extra hold uncertainty.
+if {[info exists ::env(CTS_BALANCE_CLOCKS)]} {
+  foreach pair $::env(CTS_BALANCE_CLOCKS) {
+    lassign [split $pair :] early late
+    set port [lindex [get_property [get_clocks $early] sources] 0]
+    set target [mean_latency $late]
+    set gap [expr {$target - [mean_latency $early]}]
+    set step 0.0
+    set chain 0
+    while {$gap > $step / 2.0} {
+      if {$chain >= 40} {
+        error "clock $early is still [format %.1f $gap] ps ahead of $late after $chain buffers"
+      }
+      set buffer [insert_buffer -net [get_name [get_nets -of_objects $port]] \
+        -buffer_cell $::env(CTS_DELAY_BUFFER) \
+        -buffer_name ${early}_delay -net_name ${early}_delay]
+      set_dont_touch $buffer
+      incr chain
+      estimate_parasitics -placement
+      set left [expr {$target - [mean_latency $early]}]
+      set step [expr {$gap - $left}]
+      set gap $left
+    }
+    puts [format "clock balance: %d buffers on %s, %.1f ps from %s" $chain $early $gap $late]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  balanced_clock_hold_uncertainty
+}
+
+# Memory clock pins on the register tree
+# A memory clocked apart from its registers costs hold buffers at every
+# input, or setup at its outputs. Each memory's clock must arrive within the
+# registers' own spread, widened by the tree's skew limit.
+set register_arrivals {}
+set memory_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property $pin instance]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[get_property $cell is_memory]} {
+    lappend memory_arrivals [get_full_name $pin] $arrival
+  } elseif {![string match ICG* [get_property $cell ref_name]]} {
+    lappend register_arrivals $arrival
+  }
+}
+if {[llength $memory_arrivals]} {
+  set early [expr {[tcl::mathfunc::min {*}$register_arrivals] - $::env(CTS_SKEW_LIMIT)}]
+  set late [expr {[tcl::mathfunc::max {*}$register_arrivals] + $::env(CTS_SKEW_LIMIT)}]
+  puts [format "clock tree: registers from %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
+  foreach {name arrival} $memory_arrivals {
+    puts [format "clock tree: memory clock %s at %.1f ps" $name $arrival]
+    if {$arrival < $early || $arrival > $late} {
+      error [format "memory clock %s at %.1f ps lies off the register tree (%.1f to %.1f ps)" \
+        $name $arrival $early $late]
+    }
+  }
+}
+
+puts "before repair: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Setup and hold repair, both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "after repair: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
