@@ -14,10 +14,14 @@ model = ["models/fakeregfile_128x64.v"]
 # The sensor stands in the rest of the top, which the testbench runs
 [[macro]]
 name = "mf_sensor"
+lef = "views/mf_sensor/mf_sensor.lef"
+lib = { slow = "views/mf_sensor/mf_sensor_ss.lib", typical = "views/mf_sensor/mf_sensor_tt.lib", fast = "views/mf_sensor/mf_sensor_ff.lib" }
 model = ["views/mf_sensor/mf_sensor.v"]
 
 [files]
 synth = "build/mf_bank/synth/mf_bank.v"
+def = "build/mf_bank/final/mf_bank.def"
+gds = "build/mf_bank/final/mf_bank.gds"
 
 # Timing modes
 [[mode]]

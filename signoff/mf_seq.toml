@@ -14,10 +14,14 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "mf_sensor"
+lef = "views/mf_sensor/mf_sensor.lef"
+lib = { slow = "views/mf_sensor/mf_sensor_ss.lib", typical = "views/mf_sensor/mf_sensor_tt.lib", fast = "views/mf_sensor/mf_sensor_ff.lib" }
 model = ["views/mf_sensor/mf_sensor.v"]
 
 [files]
 synth = "build/mf_seq/synth/mf_seq.v"
+def = "build/mf_seq/final/mf_seq.def"
+gds = "build/mf_seq/final/mf_seq.gds"
 
 # Timing modes
 [[mode]]
@@ -53,3 +57,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# The match length never exceeds 32, so the upper bits of its 13-bit record
+# field are zero, and bit 39 of the record is reserved as zero
+[[allow]]
+what = "constant_output"
+names = ["m_seq_rec[19]", "m_seq_rec[20]", "m_seq_rec[21]", "m_seq_rec[22]", "m_seq_rec[23]", "m_seq_rec[24]", "m_seq_rec[25]", "m_seq_rec[39]"]
+reason = "match length is at most 32, so record bits 25:19 are zero, and bit 39 is reserved as zero"
