@@ -314,6 +314,13 @@ module culiacan_mf (
   );
 
   // Sequence partition
+  // Record bits 25:19 (match length above 32) and 39 (reserved) are zero.
+  // They are tied here, since the partition's timing view has no arc to a
+  // constant output and the top's ports would stay unconstrained.
+  wire [39:0] seq_rec;
+
+  assign m_seq_rec = {1'b0, seq_rec[38:26], 7'd0, seq_rec[18:0]};
+
   mf_seq u_seq (
     .clk             (clk),
     .rst_n           (seq_rst_n),
@@ -352,7 +359,7 @@ module culiacan_mf (
     .m_seq_lit_data  (m_seq_lit_data),
     .m_seq_lit_count (m_seq_lit_count),
     .m_seq_rec_valid (m_seq_rec_valid),
-    .m_seq_rec       (m_seq_rec),
+    .m_seq_rec       (seq_rec),
     .m_seq_last      (m_seq_last)
   );
 

@@ -53,3 +53,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# The match length never exceeds 32, so the upper bits of its 13-bit record
+# field are zero, and bit 39 of the record is reserved as zero. The top ties
+# them itself.
+[[allow]]
+what = "constant_output"
+names = ["m_seq_rec[19]", "m_seq_rec[20]", "m_seq_rec[21]", "m_seq_rec[22]", "m_seq_rec[23]", "m_seq_rec[24]", "m_seq_rec[25]", "m_seq_rec[39]"]
+reason = "match length is at most 32, so record bits 25:19 are zero, and bit 39 is reserved as zero"
