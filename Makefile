@@ -10,6 +10,7 @@ HASH_WAYS ?= 2
 THREADS   ?= 8
 
 include tools/tools.mk
+include scripts/own/own.mk
 
 FLOW_HOME       ?= /opt/orfs/flow
 SIGNOFF         ?= signoff

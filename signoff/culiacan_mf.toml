@@ -11,12 +11,18 @@ model = ["models/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-# Hardened partitions
+# Hardened partitions, as their own layouts wrote them
 [[macro]]
 name = "mf_bank"
+lef = "build/mf_bank/views/mf_bank.lef"
+gds = "build/mf_bank/final/mf_bank.gds"
+lib = { slow = "build/mf_bank/views/mf_bank_slow.lib", typical = "build/mf_bank/views/mf_bank_typical.lib", fast = "build/mf_bank/views/mf_bank_fast.lib" }
 
 [[macro]]
 name = "mf_seq"
+lef = "build/mf_seq/views/mf_seq.lef"
+gds = "build/mf_seq/final/mf_seq.gds"
+lib = { slow = "build/mf_seq/views/mf_seq_slow.lib", typical = "build/mf_seq/views/mf_seq_typical.lib", fast = "build/mf_seq/views/mf_seq_fast.lib" }
 
 # Thermal and droop sensor, a black box
 [[macro]]
@@ -27,6 +33,8 @@ model = ["views/mf_sensor/mf_sensor.v"]
 
 [files]
 synth = "build/culiacan_mf/synth/culiacan_mf.v"
+def = "build/culiacan_mf/final/culiacan_mf.def"
+gds = "build/culiacan_mf/final/culiacan_mf.gds"
 
 # Timing modes
 [[mode]]

@@ -6,6 +6,7 @@ module xcheck_tb;
   localparam int BLOCKS = 3;
   localparam int BLOCK_BEATS [BLOCKS] = '{48, 160, 96};
   localparam int CYCLE_LIMIT = 3000;
+  localparam real TIME_LIMIT = 4000.0;
   localparam int AXIL_TIMEOUT = 64;
 
   logic        clk = 1'b0;
@@ -277,6 +278,13 @@ module xcheck_tb;
     end
     repeat (50) @(posedge clk);
     finish_run();
+  end
+
+  initial begin
+    #(TIME_LIMIT);
+    $display("FAIL xcheck: no end after %.0f ns", TIME_LIMIT);
+    $error("XCHECK FAIL: time-out");
+    $finish;
   end
 
   task automatic finish_run();

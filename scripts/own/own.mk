@@ -1,0 +1,187 @@
+# Checks of our own beside the sign-off command
+
+include tools/sim_checks.mk
+
+FLOW_HOME   ?= /opt/orfs/flow
+OWN_OUT     := build/own
+OWN_SCRIPTS := scripts/own
+OWN_THREADS ?= 4
+OWN_PYTHON  ?= python3
+OWN_OPENROAD ?= openroad
+OWN_STA     ?= sta
+
+OWN_KIT     := $(FLOW_HOME)/platforms/asap7
+OWN_KIT_LIB := $(OWN_KIT)/lib/NLDM
+OWN_KIT_LEF := $(OWN_KIT)/lef
+OWN_CELLS   := $(OWN_OUT)/cells
+
+OWN_PARTITIONS := mf_bank mf_seq
+OWN_TOP        := culiacan_mf
+OWN_MODES      := func shift
+OWN_CORNERS    := slow fast
+OWN_KIT_CORNER.slow := SS
+OWN_KIT_CORNER.fast := FF
+OWN_SENSOR_VIEW.slow := views/mf_sensor/mf_sensor_ss.lib
+OWN_SENSOR_VIEW.fast := views/mf_sensor/mf_sensor_ff.lib
+
+OWN_MODELS.mf_bank      := models/fakeram7_64x256.v models/fakeregfile_128x64.v
+OWN_MODELS.mf_seq       := models/fakeram7_64x256.v
+OWN_MODELS.culiacan_mf  := tb/mf_sensor_pkg.sv views/mf_sensor/mf_sensor.v \
+  models/fakeram7_64x256.v models/fakeregfile_128x64.v
+OWN_SCAN_CLOCKS.mf_bank      := clk
+OWN_SCAN_CLOCKS.mf_seq       := clk
+OWN_SCAN_CLOCKS.culiacan_mf  := clk axil_clk
+
+own_kit_libs = $(foreach vt,RVT LVT SLVT,\
+  $(OWN_KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(OWN_KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(OWN_KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(OWN_KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(OWN_KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+OWN_MACRO_LIBS := $(OWN_KIT_LIB)/fakeram7_64x256.lib $(OWN_KIT_LIB)/fakeregfile_128x64.lib
+OWN_LEFS := $(OWN_KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(OWN_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(OWN_KIT_LEF)/fakeram7_64x256.lef $(OWN_KIT_LEF)/fakeregfile_128x64.lef
+
+# Layout of each level
+# The sign-off run's export comes first, then the flow's routed result, and
+# the placed one until either exists. OWN_FROM (signoff, final or place)
+# picks one for every level.
+# OWN_SIGNOFF.LEVEL names another output folder of the sign-off command.
+OWN_FROM ?=
+own_signoff = $(or $(OWN_SIGNOFF.$(1)),build/signoff/$(1))
+own_pick = $(firstword $(wildcard $(1)) $(lastword $(1)))
+own_candidates = $(if $(filter signoff,$(OWN_FROM)),$(call own_signoff,$(1))/layout/final.$(2),\
+  $(if $(filter final,$(OWN_FROM)),build/$(1)/final/$(1).$(2),\
+  $(if $(filter place,$(OWN_FROM)),build/$(1)/place/$(1).$(2),\
+  $(call own_signoff,$(1))/layout/final.$(2) build/$(1)/final/$(1).$(2) build/$(1)/place/$(1).$(2))))
+own_netlist = $(call own_pick,$(call own_candidates,$(1),v))
+own_def     = $(call own_pick,$(call own_candidates,$(1),def))
+# Parasitics that belong to the chosen netlist, or nothing
+own_spef = $(firstword $(wildcard $(if $(findstring /layout/final.v,$(call own_netlist,$(1))),\
+  $(call own_signoff,$(1))/parasitics/$(2).spef,\
+  $(if $(findstring /final/,$(call own_netlist,$(1))),build/$(1)/final/$(1).spef))))
+# Liberty view of a partition for the top's own timing
+own_view = $(call own_pick,build/$(1)/views/$(1)_$(2).lib build/$(1)/abstract/$(1)_$(2).lib)
+own_lef  = $(call own_pick,build/$(1)/views/$(1).lef build/$(1)/abstract/$(1).lef)
+
+.PHONY: own own-scan own-xcheck own-layout own-loop own-skew own-flat own-cells
+
+own: own-scan own-xcheck own-layout own-loop own-skew own-flat
+
+# Run-time copy of the kit's cell models for every threshold
+own-cells:
+	@$(OWN_PYTHON) $(OWN_SCRIPTS)/cell_models.py --kit $(OWN_KIT)/verilog/stdcell --out $(OWN_CELLS)
+
+# Scan shift through every chain, at each partition and on the assembled top
+define own_scan_rules
+.PHONY: own-scan-$(1)
+own-scan-$(1): own-cells
+	@mkdir -p $(OWN_OUT)/scan/$(1)
+	@echo "scan shift of $(1) from $(call own_netlist,$(1))"
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/scan_check.py --level $(1) --netlist $(call own_netlist,$(1)) \
+	  $(if $(filter $(OWN_TOP),$(1)),$(foreach partition,$(OWN_PARTITIONS),--partition $(partition)=$(call own_netlist,$(partition)))) \
+	  --clocks $(OWN_SCAN_CLOCKS.$(1)) --cells $(OWN_CELLS) --models $(OWN_MODELS.$(1)) \
+	  --bench tb/scan/scan_tb.sv --out $(OWN_OUT)/scan/$(1) \
+	  --simulate '$(OWN_SIM_NETLIST)' 2>&1 | tee $(OWN_OUT)/scan/$(1).log
+endef
+$(foreach level,$(OWN_PARTITIONS) $(OWN_TOP),$(eval $(call own_scan_rules,$(level))))
+
+own-scan: $(addprefix own-scan-,$(OWN_PARTITIONS) $(OWN_TOP))
+
+# Four-state start of the top: RTL, synthesized and layout netlists
+OWN_RTL := $(sort $(wildcard rtl/*.v))
+OWN_XCHECK_FILES.rtl := tb/mf_sensor_pkg.sv views/mf_sensor/mf_sensor.v \
+  models/asap7_cells.v models/fakeram7_64x256.v models/fakeregfile_128x64.v $(OWN_RTL)
+OWN_XCHECK_NETLISTS.synth := $(foreach level,$(OWN_PARTITIONS) $(OWN_TOP),build/$(level)/synth/$(level).v)
+OWN_XCHECK_NETLISTS.layout := $(foreach level,$(OWN_PARTITIONS) $(OWN_TOP),$(call own_netlist,$(level)))
+
+.PHONY: own-xcheck-rtl
+own-xcheck-rtl:
+	@mkdir -p $(OWN_OUT)/xcheck/rtl
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/run_bench.py --name "xcheck rtl" --top xcheck_tb \
+	  --files $(OWN_XCHECK_FILES.rtl) tb/xcheck/xcheck_tb.sv --expect "XCHECK PASS" \
+	  --out $(OWN_OUT)/xcheck/rtl --simulate '$(OWN_SIM_RTL)' 2>&1 | tee $(OWN_OUT)/xcheck/rtl.log
+
+define own_xcheck_rules
+.PHONY: own-xcheck-$(1)
+own-xcheck-$(1): own-cells
+	@mkdir -p $(OWN_OUT)/xcheck/$(1)
+	@echo "four-state start of $(OWN_XCHECK_NETLISTS.$(1))"
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/run_bench.py --name "xcheck $(1)" --top xcheck_tb \
+	  --files $$(wildcard $(OWN_CELLS)/*.v) $(OWN_MODELS.$(OWN_TOP)) $(OWN_XCHECK_NETLISTS.$(1)) \
+	  tb/xcheck/xcheck_tb.sv --expect "XCHECK PASS" \
+	  --out $(OWN_OUT)/xcheck/$(1) --simulate '$(OWN_SIM_NETLIST)' 2>&1 | tee $(OWN_OUT)/xcheck/$(1).log
+endef
+$(foreach stage,synth layout,$(eval $(call own_xcheck_rules,$(stage))))
+
+own-xcheck: own-xcheck-rtl own-xcheck-synth own-xcheck-layout
+
+# Floorplan targets on each level's layout, and the sensor in the top's timing
+define own_layout_rules
+.PHONY: own-layout-$(1)
+own-layout-$(1):
+	@mkdir -p $(OWN_OUT)/layout
+	OWN_LEVEL=$(1) OWN_KIND=$(if $(filter $(OWN_TOP),$(1)),top,partition) OWN_DEF=$(call own_def,$(1)) \
+	OWN_LEFS='$(OWN_LEFS) $(if $(filter $(OWN_TOP),$(1)),$(foreach partition,$(OWN_PARTITIONS),$(call own_lef,$(partition))) views/mf_sensor/mf_sensor.lef)' \
+	OWN_SENSOR_MASTER=mf_sensor \
+	$(OWN_OPENROAD) -no_splash -threads $(OWN_THREADS) -exit $(OWN_SCRIPTS)/layout.tcl 2>&1 \
+	  | grep -v -E '^\[(INFO|WARNING)' | tee $(OWN_OUT)/layout/$(1).log
+endef
+$(foreach level,$(OWN_PARTITIONS) $(OWN_TOP),$(eval $(call own_layout_rules,$(level))))
+
+define own_sensor_rules
+.PHONY: own-sensor-timing-$(1)
+own-sensor-timing-$(1):
+	@mkdir -p $(OWN_OUT)/layout
+	OWN_MODE=$(1) OWN_TOP=$(OWN_TOP) OWN_NETLIST=$(call own_netlist,$(OWN_TOP)) \
+	OWN_SPEF=$(call own_spef,$(OWN_TOP),slow) OWN_SDC=constraints/$(OWN_TOP)_$(1).sdc OWN_SENSOR=u_sensor \
+	OWN_LIBS='$(call own_kit_libs,SS) $(foreach partition,$(OWN_PARTITIONS),$(call own_view,$(partition),slow)) $(OWN_SENSOR_VIEW.slow)' \
+	$(OWN_STA) -no_splash -threads $(OWN_THREADS) -exit $(OWN_SCRIPTS)/sensor_timing.tcl 2>&1 \
+	  | grep -v -E '^(Warning|\[WARNING)' | tee $(OWN_OUT)/layout/sensor_timing_$(1).log
+endef
+$(foreach mode,$(OWN_MODES),$(eval $(call own_sensor_rules,$(mode))))
+
+own-layout: $(addprefix own-layout-,$(OWN_PARTITIONS) $(OWN_TOP)) $(addprefix own-sensor-timing-,$(OWN_MODES))
+
+# Offset-history loop: structure of the synthesized mf_seq and a port-level run
+OWN_LOOP_FILES := tb/mf_sensor_pkg.sv views/mf_sensor/mf_sensor.v models/asap7_cells.v \
+  models/fakeram7_64x256.v models/fakeregfile_128x64.v $(filter-out rtl/mf_bank%,$(OWN_RTL)) \
+  $(OWN_SCRIPTS)/loop/loop_bank.v $(OWN_SCRIPTS)/loop/loop_tb.sv
+
+own-loop: own-cells
+	@mkdir -p $(OWN_OUT)/loop
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/loop_check.py --netlist build/mf_seq/synth/mf_seq.v --cells $(OWN_CELLS) \
+	  --models models/fakeram7_64x256.v --files $(OWN_LOOP_FILES) --out $(OWN_OUT)/loop \
+	  --simulate '$(OWN_SIM_RTL)' 2>&1 | tee $(OWN_OUT)/loop.log
+
+# Flat timing and crossing skew, one mode and corner a session
+own_flat_env = OWN_MODE=$(1) OWN_CORNER=$(2) OWN_TOP=$(OWN_TOP) \
+  OWN_TOP_NETLIST=$(call own_netlist,$(OWN_TOP)) OWN_TOP_SPEF=$(call own_spef,$(OWN_TOP),$(2)) \
+  OWN_PARTITIONS='$(foreach partition,$(OWN_PARTITIONS),$(partition)=$(call own_netlist,$(partition))=$(call own_spef,$(partition),$(2)))' \
+  OWN_LIBS='$(call own_kit_libs,$(OWN_KIT_CORNER.$(2))) $(OWN_MACRO_LIBS) $(OWN_SENSOR_VIEW.$(2))' \
+  OWN_SDC=constraints/$(OWN_TOP)_$(1).sdc
+
+define own_flat_rules
+.PHONY: own-flat-$(1)-$(2)
+own-flat-$(1)-$(2):
+	@mkdir -p $(OWN_OUT)/flat
+	$(call own_flat_env,$(1),$(2)) OWN_OUT=$(OWN_OUT)/flat \
+	$(OWN_STA) -no_splash -threads $(OWN_THREADS) -exit $(OWN_SCRIPTS)/flat_timing.tcl 2>&1 \
+	  | grep -v -E '^(Warning|\[WARNING)' | tee $(OWN_OUT)/flat/$(1)_$(2).log
+endef
+$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(eval $(call own_flat_rules,$(mode),$(corner)))))
+
+own-flat: $(foreach mode,$(OWN_MODES),$(addprefix own-flat-$(mode)-,$(OWN_CORNERS)))
+
+define own_skew_rules
+.PHONY: own-skew-$(1)
+own-skew-$(1):
+	@mkdir -p $(OWN_OUT)/skew
+	$(call own_flat_env,func,$(1)) OWN_OUT=$(OWN_OUT)/skew \
+	$(OWN_STA) -no_splash -threads $(OWN_THREADS) -exit $(OWN_SCRIPTS)/clock_skew.tcl 2>&1 \
+	  | grep -v -E '^(Warning|\[WARNING)' | tee $(OWN_OUT)/skew/$(1).log
+endef
+$(foreach corner,$(OWN_CORNERS),$(eval $(call own_skew_rules,$(corner))))
+
+own-skew: $(addprefix own-skew-,$(OWN_CORNERS))
