@@ -36,6 +36,11 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs $resets
 
+# Each constant output gets a tie cell of its own. A tie shared between output
+# ports joins nets inside a partition that the top keeps apart, and the top's
+# LVS then reads them as a short.
+set_tie_cells -per_port
+
 # Sources
 set read_args [list -top $top]
 foreach box $boxes {
