@@ -24,11 +24,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(addsuffix _typical.lib,$(PARTI
                            $(FLOW_ROOT)/views/mf_sensor/mf_sensor_tt.lib
 
 # Floorplan
-# Die 490.05 x 250.02 um: 9075 sites by 926 rows. Rows keep 4 um from every
+# Die 515.376 x 259.74 um: 9544 sites by 962 rows. Rows keep 4 um from every
 # block, which is the sensor's keep-out and leaves room for the top's wires
 # to turn into the partitions' pins.
-export DIE_AREA            = 0 0 490.05 250.02
-export CORE_AREA           = 1.08 1.08 488.97 248.94
+export DIE_AREA            = 0 0 515.376 259.74
+export CORE_AREA           = 1.08 1.08 514.296 258.66
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MACRO_ROWS_HALO_X   = 4.0
 export MACRO_ROWS_HALO_Y   = 4.0
@@ -67,15 +67,20 @@ export CTS_BALANCE_CLOCKS     = axil_clk:clk
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
 
 # Timing repair
-# The test controls are constant in every mode, and their nets get their
-# slew repaired apart, after the global route.
-export TEST_CONTROL_PORTS = scan_en scan_mode
 # The clk tree extracts about 20 ps faster at the fast corner than it is
 # estimated, while the delay buffers on axil_clk do not, so the crossings
 # from clk into axil_clk carry 20 ps of hold uncertainty on top of the
 # specification's 8 ps.
 export HOLD_SLACK_MARGIN            = 10
 export CTS_BALANCE_HOLD_UNCERTAINTY = 28
+
+# The test controls are constant in every mode, and their nets get their
+# slew repaired apart, after the global route.
+export TEST_CONTROL_PORTS = scan_en scan_mode
+
+# Repair may size cells into SLVT. The final report stops the flow above the
+# specification's share.
+export SLVT_LIMIT_PCT = 35
 
 # Global route
 # As in the partitions, a tenth of each layer is held back from the global

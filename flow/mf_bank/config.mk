@@ -19,15 +19,18 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Outline 181.008 x 95.04 um: 3352 sites by 352 rows. The core keeps
-# 0.54 um from each edge.
-export DIE_AREA            = 0 0 181.008 95.04
-export CORE_AREA           = 0.54 0.54 180.468 94.5
+# Outline 189.0 x 99.9 um: 3500 sites by 370 rows, sized for 54% of the
+# core after routing (doc/floorplan.rst). The core keeps 0.54 um from each
+# edge.
+export DIE_AREA            = 0 0 189.0 99.9
+export CORE_AREA           = 0.54 0.54 188.46 99.36
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MACRO_PLACE_HALO    = 0 0
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_partition.tcl
+export PDN_M5_WIDTH        = 0.216
+export PDN_M6_WIDTH        = 0.576
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
@@ -59,12 +62,17 @@ export CTS_SKEW_LIMIT         = 30
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_TREE_ARGS)
 
 # Timing repair
-# The test controls are constant in every mode, and their nets get their
-# slew repaired apart, after the global route.
-export TEST_CONTROL_PORTS = scan_en scan_mode
 # 10 ps of hold margin covers the difference between the block alone and
 # the flat design, and between the flow's extraction and sign-off's.
 export HOLD_SLACK_MARGIN = 10
+
+# The test controls are constant in every mode, and their nets get their
+# slew repaired apart, after the global route.
+export TEST_CONTROL_PORTS = scan_en scan_mode
+
+# Repair may size cells into SLVT. The final report stops the flow above the
+# specification's share.
+export SLVT_LIMIT_PCT = 35
 
 # Global route
 # A tenth of each layer is held back from the global router, against the

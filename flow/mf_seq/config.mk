@@ -17,15 +17,21 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Outline 100.008 x 230.04 um: 1852 sites by 852 rows. The core keeps
-# 0.54 um from each edge.
-export DIE_AREA            = 0 0 100.008 230.04
-export CORE_AREA           = 0.54 0.54 99.468 229.5
+# Outline 109.998 x 230.04 um: 2037 sites by 852 rows, sized for 54% of the
+# core after routing (doc/floorplan.rst). The core keeps 0.54 um from each
+# edge. A taller outline of the same area put the macros further from the
+# offset-history loop and missed setup at global route.
+export DIE_AREA            = 0 0 109.998 230.04
+export CORE_AREA           = 0.54 0.54 109.458 229.5
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/seq_macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MACRO_PLACE_HALO    = 2 2
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_partition.tcl
+# mf_seq keeps the narrower stripes: the wide ones took the tracks of the
+# history loop's wires, missed setup at global route by 32 ps and overflowed.
+export PDN_M5_WIDTH        = 0.12
+export PDN_M6_WIDTH        = 0.288
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
@@ -60,12 +66,17 @@ export CTS_SKEW_LIMIT         = 30
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_TREE_ARGS)
 
 # Timing repair
-# The test controls are constant in every mode, and their nets get their
-# slew repaired apart, after the global route.
-export TEST_CONTROL_PORTS = scan_en scan_mode
 # 10 ps of hold margin covers the difference between the block alone and
 # the flat design, and between the flow's extraction and sign-off's.
 export HOLD_SLACK_MARGIN = 10
+
+# The test controls are constant in every mode, and their nets get their
+# slew repaired apart, after the global route.
+export TEST_CONTROL_PORTS = scan_en scan_mode
+
+# Repair may size cells into SLVT. The final report stops the flow above the
+# specification's share.
+export SLVT_LIMIT_PCT = 35
 
 # Global route
 # A tenth of each layer is held back from the global router, against the

@@ -40,19 +40,18 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $paths
 
 # Clocks: insertion at the registers, and skew between joined registers
-# Latency is the mean of the early and late arrival at each register's clock
-# pin, from the clock's active edge. Macros, clock gates and the registers
-# that drive a clock (dividers) are no sinks of the tree.
+# Latency is the mean of the early and late arrival at each rising-edge
+# register's clock pin. Macros, clock gates and the registers that drive a
+# clock (dividers) are no sinks of the tree.
 set clocks $out/clocks_$tag.rpt
 report_clock_latency -include_internal_latency > $clocks
 report_clock_skew >> $clocks
 report_clock_skew -hold >> $clocks
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set fall [sta::time_sta_ui [lindex [$clock waveform] 1]]
   set latencies {}
   set ranked {}
-  foreach pin [all_registers -clock $name -clock_pins] {
+  foreach pin [all_registers -rise_clock $name -clock_pins] {
     if {[lsort -unique [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]] ne [list $name]} {
       continue
     }
@@ -73,9 +72,6 @@ foreach clock [all_clocks] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     set latency [expr {($late + $early) / 2.0}]
-    if {$latency >= $fall} {
-      set latency [expr {$latency - $fall}]
-    }
     lappend latencies $latency
     lappend ranked [list $latency [get_full_name $pin]]
   }

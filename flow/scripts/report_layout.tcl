@@ -88,3 +88,9 @@ close $summary
 set channel [open $out/layout.txt]
 puts [read $channel]
 close $channel
+
+# Threshold mix
+set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
+if {$slvt_pct > $::env(SLVT_LIMIT_PCT)} {
+  error [format "SLVT cells are %.1f%% of %d, over the limit of %s%%" $slvt_pct $cells $::env(SLVT_LIMIT_PCT)]
+}

@@ -179,10 +179,34 @@ foreach clock $clock_names {
   }
 }
 
+# A flop on the falling edge takes its clock through an inverter
+proc falling_edge {flop} {
+  set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [string match {*INV*} [[[$driver getInst] getMaster] getName]]
+}
+
 # Stitch
-# SDFH has only QN, so every stage inverts the shifted data.
+# SDFH has only QN, so every stage inverts the shifted data. Falling-edge
+# flops (the sensor controls) go to the head of their chain: behind a
+# rising-edge flop they would take its new value in the same cycle, and the
+# chain would lose a stage.
 foreach {index clock} $chain_plan {
-  set chain $chain_of($index)
+  set falling {}
+  set rising {}
+  foreach flop $chain_of($index) {
+    if {[falling_edge $flop]} {
+      lappend falling $flop
+    } else {
+      lappend rising $flop
+    }
+  }
+  set chain [concat $falling $rising]
+  if {[llength $falling] > 0} {
+    puts "scan chain $index starts with [llength $falling] falling-edge flops"
+  }
   for {set turn 0} {$turn < [llength $chain] && [sync_first_stage [lindex $chain end]]} {incr turn} {
     set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
   }

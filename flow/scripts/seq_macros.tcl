@@ -34,5 +34,5 @@ place_macro_at $window(2,even) $core_x0 $core_y0 MY
 place_macro_at $window(2,odd) $odd_x $core_y0 R0
 
 set channel [expr {$odd_x - $core_x0 - $macro_width}]
-set band [expr {$middle_y - $core_y0 - $macro_height}]
+set band [expr {[lindex [inst_box $window(1,even)] 1] - [lindex [inst_box $window(2,even)] 3]}]
 puts [format "channel %.2f um wide, logic band %.2f um tall" $channel $band]

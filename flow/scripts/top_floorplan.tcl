@@ -38,7 +38,7 @@ set seq_y [snap_down [expr {$south_y + ($bank_height * 2 + $spine - $seq_height)
 # output stream's port buffers, which would otherwise sit in the south
 # margin and send all 79 wires along the edge. The channel west of u_seq,
 # which carries no wires along it, takes what is left.
-set port_column 3.0
+set port_column 2.4
 set seq_x [snap_down [expr {$core_x1 - $::env(MACRO_ROWS_HALO_X) - $port_column - $seq_width}] \
   $core_x0 $site_width]
 set seq_channel [expr {$seq_x - $east_x - $bank_width}]

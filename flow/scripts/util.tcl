@@ -64,16 +64,90 @@ proc master_size {inst} {
   return [list [to_um [$master getWidth]] [to_um [$master getHeight]]]
 }
 
+# Whether every signal pin of an instance on a layer of the given direction
+# (HORIZONTAL or VERTICAL) is centred on a track of its layer. The router
+# finds no access to the macros' narrow pins off the centre.
+proc pins_on_tracks {inst direction} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set mpins [$mterm getMPins]
+    if {[$mterm getSigType] in {POWER GROUND} || ![llength $mpins]} {
+      continue
+    }
+    set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+    if {[$layer getDirection] ne $direction} {
+      continue
+    }
+    set name [$layer getName]
+    if {![info exists ::flow_tracks($name)]} {
+      set grid [[flow_block] findTrackGrid $layer]
+      set ::flow_tracks($name) [expr {$direction eq "HORIZONTAL" \
+        ? [lsort -integer -unique [$grid getGridY]] : [lsort -integer -unique [$grid getGridX]]}]
+    }
+    set box [$iterm getBBox]
+    lassign [expr {$direction eq "HORIZONTAL" ? [list [$box yMin] [$box yMax]] \
+      : [list [$box xMin] [$box xMax]]}] low high
+    set centre [expr {($low + $high) / 2}]
+    set below [lsearch -sorted -integer -bisect $::flow_tracks($name) [expr {$centre + 1}]]
+    if {$below < 0 || abs([lindex $::flow_tracks($name) $below] - $centre) > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Whether an instance overlaps a macro that is already fixed
+proc overlaps_placed_macro {inst} {
+  set box [$inst getBBox]
+  foreach other [[flow_block] getInsts] {
+    if {$other eq $inst || [[$other getMaster] getType] ne "BLOCK" || [$other getPlacementStatus] ne "FIRM"} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Place a macro with the lower left corner of its oriented outline at x y
-# (microns), snapped down onto the site and row grid, and fix it there. The
-# placer then moves it by less than a track so that its pins lie on the
-# tracks of their layers, without which the router finds no access to them.
+# (microns) and fix it there. The corner stays on the site and row grid, at
+# the grid point nearest x y where the macro's pins lie on the tracks of
+# their layers, without which the router finds no access to them.
 proc place_macro_at {inst x y orient} {
-  lassign [core_box] core_x core_y
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
   lassign [row_pitch] site_width row_height
-  set x [snap_down $x $core_x $site_width]
-  set y [snap_down $y $core_y $row_height]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  lassign [master_size $inst] width height
+  if {$orient in {R90 R270 MXR90 MYR90}} {
+    lassign [list $height $width] width height
+  }
+  set x [snap_down $x $core_x0 $site_width]
+  set y [snap_down $y $core_y0 $row_height]
+  $inst setOrient $orient
+  foreach {axis direction pitch low high} [list y HORIZONTAL $row_height $core_y0 [expr {$core_y1 - $height}] \
+      x VERTICAL $site_width $core_x0 [expr {$core_x1 - $width}]] {
+    set start [set $axis]
+    set found 0
+    for {set step 0} {$step <= 64 && !$found} {incr step} {
+      foreach sign {-1 1} {
+        set value [expr {$start + $sign * $step * $pitch}]
+        if {$value < $low - 1e-6 || $value > $high + 1e-6} {
+          continue
+        }
+        set $axis $value
+        $inst setLocation [to_dbu $x] [to_dbu $y]
+        if {![overlaps_placed_macro $inst] && [pins_on_tracks $inst $direction]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      error "no place near [format %.3f $start] um puts the pins of [$inst getName] on their tracks"
+    }
+  }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "macro %-48s %-4s at %8.3f %8.3f to %8.3f %8.3f" [$inst getName] \

@@ -60,11 +60,13 @@ module xcheck_tb;
 
   // Control outputs. The ready outputs are gated by the asynchronously
   // asserted reset, so they are checked from the edge that asserts it.
-  localparam int OUTPUTS = 13;
+  // scan_out is not among them: in mode func it shows the last flop of each
+  // chain, a data register that a reset need not clear.
+  localparam int OUTPUTS = 12;
   localparam string NAMES [OUTPUTS] = '{
     "s_axis_tready", "s_axil_awready", "s_axil_wready", "s_axil_arready",
     "m_seq_valid", "m_seq_last", "m_seq_rec_valid", "m_seq_lit_count",
-    "s_axil_bvalid", "s_axil_bresp", "s_axil_rvalid", "s_axil_rresp", "scan_out"};
+    "s_axil_bvalid", "s_axil_bresp", "s_axil_rvalid", "s_axil_rresp"};
   localparam int READIES = 4;
 
   bit   checking_ready = 1'b0;
@@ -87,8 +89,7 @@ module xcheck_tb;
       8:  return s_axil_bvalid;
       9:  return s_axil_bresp;
       10: return s_axil_rvalid;
-      11: return s_axil_rresp;
-      default: return scan_out;
+      default: return s_axil_rresp;
     endcase
   endfunction
 
