@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-Culiacan-MF is a 490 x 250 um rectangle through which the data flows from
+Culiacan-MF is a 515 x 260 um rectangle through which the data flows from
 west to east. A horizontal spine of top-level logic, 48 um tall, runs through
 the middle from the west edge to ``u_seq``. The four banks sit in two rows
 above and below it, and ``u_seq`` fills the east end. The sensor sits in the
@@ -9,60 +9,54 @@ spine between the four banks, where the heat is.
 
 ::
 
-   y=250 +--------------------------------------------------------------+
-         |                          |  |                         |  |   |
-         |  u_bank0 (R0)            |  |  u_bank1 (R0)           |  |   |
-         |  pins on south edge      |  |  pins on south edge     |  | u |
-   y=149 +--------------------------+  +-------------------------+  | _ |
-         | ingress hash xbar   regs [sensor]                     |  | s |
-   y=101 +--------------------------+  +-------------------------+  | e |
-         |  u_bank2 (MX)            |  |  u_bank3 (MX)           |  | q |
-         |  pins on north edge      |  |                         |  |   |
-         |                          |  |                         |  |   |
-   y=0   +--------------------------------------------------------------+
-         x=0                     185  197                      378 390  490
+   y=260 +----------------------------------------------------------------+
+         |                          |  |                         |  |     |
+         |  u_bank0 (R0)            |  |  u_bank1 (R0)           |  |     |
+         |  pins on south edge      |  |  pins on south edge     |  |  u  |
+   y=154 +--------------------------+  +-------------------------+  |  _  |
+         | ingress hash xbar   regs [sensor]                     |  |  s  |
+   y=106 +--------------------------+  +-------------------------+  |  e  |
+         |  u_bank2 (MX)            |  |  u_bank3 (MX)           |  |  q  |
+         |  pins on north edge      |  |                         |  |     |
+         |                          |  |                         |  |     |
+   y=0   +----------------------------------------------------------------+
+         x=0                     191  203                      392 398  515
 
-All figures below are plan figures. They rest on a cell area estimate, a
-cell power estimate and the SRAM macros' single typical view, and are
-replaced by measured ones as the runs that give them are recorded in
-``runs/``.
+The outlines are the ones of the RTL freeze, which the specification derives
+from the routed area of the first full pass and the 54% utilization.
 
 Placement
 ---------
 
-Coordinates are in um from the die's lower-left corner.
+Coordinates are in um from the die's lower-left corner, as the top's
+floorplan script places them.
 
-=============  ===============  ==========  ===========  ===================
-instance       lower left       size        orientation  pins toward
-=============  ===============  ==========  ===========  ===================
-``u_bank0``    (4, 149)         181 x 95    R0           south (spine)
-``u_bank1``    (197, 149)       181 x 95    R0           south (spine)
-``u_bank2``    (4, 6)           181 x 95    MX           north (spine)
-``u_bank3``    (197, 6)         181 x 95    MX           north (spine)
-``u_seq``      (390, 10)        96 x 230    R0           west in, east out
-``u_sensor``   (179, 113)       24 x 24     R0           west
-=============  ===============  ==========  ===========  ===================
+=============  ==================  ==================  ===========  ===================
+instance       lower left          size                orientation  pins toward
+=============  ==================  ==================  ===========  ===================
+``u_bank0``    (2.16, 153.9)       189.0 x 99.9        R0           south (spine)
+``u_bank1``    (203.15, 153.9)     189.0 x 99.9        R0           south (spine)
+``u_bank2``    (2.16, 5.94)        189.0 x 99.9        MX           north (spine)
+``u_bank3``    (203.15, 5.94)      189.0 x 99.9        MX           north (spine)
+``u_seq``      (397.9, 20.79)      109.998 x 230.04    R0           west in, east out
+``u_sensor``   in the spine        24 x 24             R0           west
+=============  ==================  ==================  ===========  ===================
 
-The die adds up as follows.
-
-* Width: 4 (margin) + 181 (west banks) + 12 (channel) + 181 (east banks) +
-  12 (channel) + 96 (``u_seq``) + 4 (margin) = 490 um.
-* Height: 6 (margin) + 95 (south banks) + 48 (spine) + 95 (north banks) + 6
-  (margin) = 250 um.
-
-Both channels are 12 um wide, the largest plain channel allowed. The 6 um
-margins along the north and south edges carry the top's east-west wires that
-do not belong in the spine, such as the scan and reset nets.
+The channel between the west and east banks is 11.99 um and the one west of
+``u_seq`` 5.75 um, both under the 12 um limit. East of ``u_seq`` a column of
+rows takes the output stream's port buffers. The 6 um margins along the
+north and south edges carry the top's east-west wires that do not belong in
+the spine, such as the scan and reset nets.
 
 Partition outlines
 ------------------
 
 The partitions are sized for 54% utilization, counted as standard cells plus
-macros over the partition's area. The macro sizes come from their LEFs. For
-the cells we assume 0.12 um² on average: roughly 15% scan flops of 0.36 um²
-(``SDFHx1``) and logic cells of about 0.075 um² for the rest. This is an
-estimate until the first synthesis, which will set the outlines that become
-area limits at RTL freeze.
+macros over the core. Before the first synthesis we assumed 0.12 um² per
+cell and got 181 x 95 um and 96 x 230 um. After routing, scan, the clock
+tree and repair, the cells took 3,202 um² in a bank and 4,026 um² in
+``mf_seq``, which put the first outlines at 59.4% and 59.3%. The outlines of
+the RTL freeze are derived from those areas in the specification.
 
 ======================  ==============  ===========  ========
 macro                   size (um)       area (um²)   per bank
@@ -71,18 +65,9 @@ macro                   size (um)       area (um²)   per bank
 ``fakeregfile_128x64``  8.36 x 33.6     280.9        2
 ======================  ==============  ===========  ========
 
-===========  ============  ==============  ==========  ============  ===========
-partition    macros (um²)  cells (um²)     sum (um²)   outline (um)  utilization
-===========  ============  ==============  ==========  ============  ===========
-``mf_bank``  6,786.2       21,000 x 0.12   9,306.2     181 x 95      54.1%
-                           = 2,520                     = 17,195
-``mf_seq``   9,336.6       21,000 x 0.12   11,856.6    96 x 230      53.7%
-                           = 2,520                     = 22,080
-===========  ============  ==============  ==========  ============  ===========
-
-The top keeps the spine, the channels and the margins, 31,640 um² in all. Its
-own 12,000 cells need about 1,440 um² and the sensor 576 um², so the top is
-sized by its wiring and not by its cells.
+The top keeps the spine, the channels and the margins. Its own cells need
+about 2,100 um² and the sensor 576 um², so the top is sized by its wiring and
+not by its cells.
 
 Macros inside the partitions
 ----------------------------

@@ -539,3 +539,44 @@ mode        scan_mode    scan_en      clocks
 func        0            0            as above
 shift       1            1            every clock at 10 ns, sns_clk = clk
 ==========  ===========  ===========  =========================================
+
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen at the commit that adds this section. A later change of
+the RTL needs a reason from a report, a review or a failing test, named in
+its commit.
+
+The outlines follow from the routed area of each partition at the first
+full pass (cells after scan, clock tree and repair, ``runs/runs.csv`` rows
+``bank_route`` and ``seq_route``) and the 54% utilization of the
+specification, counted as standard cells plus macros over the core. The core
+keeps 0.54 um from each edge of a partition, on the 0.054 um site and the
+0.27 um row grid.
+
+===========  ==========  ==========  ================  ==================  ===========
+partition    cells       macros      core needed       outline (die)       core
+             (um²)       (um²)       at 54% (um²)      (um)                (um²)
+===========  ==========  ==========  ================  ==================  ===========
+``mf_bank``  3,202       6,786       18,496            189.0 x 99.9        18,570
+``mf_seq``   4,026       9,337       24,746            109.998 x 230.04    24,938
+===========  ==========  ==========  ================  ==================  ===========
+
+The bank grows in both directions to keep its macro row and its logic band
+in proportion. ``mf_seq`` keeps the height of the first pass and grows in
+width, since a taller outline of the same area moved the macros away from
+the offset-history loop and missed setup at global route.
+
+The die then adds up as follows (um). Width: 2.16 (margin and rows) + 189.0
++ 11.99 (channel) + 189.0 + 5.75 (channel) + 109.998 + 7.48 (port rows and
+margin) = 515.376. Height: 5.94 + 99.9 + 48.06 (spine) + 99.9 + 5.94 =
+259.74. The core keeps 1.08 um from the die's edge. The die is 1.98 times as
+wide as it is tall.
+
+===============  =====================  =================================
+level            die (um)               core (um)
+===============  =====================  =================================
+``culiacan_mf``  515.376 x 259.74       1.08 to 514.296, 1.08 to 258.66
+``mf_bank``      189.0 x 99.9           0.54 to 188.46, 0.54 to 99.36
+``mf_seq``       109.998 x 230.04       0.54 to 109.458, 0.54 to 229.5
+===============  =====================  =================================
