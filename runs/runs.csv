@@ -9,6 +9,8 @@ top_place_first,culiacan_mf,place,-0.123,-0.692,-,-,-,1514.3,14456,c1e2164,parti
 top_place,culiacan_mf,place,-0.062,-0.307,-,-,-,1511.3,14386,c1e2164,partitions as placement abstracts; m_seq_ready paths; estimate; flow from the working tree
 top_place_counter,culiacan_mf,place,-0.059,-0.059,-,-,-,1519.6,14560,537c3b2,block counter input registered at the east port and beside the counter; worst path a flop-to-flop wire of about 300 um before timing repair; estimate
 bank_macros_row_grid,mf_bank,grt,-,-,-,-,-,-,-,b7e365d,failed: DRT-0073; 420 hash-macro pins off the M4 tracks; flow from the working tree
+bank_macros_placer_snap,mf_bank,place,-,-,-,-,-,-,-,b7e365d,failed: floorplan check; the macro placer put the hash macros on tracks but off the row grid; flow from the working tree
+seq_macros_pin_edge,mf_seq,grt,-,-,-,-,-,-,-,b7e365d,failed: DRT-0073; 1042 pins of copy 2 with a track on their edge only; flow from the working tree
 bank_macros_abutted,mf_bank,route,-,-,-,-,182,-,-,b7e365d,macros on tracks; hash and window macros 14 nm apart; 182 check_drc markers; flow from the working tree
 bank_macros_gap4,mf_bank,route,-,-,-,0,511,-,-,b7e365d,gap of 4 sites; pins of gen_way[0] hemmed in; flow from the working tree
 bank_memory_clock_leaf,mf_bank,cts,-,-,-0.114,-,-,-,-,b7e365d,memory clock pins joined to the nearest register leaf; 194 ps late; 3908 hold buffers; flow from the working tree
@@ -16,9 +18,13 @@ seq_memory_clock_buffer,mf_seq,final,0.000,0.000,0.010,0,0,4046.6,28186,b7e365d,
 bank_grt_quarter,mf_bank,grt,-,-,-,28,-,-,-,b7e365d,platform's layer adjustment; stopped before detailed routing; flow from the working tree
 top_views_first,culiacan_mf,grt,-,-,-,1655,-,-,-,b7e365d,failed: GRT-0116; m_seq port buffers in the south margin; flow from the working tree
 top_east_column,culiacan_mf,grt,-,-,-,2,-,-,-,b7e365d,u_seq pins below the spine in a 5.8 um channel; 1 edge short of tracks; flow from the working tree
-top_grid_to_edge,culiacan_mf,route,-,-,-,2,62,-,-,b7e365d,top M6 stripes up to u_seq's edge; RCX-0577; flow from the working tree
+top_grid_to_edge,culiacan_mf,route,-,-,-,2,62,-,-,b7e365d,top M6 stripes up to u_seq's edge; extraction refused the shorts; flow from the working tree
 top_hold_margin_10,culiacan_mf,final,0.000,0.000,-0.001,1,0,1999.1,17072,b7e365d,worst setup slack +0.073; clk to axil_clk hold -0.6 ps; flow from the working tree
 top_hold_margin_30,culiacan_mf,final,0.000,0.000,0.011,1,0,2135.5,18672,b7e365d,worst setup slack +0.080; 3180 hold buffers; flow from the working tree
-bank_route,mf_bank,final,0.000,0.000,0.006,0,0,3194.2,22529,b7e365d,worst setup slack +0.022; 59.4% utilization; 54 s and 0.98 GB; flow from the working tree
-seq_route,mf_seq,final,0.000,0.000,0.010,1,0,4036.5,27629,b7e365d,worst setup slack +0.026; overflow at a macro edge; 59.4% utilization; 53 s and 1.12 GB; flow from the working tree
-top_route,culiacan_mf,final,0.000,0.000,0.009,1,0,2046.7,17435,b7e365d,worst setup slack +0.067; partitions as routed views; estimate; 56 s and 1.28 GB; flow from the working tree
+bank_route,mf_bank,final,0.000,0.000,0.008,1,0,3202.1,22849,b7e365d,worst setup slack +0.055; overflow near a macro; 59.4% utilization; 66 s and 1.0 GB; flow from the working tree
+seq_route,mf_seq,final,0.000,0.000,0.012,0,0,4026.2,27679,b7e365d,worst setup slack +0.015; 59.3% utilization; 44 s and 1.1 GB; flow from the working tree
+top_route,culiacan_mf,final,0.000,0.000,0.008,0,0,2121.9,17862,b7e365d,worst setup slack +0.060; partitions as routed views; estimate; 56 s and 1.4 GB; flow from the working tree
+bank_resize,mf_bank,final,0.000,0.000,0.009,6,0,3232.9,23021,a263a4d,outline 189.0 x 99.9 um; 54.3% utilization; grid stripes 0.216/0.576 um; sign-off fails ir (VDD 0.614%) and record only
+seq_resize_tall,mf_seq,grt,-0.036,-,-,4,-,-,-,a263a4d,failed: outline 102.0 x 246.24 um with wide stripes; setup -36 ps and 4 tracks over at global route
+seq_resize_wide_stripes,mf_seq,grt,-0.032,-,-,2,-,-,-,a263a4d,failed: outline 110.0 x 230.04 um with wide stripes; setup -32 ps and 2 tracks over
+seq_resize,mf_seq,final,0.000,0.000,0.012,1,0,4039.4,28054,a263a4d,outline 110.0 x 230.04 um; 53.9% utilization; first pass's stripes; sign-off fails ir (VSS 0.487%) and record only
