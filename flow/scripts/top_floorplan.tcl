@@ -56,7 +56,16 @@ place_macro_at $sequencer $seq_x $seq_y R0
 # Sensor
 # It sits in the middle of the spine, in the channel between the banks,
 # with its pins on the west edge towards the sensor interface.
+# Its lower-left corner keeps the same place against the 21.6 um M9 strap
+# pattern as in the first full pass (19.44 um past a VSS strap), where the
+# VDD_SNS straps found free room over its body; centred on the channel of
+# the frozen outlines, the grid builder left VDD_SNS without its M9 strap.
 set sensor_x [expr {$west_x + $bank_width + ($channel - $sensor_width) / 2}]
+set strap_phase [expr {fmod($sensor_x - $core_x0 - 5.4, 21.6)}]
+set sensor_x [expr {$sensor_x + 19.44 - $strap_phase - ($strap_phase > 19.44 ? 0 : 21.6)}]
+if {$sensor_x + $sensor_width < $west_x + $bank_width - 12.0} {
+  set sensor_x [expr {$sensor_x + 21.6}]
+}
 set sensor_y [expr {$south_y + $bank_height + ($spine - $sensor_height) / 2}]
 place_macro_at $sensor [snap_up $sensor_x $core_x0 $site_width] [snap_up $sensor_y $core_y0 $row_height] R0
 
