@@ -516,7 +516,7 @@ def check_chains(level, target, config, design, masters, failures):
             master = master_of(inst)
             if pin == "SI" and master.startswith("SDFH"):
                 reached.append((inst, pin))
-            elif BUFFERS.match(master) and not is_output(inst, pin) and depth < 8:
+            elif BUFFERS.match(master) and not is_output(inst, pin) and depth < 32:
                 out = [p for p in masters[master]["pins"] if masters[master]["pins"][p]["direction"] == "OUTPUT"]
                 if out and (inst, out[0]) in net_of:
                     reached += next_stage(net_of[(inst, out[0])], depth + 1)

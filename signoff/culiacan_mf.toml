@@ -2,6 +2,10 @@
 include = "signoff/culiacan_mf.limits.toml"
 design = "design.json"
 
+# axil_clk is edge-aligned with clk and the crossings between them are timed
+# as synchronous paths (sns_clk is generated from clk and belongs to it)
+related_clocks = [["clk", "axil_clk"]]
+
 # Window and hash macros of the kit, with the project's behavioural models
 [[macro]]
 name = "fakeram7_64x256"
@@ -69,3 +73,34 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 what = "constant_output"
 names = ["m_seq_rec[19]", "m_seq_rec[20]", "m_seq_rec[21]", "m_seq_rec[22]", "m_seq_rec[23]", "m_seq_rec[24]", "m_seq_rec[25]", "m_seq_rec[39]"]
 reason = "match length is at most 32, so record bits 25:19 are zero, and bit 39 is reserved as zero"
+
+# OKAY and SLVERR are the only responses, so bit 0 of each is zero
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register block answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is zero"
+
+# Registers are 32-bit words, so the byte offset within a word is ignored
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the register map has word addresses only, and the interface specifies that the low two address bits are ignored"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted asynchronously into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+reason = "register reset, asserted asynchronously into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor.sns_droop"]
+stages = 3
+gated_by = ["u_reset_ctrl.started"]
+reason = "the sensor's droop alert is asynchronous; a pulse catcher with asynchronous set holds it for two clk synchronizer stages, and the start-up flag clears the catcher"
