@@ -35,15 +35,15 @@ floorplan script places them.
 instance       lower left          size                orientation  pins toward
 =============  ==================  ==================  ===========  ===================
 ``u_bank0``    (2.16, 153.9)       189.0 x 99.9        R0           south (spine)
-``u_bank1``    (203.15, 153.9)     189.0 x 99.9        R0           south (spine)
+``u_bank1``    (203.04, 153.9)      189.0 x 99.9        R0           south (spine)
 ``u_bank2``    (2.16, 5.94)        189.0 x 99.9        MX           north (spine)
-``u_bank3``    (203.15, 5.94)      189.0 x 99.9        MX           north (spine)
-``u_seq``      (397.9, 20.79)      109.998 x 230.04    R0           west in, east out
-``u_sensor``   in the spine        24 x 24             R0           west
+``u_bank3``    (203.04, 5.94)       189.0 x 99.9        MX           north (spine)
+``u_seq``      (397.87, 17.28)     109.998 x 230.04    R0           west in, east out
+``u_sensor``   (177.12, 118.8)     24 x 24             R0           west
 =============  ==================  ==================  ===========  ===================
 
-The channel between the west and east banks is 11.99 um and the one west of
-``u_seq`` 5.75 um, both under the 12 um limit. East of ``u_seq`` a column of
+The channel between the west and east banks is 11.88 um and the one west of
+``u_seq`` 5.83 um, both under the 12 um limit. East of ``u_seq`` a column of
 rows takes the output stream's port buffers. The 6 um margins along the
 north and south edges carry the top's east-west wires that do not belong in
 the spine, such as the scan and reset nets.

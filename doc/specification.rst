@@ -568,7 +568,7 @@ width, since a taller outline of the same area moved the macros away from
 the offset-history loop and missed setup at global route.
 
 The die then adds up as follows (um). Width: 2.16 (margin and rows) + 189.0
-+ 11.99 (channel) + 189.0 + 5.75 (channel) + 109.998 + 7.48 (port rows and
++ 11.88 (channel) + 189.0 + 5.83 (channel) + 109.998 + 7.51 (port rows and
 margin) = 515.376. Height: 5.94 + 99.9 + 48.06 (spine) + 99.9 + 5.94 =
 259.74. The core keeps 1.08 um from the die's edge. The die is 1.98 times as
 wide as it is tall.
