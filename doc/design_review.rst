@@ -10,8 +10,8 @@ requirements later. Every fix is in the specification.
 
 A fault is high where it gives a wrong output, a lost transfer or a stuck
 port, and medium where it makes a block's output depend on the blocks before
-it, leaves the output open to two readings, or is a timing or routing risk. A run marked planned has not
-been made yet.
+it, leaves the output open to two readings, or is a timing or routing risk. A run marked planned has not been
+made yet.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +107,10 @@ been made yet.
      - medium
      - No direct path between ``sns_clk`` and ``axil_clk``. Sensor fields
        pass through ``clk`` registers both ways.
-     - Planned: the top's timing report, with no path between the two
-       clocks in either mode. ``+test=sensor``, divider released on an odd
-       and an even ``clk`` edge.
+     - The top's timing after synthesis and after routing reports no path
+       between the two clocks in mode func (``views/mf_sensor`` and
+       constraint checks, ``runs/top_route.rst``). ``+test=sensor``, divider
+       released on an odd and an even ``clk`` edge.
    * - DR-9
      - About 630 wires pass the sensor in the spine. With 8 um lanes, M4 and
        M6 offer only 582 tracks.
@@ -118,8 +119,11 @@ been made yet.
        12 um each (874 tracks). Recounted from the port tables, 686 wires
        pass, 78% of the tracks. The spine height is confirmed at the top's
        first global route and widened to 56 um at most.
-     - Planned: the top's first global route, with the congestion map and
-       overflow around the sensor.
+     - The top's global and detailed routes of the first full pass
+       (``runs/top_route.rst``): no overflow in the lanes beside the sensor
+       (12.72 and 11.34 um after a 0.8 um shift), no router marker, and no
+       wire below M7 over its body (own check ``own-layout``), so the 48 um
+       spine stands.
    * - DR-10
      - The reset synchronizers' asynchronously asserted outputs drove
        synchronous resets. ``rst_n`` falling just before a ``clk`` edge
