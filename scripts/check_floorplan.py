@@ -18,10 +18,10 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
-# Targets of the specification's floorplan, by level
+# Targets of the specification's floorplan, by level, with the outlines of the RTL freeze
 TARGETS = {
     "mf_bank": {
-        "outline": (181.0, 95.0),
+        "outline": (189.0, 99.9),
         "utilization": 54.0,
         "layers": ("M2", "M6"),
         "supply_layer": "M6",
@@ -30,7 +30,7 @@ TARGETS = {
         "mirrored": True,
     },
     "mf_seq": {
-        "outline": (100.0, 230.0),
+        "outline": (110.0, 230.04),
         "utilization": 54.0,
         "layers": ("M2", "M6"),
         "supply_layer": "M6",
@@ -39,7 +39,7 @@ TARGETS = {
         "mirrored": False,
     },
     "culiacan_mf": {
-        "outline": (490.0, 250.0),
+        "outline": (515.376, 259.74),
         "utilization": None,
         "layers": ("M2", "M7"),
         "supply_layer": "M9",
