@@ -29,3 +29,6 @@ seq_resize_tall,mf_seq,grt,-0.036,-,-,4,-,-,-,a263a4d,failed: outline 102.0 x 24
 seq_resize_wide_stripes,mf_seq,grt,-0.032,-,-,2,-,-,-,a263a4d,failed: outline 110.0 x 230.04 um with wide stripes; setup -32 ps and 2 tracks over
 seq_resize,mf_seq,final,0.000,0.000,0.012,1,0,4039.4,28054,a263a4d,outline 110.0 x 230.04 um; 53.9% utilization; first pass's stripes; sign-off fails ir (VSS 0.487%) and record only
 top_resize,culiacan_mf,grt,-0.038,-,-0.270,-,-,-,-,c538dfa,failed at the global-route gate: die 515.4 x 259.7 um with the frozen partitions; setup -37.6 ps into u_seq/m_seq_ready and hold -270 ps on a scan-in path from a clk flop into an sns_clk flop of the sensor interface
+signoff_bank,mf_bank,signoff,0.033,0.000,0.0095,-,0,3232.9,23021,a263a4d,whole sign-off run at the frozen outline: 26 passed; fails ir (VDD 0.614%) and record
+signoff_seq,mf_seq,signoff,0.071,0.000,0.0113,-,0,4039.4,28054,a263a4d,whole sign-off run at the frozen outline: 26 passed; fails ir (VSS 0.487%) and record
+signoff_top_first,culiacan_mf,signoff,0.071,0.000,0.0080,0,0,2121.9,17862,3bff496,whole sign-off run on the first outlines: 25 passed, IR 1.13%; fails structure, crossings, lvs (one short), levels, record
