@@ -31,7 +31,10 @@ lassign [master_size $table(0)] table_width table_height
 # Each macro brings 521 pins on 47 um of edge. A channel of 11 um between
 # the two macros of a window pair leaves rows for the hold buffers at the
 # write data and address pins; the read data leaves over the macros on M5.
-set window_channel 11.0
+# The M5 supply stripes every 2.7 um take about 14 more of the channel's
+# vertical tracks than at 5.4 um, and the global route overflowed by one at
+# the channel's mouth; 12 um gives back about 45 (runs/partition_power.rst).
+set window_channel 12.0
 
 # One row along the north edge
 set window_y [snap_down [expr {$core_y1 - $window_height}] $core_y0 $row_height]

@@ -45,6 +45,36 @@ proc clock_ports {net clock_names depth} {
   return [lsort -unique $ports]
 }
 
+# A divided clock: the trace back from the clock net meets a flop, the
+# divider, ahead of the clock port.
+proc divided_clock {net depth} {
+  if {$depth > 12} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+      return 1
+    }
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      if {[string match ICG* $master] && [[$input getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {[divided_clock [$input getNet] [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Snake order over bands that run away from the entry edge and back
 proc snake_order {flops entry_edge band_width} {
   set points {}
@@ -192,20 +222,31 @@ proc falling_edge {flop} {
 # SDFH has only QN, so every stage inverts the shifted data. Falling-edge
 # flops (the sensor controls) go to the head of their chain: behind a
 # rising-edge flop they would take its new value in the same cycle, and the
-# chain would lose a stage.
+# chain would lose a stage. The rising-edge flops on the divided sample
+# clock come next, ahead of those on the clock itself. Their tree starts
+# behind the divider and the clock mux, a few hundred ps after the clock's
+# own registers, in mode func and, through the mux's test input, in mode
+# shift: a shift path from a clock register into one of them misses hold by
+# about that much, while a path the other way has it in hand.
 foreach {index clock} $chain_plan {
   set falling {}
+  set divided {}
   set rising {}
   foreach flop $chain_of($index) {
     if {[falling_edge $flop]} {
       lappend falling $flop
+    } elseif {[divided_clock [[$flop findITerm CLK] getNet] 0]} {
+      lappend divided $flop
     } else {
       lappend rising $flop
     }
   }
-  set chain [concat $falling $rising]
+  set chain [concat $falling $divided $rising]
   if {[llength $falling] > 0} {
     puts "scan chain $index starts with [llength $falling] falling-edge flops"
+  }
+  if {[llength $divided] > 0} {
+    puts "scan chain $index then has [llength $divided] rising-edge flops on a divided clock"
   }
   for {set turn 0} {$turn < [llength $chain] && [sync_first_stage [lindex $chain end]]} {incr turn} {
     set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
