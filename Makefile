@@ -191,6 +191,45 @@ build/stamps/mutants.pass: build/stamps/bench.sha256
 .PHONY: mutants
 mutants: build/stamps/mutants.pass
 
+# Line and branch coverage of each level's RTL under its bench
+define coverage_rules
+.PHONY: coverage-$(1)
+coverage-$(1):
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --only coverage --out build/signoff/$(1).coverage
+endef
+$(foreach level,$(LEVELS),$(eval $(call coverage_rules,$(level))))
+
+.PHONY: coverage
+coverage: $(addprefix coverage-,$(LEVELS))
+
+# Whole sign-off runs
+# Each level is built to GDS, the partitions with their hand-off views, and
+# then judged by a whole run of its own, one run at a time: the partitions
+# first, since the top reads their views and layouts. The project's own
+# checks follow on the signed-off layouts. SIGNOFF_FLAGS adds options such as
+# --record. Every level is run even when one fails, and the target fails if
+# any did.
+SIGNOFF_FLAGS ?=
+SIGNOFF_BUILD.mf_bank     = final-mf_bank views-mf_bank
+SIGNOFF_BUILD.mf_seq      = final-mf_seq views-mf_seq
+SIGNOFF_BUILD.culiacan_mf = final-culiacan_mf
+
+define signoff_rules
+.PHONY: signoff-$(1)
+signoff-$(1): $$(SIGNOFF_BUILD.$(1))
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own OWN_FROM=signoff || status=1; \
+	exit $$status
+
 # Continuous integration
 .PHONY: ci
 ci:

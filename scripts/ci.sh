@@ -8,6 +8,9 @@ steps=(
   check-tools
   bench
   mutants
+  coverage-mf_bank
+  coverage-mf_seq
+  coverage-culiacan_mf
   synth-mf_bank
   synth-mf_seq
   synth-culiacan_mf

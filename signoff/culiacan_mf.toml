@@ -1,5 +1,5 @@
 # Culiacan-MF top level
-include = "signoff/culiacan_mf.limits.toml"
+include = ["signoff/culiacan_mf.limits.toml", "signoff/culiacan_mf.power.toml"]
 design = "design.json"
 
 # axil_clk is edge-aligned with clk and the crossings between them are timed
@@ -34,6 +34,12 @@ name = "mf_sensor"
 lef = "views/mf_sensor/mf_sensor.lef"
 lib = { slow = "views/mf_sensor/mf_sensor_ss.lib", typical = "views/mf_sensor/mf_sensor_tt.lib", fast = "views/mf_sensor/mf_sensor_ff.lib" }
 model = ["views/mf_sensor/mf_sensor.v"]
+
+# The bump feed points of the static drop (signoff/culiacan_mf.power.toml)
+# are written by flow/scripts/report_bumps.tcl from the routed top.
+[[rebuilt]]
+committed = "signoff/culiacan_mf.power.toml"
+built = "build/culiacan_mf/final/power_sources.toml"
 
 [files]
 synth = "build/culiacan_mf/synth/culiacan_mf.v"
