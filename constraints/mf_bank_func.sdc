@@ -30,18 +30,19 @@ set_load 5 [all_outputs]
 # because the abstract would count the clock port's driver into every arc.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-# Every port is registered at the partition edge. These first budgets give
-# the top's wire about half the cycle, and will be replaced by budgets
-# derived from the top's flat timing.
+# Every port is registered at the partition edge. The budgets of the spine
+# ports come from the flat timing of the routed top (runs/port_budgets.rst):
+# the top's wires to the four banks take up to 640 ps of the cycle.
 set core_clock [at_mean_arrival clk]
 
 # Spine edge: lookups, window writes and lookahead in, results out
-set edge_inputs [get_ports {rst_n lkp_* ww_* la_*}]
-set edge_outputs [get_ports res_*]
-set_input_delay {*}$core_clock -max 550 $edge_inputs
-set_input_delay {*}$core_clock -min 0 $edge_inputs
-set_output_delay {*}$core_clock -max 550 $edge_outputs
-set_output_delay {*}$core_clock -min 0 $edge_outputs
+set_input_delay {*}$core_clock -max 550 [get_ports rst_n]
+set_input_delay {*}$core_clock -max 680 [get_ports lkp_*]
+set_input_delay {*}$core_clock -max 690 [get_ports ww_*]
+set_input_delay {*}$core_clock -max 660 [get_ports la_*]
+set_input_delay {*}$core_clock -min 0 [get_ports {rst_n lkp_* ww_* la_*}]
+set_output_delay {*}$core_clock -max 670 [get_ports res_*]
+set_output_delay {*}$core_clock -min 0 [get_ports res_*]
 
 # Scan chains
 set_input_delay {*}$core_clock -max 550 [get_ports scan_in*]

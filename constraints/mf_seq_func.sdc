@@ -30,22 +30,25 @@ set_load 5 [all_outputs]
 # because the abstract would count the clock port's driver into every arc.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-# Every port is registered at the partition edge. These first budgets give
-# the top's wire about half the cycle, and will be replaced by budgets
-# derived from the top's flat timing.
+# Every port is registered at the partition edge. The budgets of the west
+# and east ports come from the flat timing of the routed top
+# (runs/port_budgets.rst); those of the east ports include the top's own
+# port delays.
 set core_clock [at_mean_arrival clk]
 
 # West edge: window writes, lookahead and bank results in, credits out
-set west_inputs [get_ports {rst_n ww_* la_* res*}]
-set_input_delay {*}$core_clock -max 550 $west_inputs
-set_input_delay {*}$core_clock -min 0 $west_inputs
+set_input_delay {*}$core_clock -max 550 [get_ports rst_n]
+set_input_delay {*}$core_clock -max 690 [get_ports ww_*]
+set_input_delay {*}$core_clock -max 660 [get_ports la_*]
+set_input_delay {*}$core_clock -max 720 [get_ports res*]
+set_input_delay {*}$core_clock -min 0 [get_ports {rst_n ww_* la_* res*}]
 set_output_delay {*}$core_clock -max 550 [get_ports cr_*]
 set_output_delay {*}$core_clock -min 0 [get_ports cr_*]
 
 # East edge: output stream
-set_input_delay {*}$core_clock -max 550 [get_ports m_seq_* -filter "direction == input"]
+set_input_delay {*}$core_clock -max 600 [get_ports m_seq_* -filter "direction == input"]
 set_input_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == input"]
-set_output_delay {*}$core_clock -max 550 [get_ports m_seq_* -filter "direction == output"]
+set_output_delay {*}$core_clock -max 570 [get_ports m_seq_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == output"]
 
 # Scan chains

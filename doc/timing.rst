@@ -229,13 +229,31 @@ longest crossing is about 400 um, from the west end of the spine to
 ``u_seq``. A repeated M4 or M6 wire of that length takes roughly 0.2 ns at the
 slow corner, estimated from the platform's wire resistance and capacitance.
 
-Until the first flat timing gives measured budgets, every partition port has
-550 ps of input or output delay. A partition thus keeps 450 ps from the clock
-to an output pin, and 420 ps from an input pin to its register after the 30
-ps of uncertainty. A register at the pin needs well under 100 ps of that, so
-in practice the top's wire gets most of the cycle. ``u_seq``'s ``m_seq_*``
-ports use the same 550 ps, which is stricter than the top's 450 and 400 ps
-with the few micrometres of wire to the east edge added.
+The first layouts gave every partition port 550 ps of input or output
+delay. Flat timing of the routed design then measured what the top really
+takes (``runs/port_budgets.rst``): up to 640 ps of the cycle before the
+banks' lookup, window and lookahead inputs and after their result outputs,
+and up to 660 ps before ``u_seq``'s result inputs. The partition SDCs now
+carry those figures with 50 ps added, rounded up to 10 ps:
+
+==========  =====================  =========  ==========
+partition   ports                  direction  budget
+==========  =====================  =========  ==========
+mf_bank     ``lkp_*``              input      680 ps
+mf_bank     ``ww_*``               input      690 ps
+mf_bank     ``la_*``               input      660 ps
+mf_bank     ``res_*``              output     670 ps
+mf_seq      ``ww_*``               input      690 ps
+mf_seq      ``la_*``               input      660 ps
+mf_seq      ``res*``               input      720 ps
+mf_seq      ``m_seq_*``            input      600 ps
+mf_seq      ``m_seq_*``            output     570 ps
+both        ``rst_n``, ``cr_*``    both       550 ps
+==========  =====================  =========  ==========
+
+A partition thus keeps 250 to 300 ps between its pin and the register at
+its edge, which a register at the pin meets with room to spare. The same
+figures stand as port budgets in the partitions' sign-off configurations.
 
 Where both ends of a crossing between two partitions used their whole
 budget, the top's wire would get only 100 ps. The results from ``u_bank0``

@@ -32,3 +32,7 @@ top_resize,culiacan_mf,grt,-0.038,-,-0.270,-,-,-,-,c538dfa,failed at the global-
 signoff_bank,mf_bank,signoff,0.033,0.000,0.0095,-,0,3232.9,23021,a263a4d,whole sign-off run at the frozen outline: 26 passed; fails ir (VDD 0.614%) and record
 signoff_seq,mf_seq,signoff,0.071,0.000,0.0113,-,0,4039.4,28054,a263a4d,whole sign-off run at the frozen outline: 26 passed; fails ir (VSS 0.487%) and record
 signoff_top_first,culiacan_mf,signoff,0.071,0.000,0.0080,0,0,2121.9,17862,3bff496,whole sign-off run on the first outlines: 25 passed, IR 1.13%; fails structure, crossings, lvs (one short), levels, record
+flat_func_slow,culiacan_mf,flat,0.015,0.000,0.022,-,-,-,-,-,flat timing of the routed top and partitions at SS; port budget figures in runs/port_budgets.rst
+flat_func_fast,culiacan_mf,flat,0.281,0.000,0.007,-,-,-,-,-,flat timing of the routed top and partitions at FF; port budget figures in runs/port_budgets.rst
+flat_shift_slow,culiacan_mf,flat,0.811,0.000,0.025,-,-,-,-,-,flat timing of the routed top and partitions at SS; no shift budgets derived
+flat_shift_fast,culiacan_mf,flat,0.910,0.000,0.007,-,-,-,-,-,flat timing of the routed top and partitions at FF; no shift budgets derived

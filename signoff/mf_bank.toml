@@ -34,7 +34,7 @@ sdc = ["constraints/mf_bank_shift.sdc"]
 
 # Port budgets of the partition. Every port is registered at the partition's
 # edge, so the budget leaves the top's wire most of the cycle. These figures
-# stand until the flat timing of the top gives the derived budgets.
+# are the first budgets. The named entries below tighten them in func.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -48,6 +48,39 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Derived budgets, func: the worst arrival (inputs) or need (outputs) of
+# flat timing on the routed top and partitions, over the four bank
+# instances at SS and FF, from the mean clock arrival at the bank's
+# registers, plus 50 ps, rounded up to 10 ps. rst_n (worst 0.40 ns) and the
+# scan ports (untimed in func) keep "*".
+[[timing.port]]
+name = "lkp_*"
+modes = ["func"]
+input_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ww_*"
+modes = ["func"]
+input_ns = [0.0, 0.69]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "la_*"
+modes = ["func"]
+input_ns = [0.0, 0.66]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.67]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

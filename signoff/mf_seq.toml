@@ -34,7 +34,7 @@ sdc = ["constraints/mf_seq_shift.sdc"]
 
 # Port budgets of the partition. Every port is registered at the partition's
 # edge, so the budget leaves the top's wire most of the cycle. These figures
-# stand until the flat timing of the top gives the derived budgets.
+# are the first budgets. The named entries below tighten them in func.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -48,6 +48,41 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Derived budgets, func: the worst arrival (inputs) or need (outputs) of
+# flat timing on the routed top and partitions, at SS and FF, from the mean
+# clock arrival at the sequencer's registers, plus 50 ps, rounded up to
+# 10 ps. rst_n (worst 0.27 ns), cr_count (worst need 0.29 ns) and the scan
+# ports (untimed in func) keep "*".
+[[timing.port]]
+name = "ww_*"
+modes = ["func"]
+input_ns = [0.0, 0.69]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "la_*"
+modes = ["func"]
+input_ns = [0.0, 0.66]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "res*"
+modes = ["func"]
+input_ns = [0.0, 0.72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# The m_seq_ figures carry the top's own port delays (450 ps in, 400 ps out)
+[[timing.port]]
+name = "m_seq_*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.57]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -51,6 +51,27 @@ foreach instance $instances {
     puts $report $detail
   }
 }
+# Clocks that must have no path between them (mode func)
+# The phase of sns_clk against axil_clk depends on the clk edge at which the
+# divider leaves reset, so no path may join the two in either direction.
+set apart [expr {[info exists ::env(OWN_APART)] ? $::env(OWN_APART) : ""}]
+foreach pair $apart {
+  lassign [split $pair :] from to
+  if {[llength [get_clocks -quiet $from]] == 0 || [llength [get_clocks -quiet $to]] == 0} {
+    fail "clock $from or $to is not defined"
+    continue
+  }
+  foreach {launch capture} [list $from $to $to $from] {
+    set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+      -path_delay min_max -group_path_count 10]
+    set text "paths from $launch to $capture: [llength $paths]"
+    puts $report $text
+    puts "$tag: $text"
+    if {[llength $paths]} {
+      fail "[llength $paths] paths from $launch to $capture, which must stay apart"
+    }
+  }
+}
 close $report
 
 set setup_ps [sta::time_sta_ui $setup_wns]

@@ -160,7 +160,11 @@ own_flat_env = OWN_MODE=$(1) OWN_CORNER=$(2) OWN_TOP=$(OWN_TOP) \
   OWN_TOP_NETLIST=$(call own_netlist,$(OWN_TOP)) OWN_TOP_SPEF=$(call own_spef,$(OWN_TOP),$(2)) \
   OWN_PARTITIONS='$(foreach partition,$(OWN_PARTITIONS),$(partition)=$(call own_netlist,$(partition))=$(call own_spef,$(partition),$(2)))' \
   OWN_LIBS='$(call own_kit_libs,$(OWN_KIT_CORNER.$(2))) $(OWN_MACRO_LIBS) $(OWN_SENSOR_VIEW.$(2))' \
-  OWN_SDC=constraints/$(OWN_TOP)_$(1).sdc
+  OWN_SDC=constraints/$(OWN_TOP)_$(1).sdc OWN_APART='$(OWN_APART.$(1))'
+
+# Clock pairs with no path between them, by mode
+OWN_APART.func  ?= sns_clk:axil_clk
+OWN_APART.shift ?=
 
 define own_flat_rules
 .PHONY: own-flat-$(1)-$(2)
@@ -185,3 +189,24 @@ endef
 $(foreach corner,$(OWN_CORNERS),$(eval $(call own_skew_rules,$(corner))))
 
 own-skew: $(addprefix own-skew-,$(OWN_CORNERS))
+
+# Port budget figures from flat timing, one mode and corner a session, then
+# the worst over instances, corners and modes
+OWN_BUDGET_SESSIONS := $(foreach mode,$(OWN_MODES),$(addprefix $(mode)_,$(OWN_CORNERS)))
+
+define own_budget_rules
+.PHONY: own-budget-$(1)-$(2)
+own-budget-$(1)-$(2):
+	@mkdir -p $(OWN_OUT)/ports
+	$(call own_flat_env,$(1),$(2)) OWN_OUT=$(OWN_OUT)/ports \
+	$(OWN_STA) -no_splash -threads $(OWN_THREADS) -exit $(OWN_SCRIPTS)/port_budget.tcl \
+	  > $(OWN_OUT)/ports/$(1)_$(2).log 2>&1; status=$$$$?; \
+	  grep -v -E '^(Warning|\[WARNING)' $(OWN_OUT)/ports/$(1)_$(2).log; exit $$$$status
+endef
+$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(eval $(call own_budget_rules,$(mode),$(corner)))))
+
+.PHONY: own-budget
+own-budget: $(foreach mode,$(OWN_MODES),$(addprefix own-budget-$(mode)-,$(OWN_CORNERS)))
+	OWN_OUT=$(OWN_OUT)/ports OWN_SESSIONS='$(OWN_BUDGET_SESSIONS)' \
+	$(OWN_STA) -no_splash -exit $(OWN_SCRIPTS)/port_budget.tcl > $(OWN_OUT)/ports/table.log 2>&1; \
+	  status=$$?; cat $(OWN_OUT)/ports/table.log; exit $$status

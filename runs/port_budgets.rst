@@ -1,0 +1,170 @@
+Partition port budgets from flat timing
+=======================================
+
+The partitions were laid out against first budgets of 550 ps on every port
+in mode func (input and output delay ``-max`` 550, ``-min`` 0, counted from
+the mean clock arrival at the partition's registers). This record derives
+the budgets from flat timing of the routed design instead: the top's
+netlist and SPEF, with each partition instance's routed netlist and SPEF
+read by ``-path``, at SS and FF.
+
+The flat runs were made with ``make own-flat-MODE-CORNER OWN_FROM=final
+OWN_OUT=build/budget`` (runs ``flat_func_slow``, ``flat_func_fast``,
+``flat_shift_slow`` and ``flat_shift_fast``). The figures come from
+``scripts/own/port_budget.tcl``, which loads the same flat design
+(``make own-budget-func-slow`` and ``own-budget-func-fast``, runs
+``budget_func_slow`` and ``budget_func_fast``). The two func sessions were
+then joined into ``build/budget/ports/port_budget.csv`` by running the
+script without ``OWN_MODE`` and with ``OWN_SESSIONS='func_slow func_fast'``.
+``make own-budget`` joins all four sessions, so it fails while the shift
+sessions do (see below).
+
+How the figures are taken
+-------------------------
+
+For each instance we take the mean clock arrival at its registers, midway
+between early and late, over the rising-edge registers of ``clk`` (memories
+and clock gates left out). That is the reference that the partition's own
+SDC uses through ``at_mean_arrival``. The session then sets the clock
+uncertainty to zero, because each partition's SDC adds its own, and turns
+CRPR off, so that no figure takes credit for a common clock path.
+
+For an input pin the figure is the latest arrival of data launched by
+``clk`` at the first load inside the instance, less the mean. For an output
+pin it is the period plus the mean, less the required time at the driver
+inside the instance, which is the time the top's logic and wires need after
+the pin up to the capturing register's setup. The whole boundary net is thus
+counted outside the partition, which is slightly pessimistic. The hold side
+takes the earliest arrival for inputs, and for outputs the mean less the
+hold required time at the driver, so a positive figure means that the top
+accepts the output changing that much before the mean clock arrival.
+
+Pins are grouped by the specification's prefixes, and the worst figure over
+instances and corners is kept. The budget is the worst figure plus 50 ps,
+rounded up to 10 ps. On the hold side we subtract 20 ps and round down. As
+a cross-check, the figure of ``u_bank1/ww_data[118]`` (636.8 ps over a mean
+of 504.7 ps) puts the bank's input buffer pin at 1141.5 ps. In the path that
+``flat_func_slow`` reports for this pin (below), the last buffer in the top
+switches at 1136.2 ps, 5.3 ps of wire earlier.
+
+Mean clock arrival at the registers (``budget_func_slow``, ``budget_func_fast``):
+
+==========  =====  =========  =========
+instance    regs   SS (ps)    FF (ps)
+==========  =====  =========  =========
+u_bank0     2535   491.7      268.4
+u_bank1     2535   504.7      285.4
+u_bank2     2535   487.7      271.5
+u_bank3     2535   504.3      285.0
+u_seq       4116   487.4      264.2
+==========  =====  =========  =========
+
+Results
+-------
+
+Every setup figure is worst at SS. Every hold figure is lowest at FF, except
+``m_seq_ready`` at SS. Figures are from ``budget_func_slow`` and
+``budget_func_fast``.
+
+``mf_bank``, mode func:
+
+=======  ===  ================================  ======  ================================  ====
+group    dir  worst setup figure (ps)           budget  lowest hold figure (ps)           hold
+=======  ===  ================================  ======  ================================  ====
+lkp\_    in   620.1, u_bank2 lkp_pos[5], SS     680     57.2, u_bank3 lkp_tag[1], FF      30
+ww\_     in   636.8, u_bank1 ww_data[118], SS   690     16.4, u_bank3 ww_data[161], FF    -10
+la\_     in   609.9, u_bank0 la_data[114], SS   660     17.2, u_bank1 la_data[104], FF    -10
+res\_    out  612.1, u_bank0 res_offset[9], SS  670     112.7, u_bank3 res_slot[0], FF    90
+rst_n    in   399.7, u_bank2, SS                450     33.7, u_bank3, FF                 10
+scan\_   \-   untimed in func                   \-      untimed in func                   \-
+=======  ===  ================================  ======  ================================  ====
+
+``mf_seq``, mode func:
+
+========  ===  ================================  ======  ================================  ====
+group     dir  worst setup figure (ps)           budget  lowest hold figure (ps)           hold
+========  ===  ================================  ======  ================================  ====
+ww\_      in   635.6, ww_data[17], SS            690     101.4, ww_group[4], FF            80
+la\_      in   610.0, la_data[276], SS           660     104.7, la_data[104], FF           80
+res\_     in   661.1, res2_len[4], SS            720     139.0, res3_len[1], FF            110
+m_seq\_   in   542.8, m_seq_ready, SS            600     9.0, m_seq_ready, SS              -20
+m_seq\_   out  513.0, m_seq_rec[11], SS          570     39.2, m_seq_lit_count[1], FF      10
+cr\_      out  293.8, cr_count[1], SS            350     64.6, cr_count[0], FF             40
+rst_n     in   273.1, SS                         330     82.2, FF                          60
+scan\_    \-   untimed in func                   \-      untimed in func                   \-
+========  ===  ================================  ======  ================================  ====
+
+The ``budget`` and ``hold`` columns are in ps. The scan ports (``scan_en``,
+``scan_mode``, ``scan_in``, ``scan_out``) are held or cut by the top's
+constraints in func and have no path there.
+The ``m_seq_`` figures carry the top's own port delays (450 ps in, 400 ps
+out). Eight ``m_seq_rec`` bits are constant and have no path.
+
+Every derived setup budget of the spine groups exceeds the 550 ps of the
+first partition SDCs, by 110 to 170 ps, and ``m_seq_`` by 20 to 50 ps. They
+were written to ``signoff/mf_bank.toml`` and ``signoff/mf_seq.toml`` as named
+``[[timing.port]]`` entries in mode func, and the partition SDCs
+(``constraints/mf_bank_func.sdc``, ``constraints/mf_seq_func.sdc``) now set
+the same input and output delays. Both partitions were laid out again
+against them; the whole sign-off runs of ``runs/signoff_runs.rst`` judge
+them with these budgets. ``rst_n``, ``cr_count`` and the
+scan ports keep the ``*`` entry. The hold budgets were not written. Every
+hold figure is positive, so the SDCs' ``-min`` of 0 covers the flat design,
+but with the 20 ps margin ``ww_``, ``la_`` (banks) and ``m_seq_ready`` fall
+to -10 and -20 ps.
+
+The flat runs themselves pass. Lines from ``build/budget/flat/func_slow.log``
+(``flat_func_slow``)::
+
+  FIGURE flat_func_slow_setup_wns 14.8
+  FIGURE flat_func_slow_hold_wns 22.0
+  flat func slow: u_bank0 setup worst 118.6 ps from u_bank0/u_compare.res_offset[9]$_DFFE_PP_/QN to u_seq/hash_offset[9]$_DFF_P_/D
+  flat func slow: u_bank1 setup worst 173.7 ps from u_ingress.ww_data[118]$_DFF_P_/QN to u_bank1/ww_data_q[118]$_DFF_P_/D
+  flat func slow: u_seq setup worst 88.3 ps from m_seq_ready to u_seq/u_output.out_flags[2]$_SDFFE_PP0P_/D
+  PASS flat func slow: setup WNS 14.8 ps, hold WNS 22.0 ps
+
+The path of ``u_bank1/ww_data[118]`` in the same run's report
+(``build/budget/flat/func_slow.rpt``) shows why the figures run past 550 ps.
+The launching register in the top is clocked at 543.9 ps, 39 ps after the
+bank's mean, behind the top's line clock gate, and ten buffers of wire
+follow it before the bank's input buffer::
+
+    2.9  543.9 ^ u_ingress.ww_data[118]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+  103.3  647.2 v u_ingress.ww_data[118]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+  ...
+   55.2 1136.2 ^ load_slew8285/Y (BUFx3_ASAP7_75t_R)
+   52.1 1188.3 ^ u_bank1/input354/Y (BUFx4_ASAP7_75t_R)
+
+The flat design still meets timing because each partition's own path from
+the port to its edge register is short.
+
+Checks of the script
+--------------------
+
+The joining step fails on a missing session or a line that it cannot read.
+It was run once on ``build/budget/bad_input``, with one figure changed to
+``12x.4`` and the shift session left out, and failed as expected::
+
+  FAIL budget table: build/budget/bad_input/func_fast.csv:5 is not a figure: ...
+  FAIL budget table: missing session build/budget/bad_input/shift_slow.csv
+
+Not run or not checked
+----------------------
+
+The shift budgets were not derived. In the flat shift sessions
+(``budget_shift_slow``, ``budget_shift_fast``) the timer sees only a falling
+edge of ``clk`` at 12,214 register clock pins of the partitions, those
+behind the clock gates, so the script stopped with ``FAIL budget shift
+slow: 12214 register clock pins without a clock arrival``. The ``*`` entry
+of 2.0 ns stands in shift, unchecked against flat timing, and the falling
+edge in the shift session was not looked into further.
+
+The figures take only data launched by ``clk``, and the output figures
+assume a capture one ``clk`` period later. The budgets were derived once,
+from the layouts before the partitions were laid out against them; the flat
+timing was repeated on the new layouts (``runs/signoff_runs.rst``), but the
+budget figures were not derived again. The typical
+corner was not timed. The memories have a typical view alone, so a figure
+whose path passes through a memory is an estimate. The paths behind the
+worst figures were only read for ``u_bank1/ww_data[118]`` and
+``u_bank0/res_offset[9]``, which start at registers.
