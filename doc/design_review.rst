@@ -107,10 +107,11 @@ made yet.
      - medium
      - No direct path between ``sns_clk`` and ``axil_clk``. Sensor fields
        pass through ``clk`` registers both ways.
-     - The top's timing after synthesis and after routing reports no path
-       between the two clocks in mode func (``views/mf_sensor`` and
-       constraint checks, ``runs/top_route.rst``). ``+test=sensor``, divider
-       released on an odd and an even ``clk`` edge.
+     - Flat timing of the routed top and partitions finds no path from
+       ``sns_clk`` to ``axil_clk`` or back in mode func, at SS and FF (own
+       check ``own-flat-func-*``, ``runs/port_budgets.rst``).
+       ``+test=sensor``, divider released on an odd and an even ``clk``
+       edge.
    * - DR-9
      - About 630 wires pass the sensor in the spine. With 8 um lanes, M4 and
        M6 offer only 582 tracks.
@@ -119,11 +120,14 @@ made yet.
        12 um each (874 tracks). Recounted from the port tables, 686 wires
        pass, 78% of the tracks. The spine height is confirmed at the top's
        first global route and widened to 56 um at most.
-     - The top's global and detailed routes of the first full pass
-       (``runs/top_route.rst``): no overflow in the lanes beside the sensor
-       (12.72 and 11.34 um after a 0.8 um shift), no router marker, and no
-       wire below M7 over its body (own check ``own-layout``), so the 48 um
-       spine stands.
+     - The congestion map of the top's global route at the frozen outlines
+       (``runs/top_congestion.rst``, ``make congestion-culiacan_mf``) shows
+       no overflow within 30 um of the sensor. At the tightest column the
+       lanes, 12.96 um below and 11.10 um above the body, carry 462 wires on
+       M4 and M6 against the 652 tracks left to wires (71%, the lower lane
+       79%), and 783 on M2, M4 and M6 against 1,131 (69%). The detailed
+       route left no marker and no wire below M7 over the body (own check
+       ``own-layout``), so the 48 um spine stands.
    * - DR-10
      - The reset synchronizers' asynchronously asserted outputs drove
        synchronous resets. ``rst_n`` falling just before a ``clk`` edge

@@ -12,7 +12,7 @@ FLOW_BUILD   ?= build
 # that a change to them leaves the placement standing.
 FLOW_ROUTE_SCRIPT_FILES := $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post.tcl grt_pre.tcl \
   grt_hold.tcl check_grt.tcl drt_post.tcl final_pre.tcl report_final.tcl report_layout.tcl report_bumps.tcl \
-  gds_unique.py)
+  gds_unique.py congestion_map.tcl)
 FLOW_SCRIPT_FILES := $(filter-out $(FLOW_ROUTE_SCRIPT_FILES),$(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl)))
 
 include tools/pnr.mk
@@ -194,6 +194,27 @@ route-$(1): $(call flow_results,$(1))/5_route.odb
 final-$(1): $(call flow_final,$(1))/$(1).def
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call final_rules,$(level))))
+
+# Congestion of the top's global route around the sensor: a text map of
+# the router's gcell grid and its heat map. The stock run target also keeps
+# each log in the level's log folder, so LOG_DIR points it here.
+FLOW_CONGESTION ?= $(FLOW_BUILD)/culiacan_mf/congestion
+
+# $(1) layout tool or viewer, $(2) step
+flow_congestion_run = $(call flow_make,culiacan_mf,$(1)) run \
+  RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/congestion_map.tcl) RUN_LOG_NAME_STEM=5_9_congestion_$(2) \
+  FLOW_OUT=$(abspath $(FLOW_CONGESTION)) LOG_DIR=$(abspath $(FLOW_CONGESTION)) FLOW_CONGESTION_STEP=$(2) \
+  > $(FLOW_CONGESTION)/$(2).log 2>&1 || { tail -n 30 $(FLOW_CONGESTION)/$(2).log; exit 1; }
+
+$(FLOW_CONGESTION)/culiacan_mf_sensor.txt: $(call flow_results,culiacan_mf)/5_1_grt.odb
+	@echo "congestion map of culiacan_mf"
+	@mkdir -p $(FLOW_CONGESTION)
+	$(call flow_congestion_run,,map)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_CONGESTION)) \
+	  $(call flow_congestion_run,$(shell command -v $(FLOW_VIEWER)),picture)
+
+.PHONY: congestion-culiacan_mf
+congestion-culiacan_mf: $(FLOW_CONGESTION)/culiacan_mf_sensor.txt
 
 # Hand-off views of a routed partition: LEF abstract, and Liberty at the
 # slow, typical and fast corners, each written in a session of its own

@@ -90,3 +90,13 @@ Sign-off
 The bank passes with 0.019 points in hand, at the lookup macros. That point
 depends on the macros' fixed power and placement, not on the cells around
 them. The figures of the whole runs stand in ``runs/signoff_runs.rst``.
+
+Seq pitch with the derived budgets
+----------------------------------
+
+Laid out again against the port budgets of ``runs/port_budgets.rst``,
+``mf_seq`` with M5 every 3.6 um overflowed its global route by 2 tracks in
+the same channel ((44.46, 137.94), 10.7 um from the middle macros' pin
+edge). Every 4.5 um, its global route met with overflow only at block
+edges, and detailed routing left no marker. Its static drop stands in the
+whole run of ``runs/signoff_runs.rst``.

@@ -30,11 +30,11 @@ export MACRO_PLACE_HALO    = 2 2
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # mf_seq keeps the narrower stripes: the wide ones took the tracks of the
 # history loop's wires, missed setup at global route by 32 ps and overflowed.
-# M5 stripes every 3.6 um for each supply: at 5.4 um the rails dropped
-# 0.49% at a clock leaf buffer beside a macro, and at 2.7 um the global
-# route overflowed in the channel beside the middle macros
-# (runs/partition_power.rst).
-export PDN_M5_PITCH        = 3.6
+# M5 stripes every 4.5 um for each supply: at 5.4 um the rails dropped
+# 0.49% at a clock leaf buffer beside a macro, and at 2.7 and 3.6 um the
+# global route overflowed in the channel beside the middle macros, the
+# second time with the derived port budgets (runs/partition_power.rst).
+export PDN_M5_PITCH        = 4.5
 export PDN_M5_WIDTH        = 0.12
 export PDN_M6_WIDTH        = 0.288
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/post_floorplan.tcl

@@ -17,10 +17,11 @@ set strap_pitch [expr {4 * $stripe_pitch}]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set m6_offset [expr {$half_pitch / 2}]
 set m8_offset [expr {$strap_pitch / 4}]
+set m9_offset [expr {$strap_pitch / 4}]
 
 # Standard cell grid
 # The grid builder joins M6 to M8 by no stacked via alone, so sparse M7
-# straps do it; across the partitions they take about 2% of the M7 tracks.
+# straps do it.
 define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -30,10 +31,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$half_pitch - 0
   -pitch $stripe_pitch -offset $m6_offset -nets {VSS VDD}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 8}] -nets {VSS VDD}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$half_pitch - 1.6}] \
-  -pitch $strap_pitch -offset $m8_offset -nets {VSS VDD}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] \
-  -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -nets {VSS VDD}
+
+# M8 and M9 carry no signals, so their straps have the layers' largest
+# width, 2 um, at the spacing that width needs. M9 keeps a gap between
+# pairs for the sensor's supply strap; the grid builder left no strap in
+# gaps narrower than about 5 um.
+set upper_width 2.0
+set upper_step 3.0
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$upper_step - $upper_width}] \
+  -pitch 6.0 -offset $m8_offset -nets {VSS VDD}
+set m9_pitch 10.8
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$upper_step - $upper_width}] \
+  -pitch $m9_pitch -offset $m9_offset -nets {VSS VDD}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -41,26 +50,40 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 stripes meet the M7 straps
+# Partitions: their M6 stripes meet M7 straps of their own
 # The top's own stripes stop 1 um short of them. Where its M6 stripes ran up
-# to the edge, their line ends hemmed in the wires to u_seq's M6 pins.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mf_bank mf_seq} \
-  -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+# to the edge, their line ends hemmed in the wires to u_seq's M6 pins. Over
+# the partitions a VSS and a VDD strap stand side by side every 5.4 um,
+# one pair over the partition's centre line, because the static drop
+# analysis draws each partition's current from its M6 pin stripes there
+# (runs/top_power.rst). In the spine half that density already gave a
+# track of overflow beside the sensor. The straps take about 8% of the M7
+# tracks over the partitions.
+set pair_step 1.08
+foreach master {mf_bank mf_seq} {
+  set width [lindex [master_size [lindex [insts_of_master $master] 0]] 0]
+  set first [expr {fmod($width / 2 - $pair_step / 2, $strap_pitch / 4)}]
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
+    -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid $master -layer M7 -width 0.544 -spacing [expr {$pair_step - 0.544}] \
+    -pitch [expr {$strap_pitch / 4}] -offset $first -nets {VSS VDD}
+  add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $master -layers {M7 M8}
+}
 
 # Sensor supply
-# One VDD_SNS strap on M8 and one on M9 cross the sensor's body, in gaps
-# between the top's own straps, which also pass over it above M7 and meet
-# its VSS pins. They belong to the core grid and so run across the die,
-# because a grid of the sensor's own would cut the top's straps over it.
+# The sensor's own grid takes M8 over its body, with VSS and VDD_SNS straps
+# across its M7 pins. One VDD_SNS strap on M9, in a gap between the top's
+# straps, feeds them from the bump over the sensor's centre, and the top's
+# M9 VSS straps that pass over the body meet the VSS straps.
 set sensor [lindex [insts_of_master mf_sensor] 0]
 lassign [inst_box $sensor] sensor_x0 sensor_y0 sensor_x1 sensor_y1
-set strap_width 1.6
-set clearance 0.8
+set sensor_width 1.6
+set clearance 1.05
 
-# Free stretches of [low, high] between straps at first + k * pitch and
-# first + step + k * pitch
-proc strap_gaps {low high first pitch step width clearance} {
+# Free stretches of [low, high] between straps of a width at first +
+# k * pitch and first + step + k * pitch, each with room for a strap of need
+proc strap_gaps {low high first pitch step width need clearance} {
   set edges {}
   set centre [expr {$first - ceil(($first - $low) / $pitch + 1) * $pitch}]
   while {$centre < $high + $pitch} {
@@ -73,31 +96,30 @@ proc strap_gaps {low high first pitch step width clearance} {
   foreach edge [lsort -real -index 0 $edges] {
     lassign $edge begin end
     set begin [expr {min($begin, $high)}]
-    if {$begin - $previous >= $width + 2 * $clearance} {
+    if {$begin - $previous >= $need + 2 * $clearance} {
       lappend gaps [list [expr {$previous + $clearance}] [expr {$begin - $clearance}]]
     }
     set previous [expr {max($previous, $end)}]
   }
-  if {$high - $previous >= $width + 2 * $clearance} {
+  if {$high - $previous >= $need + 2 * $clearance} {
     lappend gaps [list [expr {$previous + $clearance}] [expr {$high - $clearance}]]
   }
   return $gaps
 }
 
-set m8_gaps [strap_gaps $sensor_y0 $sensor_y1 [expr {$core_y0 + $m8_offset}] \
-  $strap_pitch $half_pitch $strap_width $clearance]
-set m9_gaps [strap_gaps $sensor_x0 $sensor_x1 [expr {$core_x0 + $strap_pitch / 4}] \
-  $strap_pitch [expr {$strap_pitch / 2}] $strap_width $clearance]
-if {![llength $m8_gaps] || ![llength $m9_gaps]} {
-  error "no room for VDD_SNS straps over the sensor"
+set m9_gaps [strap_gaps $sensor_x0 $sensor_x1 [expr {$core_x0 + $m9_offset}] \
+  $m9_pitch $upper_step $upper_width $sensor_width $clearance]
+if {![llength $m9_gaps]} {
+  error "no room for a VDD_SNS strap over the sensor"
 }
-lassign [lindex $m8_gaps 0] low high
-add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $strap_pitch \
-  -offset [expr {($low + $high) / 2 - $core_y0}] -number_of_straps 1 -nets VDD_SNS
 lassign [lindex $m9_gaps 0] low high
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch \
+add_pdn_stripe -grid core -layer M9 -width $sensor_width -pitch $m9_pitch \
   -offset [expr {($low + $high) / 2 - $core_x0}] -number_of_straps 1 -nets VDD_SNS
 
-define_pdn_grid -name sensor -voltage_domains CORE -macro -cells mf_sensor
+define_pdn_grid -name sensor -voltage_domains CORE -macro -cells mf_sensor \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sensor -layer M8 -width $sensor_width \
+  -spacing [expr {$upper_step - $sensor_width}] -pitch [expr {2 * $upper_step}] \
+  -offset 1.0 -nets {VSS VDD_SNS}
 add_pdn_connect -grid sensor -layers {M7 M8}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114

@@ -30,8 +30,9 @@ lassign [die_box] die_x0 die_y0 die_x1 die_y1
 set columns [expr {int(floor(($centre_x - $die_x0) / $pitch))}]
 set rows [expr {int(floor(($centre_y - $die_y0) / $pitch))}]
 
-# Each bump feeds the nearest strap of its net at three points under its
-# pad, because one point a bump overstates the drop in the thin M9.
+# Each bump feeds every strap of its net under its pad, over the whole
+# length that the pad covers, at one point for each strap width. One point
+# a bump overstates the drop in the thin M9.
 foreach net {VDD VSS VDD_SNS} {
   set straps($net) [m9_straps $net]
   set points($net) {}
@@ -48,25 +49,24 @@ for {set column -$columns} {$centre_x + $column * $pitch < $die_x1} {incr column
     } else {
       set net VSS
     }
-    set best ""
+    set fed 0
     foreach strap $straps($net) {
       lassign $strap x0 x1 y0 y1
-      if {$y < $y0 || $y > $y1} {
+      set strap_x [expr {($x0 + $x1) / 2}]
+      if {$y < $y0 || $y > $y1 || abs($strap_x - $x) > $pad / 2} {
         continue
       }
-      set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance [expr {($x0 + $x1) / 2}] $y0 $y1]
+      set width [expr {$x1 - $x0}]
+      set count [expr {int(floor($pad / $width))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set offset [expr {($index + 0.5 - $count / 2.0) * $width}]
+        set point_y [expr {min(max($y + $offset, $y0 + $width / 2), $y1 - $width / 2)}]
+        lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
       }
+      incr fed
     }
-    if {$best eq "" || [lindex $best 0] > $pitch / 2} {
+    if {!$fed} {
       lappend missing "$net at ($x, $y)"
-      continue
-    }
-    lassign $best distance strap_x y0 y1
-    foreach offset [list [expr {-$pad / 2 + 1}] 0 [expr {$pad / 2 - 1}]] {
-      set point_y [expr {min(max($y + $offset, $y0 + 1), $y1 - 1)}]
-      lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
     }
   }
 }
@@ -82,5 +82,5 @@ close $channel
 
 puts "bumps: [llength $points(VDD)] VDD, [llength $points(VSS)] VSS and [llength $points(VDD_SNS)] VDD_SNS feed points"
 if {[llength $missing]} {
-  error "bump sites with no strap of their net within half a pitch: [join $missing {, }]"
+  error "bump sites with no strap of their net under the pad: [join $missing {, }]"
 }

@@ -66,7 +66,10 @@ set sensor_x [expr {$sensor_x + 19.44 - $strap_phase - ($strap_phase > 19.44 ? 0
 if {$sensor_x + $sensor_width < $west_x + $bank_width - 12.0} {
   set sensor_x [expr {$sensor_x + 21.6}]
 }
-set sensor_y [expr {$south_y + $bank_height + ($spine - $sensor_height) / 2}]
+# Of the wires that pass the sensor, 58% run in the lane below it
+# (runs/top_congestion.rst), so it stands 2.16 um above the spine's centre,
+# the step at which its pins meet the M4 tracks again.
+set sensor_y [expr {$south_y + $bank_height + ($spine - $sensor_height) / 2 + 2.16}]
 place_macro_at $sensor [snap_up $sensor_x $core_x0 $site_width] [snap_up $sensor_y $core_y0 $row_height] R0
 
 puts [format "spine %.2f um from %.3f to %.3f, channels %.3f and %.3f um" \

@@ -1,0 +1,69 @@
+Top static drop with the bump array
+===================================
+
+The first whole run of the top at the frozen outlines that fed the grid
+from its bumps (``signoff/culiacan_mf.power.toml``, written by
+``flow/scripts/report_bumps.tcl``) failed the drop by more than three
+times the top's share::
+
+  fail drop/VDD: 5.3723 % (at most 1.6), 37.6 mV at u_bank2 (96.66, 55.89)
+  fail drop/VSS: 5.8547 % (at most 1.6), 41 mV at u_bank1 (297.54, 203.85)
+
+The run on the first outlines had read 1.13%, but it fed the grid over all
+of its M9 straps. With 40 um bumps and straps every 21.6 um for each net
+(1.6 um on M8 and M9, 0.544 um on M7), the top's own cells in the spine
+dropped up to 17.7 mV (2.5%).
+
+Diagnosis
+---------
+
+Two causes show in the run's segment currents (``ir/VDD.current.csv``).
+
+First, the bumps' current spreads through thin upper layers. One VDD bump
+feeds a single M9 strap at three points, up to 6.5 mA a strap, and from
+there a few M8 straps carry it sideways to the next M7 strap: one M8
+segment of 9.3 um carried 4.6 mA, about 10 mV at 0.25 ohm/um.
+
+Second, the analysis draws each partition's whole current from its M6 pin
+stripes at the partition's centre line. Every one of the 18 VDD stripes of
+``u_bank2`` carried 3 to 6 mA along the last 4.3 um to x = 96.66 um, from
+the nearest M7 strap of its net. That piece alone gave about 11 mV at the
+bank's node. Inside the partition the same current is drawn over the whole
+stripes, and the partition's own run (``runs/partition_power.rst``) judges
+that part.
+
+Attempts
+--------
+
+The grids were compared on scratch copies of the routed top with the grid
+rebuilt and the drop solved with the instance powers of the whole run, as
+in ``runs/partition_power.rst``. The first line repeats the run's figure.
+
+=====================================================  ===========  ===========  ==========
+grid                                                   VDD          VSS          cells
+=====================================================  ===========  ===========  ==========
+M7 21.6, M8 and M9 1.6 um every 21.6 um (whole run)    5.37%        5.85%        17.7 mV
+M8, M9 1.6 um every 10.8 um, every strap under a pad   3.71%        3.72%        8.6 mV
+same, M7 every 10.8 um                                 3.19%        2.79%        8.2 mV
+M8 2.0 um every 6.0 um, M9 2.0 um every 10.8 um        2.34%        1.95%        4.7 mV
+same, feed points over the pad's whole length          2.23%        1.88%        4.7 mV
+M7 back to 21.6 in the spine, pairs of M7 straps       1.77%        1.49%        5.3 mV
+every 10.8 um over the partitions, one over the
+centre line
+same, pairs every 5.4 um over the partitions           1.66%        1.40%        5.3 mV
+=====================================================  ===========  ===========  ==========
+
+M8 and M9 carry no signals at the top, so their straps now have the
+layers' largest width (2 um) at the spacing that width needs. M9 keeps a
+pitch of 10.8 um for each net: in narrower gaps the grid builder left no
+strap for the sensor's supply, and the sensor's M8 moved into a grid of its
+own over the sensor's body, with VSS and VDD_SNS straps across its M7 pins.
+A bump now feeds every strap of its net under its 16 um pad, at one point
+per strap width over the pad's length. M7 in the spine at 10.8 um gave one
+track of global-route overflow in the lane below the sensor, so the denser
+M7 stands over the partitions alone, in grids of their own, with a VSS and
+a VDD strap 1.08 um apart over each partition's centre line.
+
+The last grid is the flow's. Its whole-run figure is in
+``runs/signoff_runs.rst``. The worst points stay at the banks' nodes, where
+the drop of the centre-line model comes on top of the upper layers'.
