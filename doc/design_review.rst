@@ -122,10 +122,11 @@ made yet.
        first global route and widened to 56 um at most.
      - The congestion map of the top's global route at the frozen outlines
        (``runs/top_congestion.rst``, ``make congestion-culiacan_mf``) shows
-       no overflow within 30 um of the sensor. At the tightest column the
-       lanes, 12.96 um below and 11.10 um above the body, carry 462 wires on
-       M4 and M6 against the 652 tracks left to wires (71%, the lower lane
-       79%), and 783 on M2, M4 and M6 against 1,131 (69%). The detailed
+       no overflow within 30 um of the sensor. The lower lane carried 58%
+       of the passing wires, so the sensor moved up by 2.16 um. The lanes,
+       then 15.12 um below and 8.94 um above the body, carry 480 wires on
+       M4 and M6 against the 660 tracks left to wires (73%, the lower lane
+       78%), and 814 on M2, M4 and M6 against 1,138 (72%). The detailed
        route left no marker and no wire below M7 over the body (own check
        ``own-layout``), so the 48 um spine stands.
    * - DR-10

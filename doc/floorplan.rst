@@ -39,7 +39,7 @@ instance       lower left          size                orientation  pins toward
 ``u_bank2``    (2.16, 5.94)        189.0 x 99.9        MX           north (spine)
 ``u_bank3``    (203.04, 5.94)       189.0 x 99.9        MX           north (spine)
 ``u_seq``      (397.87, 17.28)     109.998 x 230.04    R0           west in, east out
-``u_sensor``   (177.12, 118.8)     24 x 24             R0           west
+``u_sensor``   (177.12, 120.96)    24 x 24             R0           west
 =============  ==================  ==================  ===========  ===================
 
 The channel between the west and east banks is 11.88 um and the one west of
@@ -105,12 +105,13 @@ registers that drive ``la_``, ``ww_`` and ``lkp_`` follow them, with the
 credit counter and the ready register. The AXI4-Lite registers, the status
 registers and the sensor interface sit just west of the sensor's keep-out.
 
-The sensor's body is 24 x 24 um with its centre at (191, 125), at the middle
-of the spine and below the channel between the bank columns. A hard
-placement blockage 4 um wide rings it, so the keep-out is 32 x 32 um, from
-(175, 109) to (207, 141). Routing below M7 is barred over the body only. The
-lanes above and below it are therefore 12 um each, from the spine's edge to
-the body, keep-out ring included. The lanes also get a placement blockage
+The sensor's body is 24 x 24 um with its centre at (189.12, 132.96), below
+the channel between the bank columns. A hard placement blockage 4 um wide
+rings it, so the keep-out is 32 x 32 um. Routing below M7 is barred over
+the body only. The lanes below and above it are 15.12 and 8.94 um, from the
+spine's edge to the body, keep-out ring included. The lower lane carries
+58% of the passing wires, so the sensor stands 2.16 um above the spine's
+centre (``runs/top_congestion.rst``). The lanes also get a placement blockage
 over the keep-out's width, so that they hold wires alone.
 
 Every wire from the west end of the spine to ``u_bank1``, ``u_bank3`` or
@@ -213,7 +214,7 @@ Routing layers
 level           signal             supply            over another level
 ==============  =================  ================  ========================
 partitions      M1 to M6           M1, M2, M5, M6    none
-top             M1 to M7           M1, M2, M8, M9    M7 only (vertical)
+top             M1 to M7           M1, M2, M5 to M9  M7 only (vertical)
 sensor body     none below M7      M8, M9            M7 may cross it
 ==============  =================  ================  ========================
 
@@ -225,23 +226,26 @@ and horizontal M6 stripes with a VDD and a VSS line every 5.4 um. M5 straps
 also run over the macros and join their M4 supply stripes. The partition's
 M6 stripes are its supply pins.
 
-The top's grid is on M8 and M9. M8 straps, 1.6 um wide, lie over the
-partitions' M6 stripes at the same 5.4 um pitch per net and are joined to
-them by stacked vias through M7. Those stacks are spaced along each stripe
-so that M7 keeps room for the vertical wires over the banks. M9 straps, 3.2
-um wide, run north-south with one pair every 10.8 um. The top's own rows in
-the spine and the channels reach M8 by via stacks from their rails. No top
-supply stripe lies on M3 to M7, so the lanes keep all their tracks.
+The top's own rows have rails, M5 straps and M6 stripes as in the
+partitions. M7 straps, 0.544 um wide, join them to M8 with a VSS and a VDD
+strap every 21.6 um. Over the partitions a VSS and a VDD strap stand side by
+side every 5.4 um, one pair over each partition's centre line, and meet the
+partitions' M6 stripes. M8 and M9 carry no signals, so their straps are
+2 um wide, the layers' largest width. On M8, VSS and VDD alternate every
+3 um. On M9 a VSS and VDD pair stands every 10.8 um, which leaves a gap for
+the sensor's supply strap (``flow/scripts/pdn_top.tcl``,
+``runs/top_power.rst``).
 
 The grid is fed by the flip-chip bump array above the block, which the
-sign-off command takes as its power sources. We plan a 40 um bump pitch with
+sign-off command takes as its power sources. We use a 40 um bump pitch with
 VDD and VSS on alternate sites, aligned so that one site lies over the
-sensor's centre at (191, 125). That gives 42 VDD bumps. The site over the
-sensor carries ``VDD_SNS``, the sensor's own supply. It feeds its own M9
-strap and M8 straps, which are laid only over the sensor's body in place of
-the VDD straps there, and reach the sensor's supply pins by via stacks from
-above. No other net lies below M7 over the body. The sensor's ground is the
-common VSS.
+sensor's centre. Each bump feeds every M9 strap of its net under its 16 um
+pad. The site over the sensor carries ``VDD_SNS``, the sensor's own supply.
+It feeds one M9 strap in the gap over the body, and the sensor's own grid
+lays M8 straps of ``VDD_SNS`` and VSS over the body, across its M7 supply
+pins. No other net lies below M7 over the body. The sensor's ground is the
+common VSS, which reaches the sensor's M8 straps from the top's M9 VSS
+straps that pass over it.
 
 Static IR drop
 --------------
@@ -274,6 +278,13 @@ partition's current spread over its outline. The worst node drops 5.1 mV
 with a 50 um bump pitch 9.9 mV, so the wider M9 straps and the 40 um array
 are kept for the margin that via stacks and the macros' local currents will
 take. At a sheet resistance of 0.6 ohm per square the drop is 7.5 mV.
+
+The routed design draws more than this plan: the whole runs measured
+51.9 mW for a bank and 268 mW in all on VDD, and the sign-off analysis
+draws each partition's current from its M6 pin stripes at the partition's
+centre line rather than over its outline. The measured drops and the grid
+changes they led to are in ``runs/top_power.rst`` and
+``runs/partition_power.rst``.
 
 Inside a partition the current flows from the M6 stripes down through M5 to
 the rails. A row draws about 0.65 uA per um of rail (8.4 mW over about

@@ -108,6 +108,33 @@ east-west wire that passes there, and 321 of them run on M2. The plan's
 touch the lanes and leaves 652 of them to wires after the held-back tenth
 and the via stacks, and the passing wires take 71% of those. The lower lane is the fuller one, at 79%.
 
+The lower lane carries 58% of the wires on M4 and M6 (270 of 462), so the
+sensor was moved up by 2.16 um, the step at which its pins meet the M4
+tracks again (``flow/scripts/top_floorplan.tcl``). Before the move the top's
+global route with the new power grid (``runs/top_power.rst``) had one track
+of overflow in the lower lane, at (194.37, 112.29).
+
+After the move
+--------------
+
+The same target on the top of commit ``b886827`` (sensor at (177.12,
+120.96), lanes of 15.12 um below and 8.94 um above the body), column 331::
+
+  lanes per gcell column over the body, horizontal wires used/available
+   col    x0_um    below M4    below M6   below all    above M4    above M6   above all
+   331  188.670     196/245     121/161     521/684     100/147      63/107     293/454
+
+=====================  ===========  ===========  ===========  ===========
+column 331             M4 and M6    share        M2, M4, M6   share
+=====================  ===========  ===========  ===========  ===========
+lane below, used       317 of 406   78%          521 of 684   76%
+lane above, used       163 of 254   64%          293 of 454   65%
+both lanes, used       480 of 660   73%          814 of 1138  72%
+=====================  ===========  ===========  ===========  ===========
+
+The router counts no overflow in the window, and the whole top's global
+route has none. The picture below is of this run.
+
 Picture
 -------
 
@@ -115,8 +142,8 @@ Picture
    :width: 500
 
    Horizontal routing congestion around ``u_sensor``, wires against the
-   tracks left to them, from ``make congestion-culiacan_mf`` on the final
-   top's global route (this run). The partitions and the body have no
+   tracks left to them, from ``make congestion-culiacan_mf`` on the
+   top's global route after the sensor moved up. The partitions and the body have no
    tracks left and show black.
 
 Not checked

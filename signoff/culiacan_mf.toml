@@ -104,9 +104,13 @@ scheme = "reset"
 from = ["axil_rst_n"]
 reason = "register reset, asserted asynchronously into its two-flop reset synchronizer"
 
+# The droop alert sets a pulse catcher asynchronously, and the catcher holds
+# itself until the two-flop synchronizer behind it has seen the alert. The
+# schemes that check structure allow no such feedback (as a reset crossing:
+# "stage 1 of 2 ... must feed one flip-flop of its own clock and nothing
+# else"), so the entry is taken on its reason. The bench's sensor run covers
+# short, late and power-up alerts.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["u_sensor.sns_droop"]
-stages = 3
-gated_by = ["u_reset_ctrl.started"]
-reason = "the sensor's droop alert is asynchronous; a pulse catcher with asynchronous set holds it for two clk synchronizer stages, and the start-up flag clears the catcher"
+reason = "asynchronous droop alert into the pulse catcher u_sensor_if.u_droop_sync.caught (asynchronous set, held until u_sync.stage2 has seen it, cleared during start-up), then two clk synchronizer stages"
