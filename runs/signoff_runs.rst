@@ -1,6 +1,54 @@
 Whole sign-off runs
 ===================
 
+Runs on the routed grid and the derived budgets
+-----------------------------------------------
+
+The partitions were laid out against the port budgets of
+``runs/port_budgets.rst`` and run whole with ``--record`` from the layouts
+of commit ``b886827`` (``make signoff-LEVEL SIGNOFF_FLAGS=--record``), one run
+at a time. ``runs/signoff.csv`` holds the figures that the sign-off command
+recorded.
+
+========  ======  ======  =================================================
+level     passed  failed  figures
+========  ======  ======  =================================================
+mf_bank   27      0       setup +6.2 ps (SS), hold +9.8 ps (FF), drop
+                          0.381%, 51.9 mW, 22,986 cells placed
+mf_seq    27      0       setup +11.9 ps (SS), hold +8.2 ps (FF), drop
+                          0.354%, 52.5 mW, 27,766 cells placed
+========  ======  ======  =================================================
+
+Both print ``SIGNOFF PASS``. From the bank's run::
+
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  SIGNOFF PASS mf_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The first whole run of the top on this grid failed two checks of 30::
+
+  FAIL  rebuilt      fail signoff/culiacan_mf.power.toml: differs from build/culiacan_mf/final/power_sources.toml
+  FAIL  ir           error drop/VDD: power.sources: ['M9', 38.88, 43.8] lies on no wire of VDD
+                     fail drop/VSS: 1.6874 % (at most 1.6), 11.8 mV at u_bank0 (96.66, 203.85)
+  SIGNOFF FAIL culiacan_mf (not signed off): 28 passed; failed: ir, rebuilt
+
+The committed feed points were those of the old straps. With the points
+that the routed top writes, ``--only ir,rebuilt`` gave::
+
+  fail drop/VDD: 1.64 % (at most 1.6), 11.5 mV at u_bank1 (297.54, 203.85)
+  pass drop/VSS: 1.412 % (at most 1.6), 9.88 mV at u_bank3 (297.54, 55.89)
+  pass drop/VDD_SNS: 0.10414 % (at most 1.6), 0.729 mV at u_sensor (187.12, 132.96)
+
+The worst point is a bank's node, where the analysis draws the bank's
+current from its M6 stripes at the centre line (``runs/top_power.rst``).
+The M7 pair over each partition's centre line then moved from 1.08 to
+0.704 um apart, which brings each strap 0.19 um closer to that line.
+
+Runs at the frozen outlines, before the grid changes
+----------------------------------------------------
+
 Every level had one whole run of the sign-off command in both modes. The
 partitions were run at their frozen outlines (commit ``a263a4d``), the top on
 the first outlines (``3bff496``), since the top at the frozen outlines has

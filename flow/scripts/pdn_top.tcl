@@ -54,12 +54,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The top's own stripes stop 1 um short of them. Where its M6 stripes ran up
 # to the edge, their line ends hemmed in the wires to u_seq's M6 pins. Over
 # the partitions a VSS and a VDD strap stand side by side every 5.4 um,
-# one pair over the partition's centre line, because the static drop
+# 0.704 um apart (11 tracks), one pair over the partition's centre line,
+# because the static drop
 # analysis draws each partition's current from its M6 pin stripes there
 # (runs/top_power.rst). In the spine half that density already gave a
 # track of overflow beside the sensor. The straps take about 8% of the M7
 # tracks over the partitions.
-set pair_step 1.08
+set pair_step 0.704
 foreach master {mf_bank mf_seq} {
   set width [lindex [master_size [lindex [insts_of_master $master] 0]] 0]
   set first [expr {fmod($width / 2 - $pair_step / 2, $strap_pitch / 4)}]
