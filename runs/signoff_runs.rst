@@ -46,6 +46,24 @@ current from its M6 stripes at the centre line (``runs/top_power.rst``).
 The M7 pair over each partition's centre line then moved from 1.08 to
 0.704 um apart, which brings each strap 0.19 um closer to that line.
 
+The top's next whole run, with that pair step and the new feed points
+(layout of commit ``754abe9``), passed 29 of its 30 checks::
+
+  PASS  ir           drop/VDD: 1.0681 % (at most 1.6), 7.48 mV at clkbuf_0__01826_ (206.388, 125.01)
+                     drop/VSS: 0.88171 % (at most 1.6), 6.17 mV at clkbuf_0__01832_ (172.26, 125.82)
+                     drop/VDD_SNS: 0.10414 % (at most 1.6), 0.729 mV at u_sensor (187.12, 132.96)
+  FAIL  levels       fail mf_bank: no run of its own has judged this GDS
+                     fail mf_seq: no run of its own has judged this GDS
+  SIGNOFF FAIL culiacan_mf (not signed off): 29 passed; failed: levels
+
+Slack, clocks, electrical, DRC, LVS, structure, crossings, gatesim, power
+and goals pass. The pair step changed ``flow/scripts/pdn_top.tcl``, which is
+among every level's inputs, so the partitions were built again before the
+top. Their timing views came out byte for byte the same, but each GDS
+header carries its write time, so the partitions' GDS files no longer match
+the ones their own runs judged. Their whole runs are repeated on the current
+files, and then the top's.
+
 Runs at the frozen outlines, before the grid changes
 ----------------------------------------------------
 
