@@ -10,7 +10,7 @@ culiacan_mf,exceptions,14
 culiacan_mf,hold_slack_ns,0.007458
 culiacan_mf,max_delays_ns,1
 culiacan_mf,period_ns,1
-culiacan_mf,power_mw,8.82971
+culiacan_mf,power_mw,268.915
 culiacan_mf,setup_slack_ns,0.055492
 culiacan_mf,synth_cells,6090
 culiacan_mf,timed_endpoints,13130

@@ -47,7 +47,9 @@ The M7 pair over each partition's centre line then moved from 1.08 to
 0.704 um apart, which brings each strap 0.19 um closer to that line.
 
 The top's next whole run, with that pair step and the new feed points
-(layout of commit ``754abe9``), passed 29 of its 30 checks::
+(layout of commit ``754abe9``), passed 29 of its 30 checks. No partition
+run had judged the GDS files it read, so its drop left out the partitions'
+currents (see below)::
 
   PASS  ir           drop/VDD: 1.0681 % (at most 1.6), 7.48 mV at clkbuf_0__01826_ (206.388, 125.01)
                      drop/VSS: 0.88171 % (at most 1.6), 6.17 mV at clkbuf_0__01832_ (172.26, 125.82)
@@ -63,6 +65,22 @@ top. Their timing views came out byte for byte the same, but each GDS
 header carries its write time, so the partitions' GDS files no longer match
 the ones their own runs judged. Their whole runs are repeated on the current
 files, and then the top's.
+
+The partitions' whole runs were then repeated on the current GDS files
+(both ``SIGNOFF PASS``, 27 checks each, with the same figures), and the top's
+whole run after them, with ``--record``::
+
+  FAIL  ir           fail drop/VDD: 1.6063 % (at most 1.6), 11.2 mV at u_bank1 (297.54, 203.85)
+  FAIL  levels       fail pending/*: nothing fails under the pending row culiacan_mf:levels: remove the row
+  FAIL  record       fail pending/*: nothing fails under the pending row culiacan_mf:record: remove the row
+  SIGNOFF FAIL culiacan_mf (not signed off): 28 passed; failed: ir, levels, record
+
+Levels and record now pass, and only their stale pending rows failed; the
+rows are gone. With the partitions' own runs in place, the top counts each
+partition with its run's power, and the static drop on VDD rises from the
+1.07% of the run before to 1.6063%, over the limit by 0.006 points at a
+bank's node. VSS (1.41%) and VDD_SNS pass. The drop stays open in
+``signoff/pending``.
 
 Runs at the frozen outlines, before the grid changes
 ----------------------------------------------------

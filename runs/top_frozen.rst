@@ -80,4 +80,15 @@ router markers             -           0
 top cells                  -           16839
 =========================  ==========  ==========
 
-The scan shift simulation (``make own-scan``) covers the new chain order.
+The scan shift simulation of the top (``make own-scan OWN_FROM=final`` on
+the layout of commit ``754abe9``) fails on this chain, a listed miss::
+
+  FAIL scan culiacan_mf chain 10: 1629 flops, 1265 of 2503 bits wrong (1 unknown), first at cycle 1629; best fit 1630 cycles, 2502 of 2502 samples
+
+The other eleven chains and both partitions' chains pass. The checker
+expects the step from the last falling-edge register to the first rising
+one to save half a cycle, as it did when a ``clk`` register followed. With
+a register of the divided clock there, the simulation shifts one cycle
+longer. The cause was not traced: either that step does not save the half
+cycle behind the clock mux, or the chain order adds a stage elsewhere.
+Until it is, the top's chain 10 is not shown to shift as stitched.

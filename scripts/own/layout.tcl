@@ -372,8 +372,10 @@ for {set routing_level 1} {$routing_level <= $barred_top_level} {incr routing_le
       }
     }
   }
-  if {$stray_area > 0.0} {
-    fail [format "%s: %.3f um2 of the body is open to routing" $layer_name $stray_area]
+  # Slivers under one database unit squared come from rounding the DBU
+  # coordinates to um, not from the layout.
+  if {$stray_area > 1e-6} {
+    fail [format "%s: %.6f um2 of the body is open to routing" $layer_name $stray_area]
   } elseif {$open_area > 0.0} {
     pass [format "%s barred over the body but %.3f um2 of pin access" $layer_name $open_area]
   } else {
