@@ -163,8 +163,9 @@ same command checks equivalence, clock-domain crossings, timing in both
 modes at the slow and fast corners, the layout and the power grid.
 
 Mutants run in CI from the first landing whose testbench passes, and a
-surviving mutant gets a better test. Line and branch coverage join CI at RTL
-freeze. CI also runs the command's early check on every level and the flow
+surviving mutant gets a better test. Line and branch coverage of every
+level run in CI since RTL freeze (``make coverage``, 100% of lines and
+branches with no exclusion). CI also runs the command's early check on every level and the flow
 through global placement of the main partition, whose netlist the
 equivalence checker then proves equal to the RTL.
 
