@@ -87,3 +87,7 @@ max = 16
 [[goal]]
 figure = "bench_droop_ready_cycles"  # droop alert to s_axis_tready low
 max = 4
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 515.376 x 259.74 um, the frozen partitions with 12 um channels and the spine
+max = 133900

@@ -25,3 +25,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze for 54% utilization: 189.0 x 99.9 um
+max = 18900

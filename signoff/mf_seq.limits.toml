@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 4.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze for 54% utilization: 109.998 x 230.04 um
+max = 25310
