@@ -14,6 +14,13 @@ FLOW_ROUTE_SCRIPT_FILES := $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post
   grt_hold.tcl check_grt.tcl drt_post.tcl final_pre.tcl report_final.tcl report_layout.tcl report_bumps.tcl \
   gds_unique.py congestion_map.tcl)
 FLOW_SCRIPT_FILES := $(filter-out $(FLOW_ROUTE_SCRIPT_FILES),$(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl)))
+# Scripts that only one level's settings name count for that level alone, so
+# that a change to the top's grid leaves the partitions standing.
+FLOW_OWN_SCRIPTS.mf_bank     := bank_macros.tcl bank_pins.tcl pdn_partition.tcl pdn_pins.tcl
+FLOW_OWN_SCRIPTS.mf_seq      := seq_macros.tcl seq_pins.tcl pdn_partition.tcl pdn_pins.tcl
+FLOW_OWN_SCRIPTS.culiacan_mf := top_floorplan.tcl top_pins.tcl pdn_top.tcl
+FLOW_ALL_OWN_SCRIPTS := $(sort $(foreach level,mf_bank mf_seq culiacan_mf,$(FLOW_OWN_SCRIPTS.$(level))))
+flow_script_files = $(filter-out $(addprefix $(FLOW_DIR)/scripts/,$(filter-out $(FLOW_OWN_SCRIPTS.$(1)),$(FLOW_ALL_OWN_SCRIPTS))),$(FLOW_SCRIPT_FILES))
 
 include tools/pnr.mk
 
@@ -60,7 +67,7 @@ define flow_rules
 $(FLOW_BUILD)/$(1)/stamps/floorplan.sha256: synth-$(1) $(FLOW_AFTER.$(1)) FORCE
 	@$$(call stamp,$$@,$$(OPENROAD_EXE) $$(FLOW_THREADS) $$(FLOW_DONT_USE),\
 	  $$(call flow_netlist,$(1)) $$(call flow_sdc,$(1)) $(FLOW_DIR)/$(1)/config.mk \
-	  $(FLOW_SCRIPT_FILES) $(FLOW_DIR)/flow.mk tools/pnr.mk $$(FLOW_INPUTS.$(1)))
+	  $$(call flow_script_files,$(1)) $(FLOW_DIR)/flow.mk tools/pnr.mk $$(FLOW_INPUTS.$(1)))
 
 $(call flow_results,$(1))/2_floorplan.odb: $(FLOW_BUILD)/$(1)/stamps/floorplan.sha256
 	@echo "floorplan of $(1)"
@@ -137,7 +144,7 @@ flow_run = $(call flow_make,$(1),,final) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/sc
 
 define final_rules
 $(FLOW_BUILD)/$(1)/stamps/route.sha256: FORCE
-	@$$(call stamp,$$@,,$(wildcard $(FLOW_ROUTE_SCRIPT_FILES)))
+	@$$(call stamp,$$@,,$(wildcard $(FLOW_ROUTE_SCRIPT_FILES)) constraints/$(1)_shift.sdc)
 
 $(call flow_results,$(1))/4_cts.odb: $(FLOW_BUILD)/$(1)/place/$(1).def $(FLOW_BUILD)/$(1)/stamps/route.sha256
 	@echo "clock tree of $(1)"

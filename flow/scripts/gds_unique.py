@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Drop repeated shapes from every cell of a merged GDS: gds_unique.py IN OUT"""
+"""Drop repeated shapes from every cell of a merged GDS and write it without
+time stamps: gds_unique.py IN OUT"""
 
 import sys
 
@@ -30,7 +31,11 @@ def main(source, target):
             for shape in repeats:
                 shapes.erase(shape)
             removed += len(repeats)
-    layout.write(target)
+    # The header's write and change times would make every rebuild differ,
+    # so the file carries none and a checksum shows whether a layout repeats.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(target, options)
     print(f"{source}: {removed} repeated shapes removed")
 
 
