@@ -37,6 +37,10 @@ export PDN_M5_PITCH        = 2.7
 export PDN_M5_WIDTH        = 0.12
 export PDN_M6_WIDTH        = 0.576
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/post_floorplan.tcl
+# Supply pins in 21.6 um segments, one for every four of the top's M7
+# pairs (flow/scripts/pdn_pins.tcl)
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pdn_pins.tcl
+export PDN_PIN_SEGMENT     = 21.6
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
