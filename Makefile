@@ -72,6 +72,7 @@ $(foreach level,$(LEVELS),\
   $(eval SYNTH_NETLIST.$(level) := $(SYNTH_DIR.$(level))/$(TOP.$(level)).v))
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # Layout results, unless the flow names its own
 $(foreach level,$(LEVELS),\
@@ -205,28 +206,36 @@ coverage: $(addprefix coverage-,$(LEVELS))
 # Whole sign-off runs
 # Each level is built to GDS, the partitions with their hand-off views, and
 # then judged by a whole run of its own, one run at a time: the partitions
-# first, since the top reads their views and layouts. The project's own
-# checks follow on the signed-off layouts. SIGNOFF_FLAGS adds options such as
-# --record. Every level is run even when one fails, and the target fails if
-# any did.
+# first, since the top reads their views and layouts. The two partitions are
+# built side by side, and the top is built while the partitions' runs go on.
+# The partitions' runs call the command directly, so that they leave the
+# build's stamps to the top's build. The project's own checks follow on the
+# signed-off layouts. SIGNOFF_FLAGS adds options such as --record. Every
+# level is run even when one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_BUILD.mf_bank     = final-mf_bank views-mf_bank
 SIGNOFF_BUILD.mf_seq      = final-mf_seq views-mf_seq
 SIGNOFF_BUILD.culiacan_mf = final-culiacan_mf
 
 define signoff_rules
-.PHONY: signoff-$(1)
-signoff-$(1): $$(SIGNOFF_BUILD.$(1))
+.PHONY: build-$(1) signoff-$(1)
+build-$(1): $$(SIGNOFF_BUILD.$(1))
+
+signoff-$(1): build-$(1)
 	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 .PHONY: signoff
 signoff:
-	@status=0; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	@status=0; mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory -j 2 build-mf_bank build-mf_seq || status=1; \
+	$(MAKE) --no-print-directory build-culiacan_mf > build/signoff/build-culiacan_mf.log 2>&1 & top=$$!; \
+	for level in mf_bank mf_seq; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
+	wait $$top || { status=1; tail -n 30 build/signoff/build-culiacan_mf.log; }; \
+	$(SIGNOFF) run signoff/culiacan_mf.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/culiacan_mf || status=1; \
 	$(MAKE) --no-print-directory own OWN_FROM=signoff || status=1; \
 	exit $$status
 
