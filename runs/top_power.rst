@@ -90,7 +90,7 @@ bin at the partition's sides. The analysis ties a hardened block's current
 to one node of each pin shape, the one nearest the block's centre, and each
 partition had one pin shape per M6 stripe across its whole width. The
 current of four banks and the sequence partition so drew in along three
-lines, 12 to 28 um from the nearest column of VDD bumps, and only the M8
+lines, 12 to 16 um from the nearest column of bumps, and only the M8
 straps (2 um wide, one in three for each net, 0.4 ohm a square) carry it
 across to them.
 
