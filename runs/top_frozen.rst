@@ -92,3 +92,67 @@ a register of the divided clock there, the simulation shifts one cycle
 longer. The cause was not traced: either that step does not save the half
 cycle behind the clock mux, or the chain order adds a stage elsewhere.
 Until it is, the top's chain 10 is not shown to shift as stitched.
+
+Scan chain 10 shift length
+--------------------------
+
+The chain was right and the checker's expected length was wrong. The bench
+changes ``scan_in`` just after a falling edge, so a falling-edge register at
+the head of a chain takes its bit a whole cycle later, where a rising-edge
+register would take it half a cycle later. The half cycle that the step from
+the last falling-edge register into the first rising-edge one saves only
+makes up for that. A chain of N registers with its falling-edge registers at
+the head therefore shifts in N cycles, as the bench's own comment and
+``scripts/own/README.rst`` say. ``shift_cycles`` in ``scan_check.py``
+counted the saved half cycle but not the lost one, and expected N - 1 (1,629
+cycles for the 1,630 registers that the trace finds). The FAIL line printed
+that expected length as the register count.
+
+We traced a single bit, entered in cycle 2, through the head of chain 10 in
+the layout netlist (zero-delay simulation, ``scan_mode`` high, times in ns)::
+
+  t=25   clk=1 sns_clk=1        mux test input, no delay
+  t=30   u_sensor_if.sns_thr[1]      position 0, falling edge, takes the bit
+  t=110  u_sensor_if.sns_sel[0]      position 8, falling edge
+  t=115  u_sensor_if.sample_data[3]  position 9, rising edge of sns_clk
+         seen at position 9 in the sample of cycle 12, 10 cycles for 10 registers
+
+The chain holds no lockup latch (the stitch script inserts none, and the
+trace would stop at one), every register of the chain is in the trace, and
+the register on the divided clock takes its bit at the same rising edge as a
+``clk`` register would. The divided clock and the clock mux play no part. The
+small case ``tests/cases/scan_edges.v``, with no mux and no divided clock,
+fails the old expectation in the same way::
+
+  FAIL scan scan_edges chain 0: 6 flops, ... best fit 7 cycles inverted, 21 of 21 samples
+  FAIL scan scan_edges chain 1: 3 flops, ... best fit 4 cycles, 24 of 24 samples
+
+Fix: ``shift_cycles`` now walks the chain in half cycles from the falling
+edge before ``scan_in`` changes, each register taking its bit at the next
+edge of its own kind. The walk also gives the measured lengths of chains with
+a falling-edge group inside or at the tail (5 cycles for six registers
+rising, rising, falling, falling, rising, rising, in a scratch netlist),
+which the structure check still fails. The bench now prints the register
+count and the expected cycles apart. ``make own-scan-edges`` runs the small
+case, and ``OWN_SCAN_DROP`` makes the check expect a chain one register
+short, which must fail. The stitch order is unchanged, so the layout needs
+no rebuild.
+
+On the layout of commit ``754abe9`` (``make own-scan-culiacan_mf OWN_FROM=final``):
+
+=====================================  ==================  ==================
+figure                                 before              after
+=====================================  ==================  ==================
+chain 10 registers traced              1630                1630
+chain 10 expected shift cycles         1629                1630
+chain 10 measured (best fit)           1630                1630
+top chains passing                     11 of 12            12 of 12
+``scan_edges`` chains passing          1 of 3              3 of 3
+chain 10 with ``OWN_SCAN_DROP=10``     \-                  FAIL, expected 1629
+=====================================  ==================  ==================
+
+The partitions' chains pass before and after. The simulation runs without
+cell timing, so it shows the chain's length and polarity only. Hold on the
+shift paths, including the step from the sensor-domain registers into
+``clk`` registers, is left to the shift-mode timing of the flow and the
+sign-off run, and was not rerun here.

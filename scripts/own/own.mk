@@ -37,7 +37,25 @@ own_kit_libs = $(foreach vt,RVT LVT SLVT,\
   $(OWN_KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(OWN_KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(OWN_KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(OWN_KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+  $(OWN_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+own_seq_libs = $(foreach vt,RVT LVT SLVT,$(OWN_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# Registers and clock gates of the kit, with the gate's rise kept in shift
+# The kit's clock gate has a default CLK to GCLK arc, which alone carries
+# the rise, beside a falling arc under (ENA) + (!ENA * SE). With scan_en
+# held at 1 that condition is true, the timer drops the default arc and
+# every register behind a gate sees only the falling edge of clk. Our copy
+# leaves that condition out, which changes nothing where the enable is free.
+OWN_LIBERTY := $(OWN_OUT)/liberty
+$(OWN_LIBERTY)/%.lib: $(OWN_KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	awk '/^[ \t]*cell[ \t]*\(/ { gate = ($$0 ~ /ICG/) } \
+	  gate && previous ~ /combinational_fall/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { next } \
+	  { previous = $$0; print }' $< > $@.part
+	@test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $< ) -gt $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $@.part) \
+	  || { echo "FAIL liberty: no clock gate condition left out of $<"; exit 1; }
+	@mv $@.part $@
+
 OWN_MACRO_LIBS := $(OWN_KIT_LIB)/fakeram7_64x256.lib $(OWN_KIT_LIB)/fakeregfile_128x64.lib
 OWN_LEFS := $(OWN_KIT_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(OWN_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -74,6 +92,9 @@ own-cells:
 	@$(OWN_PYTHON) $(OWN_SCRIPTS)/cell_models.py --kit $(OWN_KIT)/verilog/stdcell --out $(OWN_CELLS)
 
 # Scan shift through every chain, at each partition and on the assembled top
+# OWN_SCAN_DROP lists chains to expect one flop short, which must then fail.
+OWN_SCAN_DROP ?=
+
 define own_scan_rules
 .PHONY: own-scan-$(1)
 own-scan-$(1): own-cells
@@ -82,12 +103,21 @@ own-scan-$(1): own-cells
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/scan_check.py --level $(1) --netlist $(call own_netlist,$(1)) \
 	  $(if $(filter $(OWN_TOP),$(1)),$(foreach partition,$(OWN_PARTITIONS),--partition $(partition)=$(call own_netlist,$(partition)))) \
 	  --clocks $(OWN_SCAN_CLOCKS.$(1)) --cells $(OWN_CELLS) --models $(OWN_MODELS.$(1)) \
-	  --bench tb/scan/scan_tb.sv --out $(OWN_OUT)/scan/$(1) \
+	  --bench tb/scan/scan_tb.sv --out $(OWN_OUT)/scan/$(1) $(foreach chain,$(OWN_SCAN_DROP),--drop-flop $(chain)) \
 	  --simulate '$(OWN_SIM_NETLIST)' 2>&1 | tee $(OWN_OUT)/scan/$(1).log
 endef
 $(foreach level,$(OWN_PARTITIONS) $(OWN_TOP),$(eval $(call own_scan_rules,$(level))))
 
-own-scan: $(addprefix own-scan-,$(OWN_PARTITIONS) $(OWN_TOP))
+# Chains of either clock edge in a small netlist of kit cells
+.PHONY: own-scan-edges
+own-scan-edges: own-cells
+	@mkdir -p $(OWN_OUT)/scan/scan_edges
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/scan_check.py --level scan_edges --netlist tests/cases/scan_edges.v \
+	  --clocks clk --cells $(OWN_CELLS) --bench tb/scan/scan_tb.sv --out $(OWN_OUT)/scan/scan_edges \
+	  $(foreach chain,$(OWN_SCAN_DROP),--drop-flop $(chain)) \
+	  --simulate '$(OWN_SIM_NETLIST)' 2>&1 | tee $(OWN_OUT)/scan/scan_edges.log
+
+own-scan: own-scan-edges $(addprefix own-scan-,$(OWN_PARTITIONS) $(OWN_TOP))
 
 # Four-state start of the top: RTL, synthesized and layout netlists
 OWN_RTL := $(sort $(wildcard rtl/*.v))

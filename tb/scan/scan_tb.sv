@@ -108,11 +108,12 @@ module scan_tb;
       end
       if (wrong == 0)
         $display("PASS scan %s chain %0d: %0d flops, %0d bits out after %0d cycles%s", LEVEL, chain,
-                 LENGTH[chain], CYCLES - LENGTH[chain], LENGTH[chain], INVERTING[chain] ? ", inverted" : "");
+                 FLOPS[chain], CYCLES - LENGTH[chain], LENGTH[chain], INVERTING[chain] ? ", inverted" : "");
       else begin
         failures++;
-        $display("FAIL scan %s chain %0d: %0d flops, %0d of %0d bits wrong (%0d unknown), first at cycle %0d; %s",
-                 LEVEL, chain, LENGTH[chain], wrong, CYCLES - LENGTH[chain], unknown, first, best_fit(chain));
+        $display("FAIL scan %s chain %0d: %0d flops, expected %0d cycles, %0d of %0d bits wrong (%0d unknown), first at cycle %0d; %s",
+                 LEVEL, chain, FLOPS[chain], LENGTH[chain], wrong, CYCLES - LENGTH[chain], unknown, first,
+                 best_fit(chain));
       end
     end
     if (failures == 0)
