@@ -138,6 +138,133 @@ follow it before the bank's input buffer::
 The flat design still meets timing because each partition's own path from
 the port to its edge register is short.
 
+Shift mode
+----------
+
+Scan shift runs ``clk`` at 100 MHz, so the partitions' shift SDCs had 2000
+ps on every port, unchecked against flat timing. We derived the shift
+budgets with the same script, rule and margins as in func, from the
+sessions ``budget_shift_slow`` and ``budget_shift_fast`` (``make
+own-budget-shift-slow`` and ``own-budget-shift-fast`` with
+``OWN_OUT=build/hshift``), joined with ``OWN_SESSIONS='shift_slow
+shift_fast'`` into ``build/hshift/ports/port_budget.csv``. The layouts are
+the routed ones built from commit 754abe9's flow: the top's netlist and
+SPEF and those of ``mf_seq`` from ``build/<level>/final``, and for
+``mf_bank`` the netlist and parasitics that the sign-off run extracted from
+the same routed DEF (``build/signoff/mf_bank``), because the flow's copy
+was being written again while the sessions ran. The DEF written again is
+the same as before, apart from its first line.
+
+The first shift sessions stopped with ``FAIL budget shift slow: 12214
+register clock pins without a clock arrival``. The kit's clock gate
+(``ICGx2_ASAP7_75t_R``) has a default ``CLK`` to ``GCLK`` arc, which alone
+carries the rising edge, beside a falling arc under ``(ENA) + (!ENA *
+SE)``. With ``scan_en`` held at 1 that condition is true, the timer drops
+the default arc (``report_disabled_edges`` gives ``CLK GCLK constant
+SE=1``) and every register behind a gate sees only the falling edge of
+``clk``. ``scripts/own/own.mk`` now reads copies of the kit's register
+libraries from ``OWN_OUT/liberty`` in which that condition is left out of
+the falling arc. Where the enable is free, as in func, the arc was active
+anyway. The copy step fails when it finds no condition to leave out. It
+was run once on a library with the condition removed beforehand, and
+stopped with ``FAIL liberty: no clock gate condition left out of ...``.
+After the fix every register has a rising clock arrival.
+
+Mean clock arrival at the registers in shift:
+
+==========  =====  =========  =========
+instance    regs   SS (ps)    FF (ps)
+==========  =====  =========  =========
+u_bank0     2535   462.4      259.0
+u_bank1     2535   466.1      255.6
+u_bank2     2535   463.7      259.1
+u_bank3     2535   466.2      255.7
+u_seq       4116   452.8      258.5
+==========  =====  =========  =========
+
+Every setup figure is worst at SS and every hold figure lowest at FF. The
+functional ports are still timed in shift, because the timer keeps the
+registers' ``D`` checks with ``scan_en`` held, so their figures are close to those
+of func. The scan ports of the partitions are wired to the top's scan pins,
+and ``m_seq_`` to its east pins, so their figures carry the top's own
+shift port delays of 2000 ps. ``scan_en`` and ``scan_mode`` are held by
+case analysis and untimed.
+
+``mf_bank``, mode shift:
+
+==========  ===  =================================  ======  ======  ================================  ====
+group       dir  worst setup figure (ps)            budget  margin  lowest hold figure (ps)           hold
+==========  ===  =================================  ======  ======  ================================  ====
+lkp\_       in   563.9, u_bank2 lkp_pos[11]         620     56.1    54.1, u_bank2 lkp_tag[3]          30
+ww\_        in   644.5, u_bank3 ww_data[247]        700     55.5    22.7, u_bank0 ww_data[227]        0
+la\_        in   570.7, u_bank0 la_data[185]        630     59.3    42.5, u_bank1 la_data[57]         20
+res\_       out  696.1, u_bank0 res_offset[5]       750     53.9    79.9, u_bank3 res_len[3]          50
+rst_n       in   380.4, u_bank2                     440     59.6    52.6, u_bank3                     30
+scan_in     in   2443.3, u_bank2 scan_in[0]         2500    56.7    35.7, u_bank3 scan_in[0]          10
+scan_out    out  2478.9, u_bank1 scan_out[1]        2530    51.1    100.9, u_bank2 scan_out[1]        80
+==========  ===  =================================  ======  ======  ================================  ====
+
+``mf_seq``, mode shift:
+
+==========  ===  =================================  ======  ======  ================================  ====
+group       dir  worst setup figure (ps)            budget  margin  lowest hold figure (ps)           hold
+==========  ===  =================================  ======  ======  ================================  ====
+ww\_        in   659.2, ww_data[247]                710     50.8    110.9, ww_group[5]                90
+la\_        in   631.0, la_data[200]                690     59.0    112.2, la_data[115]               90
+res\_       in   722.5, res0_len[1]                 780     57.5    99.2, res3_len[3]                 70
+m_seq\_     in   2100.0, m_seq_ready                2150    50.0    4.1, m_seq_ready                  -20
+m_seq\_     out  2055.1, m_seq_rec[1]               2110    54.9    38.6, m_seq_lit_count[2]          10
+cr\_        out  456.1, cr_count[1]                 510     53.9    150.9, cr_count[0]                130
+rst_n       in   299.6                              350     50.4    91.7                              70
+scan_in     in   2486.8, scan_in[1]                 2540    53.2    144.3, scan_in[0]                 120
+scan_out    out  2146.4, scan_out[1]                2200    53.6    86.3, scan_out[0]                 60
+==========  ===  =================================  ======  ======  ================================  ====
+
+The ``budget``, ``margin`` and ``hold`` columns are in ps, and the margin
+is the budget less the worst figure. The scan ports and ``m_seq_`` need
+110 to 540 ps more than the 2000 ps that the partitions were laid out
+against, and the functional groups 1220 to 1650 ps less. Both shift SDCs
+(``constraints/mf_bank_shift.sdc``, ``constraints/mf_seq_shift.sdc``) now
+set these delays. In ``signoff/mf_bank.toml`` and ``signoff/mf_seq.toml``
+the ``*`` entry of shift holds the lowest derived budgets (bank 0.44 ns in,
+0.75 ns out; sequencer 0.35 ns in, 0.51 ns out), because a named entry can
+only tighten it, and named shift entries hold the rest. The top's shift SDC
+is unchanged. As in func, the hold budgets were not written. Every hold
+figure is positive, so the ``-min`` of 0 covers the flat design, but with
+the 20 ps margin ``ww_`` of the banks falls to 0 and ``m_seq_ready`` to -20
+ps.
+
+Both partition layouts predate these budgets. The timing checks of the
+sign-off command judge them against the new SDCs
+(``signoff run signoff/mf_bank.toml --only timing``, out
+``build/signoff/hshift-bank``, and likewise ``mf_seq`` in
+``build/signoff/hshift-seq``)::
+
+  PASS  parasitics   3 of 3 items passed, 128 s
+  PASS  electrical   13 of 13 items passed, 128 s
+  PASS  slack        36 of 36 items passed, 128 s
+  PASS  corners      11 of 11 items passed, 128 s
+  PASS  clocks       10 of 10 items passed, 251 s
+  PASS  constrained  19 of 19 items passed, 251 s
+  PASS  exceptions   3 of 3 items passed, 251 s
+  PASS  sdc          20 of 20 items passed, 252 s
+  SIGNOFF PARTIAL mf_bank (not signed off): 8 passed; not run: lock, design, bench, ...
+
+  PASS  parasitics   3 of 3 items passed, 170 s
+  PASS  electrical   13 of 13 items passed, 170 s
+  PASS  slack        36 of 36 items passed, 171 s
+  PASS  corners      11 of 11 items passed, 171 s
+  PASS  constrained  19 of 19 items passed, 401 s
+  PASS  clocks       10 of 10 items passed, 401 s
+  PASS  exceptions   3 of 3 items passed, 401 s
+  PASS  sdc          20 of 20 items passed, 401 s
+  SIGNOFF PARTIAL mf_seq (not signed off): 8 passed; not run: lock, design, bench, ...
+
+Every timing item passes on both layouts, so no layout needs to be built
+again for these budgets. The worst shift slacks are 7.20 ns setup at SS on
+both partitions, and 9.8 ps (bank) and 8.2 ps (sequencer) hold at FF. No
+other check of the sign-off command was run on these budgets.
+
 Checks of the script
 --------------------
 
@@ -151,13 +278,10 @@ It was run once on ``build/budget/bad_input``, with one figure changed to
 Not run or not checked
 ----------------------
 
-The shift budgets were not derived. In the flat shift sessions
-(``budget_shift_slow``, ``budget_shift_fast``) the timer sees only a falling
-edge of ``clk`` at 12,214 register clock pins of the partitions, those
-behind the clock gates, so the script stopped with ``FAIL budget shift
-slow: 12214 register clock pins without a clock arrival``. The ``*`` entry
-of 2.0 ns stands in shift, unchecked against flat timing, and the falling
-edge in the shift session was not looked into further.
+The func sessions were not run again with the copied register libraries.
+The flat shift timing itself (``own-flat-shift-*``) was not run again after
+the fix, so only the budget sessions saw the rising clock behind the gates
+in shift.
 
 The figures take only data launched by ``clk``, and the output figures
 assume a capture one ``clk`` period later. The budgets were derived once,

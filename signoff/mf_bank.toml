@@ -33,8 +33,9 @@ name = "shift"
 sdc = ["constraints/mf_bank_shift.sdc"]
 
 # Port budgets of the partition. Every port is registered at the partition's
-# edge, so the budget leaves the top's wire most of the cycle. These figures
-# are the first budgets. The named entries below tighten them in func.
+# edge, so the budget leaves the top's wire most of the cycle. The "*"
+# figures of func are the first budgets, those of shift the lowest derived
+# ones. The named entries below tighten them in each mode.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -46,8 +47,8 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -81,6 +82,38 @@ load_ff = 5
 name = "res_*"
 modes = ["func"]
 output_ns = [0.0, 0.67]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Derived budgets, shift: taken the same way from flat timing in shift.
+# "*" holds the lowest of them, rst_n in and res_ out, and the scan ports
+# carry the top's own 2.0 ns port delays.
+[[timing.port]]
+name = "lkp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.62]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ww_*"
+modes = ["shift"]
+input_ns = [0.0, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "la_*"
+modes = ["shift"]
+input_ns = [0.0, 0.63]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.50]
+output_ns = [0.0, 2.53]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

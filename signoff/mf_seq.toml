@@ -33,8 +33,9 @@ name = "shift"
 sdc = ["constraints/mf_seq_shift.sdc"]
 
 # Port budgets of the partition. Every port is registered at the partition's
-# edge, so the budget leaves the top's wire most of the cycle. These figures
-# are the first budgets. The named entries below tighten them in func.
+# edge, so the budget leaves the top's wire most of the cycle. The "*"
+# figures of func are the first budgets, those of shift the lowest derived
+# ones. The named entries below tighten them in each mode.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -46,8 +47,8 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.51]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -83,6 +84,46 @@ name = "m_seq_*"
 modes = ["func"]
 input_ns = [0.0, 0.60]
 output_ns = [0.0, 0.57]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Derived budgets, shift: taken the same way from flat timing in shift.
+# "*" holds the lowest of them, rst_n in and cr_count out, and the east
+# and scan ports carry the top's own 2.0 ns port delays.
+[[timing.port]]
+name = "ww_*"
+modes = ["shift"]
+input_ns = [0.0, 0.71]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "la_*"
+modes = ["shift"]
+input_ns = [0.0, 0.69]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "res*"
+modes = ["shift"]
+input_ns = [0.0, 0.78]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "m_seq_*"
+modes = ["shift"]
+input_ns = [0.0, 2.15]
+output_ns = [0.0, 2.11]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.54]
+output_ns = [0.0, 2.20]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

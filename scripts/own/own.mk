@@ -162,7 +162,7 @@ $(foreach level,$(OWN_PARTITIONS) $(OWN_TOP),$(eval $(call own_layout_rules,$(le
 
 define own_sensor_rules
 .PHONY: own-sensor-timing-$(1)
-own-sensor-timing-$(1):
+own-sensor-timing-$(1): $(call own_seq_libs,SS)
 	@mkdir -p $(OWN_OUT)/layout
 	OWN_MODE=$(1) OWN_TOP=$(OWN_TOP) OWN_NETLIST=$(call own_netlist,$(OWN_TOP)) \
 	OWN_SPEF=$(call own_spef,$(OWN_TOP),slow) OWN_SDC=constraints/$(OWN_TOP)_$(1).sdc OWN_SENSOR=u_sensor \
@@ -198,7 +198,7 @@ OWN_APART.shift ?=
 
 define own_flat_rules
 .PHONY: own-flat-$(1)-$(2)
-own-flat-$(1)-$(2):
+own-flat-$(1)-$(2): $(call own_seq_libs,$(OWN_KIT_CORNER.$(2)))
 	@mkdir -p $(OWN_OUT)/flat
 	$(call own_flat_env,$(1),$(2)) OWN_OUT=$(OWN_OUT)/flat \
 	$(OWN_STA) -no_splash -threads $(OWN_THREADS) -exit $(OWN_SCRIPTS)/flat_timing.tcl 2>&1 \
@@ -210,7 +210,7 @@ own-flat: $(foreach mode,$(OWN_MODES),$(addprefix own-flat-$(mode)-,$(OWN_CORNER
 
 define own_skew_rules
 .PHONY: own-skew-$(1)
-own-skew-$(1):
+own-skew-$(1): $(call own_seq_libs,$(OWN_KIT_CORNER.$(1)))
 	@mkdir -p $(OWN_OUT)/skew
 	$(call own_flat_env,func,$(1)) OWN_OUT=$(OWN_OUT)/skew \
 	$(OWN_STA) -no_splash -threads $(OWN_THREADS) -exit $(OWN_SCRIPTS)/clock_skew.tcl 2>&1 \
@@ -226,7 +226,7 @@ OWN_BUDGET_SESSIONS := $(foreach mode,$(OWN_MODES),$(addprefix $(mode)_,$(OWN_CO
 
 define own_budget_rules
 .PHONY: own-budget-$(1)-$(2)
-own-budget-$(1)-$(2):
+own-budget-$(1)-$(2): $(call own_seq_libs,$(OWN_KIT_CORNER.$(2)))
 	@mkdir -p $(OWN_OUT)/ports
 	$(call own_flat_env,$(1),$(2)) OWN_OUT=$(OWN_OUT)/ports \
 	$(OWN_STA) -no_splash -threads $(OWN_THREADS) -exit $(OWN_SCRIPTS)/port_budget.tcl \
