@@ -72,7 +72,7 @@ $(foreach level,$(LEVELS),\
   $(eval SYNTH_NETLIST.$(level) := $(SYNTH_DIR.$(level))/$(TOP.$(level)).v))
 
 include flow/flow.mk
-include flow/handoff.mk
+-include flow/handoff.mk
 
 # Layout results, unless the flow names its own
 $(foreach level,$(LEVELS),\
