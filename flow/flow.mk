@@ -32,8 +32,9 @@ flow_work    = $(abspath $(FLOW_BUILD)/$(1)/orfs)
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
 
 # The netlist and constraints are copied in as the stock flow's synthesis
-# results. Marking them old keeps the stock flow from synthesizing again.
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# results. The stock flow's stages run one after another (-j 1), also when
+# levels are built side by side. Marking them old keeps the stock flow from synthesizing again.
+flow_make = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_DIR)/$(1)/config.mk) \
   WORK_HOME=$(call flow_work,$(1)) \
   FLOW_NETLIST=$(call flow_results,$(1))/1_2_yosys.v \
