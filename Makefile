@@ -72,7 +72,7 @@ $(foreach level,$(LEVELS),\
   $(eval SYNTH_NETLIST.$(level) := $(SYNTH_DIR.$(level))/$(TOP.$(level)).v))
 
 include flow/flow.mk
--include flow/handoff.mk
+include flow/handoff.mk
 
 # Layout results, unless the flow names its own
 $(foreach level,$(LEVELS),\
@@ -243,3 +243,8 @@ signoff:
 .PHONY: ci
 ci:
 	@scripts/ci.sh
+
+# Two builds of one commit, compared byte for byte (OTHER_BUILD=folder)
+.PHONY: compare-builds
+compare-builds:
+	scripts/compare_builds.sh build $(OTHER_BUILD)

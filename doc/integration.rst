@@ -34,6 +34,90 @@ SDC          one for each mode, ``func`` and ``shift``
 
 The block uses every layer up to M9, so the chip routes nothing across it.
 
+Hand-off views
+--------------
+
+``make handoff`` collects the views in ``build/handoff`` from the routed
+databases of the three levels. Its rules depend on each level's final files
+(``build/<level>/final/<level>.def`` and the files written with it), so a
+stale layout is rebuilt before its views are written. The corners are SS
+(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+
+=================================  =======  ===============================================
+file                               corner   use
+=================================  =======  ===============================================
+``gds/culiacan_mf.gds``            all      the assembled layout for the chip's merge
+``lef/culiacan_mf.lef``            all      the block for the chip's floorplan and routing
+``lef/mf_bank.lef``,               all      the partitions and the sensor, for timing the
+``lef/mf_seq.lef``,                         top with its hierarchy
+``lef/mf_sensor.lef``
+``lib/culiacan_mf_<corner>.lib``   each     the block's timing model for the chip's STA
+``lib/mf_bank_<corner>.lib``,      each     the partitions' timing models
+``lib/mf_seq_<corner>.lib``
+``lib/mf_sensor_<ss|tt|ff>.lib``   each     the sensor's timing model
+``netlist/<level>.v``              none     final netlist with the scan chains, for flat
+                                            timing, equivalence and simulation
+``spef/<level>.spef``              all      extracted parasitics, also under the name
+                                            ``spef/<level>_<corner>.spef``
+``sdc/<level>_<mode>.sdc``         all      constraints of mode ``func`` and ``shift``
+``compare_<corner>.txt``           each     the top's Liberty against flat timing
+=================================  =======  ===============================================
+
+``<corner>`` is ``slow``, ``typical`` or ``fast``, and ``<level>`` is
+``culiacan_mf``, ``mf_bank`` or ``mf_seq``.
+
+The GDS is checked before it is copied. It must have the one top cell
+``culiacan_mf``, define ``mf_bank`` and ``mf_seq`` exactly once and not empty,
+and leave no referenced cell empty except ``mf_sensor`` and the kit's two
+memories (``fakeram7_64x256``, ``fakeregfile_128x64``). The chip fills the
+sensor with the analog team's layout. The kit ships its memories as abstracts
+without layout, so they stay empty in this kit.
+
+The top's LEF is written from its routed database with every layer from M1
+to M9 obstructed. Its supply pins are the M9 straps, and every bump feed
+point that the static drop analysis uses (``power_sources.toml`` of the
+routed top) must lie on a pin shape of its own net, or the target fails. The
+routed grid already carries these pins (47 ``VDD``, 48 ``VSS`` and one
+``VDD_SNS`` strap). A supply without pins on M9 would get one on each of its
+M9 straps.
+
+Each Liberty file is written in a session of its own corner, from the
+layout's SDC of mode ``func`` without ``set_driving_cell``, with the
+partitions' and the sensor's views of the same corner. Its clock-to-output
+arcs are nominal delays, so the chip's STA must apply its OCV derate to them
+as it does to its own cells (5% in the block's SDC). The setup and hold arcs
+already hold the block's derate and its clock tree. The resets are bounded
+by ``set_max_delay -ignore_clock_latency`` in the block's SDC, which the
+model turns into setup arcs against ``clk`` and ``axil_clk``. Note that the
+layout's SDC names the sensor's slow and fast libraries for the sensor's own
+10% derate, so the typical model lacks it. No port path passes the sensor.
+Timing in mode ``shift`` is taken from the netlists, the SPEF and the
+``shift`` SDC, since the models are of mode ``func`` alone.
+
+The model is compared with flat timing of the routed design (every level's
+netlist and SPEF) at each corner. Each data port is timed at zero external
+delay against its clock at the pin, through the flat design and through the
+model, so the difference in slack is the error of the arc. The tolerance is
+10 ps. The reset ports are not compared, because flat timing checks them as
+a path delay. One difference beyond the tolerance is listed in
+``flow/handoff.mk``: at ``s_axil_arvalid`` the layout tool and the flat timer
+disagree by 11.6 ps on one OA332x1 stage at SS, and the model holds the
+layout tool's figure, which is the pessimistic one.
+
+The kit's extraction rules have a single RC corner, so one SPEF serves every
+corner. The SDC files are the project's own and source the sign-off
+command's helper for the mean clock arrival, which sets the port budgets
+against the block's mean register clock. A chip STA without that helper
+must give these ports its own input and output delays.
+
+``scripts/check_views.py`` checks that every view exists, is not empty and
+names its level as its cell, library or design, and that every port an SDC
+names exists in the level's netlist. ``make handoff`` ends with it, and
+``make check-views-fault`` shows it fail on a copy of ``build/handoff`` with
+one view deleted and one renamed, together with the supply pin check on a
+moved ``VDD_SNS`` pin and the GDS check on a faulty top
+(``tests/cases/handoff_bad_gds.py``).
+
 Clocks
 ------
 
