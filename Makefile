@@ -236,7 +236,7 @@ signoff:
 	done; \
 	wait $$top || { status=1; tail -n 30 build/signoff/build-culiacan_mf.log; }; \
 	$(SIGNOFF) run signoff/culiacan_mf.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/culiacan_mf || status=1; \
-	$(MAKE) --no-print-directory own OWN_FROM=signoff || status=1; \
+	$(MAKE) --no-print-directory -k own OWN_FROM=signoff || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -75,9 +75,10 @@ own_candidates = $(if $(filter signoff,$(OWN_FROM)),$(call own_signoff,$(1))/lay
   $(call own_signoff,$(1))/layout/final.$(2) build/$(1)/final/$(1).$(2) build/$(1)/place/$(1).$(2))))
 own_netlist = $(call own_pick,$(call own_candidates,$(1),v))
 own_def     = $(call own_pick,$(call own_candidates,$(1),def))
-# Parasitics that belong to the chosen netlist, or nothing
+# Parasitics that belong to the chosen netlist, or nothing. The sign-off
+# run names its extractions by the kit corner (SS.spef, FF.spef).
 own_spef = $(firstword $(wildcard $(if $(findstring /layout/final.v,$(call own_netlist,$(1))),\
-  $(call own_signoff,$(1))/parasitics/$(2).spef,\
+  $(call own_signoff,$(1))/parasitics/$(OWN_KIT_CORNER.$(2)).spef,\
   $(if $(findstring /final/,$(call own_netlist,$(1))),build/$(1)/final/$(1).spef))))
 # Liberty view of a partition for the top's own timing
 own_view = $(call own_pick,build/$(1)/views/$(1)_$(2).lib build/$(1)/abstract/$(1)_$(2).lib)
