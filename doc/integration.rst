@@ -1,122 +1,110 @@
 Integration notes
 =================
 
-Culiacan-MF is a hard block of 490 x 250 um in ASAP7 that turns 4 KB storage
-blocks into Zstandard literals and sequence records at 4 bytes per cycle and
-1.0 GHz. The accelerator holds eight instances. Each one is self-contained:
-it shares no state, clock divider or sensor with the others, and needs only
-its clocks, resets, supplies and the two streams. The ports and registers
-are specified in the interface document (Culiacan-MF interface).
+Culiacan-MF is a hard block of 515.376 x 259.74 um in ASAP7 that turns 4 KB
+storage blocks into Zstandard literals and sequence records at 4 bytes per
+cycle and 1.0 GHz. The accelerator holds eight instances. Each one is
+self-contained: it shares no state, clock divider or sensor with the others,
+and needs only its clocks, resets, supplies and the two streams. The ports
+and registers are specified in the interface document (Culiacan-MF
+interface).
 
-Figures here are plan figures until the sign-off run that measures them is
-recorded, and timing through the SRAM macros rests on their single typical
-view, so it is an estimate.
+The layout figures here are those of the released layout, built by the
+closing run: ``make signoff`` in a clean checkout of commit ``173247c`` on
+December 23. Timing through the SRAM macros rests on their single typical
+view, and the sensor's timing on the figures of its own views, so both are
+estimates. The same holds for power and static drop, which take the macros'
+power from the specification's figures.
 
-Deliverables
-------------
+In the closing run both partitions gave ``SIGNOFF PASS``. The top passed
+every check but ``ir``, and that one failed only because ``signoff/pending``
+still lists the ``VDD`` drop, which now passes at 1.19%. The top's worst
+setup slack was 55.5 ps at SS and its worst hold slack 7.5 ps at FF. Of the
+project's own checks, the scan shift, the four-state start, the layout check
+and the loop check passed. The sensor timing and clock skew checks look for
+the parasitics under file names that the sign-off command does not write.
+The sensor check then timed without them and passed, and the skew check
+failed, which stopped the run before flat timing. The sensor figures below
+come from the same script run again on the closing run's parasitics
+(``runs/sensor.rst``).
 
-The Makefile builds every view from a clean checkout.
+Outline and layers
+------------------
 
-===========  ================================================================
-view         content
-===========  ================================================================
-GDS          the top with the four ``mf_bank`` instances and ``mf_seq``
-             merged. ``mf_sensor`` stays a reference to the analog team's
-             cell, whose layout the chip merges.
-LEF          outline, pins, routing obstructions on M1 to M9, and the supply
-             pins ``VDD``, ``VSS`` and ``VDD_SNS`` on M9 at the bump sites
-Liberty      timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-             (0.77 V, 0 C)
-netlist      the final Verilog netlist, scan chains included
-SPEF         extracted parasitics, one set for each corner
-SDC          one for each mode, ``func`` and ``shift``
-===========  ================================================================
+The die is 515.376 x 259.74 um with its origin at the lower-left corner. The
+standard cell rows span the core from (1.08, 1.08) to (514.296, 258.66) um.
+Inside, the four ``mf_bank`` instances stand in two rows with the spine
+between them, ``u_seq`` fills the east end, and the sensor sits in the spine
+(see the floorplan document).
 
-The block uses every layer up to M9, so the chip routes nothing across it.
+=============  =================  =================================
+level          signal routing     supply
+=============  =================  =================================
+partitions     M1 to M6           M1, M2, M5, M6
+top            M2 to M7           M1, M2, M5 to M9
+sensor body    none below M7      M7 pins, M8 and M9 straps
+=============  =================  =================================
 
-Hand-off views
---------------
+M8 and M9 carry power alone. The block owns every layer from M1 to M9 over
+its whole outline, and its LEF obstructs all of them, so the chip routes
+nothing across it.
 
-``make handoff`` collects the views in ``build/handoff`` from the routed
-databases of the three levels. Its rules depend on each level's final files
-(``build/<level>/final/<level>.def`` and the files written with it), so a
-stale layout is rebuilt before its views are written. The corners are SS
-(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Pins
+----
 
-=================================  =======  ===============================================
-file                               corner   use
-=================================  =======  ===============================================
-``gds/culiacan_mf.gds``            all      the assembled layout for the chip's merge
-``lef/culiacan_mf.lef``            all      the block for the chip's floorplan and routing
-``lef/mf_bank.lef``,               all      the partitions and the sensor, for timing the
-``lef/mf_seq.lef``,                         top with its hierarchy
-``lef/mf_sensor.lef``
-``lib/culiacan_mf_<corner>.lib``   each     the block's timing model for the chip's STA
-``lib/mf_bank_<corner>.lib``,      each     the partitions' timing models
-``lib/mf_seq_<corner>.lib``
-``lib/mf_sensor_<ss|tt|ff>.lib``   each     the sensor's timing model
-``netlist/<level>.v``              none     final netlist with the scan chains, for flat
-                                            timing, equivalence and simulation
-``spef/<level>.spef``              all      extracted parasitics, also under the name
-                                            ``spef/<level>_<corner>.spef``
-``sdc/<level>_<mode>.sdc``         all      constraints of mode ``func`` and ``shift``
-``compare_<corner>.txt``           each     the top's Liberty against flat timing
-=================================  =======  ===============================================
+Every signal pin is a short stub on the die edge. The pin placer puts each
+one on a free track of its layer next to the logic that serves it, at least
+two tracks from its neighbour, so the pins have no uniform pitch. The table
+gives each edge as laid out (pin centres, from the released DEF). The LEF
+gives each pin's exact place.
 
-``<corner>`` is ``slow``, ``typical`` or ``fast``, and ``<level>`` is
-``culiacan_mf``, ``mf_bank`` or ``mf_seq``.
+=====  ==================================  =====  ===================  ===================  ==================
+edge   ports                               pins   layers               span                 closest pitch
+=====  ==================================  =====  ===================  ===================  ==================
+west   ``s_axis_*``                        35     19 on M4, 16 on M6   y = 107.916 to       0.096 um on M4,
+                                                                       148.428 um           0.128 um on M6
+east   ``m_seq_*``                         79     52 on M4, 27 on M6   y = 77.100 to        0.096 um on M4,
+                                                                       131.052 um           0.128 um on M6
+north  ``s_axil_*``, ``axil_clk``,         108    61 on M5, 47 on M7   x = 157.164 to       0.096 um on M5,
+       ``axil_rst_n``                                                  237.072 um           0.128 um on M7
+south  ``clk``, ``rst_n``, ``scan_en``,    28     17 on M5, 11 on M7   x = 157.164 to       0.096 um on M5,
+       ``scan_mode``, ``scan_in[11:0]``,                               237.072 um           0.128 um on M7
+       ``scan_out[11:0]``
+=====  ==================================  =====  ===================  ===================  ==================
 
-The GDS is checked before it is copied. It must have the one top cell
-``culiacan_mf``, define ``mf_bank`` and ``mf_seq`` exactly once and not empty,
-and leave no referenced cell empty except ``mf_sensor`` and the kit's two
-memories (``fakeram7_64x256``, ``fakeregfile_128x64``). The chip fills the
-sensor with the analog team's layout. The kit ships its memories as abstracts
-without layout, so they stay empty in this kit.
+The west pins sit in the west end of the spine, where ingress takes the
+input stream. The east pins lie beside ``u_seq``'s own output pins. The
+north and south pins stand within 40 um of the channel between the bank
+columns, on either side.
 
-The top's LEF is written from its routed database with every layer from M1
-to M9 obstructed. Its supply pins are the M9 straps, and every bump feed
-point that the static drop analysis uses (``power_sources.toml`` of the
-routed top) must lie on a pin shape of its own net, or the target fails. The
-routed grid already carries these pins (47 ``VDD``, 48 ``VSS`` and one
-``VDD_SNS`` strap). A supply without pins on M9 would get one on each of its
-M9 straps.
+Port timing
+-----------
 
-Each Liberty file is written in a session of its own corner, from the
-layout's SDC of mode ``func`` without ``set_driving_cell``, with the
-partitions' and the sensor's views of the same corner. Its clock-to-output
-arcs are nominal delays, so the chip's STA must apply its OCV derate to them
-as it does to its own cells (5% in the block's SDC). The setup and hold arcs
-already hold the block's derate and its clock tree. The resets are bounded
-by ``set_max_delay -ignore_clock_latency`` in the block's SDC, which the
-model turns into setup arcs against ``clk`` and ``axil_clk``. Note that the
-layout's SDC names the sensor's slow and fast libraries for the sensor's own
-10% derate, so the typical model lacks it. No port path passes the sensor.
-Timing in mode ``shift`` is taken from the netlists, the SPEF and the
-``shift`` SDC, since the models are of mode ``func`` alone.
+Every port has a register next to its pin. The top's port budgets are the
+specification's and stand in the layout's SDC of each mode. They count from
+the mean clock arrival at the port registers. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, and the minimum
+delays are zero.
 
-The model is compared with flat timing of the routed design (every level's
-netlist and SPEF) at each corner. Each data port is timed at zero external
-delay against its clock at the pin, through the flat design and through the
-model, so the difference in slack is the error of the arc. The tolerance is
-10 ps. The reset ports are not compared, because flat timing checks them as
-a path delay. One difference beyond the tolerance is listed in
-``flow/handoff.mk``: at ``s_axil_arvalid`` the layout tool and the flat timer
-disagree by 11.6 ps on one OA332x1 stage at SS, and the model holds the
-layout tool's figure, which is the pessimistic one.
+============================================  =====  =========  ============  ==============  ==============
+ports                                         mode   direction  clock         input delay     output delay
+============================================  =====  =========  ============  ==============  ==============
+``s_axis_tvalid``, ``s_axis_tdata``,          func   in         ``clk``       450 ps
+``s_axis_tlast`` (west)
+``s_axis_tready`` (west)                      func   out        ``clk``                       400 ps
+``m_seq_*`` (east)                            func   out        ``clk``                       400 ps
+``m_seq_ready`` (east)                        func   in         ``clk``       450 ps
+``s_axil_*`` (north)                          func   both       ``axil_clk``  1,100 ps        1,100 ps
+every port                                    shift  both       both, 10 ns   2.0 ns          2.0 ns
+============================================  =====  =========  ============  ==============  ==============
 
-The kit's extraction rules have a single RC corner, so one SPEF serves every
-corner. The SDC files are the project's own and source the sign-off
-command's helper for the mean clock arrival, which sets the port budgets
-against the block's mean register clock. A chip STA without that helper
-must give these ports its own input and output delays.
-
-``scripts/check_views.py`` checks that every view exists, is not empty and
-names its level as its cell, library or design, and that every port an SDC
-names exists in the level's netlist. ``make handoff`` ends with it, and
-``make check-views-fault`` shows it fail on a copy of ``build/handoff`` with
-one view deleted and one renamed, together with the supply pin check on a
-moved ``VDD_SNS`` pin and the GDS check on a faulty top
-(``tests/cases/handoff_bad_gds.py``).
+The two handshake signals that run against their stream take the same
+figures as the stream's own direction. The resets have no budget. They are
+bounded by ``set_max_delay`` of 1.0 ns from the pin to their synchronizers.
+In mode ``func`` the scan inputs are held static and the scan outputs are
+not timed. In the closing run every port register saw its clock within
+10.6 ps of the mean arrival on ``clk`` and 0.8 ps on ``axil_clk``, against
+the sign-off limits of 50 and 100 ps.
 
 Clocks
 ------
@@ -134,6 +122,19 @@ assumes that both arrive at the block's pins together. Any difference in
 arrival must be given to the block's timing as clock latency. The sensor's
 clock, ``clk`` divided by 8, is made inside and never leaves the block. In
 mode ``shift`` both pins run at 100 MHz.
+
+The block's clock trees count each partition's own insertion delay, so the
+registers of every level see the clock together. At the top's own registers
+the closing run's layout reports these insertion delays:
+
+============  ======  ===============================  ============
+clock         corner  pin to register, min/mean/max    spread
+============  ======  ===============================  ============
+``clk``       SS      456 / 464 / 474 ps               18 ps
+``axil_clk``  SS      505 / 506 / 506 ps               1 ps
+``clk``       FF      245 / 254 / 266 ps               21 ps
+``axil_clk``  FF      262 / 263 / 264 ps               1 ps
+============  ======  ===============================  ============
 
 Resets
 ------
@@ -168,56 +169,106 @@ transfer at that edge. No transfer is accepted at any later edge.
 Supplies and power
 ------------------
 
-``VDD`` and ``VSS`` come from a flip-chip bump array over the block. The
-block expects a 40 um pitch, with ``VDD`` and ``VSS`` on alternate sites, and
-one site over the sensor's centre, at (191, 125) um from the block's
-lower-left corner, carrying ``VDD_SNS``. That gives 42 ``VDD`` bumps.
+``VDD`` and ``VSS`` come from a flip-chip bump array over the block, which
+``flow/scripts/report_bumps.tcl`` lays out for the static drop analysis. The
+array has a 40 um pitch and is aligned so that one site lies over the
+sensor's centre. That site carries ``VDD_SNS``, and ``VDD`` and ``VSS``
+alternate on the others in both directions. On the released layout the
+sites stand in 13 columns at x = 29.12 + 40 k um and 7 rows at
+y = 12.96 + 40 k um, from the block's lower-left corner:
+
+===========  =====  ====================================================
+net          bumps  where
+===========  =====  ====================================================
+``VDD``      44     sites where the column and row counted from the
+                    sensor's site add up to an even number
+``VSS``      46     sites where they add up to an odd number
+``VDD_SNS``  1      (189.12, 132.96) um, over the sensor's centre
+===========  =====  ====================================================
+
+Each bump feeds every M9 strap of its net under its 16 um pad. M9 holds 47
+``VDD`` and 48 ``VSS`` straps 2 um wide, a pair every 10.8 um, and one
+``VDD_SNS`` strap 1.6 um wide at x = 186.18 um, in the gap over the sensor.
 ``VDD_SNS`` is the sensor's own supply at core voltage and needs that bump of
 its own. What the chip does with it beyond the bump is the chip's choice. The
-sensor returns its current on the common ``VSS``. Any orientation of the block that keeps
-these sites on the chip's bump grid is allowed.
+sensor returns its current on the common ``VSS``. Any orientation of the
+block that keeps these sites on the chip's bump grid is allowed.
 
 The block's static drop budget is 2% of the supply: 1.6% in the top's grid
-and 0.4% in each partition. Drop outside the block, up to the bumps, is the
-chip's.
+and 0.4% in each partition, since the drops of the two levels add. Drop
+outside the block, up to the bumps, is the chip's. The closing run measured
+these drops at 0.70 V (estimates, as the power behind them is):
 
-==================  =========  ==========================================
-part                power      source
-==================  =========  ==========================================
-30 SRAM macros      104 mW     4 mW for each 64x256, 2 mW for each 128x64
-standard cells      53 mW      estimate, until the workload run's power
-                               figure replaces it
-``VDD`` total       157 mW     224 mA at 0.70 V
-``VDD_SNS``         0.6 mW     sensor
-==================  =========  ==========================================
+===========  ===========  =======  ================  ===========================================
+level        net          limit    drop              worst node
+===========  ===========  =======  ================  ===========================================
+top          ``VDD``      1.6%     1.19%, 8.35 mV    a clock buffer in the spine at
+                                                     (206.39, 125.01) um
+top          ``VSS``      1.6%     0.96%, 6.71 mV    a clock buffer in the spine at
+                                                     (172.26, 125.82) um
+top          ``VDD_SNS``  1.6%     0.10%, 0.73 mV    ``u_sensor`` at (187.12, 132.96) um
+``mf_bank``  ``VDD``      0.4%     0.311%, 2.18 mV   a hash macro of way 0
+``mf_bank``  ``VSS``      0.4%     0.381%, 2.67 mV   a hash macro of way 0
+``mf_seq``   ``VDD``      0.4%     0.354%, 2.48 mV   a leaf clock buffer
+``mf_seq``   ``VSS``      0.4%     0.288%, 2.02 mV   a window macro of copy 2
+===========  ===========  =======  ================  ===========================================
 
-Eight instances draw about 1.26 W on ``VDD`` by this estimate.
+Added over the two levels, the worst nodes give at most 1.19% and 0.354%,
+1.55% in all, on ``VDD``, and 0.96% and 0.381%, 1.34% in all, on ``VSS``,
+against the specification's 2%.
 
-Pins
-----
+The power comes from the workload run's activity, without glitches, and
+from the specification's 4 mW for each 64x256 macro and 2 mW for each 128x64
+macro:
 
-=====  ========================================================  ==========
-edge   pins                                                      layer
-=====  ========================================================  ==========
-west   ``s_axis_*``, within y = 101 to 149 um                    M4
-east   ``m_seq_*``, within y = 104 to 149 um                     M4
-north  ``s_axil_*``, ``axil_clk``, ``axil_rst_n``, near x = 130  M5
-       to 185 um
-south  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,           M5
-       ``scan_in``, ``scan_out``, near x = 175 to 207 um
-=====  ========================================================  ==========
+==================  ==========  ==========================================
+part                power       source
+==================  ==========  ==========================================
+each ``mf_bank``    51.9 mW     its own sign-off run
+``mf_seq``          52.5 mW     its own sign-off run
+the top's cells     7.6 mW      the top's sign-off run
+``VDD`` total       267.7 mW    382 mA at 0.70 V
+``VDD_SNS``         0.6 mW      the sensor's Liberty
+==================  ==========  ==========================================
 
-The LEF gives each pin's exact place. Every port has a register next to its
-pin, and the block's port budgets are:
+Eight instances draw about 2.1 W on ``VDD`` by these figures. The top's
+sign-off run reports 268.9 mW in all, because it counts the sensor at
+1.2 mW, twice its figure (``runs/sensor.rst``).
 
-================  ============  =============  ==============
-ports             clock         input delay    output delay
-================  ============  =============  ==============
-``s_axis_*``      ``clk``       450 ps         400 ps
-``m_seq_*``       ``clk``       450 ps         400 ps
-``s_axil_*``      ``axil_clk``  1,100 ps       1,100 ps
-every port        shift, 10 ns  2.0 ns         2.0 ns
-================  ============  =============  ==============
+Sensor
+------
+
+The thermal and droop sensor ``u_sensor`` (``mf_sensor``, 24 x 24 um) is
+placed unrotated with its lower-left corner at (177.12, 120.96) um, so its
+centre is at (189.12, 132.96) um, in the spine between the four banks, with
+its pins on its west edge towards the sensor interface. Its 4 um keep-out
+is held by the top's rows, which end 4 um from every block, and the nearest
+row lies 4.026 um from the body. No wire, via or supply shape below M7 lies over the
+body beyond the 22 M4 pin stubs at its west edge. ``VDD_SNS`` reaches it
+from its own bump through the M9 strap and four M8 straps over the body,
+and dropped 0.10% in the closing run. Its interface meets timing in both
+modes, with the closing run's parasitics, at the slow (SS) and fast (FF)
+corners. The worst slacks of each group of pins are (estimates, since they
+rest on the sensor's own views):
+
+=======  ==============================  ===============  ===============
+mode     pins                            setup            hold
+=======  ==============================  ===============  ===============
+func     ``sns_en``, ``sns_sel``,        3,330 ps (SS)    3,694 ps (FF)
+         ``sns_thr``
+func     ``sns_data``, ``sns_valid``     6,392 ps (SS)    309 ps (SS)
+func     ``sns_droop``                   898 ps (SS)      none
+shift    ``sns_en``, ``sns_sel``,        4,321 ps (SS)    4,697 ps (FF)
+         ``sns_thr``
+shift    ``sns_data``, ``sns_valid``     8,392 ps (SS)    309 ps (SS)
+shift    ``sns_droop``                   898 ps (SS)      none
+=======  ==============================  ===============  ===============
+
+``sns_droop`` is asynchronous, so its figure is the slack against the 1.0 ns
+bound from the sensor's pin to the pulse catcher.
+
+The sensor's views, how they follow from its figures, and the checks of its
+placement, supply and timing are in ``runs/sensor.rst``.
 
 Modes
 -----
@@ -271,31 +322,138 @@ Droop alert
 The sensor raises its droop alert on a supply droop, against the threshold
 that CTRL sets. ``s_axis_tready`` then falls within 3 ``clk`` cycles of the
 first edge after the alert, less than 4 cycles after the alert, and stays
-low while the alert is high, also across ``rst_n``. Beats already in the block keep
-leaving the east port. STATUS shows the live alert in ``droop_live`` and
-keeps ``droop_sticky`` set until software writes 1 to it. The alert has no
-minimum width, and a pulse shorter than a clock cycle is still caught.
+low while the alert is high, also across ``rst_n``. Beats already in the
+block keep leaving the east port. STATUS shows the live alert in
+``droop_live`` and keeps ``droop_sticky`` set until software writes 1 to it.
+The alert has no minimum width, and a pulse shorter than a clock cycle is
+still caught.
 
 Scan
 ----
 
 The block has 12 scan chains that shift at 100 MHz. Each chain holds the
 flops of one clock and ends on no synchronizer's first stage. The droop
-pulse catcher is outside the chains. The SRAM macros have no test logic of
-their own, and ``scan_mode`` holds their enables low so that scan never
-writes them.
+pulse catcher and the four reset synchronizer stages are outside the chains.
+The SRAM macros have no test logic of their own, and ``scan_mode`` holds
+their enables low so that scan never writes them.
 
-=======================  ====================================================
-chains                   flops
-=======================  ====================================================
-0 and 1                  ``u_bank0``
-2 and 3                  ``u_bank1``
-4 and 5                  ``u_bank2``
-6 and 7                  ``u_bank3``
-8 and 9                  ``u_seq``
-10                       the top's ``clk`` and sensor-domain flops
-11                       the top's ``axil_clk`` flops
-=======================  ====================================================
+Chains are stitched by location after placement. The lengths below are
+those of the project's scan shift simulation (``make own-scan``) in the
+closing run, on the netlists that its sign-off runs exported. Chain *n*
+runs from ``scan_in[n]`` to ``scan_out[n]``, and every chain shifted with
+the length and polarity that its netlist gives, on the assembled top and in
+its partition's own run alike.
 
-Chains are stitched by location after placement, so their lengths are known
-only then. The scan chain simulation prints the length and polarity of each.
+=====  ============================  ============  =========  ========  =====================
+chain  flops                         clock         registers  inverted  partition's own chain
+=====  ============================  ============  =========  ========  =====================
+0      ``u_bank0``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
+1      ``u_bank0``                   ``clk``       1,268      no        ``mf_bank`` chain 1
+2      ``u_bank1``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
+3      ``u_bank1``                   ``clk``       1,268      no        ``mf_bank`` chain 1
+4      ``u_bank2``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
+5      ``u_bank2``                   ``clk``       1,268      no        ``mf_bank`` chain 1
+6      ``u_bank3``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
+7      ``u_bank3``                   ``clk``       1,268      no        ``mf_bank`` chain 1
+8      ``u_seq``                     ``clk``       2,058      no        ``mf_seq`` chain 0
+9      ``u_seq``                     ``clk``       2,058      no        ``mf_seq`` chain 1
+10     the top's ``clk`` and         ``clk``       1,630      no        none
+       sensor-domain flops
+11     the top's ``axil_clk`` flops  ``axil_clk``  83         yes       none
+=====  ============================  ============  =========  ========  =====================
+
+The 12 chains hold 15,969 registers. Each chain shifts in one cycle per
+register, so the longest, 8 and 9, take 2,058 shift cycles.
+
+Chain 10 starts with the nine sensor control registers, which load on the
+falling edge of ``clk`` in mode ``shift``. Since they stand at its head, the
+chain still shifts in one cycle for each of its registers.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views in ``build/handoff`` from the routed
+databases of the three levels. Its rules depend on each level's final files
+(``build/<level>/final/<level>.def`` and the files written with it), so a
+stale layout is rebuilt before its views are written. ``<level>`` is
+``culiacan_mf``, ``mf_bank`` or ``mf_seq``, and ``<corner>`` is ``slow``
+(SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V, 25 C) or ``fast`` (FF, 0.77 V,
+0 C).
+
+=================================  =========  ===============================================
+file                               corner     use
+=================================  =========  ===============================================
+``gds/culiacan_mf.gds``            none       the assembled layout, with the four banks and
+                                              ``u_seq`` merged, for the chip's merge
+``lef/culiacan_mf.lef``            none       the block for the chip's floorplan and routing
+``lef/mf_bank.lef``,               none       the partitions and the sensor, for timing the
+``lef/mf_seq.lef``,                           top with its hierarchy
+``lef/mf_sensor.lef``
+``lib/culiacan_mf_<corner>.lib``   each       the block's timing model for the chip's STA,
+                                              mode ``func``
+``lib/mf_bank_<corner>.lib``,      each       the partitions' timing models (paths through
+``lib/mf_seq_<corner>.lib``                   their macros are estimates)
+``lib/mf_sensor_<ss|tt|ff>.lib``   each       the sensor's timing model, one set of figures
+                                              at every corner (estimate)
+``netlist/<level>.v``              none       final netlist with the scan chains, for flat
+                                              timing, equivalence and simulation
+``spef/<level>.spef``              every      extracted parasitics, also under the name
+                                              ``spef/<level>_<corner>.spef``
+``sdc/<level>_<mode>.sdc``         every      constraints of mode ``func`` and ``shift``
+``compare_<corner>.txt``           each       the top's Liberty against flat timing
+=================================  =========  ===============================================
+
+The GDS is checked before it is copied. It must have the one top cell
+``culiacan_mf``, define ``mf_bank`` and ``mf_seq`` exactly once and not
+empty, and leave no referenced cell empty except ``mf_sensor`` and the kit's
+two memories (``fakeram7_64x256``, ``fakeregfile_128x64``). The chip fills
+the sensor with the analog team's layout. The kit ships its memories as
+abstracts without layout, so they stay empty in this kit.
+
+The top's LEF is written from its routed database with every layer from M1
+to M9 obstructed. Its supply pins are the M9 straps, and every bump feed
+point that the static drop analysis uses (``power_sources.toml`` of the
+routed top) must lie on a pin shape of its own net, or the target fails. The
+routed grid already carries these pins (47 ``VDD``, 48 ``VSS`` and one
+``VDD_SNS`` strap). A supply without pins on M9 would get one on each of its
+M9 straps.
+
+Each Liberty file is written in a session of its own corner, from the
+layout's SDC of mode ``func`` without ``set_driving_cell``, with the
+partitions' and the sensor's views of the same corner. Its clock-to-output
+arcs are nominal delays, so the chip's STA must apply its OCV derate to them
+as it does to its own cells (5% in the block's SDC). The setup and hold arcs
+already hold the block's derate and its clock tree. The resets are bounded
+by ``set_max_delay -ignore_clock_latency`` in the block's SDC, which the
+model turns into setup arcs against ``clk`` and ``axil_clk``. Note that the
+layout's SDC names the sensor's slow and fast libraries for the sensor's own
+10% derate, so the typical model lacks it. No port path passes the sensor.
+Timing in mode ``shift`` is taken from the netlists, the SPEF and the
+``shift`` SDC, since the models are of mode ``func`` alone.
+
+The model is compared with flat timing of the routed design (every level's
+netlist and SPEF) at each corner. Each data port is timed at zero external
+delay against its clock at the pin, through the flat design and through the
+model, so the difference in slack is the error of the arc. The tolerance is
+10 ps. The reset ports are not compared, because flat timing checks them as
+a path delay. One difference beyond the tolerance is listed in
+``flow/handoff.mk``: at ``s_axil_arvalid`` the layout tool and the flat timer
+disagree by 11.6 ps on one OA332x1 stage at SS, and the model holds the
+layout tool's figure, which is the pessimistic one. That figure comes from
+``make handoff`` on the layouts built before the closing run, whose top DEF,
+netlist and SPEF the closing run rebuilt byte for byte.
+
+The kit's extraction rules have a single RC corner, so one SPEF serves every
+corner. The SDC files are the project's own and source the sign-off
+command's helper for the mean clock arrival, which sets the port budgets
+against the block's mean register clock. A chip STA without that helper
+must give these ports its own input and output delays.
+
+``scripts/check_views.py`` checks that every view exists, is not empty and
+names its level as its cell, library or design, and that every port an SDC
+names exists in the level's netlist. ``make handoff`` ends with it, and
+``make check-views`` runs it alone. ``make check-views-fault`` shows it fail
+on a copy of ``build/handoff`` with one view deleted and one renamed,
+together with the supply pin check on a moved ``VDD_SNS`` pin and the GDS
+check on a faulty top (``tests/cases/handoff_bad_gds.py``). It passes only
+when each of the three checks fails as it should.
