@@ -32,8 +32,10 @@ made yet.
      - Candidate bytes at or after 4g come from the lookahead. Line m is
        written in the window slot of group 8m+1 in all five partitions, and
        that group reads no window.
-     - ``+test=directed``, case ``dr1_stale_window``. Planned: an assertion
-       that each line write falls in group 8m+1's slot.
+     - ``+test=directed``, case ``dr1_stale_window``. The assertion
+       ``window_slot_check.line_write_slot``, bound to the ``ww_`` ports of
+       every bank and of ``mf_seq``, in the own check ``make own-dr1``
+       (directed and workload runs).
    * - DR-2
      - A 35-byte repeat field that starts at byte 30 or 31 of line L reaches
        line L+2 (offset 37 at group 25 needs bytes 96 and 97). A 6-bit

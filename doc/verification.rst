@@ -172,7 +172,7 @@ equivalence checker then proves equal to the RTL.
 Own scripts
 -----------
 
-Four short scripts cover what the sign-off command leaves out.
+Five short scripts cover what the sign-off command leaves out.
 
 ===========================  ==============================================
 script                       check
@@ -189,6 +189,10 @@ four-state simulation        a short run of the top's netlist from unknown
 flat timing                  the final netlists of all levels linked, with
                              each level's extracted parasitics, timed in
                              both modes at the slow and fast corners
+window slot assertion        the testbench's directed and workload runs on
+                             the RTL, with ``line_write_slot`` bound to the
+                             ``ww_`` ports of every bank and of ``mf_seq``
+                             (``make own-dr1``)
 floorplan and scan check     in CI, on the placed design and the flow's
                              settings: utilization, the sensor keep-out,
                              pin sides, macro orientation, channel widths,
@@ -213,6 +217,7 @@ run                                review rows
 ``+test=reset_clk``,               DR-7, DR-10
 ``reset_axil``, ``reset_both``
 ``+test=sensor``                   DR-8, DR-12
+``make own-dr1``                   DR-1
 timing report of the top           DR-8, DR-10 (planned)
 the top's first global route       DR-9 (planned)
 =================================  ===========================================
@@ -225,7 +230,8 @@ and a reset asserted inside a setup window are covered by structure and
 timing alone. The droop response of four edges, where the first synchronizer
 stage misses an edge, is shown by the argument in the timing budgets, not by
 a run. The sensor is a black box whose model we wrote from its stated
-figures. The SRAM macros are not tested by scan. No assertion checks yet
-that each line write falls in group 8m+1's slot (DR-1), so only its outcome
-is covered, by ``dr1_stale_window``.
+figures. The SRAM macros are not tested by scan. The window slot assertion
+of DR-1 runs on the RTL alone, in the directed and workload runs of
+``make own-dr1``. It is not part of the sign-off command's runs, because
+their bench may not reach inside the design.
 

@@ -84,9 +84,9 @@ own_spef = $(firstword $(wildcard $(if $(findstring /layout/final.v,$(call own_n
 own_view = $(call own_pick,build/$(1)/views/$(1)_$(2).lib build/$(1)/abstract/$(1)_$(2).lib)
 own_lef  = $(call own_pick,build/$(1)/views/$(1).lef build/$(1)/abstract/$(1).lef)
 
-.PHONY: own own-scan own-xcheck own-layout own-loop own-skew own-flat own-cells
+.PHONY: own own-scan own-xcheck own-layout own-loop own-skew own-flat own-dr1 own-cells
 
-own: own-scan own-xcheck own-layout own-loop own-skew own-flat
+own: own-scan own-xcheck own-layout own-loop own-skew own-flat own-dr1
 
 # Run-time copy of the kit's cell models for every threshold
 own-cells:
@@ -185,6 +185,36 @@ own-loop: own-cells
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/loop_check.py --netlist build/mf_seq/synth/mf_seq.v --cells $(OWN_CELLS) \
 	  --models models/fakeram7_64x256.v --files $(OWN_LOOP_FILES) --out $(OWN_OUT)/loop \
 	  --simulate '$(OWN_SIM_RTL)' 2>&1 | tee $(OWN_OUT)/loop.log
+
+# DR-1 window slot assertion, bound into the sign-off bench on the RTL
+# OWN_DR1_FAULT=1 expects every line write one group late, which must fail.
+OWN_DR1_FAULT ?=
+OWN_DR1_TESTS := directed workload
+OWN_DR1_FILES := tb/mf_sensor_pkg.sv views/mf_sensor/mf_sensor.v models/asap7_cells.v \
+  models/fakeram7_64x256.v models/fakeregfile_128x64.v $(OWN_RTL) \
+  tb/culiacan_mf_tb.sv tb/dr1/window_slot_check.sv
+
+# The simulator's exit code already counts a failed assertion. The log is
+# searched as well, so that the message shows and a miss never passes.
+define own_dr1_rules
+.PHONY: own-dr1-$(1)
+own-dr1-$(1):
+	@mkdir -p $(OWN_OUT)/dr1/$(1)
+	@rm -f $(OWN_OUT)/dr1/$(1)/sim.log
+	@status=0; \
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/run_bench.py --name "dr1 $(1)" --top culiacan_mf_tb \
+	  --files $(OWN_DR1_FILES) --expect "BENCH PASS" --out $(OWN_OUT)/dr1/$(1) \
+	  --simulate '$(OWN_SIM_RTL) +test=$(1)$(if $(OWN_DR1_FAULT), +dr1_fault)' > $(OWN_OUT)/dr1/$(1).log 2>&1 || status=1; \
+	failures=$$$$(grep -c 'DR-1 window slot' $(OWN_OUT)/dr1/$(1)/sim.log || true); \
+	if [ "$$$${failures:-0}" != 0 ]; then \
+	  grep -m 3 'DR-1 window slot' $(OWN_OUT)/dr1/$(1)/sim.log >> $(OWN_OUT)/dr1/$(1).log; \
+	  echo "FAIL dr1 $(1): $$$$failures line_write_slot failures" >> $(OWN_OUT)/dr1/$(1).log; status=1; \
+	fi; \
+	cat $(OWN_OUT)/dr1/$(1).log; exit $$$$status
+endef
+$(foreach test,$(OWN_DR1_TESTS),$(eval $(call own_dr1_rules,$(test))))
+
+own-dr1: $(addprefix own-dr1-,$(OWN_DR1_TESTS))
 
 # Flat timing and crossing skew, one mode and corner a session
 own_flat_env = OWN_MODE=$(1) OWN_CORNER=$(2) OWN_TOP=$(OWN_TOP) \
