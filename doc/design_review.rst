@@ -10,8 +10,7 @@ requirements later. Every fix is in the specification.
 
 A fault is high where it gives a wrong output, a lost transfer or a stuck
 port, and medium where it makes a block's output depend on the blocks before
-it, leaves the output open to two readings, or is a timing or routing risk. A run marked planned has not been
-made yet.
+it, leaves the output open to two readings, or is a timing or routing risk.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +145,10 @@ made yet.
        synchronous reset, which is then a timed path.
      - ``+test=reset_clk``, ``reset_axil``, ``reset_both``: each reset at its
        minimum length, in each of eight phases of a transfer between
-       clocks. Sign-off runs on the netlists from random start states.
-       Planned: sign-off timing of the reset nets.
+       clocks. Sign-off runs on the netlists from random start states. The
+       synchronous reset nets are timed paths in the sign-off timing of
+       every level, and the reset ports are held by ``set_max_delay``
+       (checks slack and constrained, closing run).
    * - DR-11
      - A bank that gets no lookup during a whole block misses the block
        change. Blocks A, B and C carry block bits 0, 1 and 0, B is all

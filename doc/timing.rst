@@ -229,34 +229,101 @@ longest crossing is about 400 um, from the west end of the spine to
 ``u_seq``. A repeated M4 or M6 wire of that length takes roughly 0.2 ns at the
 slow corner, estimated from the platform's wire resistance and capacitance.
 
-The first layouts gave every partition port 550 ps of input or output
-delay. Flat timing of the routed design then measured what the top really
-takes (``runs/port_budgets.rst``): up to 640 ps of the cycle before the
-banks' lookup, window and lookahead inputs and after their result outputs,
-and up to 660 ps before ``u_seq``'s result inputs. The partition SDCs now
-carry those figures with 50 ps added, rounded up to 10 ps:
+A partition's budget on a port group is the input or output delay that its
+SDC sets there, counted from the mean clock arrival at its registers. It is
+the part of the cycle that the top takes outside the pin, and the partition
+keeps the rest for its own edge stage. For example, ``mf_bank`` gives the top
+690 ps before ``ww_*`` in func, which leaves the bank's input stage 280 ps of
+the 1 ns cycle after the 30 ps uncertainty.
 
-==========  =====================  =========  ==========
-partition   ports                  direction  budget
-==========  =====================  =========  ==========
-mf_bank     ``lkp_*``              input      680 ps
-mf_bank     ``ww_*``               input      690 ps
-mf_bank     ``la_*``               input      660 ps
-mf_bank     ``res_*``              output     670 ps
-mf_seq      ``ww_*``               input      690 ps
-mf_seq      ``la_*``               input      660 ps
-mf_seq      ``res*``               input      720 ps
-mf_seq      ``m_seq_*``            input      600 ps
-mf_seq      ``m_seq_*``            output     570 ps
-both        ``rst_n``, ``cr_*``    both       550 ps
-==========  =====================  =========  ==========
+The budgets were derived from flat timing of the routed design
+(``runs/port_budgets.rst``). Each is the worst figure of its group over all
+instances and both corners, plus 50 ps, rounded up to 10 ps. ``rst_n``,
+``cr_*`` and the scan ports of func keep the ``*`` entry of the sign-off
+configuration (550 ps), and in shift that entry holds the lowest derived
+budgets. The same figures stand in ``constraints/mf_bank_func.sdc``,
+``mf_bank_shift.sdc``, ``mf_seq_func.sdc`` and ``mf_seq_shift.sdc``, and as
+``[[timing.port]]`` entries in ``signoff/mf_bank.toml`` and
+``signoff/mf_seq.toml``. Every ``-min`` is 0.
 
-A partition thus keeps 250 to 300 ps between its pin and the register at
-its edge, which a register at the pin meets with room to spare. The same
-figures stand as port budgets in the partitions' sign-off configurations.
+The closing layout column gives the worst figure that the same derivation
+finds on the layouts of the closing run (``make signoff`` at commit
+``173247c`` in a clean clone, sessions ``budget_closing_*`` in
+``runs/flat_timing.rst``), and the margin left is the budget less that
+figure. The hold column is the lowest hold figure on the same layouts, which
+must stay at or above the ``-min`` of 0. All figures are in ps.
 
-Where both ends of a crossing between two partitions used their whole
-budget, the top's wire would get only 100 ps. The results from ``u_bank0``
-and ``u_bank2`` travel about 250 um to ``u_seq``, roughly 0.12 ns, so these
-budgets hold only because the edge stages are short. The flat timing checks
-that path first.
+Mode func (``clk`` at 1 ns):
+
+========  ===========  ===  ======  ============================  ============================  ======  =====
+level     group        dir  budget  derived from                  closing layout                margin  hold
+                                                                                                left
+========  ===========  ===  ======  ============================  ============================  ======  =====
+mf_bank   ``lkp_*``    in   680     620.1, u_bank2 lkp_pos[5]     552.3, u_bank2 lkp_block      127.7   52.8
+mf_bank   ``ww_*``     in   690     636.8, u_bank1 ww_data[118]   637.2, u_bank3 ww_data[247]   52.8    23.2
+mf_bank   ``la_*``     in   660     609.9, u_bank0 la_data[114]   550.9, u_bank0 la_data[185]   109.1   43.4
+mf_bank   ``res_*``    out  670     612.1, u_bank0 res_offset[9]  700.1, u_bank0 res_offset[5]  -30.1   74.7
+mf_bank   ``rst_n``    in   550     399.7, u_bank2                373.3, u_bank2                176.7   57.4
+mf_bank   ``scan_*``   \-   550     untimed                       untimed                       \-      \-
+mf_seq    ``ww_*``     in   690     635.6, ww_data[17]            648.9, ww_data[247]           41.1    110.4
+mf_seq    ``la_*``     in   660     610.0, la_data[276]           614.0, la_data[245]           46.0    110.6
+mf_seq    ``res*``     in   720     661.1, res2_len[4]            716.1, res0_len[1]            3.9     93.8
+mf_seq    ``m_seq_*``  in   600     542.8, m_seq_ready            545.1, m_seq_ready            54.9    1.5
+mf_seq    ``m_seq_*``  out  570     513.0, m_seq_rec[11]          459.3, m_seq_rec[1]           110.7   40.8
+mf_seq    ``cr_*``     out  550     293.8, cr_count[1]            450.0, cr_count[1]            100.0   149.1
+mf_seq    ``rst_n``    in   550     273.1                         304.3                         245.7   93.7
+mf_seq    ``scan_*``   \-   550     untimed                       untimed                       \-      \-
+========  ===========  ===  ======  ============================  ============================  ======  =====
+
+Mode shift (``clk`` at 10 ns):
+
+========  ============  ===  ======  ============================  ============================  ======  =====
+level     group         dir  budget  derived from                  closing layout                margin  hold
+                                                                                                 left
+========  ============  ===  ======  ============================  ============================  ======  =====
+mf_bank   ``lkp_*``     in   620     563.9, u_bank2 lkp_pos[11]    552.3, u_bank2 lkp_block      67.7    52.8
+mf_bank   ``ww_*``      in   700     644.5, u_bank3 ww_data[247]   637.2, u_bank3 ww_data[247]   62.8    23.2
+mf_bank   ``la_*``      in   630     570.7, u_bank0 la_data[185]   550.9, u_bank0 la_data[185]   79.1    43.4
+mf_bank   ``res_*``     out  750     696.1, u_bank0 res_offset[5]  700.1, u_bank0 res_offset[5]  49.9    74.7
+mf_bank   ``rst_n``     in   440     380.4, u_bank2                373.3, u_bank2                66.7    57.4
+mf_bank   ``scan_in``   in   2500    2443.3, u_bank2 scan_in[0]    2430.9, u_bank2 scan_in[0]    69.1    38.5
+mf_bank   ``scan_out``  out  2530    2478.9, u_bank1 scan_out[1]   2458.3, u_bank1 scan_out[1]   71.7    102.7
+mf_seq    ``ww_*``      in   710     659.2, ww_data[247]           648.9, ww_data[247]           61.1    110.4
+mf_seq    ``la_*``      in   690     631.0, la_data[200]           614.0, la_data[245]           76.0    110.6
+mf_seq    ``res*``      in   780     722.5, res0_len[1]            716.1, res0_len[1]            63.9    93.8
+mf_seq    ``m_seq_*``   in   2150    2100.0, m_seq_ready           2095.6, m_seq_ready           54.4    2.0
+mf_seq    ``m_seq_*``   out  2110    2055.1, m_seq_rec[1]          2058.8, m_seq_rec[1]          51.2    40.3
+mf_seq    ``cr_*``      out  510     456.1, cr_count[1]            450.0, cr_count[1]            60.0    149.1
+mf_seq    ``rst_n``     in   350     299.6                         304.3                         45.7    93.7
+mf_seq    ``scan_in``   in   2540    2486.8, scan_in[1]            2477.3, scan_in[1]            62.7    143.3
+mf_seq    ``scan_out``  out  2200    2146.4, scan_out[1]           2155.8, scan_out[1]           44.2    95.6
+========  ============  ===  ======  ============================  ============================  ======  =====
+
+Every setup figure of the closing layouts is worst at SS and every hold
+figure lowest at FF. The figures of the groups inside the design are the
+same in both modes, because they count only data launched by ``clk`` from
+the mean clock arrival, which the case analysis of shift does not move. The
+``m_seq_`` and scan figures carry the top's own port delays (450 ps in and
+400 ps out in func, 2000 ps in shift). ``scan_en`` and ``scan_mode`` are held
+by case analysis and untimed, and the scan ports have no path in func.
+
+One group has overrun its budget. On the closing layouts the top needs
+700.1 ps after ``u_bank0``'s ``res_offset[5]`` pin in func, 30.1 ps more than
+the 670 ps that the bank was laid out to leave it. The func budget came
+from the top's layout before the partitions were laid out again (612.1 ps),
+while the shift derivation on the later top already measured 696.1 ps on
+the same pin. The flat path still meets at SS with 90.4 ps of slack, because
+the bank's register drives the pin 202 ps after the bank's mean clock
+arrival, where the budget would allow 300 ps. Twelve buffers of the top
+then take the result from 669.0 to 1128.0 ps, and ``u_seq``'s input buffer
+and four hold buffers add 169 ps before its register. The derivation on the
+closing layouts gives a budget of 760 ps for this group. The budget was not
+changed, so a bank layout that used its whole 670 ps could miss by up to
+30 ps in the flat design.
+
+``res*`` of ``mf_seq`` in func keeps 3.9 ps, and the flat path through
+``u_seq/res0_len[1]`` meets with 114.6 ps at SS. The lowest hold figure is
+``m_seq_ready`` at 1.5 ps above the ``-min`` of 0, and the flat hold path from
+that port into ``u_seq`` meets with 27.5 ps at FF. The flat timing of the
+closing layouts, with every path across the partition boundaries, is
+recorded in ``runs/flat_timing.rst``.
