@@ -307,19 +307,19 @@ the mean clock arrival, which the case analysis of shift does not move. The
 400 ps out in func, 2000 ps in shift). ``scan_en`` and ``scan_mode`` are held
 by case analysis and untimed, and the scan ports have no path in func.
 
-One group has overrun its budget. On the closing layouts the top needs
-700.1 ps after ``u_bank0``'s ``res_offset[5]`` pin in func, 30.1 ps more than
-the 670 ps that the bank was laid out to leave it. The func budget came
-from the top's layout before the partitions were laid out again (612.1 ps),
-while the shift derivation on the later top already measured 696.1 ps on
-the same pin. The flat path still meets at SS with 90.4 ps of slack, because
-the bank's register drives the pin 202 ps after the bank's mean clock
-arrival, where the budget would allow 300 ps. Twelve buffers of the top
-then take the result from 669.0 to 1128.0 ps, and ``u_seq``'s input buffer
-and four hold buffers add 169 ps before its register. The derivation on the
-closing layouts gives a budget of 760 ps for this group. The budget was not
-changed, so a bank layout that used its whole 670 ps could miss by up to
-30 ps in the flat design.
+One group overran its budget on the layouts of commit ``173247c``. There
+the top needed 700.1 ps after ``u_bank0``'s ``res_offset[5]`` pin in func,
+30.1 ps more than the 670 ps that the bank was laid out to leave it. The
+func budget came from the top's layout before the partitions were laid out
+again (612.1 ps), while the shift derivation on the later top already
+measured 696.1 ps on the same pin. The flat path still met at SS with
+90.4 ps of slack, because the bank's register drives the pin 202 ps after
+the bank's mean clock arrival, where the budget allowed 300 ps. Twelve
+buffers of the top then take the result from 669.0 to 1128.0 ps, and
+``u_seq``'s input buffer and four hold buffers add 169 ps before its
+register. The budget is now 760 ps (700.1 ps and the usual 50 ps, rounded
+up), and the closing run lays the bank out against it. The table gives the
+figures of that run.
 
 ``res*`` of ``mf_seq`` in func keeps 3.9 ps, and the flat path through
 ``u_seq/res0_len[1]`` meets with 114.6 ps at SS. The lowest hold figure is
