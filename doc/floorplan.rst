@@ -106,13 +106,14 @@ credit counter and the ready register. The AXI4-Lite registers, the status
 registers and the sensor interface sit just west of the sensor's keep-out.
 
 The sensor's body is 24 x 24 um with its centre at (189.12, 132.96), below
-the channel between the bank columns. A hard placement blockage 4 um wide
-rings it, so the keep-out is 32 x 32 um. Routing below M7 is barred over
+the channel between the bank columns. The rows stop 4 um from every block
+(``MACRO_ROWS_HALO_X`` and ``_Y``), so no cell stands within 4 um of the
+body and the keep-out is 32 x 32 um. Routing below M7 is barred over
 the body only. The lanes below and above it are 15.12 and 8.94 um, from the
 spine's edge to the body, keep-out ring included. The lower lane carries
 58% of the passing wires, so the sensor stands 2.16 um above the spine's
-centre (``runs/top_congestion.rst``). The lanes also get a placement blockage
-over the keep-out's width, so that they hold wires alone.
+centre (``runs/top_congestion.rst``). The lanes keep their rows, so the
+placer may put cells there beside the passing wires.
 
 Every wire from the west end of the spine to ``u_bank1``, ``u_bank3`` or
 ``u_seq``, and back, passes the sensor in those lanes. Counted from the
