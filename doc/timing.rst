@@ -307,7 +307,7 @@ the mean clock arrival, which the case analysis of shift does not move. The
 400 ps out in func, 2000 ps in shift). ``scan_en`` and ``scan_mode`` are held
 by case analysis and untimed, and the scan ports have no path in func.
 
-One group overran its budget on the layouts of commit ``173247c``. There
+One group overran its budget on the closing layouts. There
 the top needed 700.1 ps after ``u_bank0``'s ``res_offset[5]`` pin in func,
 30.1 ps more than the 670 ps that the bank was laid out to leave it. The
 func budget came from the top's layout before the partitions were laid out
@@ -317,9 +317,10 @@ measured 696.1 ps on the same pin. The flat path still met at SS with
 the bank's mean clock arrival, where the budget allowed 300 ps. Twelve
 buffers of the top then take the result from 669.0 to 1128.0 ps, and
 ``u_seq``'s input buffer and four hold buffers add 169 ps before its
-register. The budget is now 760 ps (700.1 ps and the usual 50 ps, rounded
-up), and the closing run lays the bank out against it. The table gives the
-figures of that run.
+register. A budget of 760 ps, from these figures, was tried: the bank laid
+out again against it failed its own setup at SS by 4.1 ps on a ``ww_slot``
+input, so the budget stayed 670 ps and the overrun stands, with the flat
+path met (``runs/port_budgets.rst``).
 
 ``res*`` of ``mf_seq`` in func keeps 3.9 ps, and the flat path through
 ``u_seq/res0_len[1]`` meets with 114.6 ps at SS. The lowest hold figure is

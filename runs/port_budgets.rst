@@ -292,3 +292,34 @@ corner was not timed. The memories have a typical view alone, so a figure
 whose path passes through a memory is an estimate. The paths behind the
 worst figures were only read for ``u_bank1/ww_data[118]`` and
 ``u_bank0/res_offset[9]``, which start at registers.
+
+Budget of the banks' results on the closing layouts
+---------------------------------------------------
+
+Flat timing of the layouts of commit ``173247c`` (``runs/flat_timing.rst``)
+found that the top takes 700.1 ps after ``u_bank0``'s ``res_offset[5]``
+pin, 30.1 ps over the func budget of 670 ps. The flat path meets at SS with
+90.4 ps, because the bank drives the pin 202 ps after its mean clock
+arrival, where the budget allows 300 ps.
+
+We tried the budget that the closing layouts give, 760 ps, and laid the
+bank out again against it (commit ``63be902``). Synthesis and placement then
+came out differently, and the bank's own whole run failed setup at SS by
+4.1 ps on an input, not on the results::
+
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.004073 ns (at least 0), ww_slot to ww_en_q$_SDFF_PP0_/D; 1 of 6427 endpoints miss
+
+  0.6900    0.9529 ^ input external delay
+  0.0396    1.0046 ^ input688/Y (BUFx4_ASAP7_75t_R)
+  0.0473    1.0520 ^ _33168_/Y (AND2x2_ASAP7_75t_R)
+  0.0621    1.1140 ^ _33342_/Y (AND2x2_ASAP7_75t_R)
+  0.0530    1.1670 ^ hold6918/Y (BUFx4_ASAP7_75t_R)
+                    -0.0041   slack (VIOLATED)
+
+A hold buffer of 53 ps sits on that path. The budget went back to 670 ps,
+and the closing run lays the bank out as in ``173247c``. The results' budget
+therefore stays 30.1 ps short of what the top's layout takes. No check
+fails on it, since the flat path meets, but a bank layout that used its
+whole 670 ps could miss by up to 30 ps in the flat design. This is listed
+in the README as open.

@@ -81,7 +81,7 @@ load_ff = 5
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [0.0, 0.76]
+output_ns = [0.0, 0.67]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
