@@ -42,3 +42,7 @@ closing_173247c,mf_seq,signoff,0.012,0.000,0.0082,0,0,4100.6,27766,173247c,make 
 closing_173247c,culiacan_mf,signoff,0.0555,0.000,0.0075,0,0,1993.7,16916,173247c,make signoff in a clean checkout: 29 passed; ir failed only on the stale pending row (VDD 1.19% VSS 0.96% VDD_SNS 0.10%); own skew found no parasitics and stopped the own checks
 repeat_173247c,all,build,-,-,-,0,-,-,-,173247c,second clean build: final DEF netlist GDS and SPEF of every level identical to closing_173247c (runs/repeatability.rst)
 budget760_63be902,mf_bank,signoff,-0.004,-0.004,0.0110,0,-,-,-,63be902,bank laid out against a 760 ps res_ budget: setup at SS missed by 4.1 ps on ww_slot to ww_en_q (a 53 ps hold buffer on the path); budget back to 670 (runs/port_budgets.rst); run stopped after the bank
+closing_ac4c62b,mf_bank,signoff,0.006,0.000,0.0098,0,0,3171.4,22986,ac4c62b,make signoff in a clean checkout (58 min 54 s for every level and the own checks): SIGNOFF PASS 28 checks
+closing_ac4c62b,mf_seq,signoff,0.012,0.000,0.0082,0,0,4025.1,27766,ac4c62b,make signoff in a clean checkout: SIGNOFF PASS 28 checks
+closing_ac4c62b,culiacan_mf,signoff,0.0555,0.000,0.0075,0,0,1993.7,16916,ac4c62b,make signoff in a clean checkout: SIGNOFF PASS 30 checks; drop VDD 1.19% VSS 0.96% VDD_SNS 0.10%; every own check passed
+closing_ac4c62b,culiacan_mf,flat,0.0533,0.000,0.0075,-,-,-,-,ac4c62b,own flat timing of both levels in the closing run: func SS/FF, shift SS +791.5 ps / FF hold +7.5 ps

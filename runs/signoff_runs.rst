@@ -123,3 +123,51 @@ joins four record outputs of ``mf_seq`` that shared one tie cell inside the
 partition while the top left them apart; synthesis now gives each constant
 output its own tie. None of these three fixes has been seen in a top run
 yet.
+
+Closing run
+-----------
+
+The closing run was ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of commit ``ac4c62b``, with ``build/`` linked to an empty folder
+and the layout at 8 threads. It built every level from RTL to GDS, the two
+partitions side by side and the top during the partitions' runs, ran each
+level's whole sign-off run one at a time, and then the own checks. Its
+layouts are byte for byte those of commit ``173247c``
+(``runs/repeatability.rst``), since no input of the flow changed between
+them. Every level gave ``SIGNOFF PASS``::
+
+  SIGNOFF PASS mf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mf_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS culiacan_mf: 30 passed; not applicable: frozen, antenna, faults, record
+
+From the top's run::
+
+  PASS  slack        42 of 42 items passed
+  PASS  ir           3 of 3 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  levels       2 of 2 items passed
+  PASS  goals        4 of 4 items passed
+
+============  =========  ==========  ==========  ==========  ========  =========
+level         setup SS   hold FF     drop VDD    drop VSS    power     placed
+                                                                       cells
+============  =========  ==========  ==========  ==========  ========  =========
+mf_bank       +6.2 ps    +9.8 ps     0.311%      0.381%      51.9 mW   22,986
+mf_seq        +11.9 ps   +8.2 ps     0.354%      0.288%      52.5 mW   27,766
+culiacan_mf   +55.5 ps   +7.5 ps     1.19%       0.96%       268.9 mW  16,916
+============  =========  ==========  ==========  ==========  ========  =========
+
+The top's ``VDD_SNS`` dropped 0.10%. In mode shift the top's worst setup
+slack was +791 ps at SS and the partitions' +7.2 ns. The figures that the
+command recorded in ``runs/signoff.csv`` equal the committed ones. The
+first clean run, at ``173247c``, gave the same verdicts for the partitions
+and failed the top only on a pending row for the drop that no longer failed.
+Every own check passed: the scan shift of all 12 top chains and both
+partitions' chains, the four-state start on the RTL, synthesized and layout
+netlists, the layout checks (utilization, SLVT, channels, the sensor's
+keep-out and supply), the loop check, the sensor's timing in both modes,
+the skew at the crossing registers (spread 30.5 ps at SS), flat timing in
+both modes at SS and FF (func setup +53.3 ps at SS, hold +7.5 ps at FF)
+and the DR-1 window-slot assertion. The command printed no FAIL line, and
+the whole run took 58 min 54 s of wall time.
