@@ -37,8 +37,8 @@ flat_func_fast,culiacan_mf,flat,0.281,0.000,0.007,-,-,-,-,-,flat timing of the r
 flat_shift_slow,culiacan_mf,flat,0.811,0.000,0.025,-,-,-,-,-,flat timing of the routed top and partitions at SS; no shift budgets derived
 flat_shift_fast,culiacan_mf,flat,0.910,0.000,0.007,-,-,-,-,-,flat timing of the routed top and partitions at FF; no shift budgets derived
 ir_segments_scratch,culiacan_mf,ir,-,-,-,-,-,-,-,6f3a644,scratch drop solve of the 754abe9 layout with segmented partition pins: VDD 1.61% to 1.19%, VSS 1.39% to 0.96% (runs/top_power.rst)
-closing_173247c,mf_bank,signoff,0.006,0.000,0.0098,0,0,3233.6,22986,173247c,make signoff in a clean checkout: SIGNOFF PASS 27 checks (lock not applicable: no lock folder beside the checkout)
-closing_173247c,mf_seq,signoff,0.012,0.000,0.0082,0,0,4100.6,27766,173247c,make signoff in a clean checkout: SIGNOFF PASS 28 checks
+closing_173247c,mf_bank,signoff,0.006,0.000,0.0098,0,0,3171.4,22986,173247c,make signoff in a clean checkout: SIGNOFF PASS 27 checks (lock not applicable: no lock folder beside the checkout)
+closing_173247c,mf_seq,signoff,0.012,0.000,0.0082,0,0,4025.1,27766,173247c,make signoff in a clean checkout: SIGNOFF PASS 28 checks
 closing_173247c,culiacan_mf,signoff,0.0555,0.000,0.0075,0,0,1993.7,16916,173247c,make signoff in a clean checkout: 29 passed; ir failed only on the stale pending row (VDD 1.19% VSS 0.96% VDD_SNS 0.10%); own skew found no parasitics and stopped the own checks
 repeat_173247c,all,build,-,-,-,0,-,-,-,173247c,second clean build: final DEF netlist GDS and SPEF of every level identical to closing_173247c (runs/repeatability.rst)
 budget760_63be902,mf_bank,signoff,-0.004,-0.004,0.0110,0,-,-,-,63be902,bank laid out against a 760 ps res_ budget: setup at SS missed by 4.1 ps on ww_slot to ww_en_q (a 53 ps hold buffer on the path); budget back to 670 (runs/port_budgets.rst); run stopped after the bank
