@@ -10,23 +10,14 @@ and registers are specified in the interface document (Culiacan-MF
 interface).
 
 The layout figures here are those of the released layout, built by the
-closing run: ``make signoff`` in a clean checkout of commit ``173247c`` on
-December 23. Timing through the SRAM macros rests on their single typical
-view, and the sensor's timing on the figures of its own views, so both are
-estimates. The same holds for power and static drop, which take the macros'
-power from the specification's figures.
-
-In the closing run both partitions gave ``SIGNOFF PASS``. The top passed
-every check but ``ir``, and that one failed only because ``signoff/pending``
-still lists the ``VDD`` drop, which now passes at 1.19%. The top's worst
-setup slack was 55.5 ps at SS and its worst hold slack 7.5 ps at FF. Of the
-project's own checks, the scan shift, the four-state start, the layout check
-and the loop check passed. The sensor timing and clock skew checks look for
-the parasitics under file names that the sign-off command does not write.
-The sensor check then timed without them and passed, and the skew check
-failed, which stopped the run before flat timing. The sensor figures below
-come from the same script run again on the closing run's parasitics
-(``runs/sensor.rst``).
+closing run: ``make signoff`` in a clean checkout of commit ``ac4c62b`` on
+December 23, whose layouts are byte for byte those of commit ``173247c``
+that the run records below also name. Every level gave ``SIGNOFF PASS`` and
+every own check passed. The top's worst setup slack was 55.5 ps at SS and
+its worst hold slack 7.5 ps at FF. Timing through the SRAM macros rests on
+their single typical view, and the sensor's timing on the figures of its
+own views, so both are estimates. The same holds for power and static drop,
+which take the macros' power from the specification's figures.
 
 Outline and layers
 ------------------

@@ -1,7 +1,19 @@
 Flat timing of the closing layouts
 ==================================
 
-The closing run is ``make signoff`` at commit ``173247c`` in a clean clone,
+The layouts timed here are those of the closing run at commit ``ac4c62b``.
+That run rebuilt them byte for byte as at ``173247c`` (``runs/repeatability.rst``),
+and its own flat timing gave the same worst figures as the sessions below::
+
+  PASS flat func slow: setup WNS 53.3 ps, hold WNS 29.9 ps
+  PASS flat func fast: setup WNS 271.6 ps, hold WNS 7.5 ps
+  PASS flat shift slow: setup WNS 791.5 ps, hold WNS 29.9 ps
+  PASS flat shift fast: setup WNS 898.9 ps, hold WNS 7.5 ps
+
+The per-clock and per-boundary figures come from the first clean run at
+``173247c``, as described below.
+
+The first clean run was ``make signoff`` at commit ``173247c`` in a clean clone,
 with its own build folder. Its sign-off exports are the layouts timed here:
 for each level ``build/signoff/LEVEL/layout/final.v`` and the SPEF that the
 sign-off command extracted from the same DEF
@@ -9,7 +21,7 @@ sign-off command extracted from the same DEF
 extraction rules hold one RC corner, so the SS and FF files of a level are
 the same file. The top was flat-timed with every instance of ``mf_bank`` and
 ``mf_seq`` read from its own netlist and SPEF by ``read_spef -path``, in both
-modes at SS and FF. In the closing run both partitions gave ``SIGNOFF PASS``.
+modes at SS and FF. In that first run both partitions gave ``SIGNOFF PASS``.
 The top failed only ``ir``, because ``signoff/pending`` at that commit
 still listed ``drop/VDD``, which no longer fails (commit ``13ddf0c`` has
 since removed the row)::
