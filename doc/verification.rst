@@ -200,9 +200,10 @@ floorplan and scan check     in CI, on the placed design and the flow's
                              no clocks, SLVT share at most 35%
 ===========================  ==============================================
 
-A script that cannot run, or a check it cannot decide, is a failure. Until
-the design is signed off, each miss stands in ``signoff/pending`` with its
-figure.
+A script that cannot run, or a check it cannot decide, is a failure. A
+miss stands in ``signoff/pending`` with its figure until it is closed. In
+the closing run every level was signed off and every own check passed, so
+the list is empty (``runs/signoff_runs.rst``).
 
 Coverage of the review
 ----------------------
