@@ -6,8 +6,9 @@ team's black box. We have neither its layout nor a characterisation, so its
 abstract, its timing models and its stub are written from the
 specification's figures by ``views/mf_sensor/make_views.py`` and checked by
 ``views/mf_sensor/check_views.sh``. This record checks the sensor on the
-released layout of the closing run: ``make signoff`` in a clean checkout of
-commit ``173247c`` on December 23. Every timing and drop figure here rests
+released layout: ``make signoff`` in a clean checkout of commit
+``173247c`` on December 23, whose layouts the closing run at ``ac4c62b``
+rebuilt byte for byte. Every timing and drop figure here rests
 on these views, so it is an estimate.
 
 Views
