@@ -46,3 +46,6 @@ closing_ac4c62b,mf_bank,signoff,0.006,0.000,0.0098,0,0,3171.4,22986,ac4c62b,make
 closing_ac4c62b,mf_seq,signoff,0.012,0.000,0.0082,0,0,4025.1,27766,ac4c62b,make signoff in a clean checkout: SIGNOFF PASS 28 checks
 closing_ac4c62b,culiacan_mf,signoff,0.0555,0.000,0.0075,0,0,1993.7,16916,ac4c62b,make signoff in a clean checkout: SIGNOFF PASS 30 checks; drop VDD 1.19% VSS 0.96% VDD_SNS 0.10%; every own check passed
 closing_ac4c62b,culiacan_mf,flat,0.0533,0.000,0.0075,-,-,-,-,ac4c62b,own flat timing of both levels in the closing run: func SS/FF, shift SS +791.5 ps / FF hold +7.5 ps
+release_ac4c62b,mf_bank,release,0.006,0.000,0.0098,0,0,3171.4,22986,ac4c62b,signoff --release: SIGNOFF PASS 29 checks (record within 2%)
+release_ac4c62b,mf_seq,release,0.012,0.000,0.0082,0,0,4025.1,27766,ac4c62b,signoff --release: SIGNOFF PASS 29 checks
+release_ac4c62b,culiacan_mf,release,0.0555,0.000,0.0075,0,0,1993.7,16916,ac4c62b,signoff --release: SIGNOFF PASS 31 checks; make handoff: every view built and checked
