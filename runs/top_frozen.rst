@@ -68,20 +68,20 @@ Result
 
 With the partitions of ``runs/partition_power.rst`` (flow figures):
 
-=========================  ==========  ==========
-figure                     before      after
-=========================  ==========  ==========
-GRT overflow               3           0
-GRT setup, slow            -37.6 ps    +32 ps
-GRT hold, slow / fast      -270 / -138 +32 / +10 ps
-final setup, slow          -           +71 ps
-final hold, fast           -           +7 ps
-router markers             -           0
-top cells                  -           16839
-=========================  ==========  ==========
+=========================  =============  ============
+figure                     before         after
+=========================  =============  ============
+GRT overflow               3              0
+GRT setup, slow            -37.6 ps       +32 ps
+GRT hold, slow / fast      -270 / -138    +32 / +10 ps
+final setup, slow          -              +71 ps
+final hold, fast           -              +7 ps
+router markers             -              0
+top cells                  -              16839
+=========================  =============  ============
 
 The scan shift simulation of the top (``make own-scan OWN_FROM=final`` on
-the layout of commit ``754abe9``) fails on this chain, a listed miss::
+the layout of commit ``754abe9``) failed on this chain, then a listed miss (closed below)::
 
   FAIL scan culiacan_mf chain 10: 1629 flops, 1265 of 2503 bits wrong (1 unknown), first at cycle 1629; best fit 1630 cycles, 2502 of 2502 samples
 
