@@ -4,19 +4,19 @@ Integration notes
 Culiacan-MF is a hard block of 515.376 x 259.74 um in ASAP7 that turns 4 KB
 storage blocks into Zstandard literals and sequence records at 4 bytes per
 cycle and 1.0 GHz. The accelerator holds eight instances. Each one is
-self-contained: it shares no state, clock divider or sensor with the others,
+self-contained. It shares no state, clock divider or sensor with the others
 and needs only its clocks, resets, supplies and the two streams. The ports
 and registers are specified in the interface document (Culiacan-MF
 interface).
 
-The layout figures here are those of the released layout, built by the
-closing run: ``make signoff`` in a clean checkout of commit ``ac4c62b`` on
-December 23, whose layouts are byte for byte those of commit ``173247c``
-that the run records below also name. Every level gave ``SIGNOFF PASS`` and
-every own check passed. The top's worst setup slack was 55.5 ps at SS and
-its worst hold slack 7.5 ps at FF. Timing through the SRAM macros rests on
-their single typical view, and the sensor's timing on the figures of its
-own views, so both are estimates. The same holds for power and static drop,
+The layout figures here are those of the released layout. It was built by
+the closing run, ``make signoff`` in a clean checkout of commit ``ac4c62b``
+on December 23. Its layouts are identical byte for byte to those of commit
+``173247c``, which the run records below also name. All levels gave
+``SIGNOFF PASS`` and all project checks passed. The worst setup slack of the
+top was 55.5 ps at SS and its worst hold slack 7.5 ps at FF. Timing through
+the SRAM macros rests on their single typical view, and the sensor timing
+rests on the figures of its views. Both are therefore estimates. The same holds for power and static drop,
 which take the macros' power from the specification's figures.
 
 Outline and layers
@@ -36,18 +36,18 @@ top            M2 to M7           M1, M2, M5 to M9
 sensor body    none below M7      M7 pins, M8 and M9 straps
 =============  =================  =================================
 
-M8 and M9 carry power alone. The block owns every layer from M1 to M9 over
-its whole outline, and its LEF obstructs all of them, so the chip routes
-nothing across it.
+M8 and M9 carry only power. The block owns all layers from M1 to M9 over
+its whole outline, and its LEF obstructs all of them. The chip can
+therefore route nothing across it.
 
 Pins
 ----
 
-Every signal pin is a short stub on the die edge. The pin placer puts each
+Each signal pin is a short stub on the die edge. The pin placer puts each
 one on a free track of its layer next to the logic that serves it, at least
 two tracks from its neighbour, so the pins have no uniform pitch. The table
-gives each edge as laid out (pin centres, from the released DEF). The LEF
-gives each pin's exact place.
+gives each edge as laid out (pin centres, from the released DEF). The
+exact pin positions are in the LEF.
 
 =====  ==================================  =====  ===================  ===================  ==================
 edge   ports                               pins   layers               span                 closest pitch
@@ -64,17 +64,17 @@ south  ``clk``, ``rst_n``, ``scan_en``,    28     17 on M5, 11 on M7   x = 157.1
 =====  ==================================  =====  ===================  ===================  ==================
 
 The west pins sit in the west end of the spine, where ingress takes the
-input stream. The east pins lie beside ``u_seq``'s own output pins. The
+input stream. The east pins lie beside the output pins of ``u_seq``. The
 north and south pins stand within 40 um of the channel between the bank
 columns, on either side.
 
 Port timing
 -----------
 
-Every port has a register next to its pin. The top's port budgets are the
-specification's and stand in the layout's SDC of each mode. They count from
-the mean clock arrival at the port registers. Every input is driven by a
-``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, and the minimum
+Each port has a register next to its pin. The port budgets of the top are
+those of the specification and are set in the layout SDC of each mode. They count from
+the mean clock arrival at the port registers. Each input is driven by a
+``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF, and the minimum
 delays are zero.
 
 ============================================  =====  =========  ============  ==============  ==============
@@ -89,11 +89,12 @@ ports                                         mode   direction  clock         in
 every port                                    shift  both       both, 10 ns   2.0 ns          2.0 ns
 ============================================  =====  =========  ============  ==============  ==============
 
-The two handshake signals that run against their stream take the same
-figures as the stream's own direction. The resets have no budget. They are
+The two handshake signals that run against their stream take the delay of
+their own direction, 400 ps for ``s_axis_tready`` out of the west edge and
+450 ps for ``m_seq_ready`` into the east edge. The resets have no budget. They are
 bounded by ``set_max_delay`` of 1.0 ns from the pin to their synchronizers.
 In mode ``func`` the scan inputs are held static and the scan outputs are
-not timed. In the closing run every port register saw its clock within
+not timed. In the closing run each port register saw its clock within
 10.6 ps of the mean arrival on ``clk`` and 0.8 ps on ``axil_clk``, against
 the sign-off limits of 50 and 100 ps.
 
@@ -110,13 +111,14 @@ pin           func      requirement
 
 The crossings between the two are timed as synchronous paths, and the SDC
 assumes that both arrive at the block's pins together. Any difference in
-arrival must be given to the block's timing as clock latency. The sensor's
-clock, ``clk`` divided by 8, is made inside and never leaves the block. In
+arrival must be given to the block's timing as clock latency. The sensor
+clock (``clk`` divided by 8) is generated inside the block and does not
+leave it. In
 mode ``shift`` both pins run at 100 MHz.
 
-The block's clock trees count each partition's own insertion delay, so the
-registers of every level see the clock together. At the top's own registers
-the closing run's layout reports these insertion delays:
+The clock trees of the block include the insertion delay of each
+partition, and the registers of all levels see the clock together. At the
+top-level registers the closing layout reports these insertion delays:
 
 ============  ======  ===============================  ============
 clock         corner  pin to register, min/mean/max    spread
@@ -145,8 +147,9 @@ reset           minimum length       clears                              keeps
 
 While ``rst_n`` is low, ``s_axis_tready`` is low and no beat leaves the east
 port. After its release the block starts up. The synchronizer and two reset
-stages take four edges, a start-up counter then runs 24 cycles to let the
-sensor clock run and clear any false alert, and the ready register follows.
+stages take four edges. A start-up counter then runs 24 cycles to let the
+sensor clock start and to clear any false alert, and the ready register
+follows.
 ``s_axis_tready`` therefore rises 29 ``clk`` cycles after the release, and
 STATUS reads ``starting`` as 1 until then. The AXI4-Lite readies stay low
 while ``axil_rst_n`` is low, and a request is accepted within 6
@@ -180,13 +183,14 @@ net          bumps  where
 Each bump feeds every M9 strap of its net under its 16 um pad. M9 holds 47
 ``VDD`` and 48 ``VSS`` straps 2 um wide, a pair every 10.8 um, and one
 ``VDD_SNS`` strap 1.6 um wide at x = 186.18 um, in the gap over the sensor.
-``VDD_SNS`` is the sensor's own supply at core voltage and needs that bump of
-its own. What the chip does with it beyond the bump is the chip's choice. The
+``VDD_SNS`` is the separate sensor supply at core voltage and needs that
+dedicated bump. What the chip does with it beyond the bump is the chip's choice. The
 sensor returns its current on the common ``VSS``. Any orientation of the
 block that keeps these sites on the chip's bump grid is allowed.
 
-The block's static drop budget is 2% of the supply: 1.6% in the top's grid
-and 0.4% in each partition, since the drops of the two levels add. Drop
+The static drop budget of the block is 2% of the supply, split into 1.6% in
+the top-level grid and 0.4% in each partition, because the drops of the two
+levels add. Drop
 outside the block, up to the bumps, is the chip's. The closing run measured
 these drops at 0.70 V (estimates, as the power behind them is):
 
@@ -204,9 +208,9 @@ top          ``VDD_SNS``  1.6%     0.10%, 0.73 mV    ``u_sensor`` at (187.12, 13
 ``mf_seq``   ``VSS``      0.4%     0.288%, 2.02 mV   a window macro of copy 2
 ===========  ===========  =======  ================  ===========================================
 
-Added over the two levels, the worst nodes give at most 1.19% and 0.354%,
-1.55% in all, on ``VDD``, and 0.96% and 0.381%, 1.34% in all, on ``VSS``,
-against the specification's 2%.
+Added over the two levels, the worst nodes give at most 1.54% on ``VDD``
+(1.19% and 0.354%) and 1.34% on ``VSS`` (0.96% and 0.381%), against the
+2% of the specification.
 
 The power comes from the workload run's activity, without glitches, and
 from the specification's 4 mW for each 64x256 macro and 2 mW for each 128x64
@@ -230,17 +234,17 @@ Sensor
 ------
 
 The thermal and droop sensor ``u_sensor`` (``mf_sensor``, 24 x 24 um) is
-placed unrotated with its lower-left corner at (177.12, 120.96) um, so its
-centre is at (189.12, 132.96) um, in the spine between the four banks, with
-its pins on its west edge towards the sensor interface. Its 4 um keep-out
-is held by the top's rows, which end 4 um from every block, and the nearest
-row lies 4.026 um from the body. No wire, via or supply shape below M7 lies over the
-body beyond the 22 M4 pin stubs at its west edge. ``VDD_SNS`` reaches it
-from its own bump through the M9 strap and four M8 straps over the body,
-and dropped 0.10% in the closing run. Its interface meets timing in both
+placed unrotated with its lower-left corner at (177.12, 120.96) um and its
+centre at (189.12, 132.96) um. It sits in the spine between the four banks,
+with its pins on its west edge, facing the sensor interface. The 4 um
+keep-out is held by the top-level rows, which end 4 um from each block, and
+the nearest row lies 4.026 um from the body. No wire, via or supply shape
+below M7 lies over the body apart from the 22 M4 pin stubs at its west edge.
+``VDD_SNS`` reaches it from its dedicated bump through the M9 strap and four
+M8 straps over the body, and dropped 0.10% in the closing run. Its interface meets timing in both
 modes, with the closing run's parasitics, at the slow (SS) and fast (FF)
-corners. The worst slacks of each group of pins are (estimates, since they
-rest on the sensor's own views):
+corners. The worst slacks of each group of pins are as follows (estimates,
+because they rest on the sensor views):
 
 =======  ==============================  ===============  ===============
 mode     pins                            setup            hold
@@ -255,8 +259,8 @@ shift    ``sns_data``, ``sns_valid``     8,392 ps (SS)    309 ps (SS)
 shift    ``sns_droop``                   898 ps (SS)      none
 =======  ==============================  ===============  ===============
 
-``sns_droop`` is asynchronous, so its figure is the slack against the 1.0 ns
-bound from the sensor's pin to the pulse catcher.
+Because ``sns_droop`` is asynchronous, its figure is the slack against the
+1.0 ns bound from the sensor pin to the pulse catcher.
 
 The sensor's views, how they follow from its figures, and the checks of its
 placement, supply and timing are in ``runs/sensor.rst``.
@@ -275,12 +279,12 @@ mode        ``scan_mode``  ``scan_en``  clocks
 Capture runs with ``scan_mode`` at 1 and ``scan_en`` at 0 at the shift
 clock. Change ``scan_mode`` only while ``rst_n`` is low, since it switches
 the sensor's clock, and apply both resets after leaving ``shift``, because
-scan leaves every register in an arbitrary state.
+scan leaves all registers in an arbitrary state.
 
 Input stream
 ------------
 
-A block is 4 to 4,096 bytes, a multiple of 4, and every beat carries four
+A block is 4 to 4,096 bytes, a multiple of 4, and each beat carries four
 bytes. ``s_axis_tlast`` marks its last beat. A block that reaches 1,024 beats
 ends there even without ``tlast``, and the next beat starts a new block. The
 source may pause at any time. A pause does not change the output, but a
@@ -300,8 +304,8 @@ Output stream
 
 Each beat carries up to four literal bytes and at most one record, and the
 output of a block depends on its bytes alone. ``m_seq_last`` is set on the
-beat whose literals or record cover the block's last byte, and no beat is
-ever empty. Literals after the last sequence of a block come without a
+beat whose literals or record cover the last byte of the block, and no
+beat is empty. Literals after the last sequence of a block come without a
 record, and a decoder appends them. The sink may stall at any time. A
 24-beat buffer absorbs stalls, and once it is full ``s_axis_tready`` falls
 until beats leave. The BLOCKS register counts the blocks whose last beat has
@@ -325,15 +329,15 @@ Scan
 The block has 12 scan chains that shift at 100 MHz. Each chain holds the
 flops of one clock and ends on no synchronizer's first stage. The droop
 pulse catcher and the four reset synchronizer stages are outside the chains.
-The SRAM macros have no test logic of their own, and ``scan_mode`` holds
-their enables low so that scan never writes them.
+The SRAM macros have no test logic. ``scan_mode`` holds their enables low
+so that scan does not write them.
 
 Chains are stitched by location after placement. The lengths below are
 those of the project's scan shift simulation (``make own-scan``) in the
 closing run, on the netlists that its sign-off runs exported. Chain *n*
-runs from ``scan_in[n]`` to ``scan_out[n]``, and every chain shifted with
-the length and polarity that its netlist gives, on the assembled top and in
-its partition's own run alike.
+runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain shifted with the
+length and polarity given by its netlist, both on the assembled top and in
+the run of its partition.
 
 =====  ============================  ============  =========  ========  =====================
 chain  flops                         clock         registers  inverted  partition's own chain
@@ -364,9 +368,9 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views in ``build/handoff`` from the routed
-databases of the three levels. Its rules depend on each level's final files
-(``build/<level>/final/<level>.def`` and the files written with it), so a
-stale layout is rebuilt before its views are written. ``<level>`` is
+databases of the three levels. Its rules depend on the final files of each level
+(``build/<level>/final/<level>.def`` and the files written with it), and a
+stale layout is therefore rebuilt before its views are written. ``<level>`` is
 ``culiacan_mf``, ``mf_bank`` or ``mf_seq``, and ``<corner>`` is ``slow``
 (SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V, 25 C) or ``fast`` (FF, 0.77 V,
 0 C).
@@ -394,38 +398,38 @@ file                               corner     use
 ``compare_<corner>.txt``           each       the top's Liberty against flat timing
 =================================  =========  ===============================================
 
-The GDS is checked before it is copied. It must have the one top cell
+The GDS is checked before it is copied. It must have the single top cell
 ``culiacan_mf``, define ``mf_bank`` and ``mf_seq`` exactly once and not
 empty, and leave no referenced cell empty except ``mf_sensor`` and the kit's
 two memories (``fakeram7_64x256``, ``fakeregfile_128x64``). The chip fills
 the sensor with the analog team's layout. The kit ships its memories as
-abstracts without layout, so they stay empty in this kit.
+abstracts without layout, and they stay empty.
 
-The top's LEF is written from its routed database with every layer from M1
-to M9 obstructed. Its supply pins are the M9 straps, and every bump feed
+The LEF of the top is written from its routed database with all layers from
+M1 to M9 obstructed. Its supply pins are the M9 straps, and each bump feed
 point that the static drop analysis uses (``power_sources.toml`` of the
-routed top) must lie on a pin shape of its own net, or the target fails. The
+routed top) must lie on a pin shape of the same net, or the target fails. The
 routed grid already carries these pins (47 ``VDD``, 48 ``VSS`` and one
 ``VDD_SNS`` strap). A supply without pins on M9 would get one on each of its
 M9 straps.
 
-Each Liberty file is written in a session of its own corner, from the
-layout's SDC of mode ``func`` without ``set_driving_cell``, with the
-partitions' and the sensor's views of the same corner. Its clock-to-output
-arcs are nominal delays, so the chip's STA must apply its OCV derate to them
-as it does to its own cells (5% in the block's SDC). The setup and hold arcs
+Each Liberty file is written in a timing session of its corner, from the
+layout SDC of mode ``func`` without ``set_driving_cell``, with the partition
+and sensor views of the same corner. Its clock-to-output arcs are nominal
+delays, and the chip STA must apply its OCV derate to them as it does to
+other cells (5% in the SDC of the block). The setup and hold arcs
 already hold the block's derate and its clock tree. The resets are bounded
 by ``set_max_delay -ignore_clock_latency`` in the block's SDC, which the
 model turns into setup arcs against ``clk`` and ``axil_clk``. Note that the
-layout's SDC names the sensor's slow and fast libraries for the sensor's own
-10% derate, so the typical model lacks it. No port path passes the sensor.
+layout SDC applies the 10% sensor derate through the slow and fast sensor
+libraries, and the typical model therefore lacks it. No port path passes the sensor.
 Timing in mode ``shift`` is taken from the netlists, the SPEF and the
 ``shift`` SDC, since the models are of mode ``func`` alone.
 
-The model is compared with flat timing of the routed design (every level's
-netlist and SPEF) at each corner. Each data port is timed at zero external
+The model is compared with flat timing of the routed design (the netlist
+and SPEF of each level) at each corner. Each data port is timed at zero external
 delay against its clock at the pin, through the flat design and through the
-model, so the difference in slack is the error of the arc. The tolerance is
+model, and the difference in slack is the error of the arc. The tolerance is
 10 ps. The reset ports are not compared, because flat timing checks them as
 a path delay. One difference beyond the tolerance is listed in
 ``flow/handoff.mk``: at ``s_axil_arvalid`` the layout tool and the flat timer
@@ -435,14 +439,14 @@ layout tool's figure, which is the pessimistic one. That figure comes from
 netlist and SPEF the closing run rebuilt byte for byte.
 
 The kit's extraction rules have a single RC corner, so one SPEF serves every
-corner. The SDC files are the project's own and source the sign-off
-command's helper for the mean clock arrival, which sets the port budgets
-against the block's mean register clock. A chip STA without that helper
-must give these ports its own input and output delays.
+corner. The SDC files are written by the project and source a script of the
+sign-off command for the mean clock arrival, which sets the port budgets
+against the mean register clock of the block. A chip STA without that
+script must set its input and output delays on these ports.
 
-``scripts/check_views.py`` checks that every view exists, is not empty and
-names its level as its cell, library or design, and that every port an SDC
-names exists in the level's netlist. ``make handoff`` ends with it, and
+``scripts/check_views.py`` checks that each view exists, is not empty and
+names its level as its cell, library or design, and that each port named in
+an SDC exists in the netlist of the level. ``make handoff`` ends with it, and
 ``make check-views`` runs it alone. ``make check-views-fault`` shows it fail
 on a copy of ``build/handoff`` with one view deleted and one renamed,
 together with the supply pin check on a moved ``VDD_SNS`` pin and the GDS

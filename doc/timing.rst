@@ -223,16 +223,16 @@ partition's own insertion delay.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-Every signal between the top and a partition leaves a register and lands in
+Each signal between the top and a partition leaves a register and lands in
 a register at the receiving edge, with one cycle for the crossing. The
 longest crossing is about 400 um, from the west end of the spine to
 ``u_seq``. A repeated M4 or M6 wire of that length takes roughly 0.2 ns at the
 slow corner, estimated from the platform's wire resistance and capacitance.
 
-A partition's budget on a port group is the input or output delay that its
-SDC sets there, counted from the mean clock arrival at its registers. It is
-the part of the cycle that the top takes outside the pin, and the partition
-keeps the rest for its own edge stage. For example, ``mf_bank`` gives the top
+The budget of a partition on a port group is the input or output delay
+that its SDC sets there, counted from the mean clock arrival at its
+registers. It is the part of the cycle that the top uses outside the pin,
+and the partition keeps the rest for its edge stage. For example, ``mf_bank`` gives the top
 690 ps before ``ww_*`` in func, which leaves the bank's input stage 280 ps of
 the 1 ns cycle after the 30 ps uncertainty.
 
@@ -244,7 +244,7 @@ configuration (550 ps), and in shift that entry holds the lowest derived
 budgets. The same figures stand in ``constraints/mf_bank_func.sdc``,
 ``mf_bank_shift.sdc``, ``mf_seq_func.sdc`` and ``mf_seq_shift.sdc``, and as
 ``[[timing.port]]`` entries in ``signoff/mf_bank.toml`` and
-``signoff/mf_seq.toml``. Every ``-min`` is 0.
+``signoff/mf_seq.toml``. All ``-min`` values are 0.
 
 The closing layout column gives the worst figure that the same derivation
 finds on the layouts of the closing run (``make signoff`` at commit
@@ -299,32 +299,32 @@ mf_seq    ``scan_in``   in   2540    2486.8, scan_in[1]            2477.3, scan_
 mf_seq    ``scan_out``  out  2200    2146.4, scan_out[1]           2155.8, scan_out[1]           44.2    95.6
 ========  ============  ===  ======  ============================  ============================  ======  =====
 
-Every setup figure of the closing layouts is worst at SS and every hold
-figure lowest at FF. The figures of the groups inside the design are the
+On the closing layouts all setup figures are worst at SS and all hold
+figures lowest at FF. The figures of the groups inside the design are the
 same in both modes, because they count only data launched by ``clk`` from
 the mean clock arrival, which the case analysis of shift does not move. The
-``m_seq_`` and scan figures carry the top's own port delays (450 ps in and
+``m_seq_`` and scan figures include the port delays of the top (450 ps in and
 400 ps out in func, 2000 ps in shift). ``scan_en`` and ``scan_mode`` are held
 by case analysis and untimed, and the scan ports have no path in func.
 
-One group overran its budget on the closing layouts. There
-the top needed 700.1 ps after ``u_bank0``'s ``res_offset[5]`` pin in func,
-30.1 ps more than the 670 ps that the bank was laid out to leave it. The
-func budget came from the top's layout before the partitions were laid out
-again (612.1 ps), while the shift derivation on the later top already
-measured 696.1 ps on the same pin. The flat path still met at SS with
-90.4 ps of slack, because the bank's register drives the pin 202 ps after
-the bank's mean clock arrival, where the budget allowed 300 ps. Twelve
-buffers of the top then take the result from 669.0 to 1128.0 ps, and
-``u_seq``'s input buffer and four hold buffers add 169 ps before its
-register. A budget of 760 ps, from these figures, was tried: the bank laid
-out again against it failed its own setup at SS by 4.1 ps on a ``ww_slot``
-input, so the budget stayed 670 ps and the overrun stands, with the flat
-path met (``runs/port_budgets.rst``).
+One group overran its budget on the closing layouts. In func the top
+needed 700.1 ps after the ``res_offset[5]`` pin of ``u_bank0``, 30.1 ps more
+than the 670 ps that the bank was laid out to leave it. The func budget came
+from the top-level layout before the partitions were laid out again
+(612.1 ps), while the shift derivation on the later top already measured
+696.1 ps on the same pin. The flat path still met at SS with
+90.4 ps of slack, because the bank register drives the pin 202 ps after
+the mean clock arrival of the bank, where the budget allowed 300 ps. Twelve
+top-level buffers then take the result from 669.0 to 1128.0 ps, and the
+input buffer and four hold buffers of ``u_seq`` add 169 ps before its
+register. A budget of 760 ps, derived from these figures, was tried. The
+bank laid out again against it failed setup at SS by 4.1 ps on a
+``ww_slot`` input. The budget therefore stayed at 670 ps and the overrun
+remains, with the flat path met (``runs/port_budgets.rst``).
 
 ``res*`` of ``mf_seq`` in func keeps 3.9 ps, and the flat path through
 ``u_seq/res0_len[1]`` meets with 114.6 ps at SS. The lowest hold figure is
 ``m_seq_ready`` at 1.5 ps above the ``-min`` of 0, and the flat hold path from
 that port into ``u_seq`` meets with 27.5 ps at FF. The flat timing of the
-closing layouts, with every path across the partition boundaries, is
+closing layouts, with all paths across the partition boundaries, is
 recorded in ``runs/flat_timing.rst``.

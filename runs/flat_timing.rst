@@ -3,7 +3,7 @@ Flat timing of the closing layouts
 
 The layouts timed here are those of the closing run at commit ``ac4c62b``.
 That run rebuilt them byte for byte as at ``173247c`` (``runs/repeatability.rst``),
-and its own flat timing gave the same worst figures as the sessions below::
+and its flat timing check gave the same worst figures as the sessions below::
 
   PASS flat func slow: setup WNS 53.3 ps, hold WNS 29.9 ps
   PASS flat func fast: setup WNS 271.6 ps, hold WNS 7.5 ps
@@ -14,13 +14,13 @@ The per-clock and per-boundary figures come from the first clean run at
 ``173247c``, as described below.
 
 The first clean run was ``make signoff`` at commit ``173247c`` in a clean clone,
-with its own build folder. Its sign-off exports are the layouts timed here:
-for each level ``build/signoff/LEVEL/layout/final.v`` and the SPEF that the
-sign-off command extracted from the same DEF
+with a separate build folder. Its sign-off exports are the layouts timed
+here. For each level they are ``build/signoff/LEVEL/layout/final.v`` and the
+SPEF that the sign-off command extracted from the same DEF
 (``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``). The kit's
 extraction rules hold one RC corner, so the SS and FF files of a level are
-the same file. The top was flat-timed with every instance of ``mf_bank`` and
-``mf_seq`` read from its own netlist and SPEF by ``read_spef -path``, in both
+the same file. The top was timed flat, with each instance of ``mf_bank`` and ``mf_seq``
+read from the netlist and SPEF of its level by ``read_spef -path``, in both
 modes at SS and FF. In that first run both partitions gave ``SIGNOFF PASS``.
 The top failed only ``ir``, because ``signoff/pending`` at that commit
 still listed ``drop/VDD``, which no longer fails (commit ``13ddf0c`` has
@@ -29,12 +29,12 @@ since removed the row)::
   fail pending/drop/VDD: nothing fails under the pending row culiacan_mf:ir:drop/VDD: remove the row
   SIGNOFF FAIL culiacan_mf (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, faults, record
 
-The closing run's own checks did not time it
---------------------------------------------
+The project checks of the run did not time it
+---------------------------------------------
 
-``make own OWN_FROM=signoff``, the last step of the closing run, stopped at
-``own-skew-slow``, so ``own-flat`` never ran and the build folder holds no
-``own/flat``::
+``make own OWN_FROM=signoff``, the last step of that first run, stopped at
+``own-skew-slow``. ``own-flat`` therefore did not run, and the build folder
+holds no ``own/flat``::
 
   OWN_MODE=func OWN_CORNER=slow OWN_TOP=culiacan_mf OWN_TOP_NETLIST=build/signoff/culiacan_mf/layout/final.v OWN_TOP_SPEF= ...
   FAIL skew func slow: no parasitics for culiacan_mf
@@ -46,18 +46,18 @@ The closing run's own checks did not time it
 ``own_spef`` in ``scripts/own/own.mk`` looks for the sign-off command's
 parasitics under the flow's corner names (``parasitics/slow.spef``,
 ``parasitics/fast.spef``), while the command writes them under the kit's
-(``SS.spef``, ``FF.spef``, ``TT.spef``). Every own session that reads a
-sign-off export therefore gets no SPEF. The sensor timing sessions of the
+(``SS.spef``, ``FF.spef``, ``TT.spef``). Each project timing session that
+reads a sign-off export therefore gets no SPEF. The sensor timing sessions of the
 same run (``own-sensor-timing-func`` and ``-shift``) passed, but they ran
 with ``OWN_SPEF=`` empty, without parasitics. Commit ``746a82c`` has since
 made ``own_spef`` use the kit's names, the same lookup as the override
-below, and lets ``make signoff`` run every own check even when one fails.
+below, and lets ``make signoff`` run all project checks even when one fails.
 
 How the figures were made
 -------------------------
 
-We ran the project's recipes from the main working tree on the closing
-run's files. Its ``flat_load.tcl``, ``flat_timing.tcl``, ``port_budget.tcl``
+We ran the project recipes from the main working tree on the files of the
+first run. Its ``flat_load.tcl``, ``flat_timing.tcl``, ``port_budget.tcl``
 and constraints are those of ``173247c``. The layout came from the clean
 build through ``OWN_FROM=signoff`` and ``OWN_SIGNOFF.LEVEL``, and the SPEF
 name was given on the command line, because the lookup of ``173247c`` finds
@@ -72,7 +72,7 @@ none::
 ``SCRATCH`` a folder outside the repository. These are the sessions
 ``flat_closing_func_slow``, ``flat_closing_func_fast``,
 ``flat_closing_shift_slow`` and ``flat_closing_shift_fast``, each in OpenSTA
-with 2 threads, two at a time, about 200 s each. Every report names the
+with 2 threads, two at a time, about 200 s each. Each report names the
 netlists and SPEF it read. The recipe drops the timer's warnings from the
 flat logs, but the budget sessions below load the same files and keep
 theirs, and they show none on reading a SPEF.
@@ -91,7 +91,7 @@ The budget sessions of ``doc/timing.rst`` (``budget_closing_func_slow``,
 own-budget-MODE-CORNER`` with the same variables, joined by running
 ``port_budget.tcl`` without ``OWN_MODE`` and with
 ``OWN_SESSIONS='func_slow func_fast shift_slow shift_fast'``. All four
-passed in about 120 s each, and every register clock pin had a clock
+passed in about 120 s each, and all register clock pins had a clock
 arrival.
 
 Results
@@ -108,9 +108,9 @@ shift  SS      791.5      0.0        29.9      0.0
 shift  FF      898.9      0.0        7.5       0.0
 =====  ======  =========  =========  ========  ========
 
-Figures are in ps. In shift the 10 ns period leaves every other path at
-least 2.7 ns, so the setup WNS is the ``rst_n`` path under its 1 ns
-``set_max_delay``. Sessions ``flat_closing_func_slow`` and
+Figures are in ps. In shift the 10 ns period leaves all other paths at
+least 2.7 ns, and the setup WNS is therefore the ``rst_n`` path under its
+1 ns ``set_max_delay``. Sessions ``flat_closing_func_slow`` and
 ``flat_closing_func_fast``::
 
   FIGURE flat_func_slow_setup_wns 53.3
@@ -122,9 +122,9 @@ least 2.7 ns, so the setup WNS is the ``rst_n`` path under its 1 ns
   flat func fast: u_seq hold worst 27.5 ps from m_seq_ready to u_seq/u_output.used[0]$_SDFF_PP0_/D
   PASS flat func fast: setup WNS 271.6 ps, hold WNS 7.5 ps
 
-Worst path of each clock, setup at SS and hold at FF, by capturing clock.
-``sns_clk`` exists in func only, because shift mode selects ``clk`` at the
-sensor's clock mux:
+The worst path of each clock, setup at SS and hold at FF, by capturing
+clock, is given below. ``sns_clk`` exists in func only, because shift mode
+selects ``clk`` at the sensor clock mux.
 
 ========  =====  ============================================  ============================================
 clock     mode   setup at SS                                   hold at FF
@@ -148,8 +148,8 @@ all lies inside ``u_bank1``, in the candidate compare. At FF the worst
 ``clk`` setup path (271.6 ps) runs from ``s_axis_tvalid`` to the enable of
 the clock gate ``u_ingress.u_recent_gate``.
 
-Worst paths into and out of each partition instance in func, setup at SS
-and hold at FF:
+The worst paths into and out of each partition instance in func, setup at
+SS and hold at FF, are these:
 
 ========  ========  ==========  =======  ==========  ==================================================
 instance  into,     out of,     into,    out of,     worst setup path
@@ -192,10 +192,10 @@ The tightest crossing
 ---------------------
 
 The result of ``u_bank0`` into ``u_seq`` is the worst path across a
-boundary at SS. The bank's register and its output buffer take the bit to
-the pin at 669.0 ps, twelve buffers of the top carry it to 1128.0 ps, and
-``u_seq``'s input buffer and four hold buffers bring it to the register at
-1297.2 ps (``flat_closing_func_slow``, ``func_slow.rpt``)::
+boundary at SS. The bank register and its output buffer take the bit to
+the pin at 669.0 ps, twelve top-level buffers carry it to 1128.0 ps, and
+the input buffer and four hold buffers of ``u_seq`` bring it to the register
+at 1297.2 ps (``flat_closing_func_slow``, ``func_slow.rpt``)::
 
    98.2  594.8 v u_bank0/u_compare.res_offset[5]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
    52.1  669.0 ^ u_bank0/output705/Y (BUFx2_ASAP7_75t_L)
@@ -207,11 +207,11 @@ the pin at 669.0 ps, twelve buffers of the top carry it to 1128.0 ps, and
   ...
    32.7 1297.2 ^ u_seq/hold5706/Y (BUFx4_ASAP7_75t_R)
 
-It meets with 90.4 ps. The same pin puts the top's need at 700.1 ps after
-the bank's mean clock arrival, past the bank's func budget of 670 ps (see
-``doc/timing.rst``). The hold slack of the same path at FF is 304.6 ps,
-far more than the four hold buffers' delay, so they cost setup at SS
-without being needed for hold in the flat design.
+It meets with 90.4 ps. At the same pin the top needs 700.1 ps after the
+mean clock arrival of the bank, beyond the func budget of 670 ps for the
+bank (see ``doc/timing.rst``). The hold slack of the same path at FF is
+304.6 ps, far more than the delay of the four hold buffers. They cost setup
+at SS without being needed for hold in the flat design.
 
 The worst setup path of the design lies inside ``u_bank1``, from a
 lookahead register through the compare to a result register
@@ -231,7 +231,7 @@ lookahead register through the compare to a result register
                 53.3   slack (MET)
 
 The worst hold path is an AXI4-Lite write data input into a scratch
-register (``paths_closing_func_fast``). The top's input delay is counted
+register (``paths_closing_func_fast``). The input delay of the top is counted
 from the mean clock arrival at the port registers, here 247.5 ps, behind
 thirteen delay buffers on ``axil_clk`` and its tree. The data then reaches
 the register 7.5 ps after its hold time::
@@ -271,16 +271,16 @@ endpoint, at one ``clk`` cycle from the reset controller::
 Not run or not checked
 ----------------------
 
-* The typical corner was not timed, and the SPEF of every corner is the one
-  RC corner that the kit's rules hold.
+* The typical corner was not timed, and the SPEF of each corner is the
+  single RC corner of the kit's rules.
 * The memory macros have a typical view alone, so every path through a
   macro carries the 10% derate of ``flat_load.tcl`` and is an estimate.
-* Every session on the flat design warns that ``u_sensor/sns_droop`` is not
+* Each session on the flat design warns that ``u_sensor/sns_droop`` is not
   a valid start point (``Warning 1554`` in the budget sessions' logs), so the
   droop bound (``set_max_delay`` from that pin) is not timed in the flat
-  design. The closing run's sensor timing gives it 924.8 ps,
-  without parasitics.
-* The skew check (``own-skew``) was not run again on the closing layouts, so
-  the clock skew at the partition crossings with parasitics is unchecked.
-* The sensor timing of the closing run was not repeated with the top's SPEF.
+  design. The sensor timing of the first run gives it 924.8 ps
+  without parasitics, and that of the closing run 898.0 ps with them.
+* The skew check (``own-skew``) and the sensor timing ran with parasitics
+  in the closing run at ``ac4c62b`` and passed (skew spread 30.5 ps at SS
+  and 21.4 ps at FF).
 * Crosstalk was not analysed.

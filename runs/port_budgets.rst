@@ -141,18 +141,18 @@ the port to its edge register is short.
 Shift mode
 ----------
 
-Scan shift runs ``clk`` at 100 MHz, so the partitions' shift SDCs had 2000
-ps on every port, unchecked against flat timing. We derived the shift
+Scan shift runs ``clk`` at 100 MHz, and the shift SDCs of the partitions
+had 2000 ps on each port, unchecked against flat timing. We derived the shift
 budgets with the same script, rule and margins as in func, from the
 sessions ``budget_shift_slow`` and ``budget_shift_fast`` (``make
 own-budget-shift-slow`` and ``own-budget-shift-fast`` with
 ``OWN_OUT=build/hshift``), joined with ``OWN_SESSIONS='shift_slow
 shift_fast'`` into ``build/hshift/ports/port_budget.csv``. The layouts are
-the routed ones built from commit 754abe9's flow: the top's netlist and
-SPEF and those of ``mf_seq`` from ``build/<level>/final``, and for
-``mf_bank`` the netlist and parasitics that the sign-off run extracted from
-the same routed DEF (``build/signoff/mf_bank``), because the flow's copy
-was being written again while the sessions ran. The DEF written again is
+the routed ones built by the flow of commit 754abe9. The netlist and SPEF
+of the top and those of ``mf_seq`` came from ``build/<level>/final``. For
+``mf_bank`` we took the netlist and parasitics that the sign-off run
+extracted from the same routed DEF (``build/signoff/mf_bank``), because the
+flow copy was being written again while the sessions ran. The DEF written again is
 the same as before, apart from its first line.
 
 The first shift sessions stopped with ``FAIL budget shift slow: 12214
@@ -161,14 +161,14 @@ register clock pins without a clock arrival``. The kit's clock gate
 carries the rising edge, beside a falling arc under ``(ENA) + (!ENA *
 SE)``. With ``scan_en`` held at 1 that condition is true, the timer drops
 the default arc (``report_disabled_edges`` gives ``CLK GCLK constant
-SE=1``) and every register behind a gate sees only the falling edge of
+SE=1``) and each register behind a gate sees only the falling edge of
 ``clk``. ``scripts/own/own.mk`` now reads copies of the kit's register
 libraries from ``OWN_OUT/liberty`` in which that condition is left out of
 the falling arc. Where the enable is free, as in func, the arc was active
 anyway. The copy step fails when it finds no condition to leave out. It
 was run once on a library with the condition removed beforehand, and
 stopped with ``FAIL liberty: no clock gate condition left out of ...``.
-After the fix every register has a rising clock arrival.
+After the fix all registers have a rising clock arrival.
 
 Mean clock arrival at the registers in shift:
 
@@ -182,12 +182,12 @@ u_bank3     2535   466.2      255.7
 u_seq       4116   452.8      258.5
 ==========  =====  =========  =========
 
-Every setup figure is worst at SS and every hold figure lowest at FF. The
+All setup figures are worst at SS and all hold figures lowest at FF. The
 functional ports are still timed in shift, because the timer keeps the
-registers' ``D`` checks with ``scan_en`` held, so their figures are close to those
-of func. The scan ports of the partitions are wired to the top's scan pins,
-and ``m_seq_`` to its east pins, so their figures carry the top's own
-shift port delays of 2000 ps. ``scan_en`` and ``scan_mode`` are held by
+``D`` checks of the registers with ``scan_en`` held, and their figures are
+close to those of func. The scan ports of the partitions are wired to the
+scan pins of the top, and ``m_seq_`` to its east pins. Their figures
+therefore include the shift port delays of the top, 2000 ps. ``scan_en`` and ``scan_mode`` are held by
 case analysis and untimed.
 
 ``mf_bank``, mode shift:
@@ -226,13 +226,13 @@ is the budget less the worst figure. The scan ports and ``m_seq_`` need
 against, and the functional groups 1220 to 1650 ps less. Both shift SDCs
 (``constraints/mf_bank_shift.sdc``, ``constraints/mf_seq_shift.sdc``) now
 set these delays. In ``signoff/mf_bank.toml`` and ``signoff/mf_seq.toml``
-the ``*`` entry of shift holds the lowest derived budgets (bank 0.44 ns in,
-0.75 ns out; sequencer 0.35 ns in, 0.51 ns out), because a named entry can
-only tighten it, and named shift entries hold the rest. The top's shift SDC
-is unchanged. As in func, the hold budgets were not written. Every hold
-figure is positive, so the ``-min`` of 0 covers the flat design, but with
-the 20 ps margin ``ww_`` of the banks falls to 0 and ``m_seq_ready`` to -20
-ps.
+the ``*`` entry of shift holds the lowest derived budgets (bank 0.44 ns in
+and 0.75 ns out, sequencer 0.35 ns in and 0.51 ns out), because a named
+entry can only tighten it. Named shift entries hold the rest. The shift SDC
+of the top is unchanged. As in func, the hold budgets were not written. All
+hold figures are positive and the ``-min`` of 0 covers the flat design, but
+with the 20 ps margin ``ww_`` of the banks falls to 0 and ``m_seq_ready`` to
+-20 ps.
 
 Both partition layouts predate these budgets. The timing checks of the
 sign-off command judge them against the new SDCs
@@ -260,7 +260,7 @@ sign-off command judge them against the new SDCs
   PASS  sdc          20 of 20 items passed, 401 s
   SIGNOFF PARTIAL mf_seq (not signed off): 8 passed; not run: lock, design, bench, ...
 
-Every timing item passes on both layouts, so no layout needs to be built
+All timing items pass on both layouts, and no layout needs to be built
 again for these budgets. The worst shift slacks are 7.20 ns setup at SS on
 both partitions, and 9.8 ps (bank) and 8.2 ps (sequencer) hold at FF. No
 other check of the sign-off command was run on these budgets.
@@ -297,15 +297,15 @@ Budget of the banks' results on the closing layouts
 ---------------------------------------------------
 
 Flat timing of the layouts of commit ``173247c`` (``runs/flat_timing.rst``)
-found that the top takes 700.1 ps after ``u_bank0``'s ``res_offset[5]``
-pin, 30.1 ps over the func budget of 670 ps. The flat path meets at SS with
+found that the top takes 700.1 ps after the ``res_offset[5]`` pin of
+``u_bank0``, 30.1 ps over the func budget of 670 ps. The flat path meets at SS with
 90.4 ps, because the bank drives the pin 202 ps after its mean clock
 arrival, where the budget allows 300 ps.
 
 We tried the budget that the closing layouts give, 760 ps, and laid the
 bank out again against it (commit ``63be902``). Synthesis and placement then
-came out differently, and the bank's own whole run failed setup at SS by
-4.1 ps on an input, not on the results::
+came out differently, and the whole sign-off run of the bank failed setup
+at SS by 4.1 ps on an input, not on the results::
 
   FAIL  slack        35 of 36 items passed
         fail setup/func/SS: -0.004073 ns (at least 0), ww_slot to ww_en_q$_SDFF_PP0_/D; 1 of 6427 endpoints miss
@@ -318,8 +318,8 @@ came out differently, and the bank's own whole run failed setup at SS by
                     -0.0041   slack (VIOLATED)
 
 A hold buffer of 53 ps sits on that path. The budget went back to 670 ps,
-and the closing run lays the bank out as in ``173247c``. The results' budget
-therefore stays 30.1 ps short of what the top's layout takes. No check
-fails on it, since the flat path meets, but a bank layout that used its
-whole 670 ps could miss by up to 30 ps in the flat design. This is listed
+and the closing run lays the bank out as in ``173247c``. The budget of the
+results therefore stays 30.1 ps short of what the top-level layout takes.
+No check fails on it, because the flat path meets, but a bank layout that
+used its whole 670 ps could miss by up to 30 ps in the flat design. This is listed
 in the README as open.

@@ -2,30 +2,30 @@ Release 1.0
 ===========
 
 After the closing run (``runs/signoff_runs.rst``) we ran the sign-off
-command with ``--release`` at every level, one run at a time, in the same
+command with ``--release`` at each level, one run at a time, in the same
 clean checkout of commit ``ac4c62b`` and on its layouts::
 
   signoff run signoff/LEVEL.toml --release -j 8 --out build/signoff/LEVEL.release
 
-A release run holds the design to the release bars, under which nothing may
-be open, and compares its figures with ``runs/signoff.csv``. Every level
+A release run applies the release criteria, under which nothing may be
+open, and compares its figures with ``runs/signoff.csv``. All levels
 passed::
 
   SIGNOFF PASS mf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS mf_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS culiacan_mf: 31 passed; not applicable: frozen, antenna, faults
 
-The check that the closing run left not applicable passed here: ``record``
-at every level (17 figures at each partition and 18 at the top, each within
-2% of the committed ones). ``frozen`` and ``antenna``
-stay not applicable, since no table freezes the design and the kit has no
-antenna rules, and no ``[[fault]]`` entry is listed.
+The ``record`` check, which was not applicable in the closing run, passed
+here at each level (17 figures at each partition and 18 at the top, each
+within 2% of the committed ones). ``frozen`` and ``antenna`` stay not
+applicable, because no table freezes the design and the kit has no antenna
+rules. No ``[[fault]]`` entry is listed.
 
 ``make handoff`` then built the views from the same layouts into
-``build/handoff``: the assembled GDS (cell check passed), LEF of every
-level and of the sensor, Liberty of every level and of the sensor at SS, TT
-and FF, the three final netlists, SPEF of every level for each corner (one
-RC corner, so the same file) and the six SDC files. Its checks printed::
+``build/handoff``: the assembled GDS (cell check passed), LEF of each
+level and of the sensor, Liberty of each level and of the sensor at SS, TT
+and FF, the three final netlists, SPEF of each level for each corner (the
+same file, because the kit has one RC corner) and the six SDC files. Its checks printed::
 
   GDS CHECK PASS
   SUPPLY PINS PASS
@@ -39,4 +39,4 @@ CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed 15 of 15
 steps in 623 s on commit ``a4efe3c``.
 
 The release is tagged ``v1.0``. Later commits up to the tag change only
-documents and run records, so the tag builds the same layouts.
+documents and run records, and the tag therefore builds the same layouts.

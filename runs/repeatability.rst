@@ -3,17 +3,17 @@ Repeatable rebuilds
 
 A rebuild of one commit must give the same layout, so that a checksum shows
 whether a database is the one that was signed off. The final GDS used to
-carry the write and change times in its header, so two builds of the same
-layout always differed there. ``flow/scripts/gds_unique.py``, which writes
-the final GDS of every level, now writes it without time stamps.
+carry the write and change times in its header, and two builds of the
+same layout therefore always differed there. ``flow/scripts/gds_unique.py``, which writes
+the final GDS of each level, now writes it without time stamps.
 
-We built every level twice from commit ``173247c``, each time from an empty
+We built each level twice from commit ``173247c``, each time from an empty
 build folder at the pinned thread count (8 for the layout, ``THREADS`` and
 ``FLOW_THREADS``). The first build is the closing ``make signoff`` run in a
 clean checkout. The second was ``make build-mf_bank build-mf_seq`` and then
 ``make build-culiacan_mf`` in a second clean checkout, run at a lower
 priority beside the first. ``scripts/compare_builds.sh`` compared the final
-DEF, netlist and GDS of every level byte for byte
+DEF, netlist and GDS of each level byte for byte
 (``make compare-builds OTHER_BUILD=...``)::
 
   same mf_bank/final/mf_bank.def bfb1e53ef4a71e38
@@ -26,8 +26,8 @@ DEF, netlist and GDS of every level byte for byte
   same culiacan_mf/final/culiacan_mf.v c375f43b2fdd73d6
   same culiacan_mf/final/culiacan_mf.gds 7fb4924e829be761
 
-The SPEF of every level and the partitions' LEF and Liberty views at all
-three corners were also identical (compared with ``cmp``). The checksums
+The SPEF of each level and the LEF and Liberty views of the partitions at
+all three corners were also identical (compared with ``cmp``). The checksums
 are the first 16 digits of SHA-256.
 
 The comparison was seen to fail on a copy of the second build in which one
@@ -38,5 +38,5 @@ top's GDS was removed::
   FAIL culiacan_mf/final/culiacan_mf.gds: missing or empty in one build
 
 Not compared: the stock flow's intermediate databases and logs, which hold
-run times. The builds ran on one machine; a different thread count gives a
+run times. The builds ran on one machine. A different thread count gives a
 different layout, which is why the count is pinned.

@@ -2,21 +2,21 @@ Sensor as laid out
 ==================
 
 The thermal and droop sensor ``u_sensor`` (``mf_sensor``) is the analog
-team's black box. We have neither its layout nor a characterisation, so its
-abstract, its timing models and its stub are written from the
-specification's figures by ``views/mf_sensor/make_views.py`` and checked by
+team's black box. We have neither its layout nor a characterisation, and
+its abstract, timing models and stub are therefore written from the figures
+of the specification by ``views/mf_sensor/make_views.py`` and checked by
 ``views/mf_sensor/check_views.sh``. This record checks the sensor on the
-released layout: ``make signoff`` in a clean checkout of commit
-``173247c`` on December 23, whose layouts the closing run at ``ac4c62b``
-rebuilt byte for byte. Every timing and drop figure here rests
-on these views, so it is an estimate.
+released layout, built by ``make signoff`` in a clean checkout of commit
+``173247c`` on December 23. The closing run at ``ac4c62b`` rebuilt these
+layouts byte for byte. All timing and drop figures here rest on these
+views and are estimates.
 
 Views
 -----
 
 The sensor samples on an internal edge 150 ps after its ``sns_clk`` pin.
-The models refer every figure to the pin, so the top's clock tree and timer
-need no knowledge of the internal edge. Each output gets two ``rising_edge``
+The models refer all figures to the pin, and the clock tree and timer of
+the top therefore need no knowledge of the internal edge. Each output gets two ``rising_edge``
 arcs, told apart by ``sdf_cond``, for its earliest and its latest change.
 
 ==========================  ===============================  ==================================
@@ -47,7 +47,8 @@ droop alert                 asynchronous                     no arc, bounded in 
 
 The three Liberty files (``ss``, ``tt`` and ``ff``) carry the same figures
 with the kit's operating conditions of each corner. Because the figures do
-not change with the corner, the top's SDCs derate the sensor's arcs by 10%.
+not change with the corner, the SDCs of the top derate the sensor arcs by
+10%.
 The stub ``mf_sensor.v`` is a behavioural model that changes its outputs
 0.7 ns after the clock pin, inside the valid window.
 
@@ -55,9 +56,8 @@ Placement and keep-out
 ----------------------
 
 We read the released DEF (``build/culiacan_mf/final/culiacan_mf.def``) with
-a short script of our own, and the project's layout check
-(``own-layout-culiacan_mf``) read the sign-off run's export of the same
-layout.
+a short script, and the project layout check (``own-layout-culiacan_mf``)
+read the export of the same layout from the sign-off run.
 
 =========================  ======================================================
 item                       laid out
@@ -75,7 +75,7 @@ wires below M7             22 M4 wire ends on the pin stubs, within 0.336 um of
 wires on M7                8 signal nets cross the body
 =========================  ======================================================
 
-The project's layout check reports the same::
+The project layout check reports the same::
 
   PASS layout culiacan_mf: u_sensor lies in the spine, 15.12 um above the partitions below and 8.94 um below those above
   PASS layout culiacan_mf: no cell within the 4.0 um keep-out of u_sensor
@@ -84,8 +84,8 @@ The project's layout check reports the same::
   PASS layout culiacan_mf: no wiring below M7 over u_sensor (17748 routed nets)
 
 To see that our script finds wires where they exist, we ran it once more
-on a 24 um square 30 um further east, over the top's own logic. It found
-signal and supply wires on every layer from M1 to M6 there.
+on a 24 um square 30 um further east, over the top-level logic. It found
+signal and supply wires on each layer from M1 to M6 there.
 
 Supply
 ------
@@ -94,45 +94,47 @@ The bump site over the sensor's centre, (189.12, 132.96) um, carries
 ``VDD_SNS``. Its 16 um pad covers the one ``VDD_SNS`` strap on M9, 1.6 um
 wide at x = 186.18 um, which runs the height of the die. The static drop
 analysis feeds that strap at 10 points from y = 125.76 to 140.16 um
-(``signoff/culiacan_mf.power.toml``). Over the body the sensor's own grid
+(``signoff/culiacan_mf.power.toml``). Over the body the sensor grid
 has four ``VDD_SNS`` straps on M8, 1.6 um wide at y = 124.96, 130.96,
 136.96 and 142.96 um, joined to the M9 strap and, through V7 arrays, to the
 sensor's three M7 ``VDD_SNS`` stripes. Four ``VSS`` straps on M8 between
 them join the top's M9 ``VSS`` straps at x = 179.28, 190.08 and 200.88 um
 and the sensor's M7 ``VSS`` stripes.
 
-The top's sign-off run passed the grid and the drop::
+The sign-off run of the top passed the grid and the drop::
 
   connected/VDD_SNS pass 0 pins and shapes are cut off
   drop/VDD_SNS pass 0.10414 % (at most 1.6), 0.729 mV at u_sensor (187.12, 132.96)
 
 The specification allows 2% on the sensor's supply. No partition carries
-``VDD_SNS``, so the whole of its drop is the top's, and the top holds it to
-its own share of 1.6%.
+``VDD_SNS``. Its whole drop is therefore in the top, which holds it to
+the top-level share of 1.6%.
 
 Note that the analysis drew 1.2 mW at ``u_sensor`` (``ir/VDD_SNS.tcl`` of
 the run), twice the sensor's 0.6 mW. The power check's instance table gives
-0.6 mW from the Liberty file, but the run's total of 268.9 mW also counts
-the sensor at 1.2 mW: the partitions' 260.1 mW and the top's cells' 7.6 mW
-leave 1.2 mW. A static drop scales with its current, so the 0.10% is twice
-what the sensor's own figure gives, and we keep it as the run's figure.
+0.6 mW from the Liberty file, but the total of 268.9 mW in the run also
+counts the sensor at 1.2 mW. The partitions take 260.1 mW and the top-level
+cells 7.6 mW, which leaves 1.2 mW. A static drop scales with its current,
+and the 0.10% is therefore twice what the sensor figure gives. We keep it
+as the figure of the run.
 
 Interface timing
 ----------------
 
-The closing run's own sensor check (``own-sensor-timing-func`` and
+The sensor check of the first clean run at ``173247c`` (``own-sensor-timing-func`` and
 ``own-sensor-timing-shift``) passed, but it read no parasitics. Its command
 line shows ``OWN_SPEF=`` empty, because ``scripts/own/own.mk`` looks for
-``parasitics/slow.spef`` in the sign-off run's folder, where the sign-off
-command writes ``SS.spef`` and ``FF.spef``. The same mismatch failed the
+``parasitics/slow.spef`` in the folder of the sign-off run, where the
+sign-off command writes ``SS.spef`` and ``FF.spef``. The same mismatch failed the
 clock skew check, and the run stopped before flat timing.
 
 We therefore ran ``scripts/own/sensor_timing.tcl`` again, outside make, on
-the run's exported netlist (``layout/final.v``) and the same SDCs, once with
+the exported netlist of the run (``layout/final.v``) and the same SDCs, once with
 the slow libraries and ``parasitics/SS.spef`` and once with the fast
 libraries and ``parasitics/FF.spef``. The kit's sequential libraries were
-edited for the clock gate as ``own.mk`` does for its own sessions. Every signal pin of the sensor was
-timed in both modes at both corners, for example::
+edited for the clock gate, as ``own.mk`` does for its timing sessions.
+Each signal pin of the sensor was timed in both modes at both corners, for
+example::
 
   PASS sensor timing func: u_sensor/sns_clk is clocked by sns_clk
   PASS sensor timing func: u_sensor/sns_sel[1], setup 3329.8 ps at u_sensor/sns_sel[1], hold 3858.8 ps at u_sensor/sns_sel[1]
@@ -140,11 +142,11 @@ timed in both modes at both corners, for example::
   PASS sensor timing shift: u_sensor/sns_clk is clocked by clk
   PASS sensor timing func: every signal pin of u_sensor is timed
 
-The worst slack of each group of pins, without parasitics as the closing
-run timed it and with the run's parasitics:
+The table gives the worst slack of each group of pins, without parasitics
+as that first run timed it and with the parasitics of the run.
 
 =======  ========================  ==========  ==================  ==================  ==================
-mode     pins                      check       closing run, SS,    SS, parasitics      FF, parasitics
+mode     pins                      check       first run, SS,      SS, parasitics      FF, parasitics
                                                no parasitics
 =======  ========================  ==========  ==================  ==================  ==================
 func     controls                  setup       3,424.0 ps          3,329.8 ps          3,485.7 ps
@@ -167,24 +169,27 @@ The controls are ``sns_en``, ``sns_sel`` and ``sns_thr``. Their registers
 load on the falling edge of ``sns_clk`` (of the inverted ``clk`` in mode
 ``shift``), so they keep about half a period of margin on both checks. The
 outputs are captured at the next rising edge. Their hold margin of about
-0.3 ns comes from the sensor's earliest change, 0.35 ns after its clock pin.
-The droop alert's figure is its slack against the 1.0 ns bound to the pulse
-catcher, and it is the same in both modes.
+0.3 ns comes from the earliest change of the sensor, 0.35 ns after its clock
+pin. The figure of the droop alert is its slack against the 1.0 ns bound to
+the pulse catcher, and it is the same in both modes.
 
 What failed or went unchecked
 -----------------------------
 
-* The own sensor and skew checks of the closing run found no parasitics,
-  as above. ``own_spef`` in ``scripts/own/own.mk`` must name the sign-off
-  command's ``SS.spef`` and ``FF.spef``, and the sensor check must fail when
-  it reads none, as the skew check does. Until then the figures with
-  parasitics are those of the rerun here.
+* The project sensor and skew checks of the first clean run found no
+  parasitics, as above. Commit ``746a82c`` made ``own_spef`` in
+  ``scripts/own/own.mk`` name the sign-off command's ``SS.spef`` and
+  ``FF.spef``, and the closing run at ``ac4c62b`` ran the sensor check with
+  ``parasitics/SS.spef`` and passed with the figures of the rerun here (for
+  example ``sns_sel[1]`` setup 3329.8 ps, ``sns_droop`` 898.0 ps). The
+  sensor check still passes when it reads no parasitics, where it should
+  fail as the skew check does. That weakness stays.
 * The keep-out rests on the rows alone. The DEF has no placement blockage
   or halo around the sensor.
-* The views are written from the figures, not characterised. The analog
-  team's layout, abstract and Liberty must replace them, and the chip fills
+* The views are written from the figures, not characterised. The layout,
+  abstract and Liberty of the analog team must replace them, and the chip fills
   the empty ``mf_sensor`` cell of the GDS.
 * The droop alert has no timing arc. Its path is bounded by the SDC, and its
   crossing is taken on its reason in the sign-off configuration.
-* No SDF is written for the sensor, so the gate-level simulations use the
-  stub's fixed 0.7 ns.
+* No SDF is written for the sensor. The gate-level simulations therefore
+  use the fixed 0.7 ns of the stub.

@@ -129,12 +129,12 @@ Closing run
 
 The closing run was ``make signoff SIGNOFF_FLAGS=--record`` in a clean
 checkout of commit ``ac4c62b``, with ``build/`` linked to an empty folder
-and the layout at 8 threads. It built every level from RTL to GDS, the two
-partitions side by side and the top during the partitions' runs, ran each
-level's whole sign-off run one at a time, and then the own checks. Its
-layouts are byte for byte those of commit ``173247c``
-(``runs/repeatability.rst``), since no input of the flow changed between
-them. Every level gave ``SIGNOFF PASS``::
+and the layout at 8 threads. It built all levels from RTL to GDS, with the
+two partitions side by side and the top during the partition runs. It then
+ran the whole sign-off run of each level, one at a time, and finally the
+project checks. Its layouts are identical byte for byte to those of commit
+``173247c`` (``runs/repeatability.rst``), because no input of the flow
+changed between the two commits. All levels gave ``SIGNOFF PASS``::
 
   SIGNOFF PASS mf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS mf_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -158,12 +158,12 @@ mf_seq        +11.9 ps   +8.2 ps     0.354%      0.288%      52.5 mW   27,766
 culiacan_mf   +55.5 ps   +7.5 ps     1.19%       0.96%       268.9 mW  16,916
 ============  =========  ==========  ==========  ==========  ========  =========
 
-The top's ``VDD_SNS`` dropped 0.10%. In mode shift the top's worst setup
-slack was +791 ps at SS and the partitions' +7.2 ns. The figures that the
-command recorded in ``runs/signoff.csv`` equal the committed ones. The
-first clean run, at ``173247c``, gave the same verdicts for the partitions
-and failed the top only on a pending row for the drop that no longer failed.
-Every own check passed: the scan shift of all 12 top chains and both
+The drop on ``VDD_SNS`` of the top was 0.10%. In shift mode the worst setup
+slack was +791 ps at SS on the top and +7.2 ns on the partitions. The
+figures that the command recorded in ``runs/signoff.csv`` equal the
+committed ones. The first clean run, at ``173247c``, gave the same verdicts
+for the partitions and failed the top only because a pending row remained
+for a drop that no longer failed. All project checks passed: the scan shift of all 12 top chains and both
 partitions' chains, the four-state start on the RTL, synthesized and layout
 netlists, the layout checks (utilization, SLVT, channels, the sensor's
 keep-out and supply), the loop check, the sensor's timing in both modes,

@@ -72,35 +72,35 @@ Partition pins in segments
 --------------------------
 
 The last whole run on the layout of ``754abe9`` failed VDD at 1.6063%
-(11.2 mV at ``u_bank1``'s node) and passed VSS at 1.39%. We solved the same
+(11.2 mV at the node of ``u_bank1``) and passed VSS at 1.39%. We solved the same
 grid again on a scratch copy and dumped the drop on each layer in 10 um
-bins. At ``u_bank1``'s centre the drop was 8.4 mV on M9, 9.0 on M8, 9.8 on
-M7 and 11.2 on M6, so most of it builds up in the upper layers before the
-current reaches the partition. The map shows why: on every layer the drop
-runs in a band down each partition's centre line, over the whole height of
-the partition.
+bins. At the centre of ``u_bank1`` the drop was 8.4 mV on M9, 9.0 on M8,
+9.8 on M7 and 11.2 on M6. Most of it therefore builds up in the upper layers
+before the current reaches the partition. The map shows the cause. On each
+layer the drop runs in a band along the centre line of each partition, over
+its whole height.
 
 .. image:: ../doc/images/top_ir_vdd_m8_centre_line.png
    :width: 100%
 
 The currents through the M6 to M7 vias over ``u_bank1`` show where the
-analysis draws the partition's current. Of 77 mA, 61 mA entered through the
+analysis draws the current of the partition. Of 77 mA, 61 mA entered through the
 vias within 15 um of the centre line and less than 1.5 mA through any 10 um
-bin at the partition's sides. The analysis ties a hardened block's current
-to one node of each pin shape, the one nearest the block's centre, and each
-partition had one pin shape per M6 stripe across its whole width. The
-current of four banks and the sequence partition so drew in along three
-lines, 12 to 16 um from the nearest column of bumps, and only the M8
-straps (2 um wide, one in three for each net, 0.4 ohm a square) carry it
-across to them.
+bin at the sides of the partition. The analysis ties the current of a
+hardened block to one node of each pin shape, the node nearest the centre of
+the block. Each partition had one pin shape per M6 stripe across its whole
+width. The current of the four banks and the sequence partition was
+therefore drawn in along three lines, 12 to 16 um from the nearest column of
+bumps, and only the M8 straps (2 um wide, one in three for each net, 0.4 ohm
+a square) carry it across to the bumps.
 
-The partitions' supply pins are now cut into segments of 21.6 um, each
-under four of the top's M7 pairs, by ``flow/scripts/pdn_pins.tcl`` after
-the partition's grid is built. The segments abut, so the metal is the same,
-and every segment is a pin of its own, which the analysis feeds at its own
-node, as the cells under it draw their current. We tried the cut with and
-without 0.2 um gaps between segments on the scratch copy, with the
-partitions' LEF views cut the same way. Both gave the same figures:
+The supply pins of the partitions are now cut into segments of 21.6 um,
+each under four M7 pairs of the top, by ``flow/scripts/pdn_pins.tcl`` after
+the partition grid is built. The segments abut and the metal is unchanged,
+but each segment is a separate pin, which the analysis feeds at its node,
+as the cells under it draw their current. We tried the cut with and without
+0.2 um gaps between segments on the scratch copy, with the LEF views of the
+partitions cut the same way. Both gave the same figures:
 
 =============================  ==========  ==========  ==========================
 pins                           VDD         VSS         worst VDD node
@@ -110,11 +110,11 @@ segments of 21.6 um, abutting  1.19%       0.96%       spine beside the sensor
 segments with 0.2 um gaps      1.19%       0.96%       spine beside the sensor
 =============================  ==========  ==========  ==========================
 
-The partitions' nodes drop 1.8 to 2.2 mV after the change. The worst point
-moved to the top's own cells at (206, 125), just east of the sensor, at
-8.35 mV, where the M9 straps leave a gap for the sensor's supply. The grid
-of the top and the bump array are unchanged, so the top's M7 routing and
-its global-route overflow are too.
+The partition nodes drop 1.8 to 2.2 mV after the change. The worst point
+moved to the top-level cells at (206, 125), just east of the sensor, at
+8.35 mV, where the M9 straps leave a gap for the sensor supply. The grid of
+the top and the bump array are unchanged, and so are the M7 routing of the
+top and its global-route overflow.
 
 .. image:: ../doc/images/top_ir_vdd_m8_segments.png
    :width: 100%
