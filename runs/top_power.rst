@@ -121,3 +121,30 @@ top and its global-route overflow.
 
 Both maps show the drop on M8 for VDD (note the different scales, 11.2 mV
 and 8.3 mV at the top of each legend).
+
+The closing run (commit ``ac4c62b``, ``runs/signoff_runs.rst``) measured
+the drops that the scratch solve predicted. From its solver logs of
+``VDD``, ``VSS`` and ``VDD_SNS``::
+
+  Worstcase IR drop: 8.35e-03 V
+  Percentage drop  : 1.19 %
+  Worstcase IR drop: 6.71e-03 V
+  Percentage drop  : 0.96 %
+  Worstcase IR drop: 7.29e-04 V
+  Percentage drop  : 0.10 %
+
+The change cost no routing resource. The top's global route before and
+after:
+
+=======================  =====================  ====================
+figure                   layout of ``754abe9``  closing layout
+=======================  =====================  ====================
+overflow                 0                      0
+overflowed edges         0                      0
+setup at global route    +27 ps (SS)            +27 ps (SS)
+hold at global route     +11 ps (FF)            +11 ps (FF)
+=======================  =====================  ====================
+
+The partitions' own drops are unchanged (``mf_bank`` 0.381%, ``mf_seq``
+0.354%), since their metal is the same. ``doc/images/top_ir_vdd_m8.png``
+is the map of the closing layout.
