@@ -36,7 +36,8 @@ same file, because the kit has one RC corner) and the six SDC files. Its checks 
   VIEWS PASS: 0 problems in build/handoff
 
 CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed 15 of 15
-steps in 623 s on commit ``a4efe3c``.
+steps in 623 s on commit ``a4efe3c`` and in 565 s on ``41c20ac``, the last
+commit before this line.
 
 The release is tagged ``v1.0``. Later commits up to the tag change only
 documents and run records, and the tag therefore builds the same layouts.
