@@ -55,7 +55,8 @@ the table answers SLVERR (``2'b10``), reads as zero and ignores writes.
 =======  ========  ======  ==========  ==============================================
 offset   name      access  reset       fields
 =======  ========  ======  ==========  ==============================================
-0x000    ID        RO      0x4D460001  identification
+0x000    ID        RO      0x4D460002  identification, revision 2 (0x4D460001
+                                       in release 1.0)
 0x004    CTRL      RW      0           [0] sns_en, [2:1] sns_sel, [13:8] sns_thr
 0x008    STATUS    mixed   0           [0] droop_sticky (W1C), [1] droop_live (RO),
                                        [2] starting (RO, reset or start-up active)
@@ -65,11 +66,26 @@ offset   name      access  reset       fields
 0x010    BLOCKS    RO      0           blocks whose last beat left the east port,
                                        wrapping
 0x014    SCRATCH   RW      0           free for software
+0x018    SKIPS     RO      0           lookups that lost bank arbitration in the
+                                       crossbar, wrapping (from release 1.1)
 =======  ========  ======  ==========  ==============================================
 
 CTRL and SCRATCH are ``axil_clk`` registers and are reset by ``axil_rst_n``
-only. STATUS, SENSOR and BLOCKS are held in the ``clk`` domain and are reset
-by ``rst_n`` only.
+only. STATUS, SENSOR, BLOCKS and SKIPS are held in the ``clk`` domain and are
+reset by ``rst_n`` only. Addresses 0x01C and up answer SLVERR. A write to a
+read-only register answers OKAY and changes nothing.
+
+SKIPS adds, in each slot with a hash issue, the number of that group's
+lookups that lost their bank to a lower position (0 to 3). A position
+without a lookup adds nothing, so a block's last group, in which only the
+first position has a lookup, adds zero. Group *8m+1*, whose window slot
+writes a line, gets no candidates, but only those of its lookups that lost
+their bank are counted.
+The lost lookups of group *g* enter SKIPS at the fourth ``clk`` edge after
+the edge of the slot that issued its hash, which is the edge that accepted
+beat *g+1*, or the edge of the block's first flush slot for its last group.
+The count is exact for any traffic and stalls, and a reset of
+``axil_rst_n`` alone leaves it counting.
 
 AXI4-Lite protocol
 ~~~~~~~~~~~~~~~~~~
@@ -104,4 +120,6 @@ a sensor sample reaching SENSOR at the edge    the read returns the old sample, 
 where a read of SENSOR clears new              set for the sample just taken
 a block's last beat leaving less than three    the read returns the old count
 ``clk`` edges before the read's edge
+a hash issue less than five ``clk`` edges      SKIPS returns the count without that
+before the read's edge                         group's lost lookups
 =============================================  ===============================================
