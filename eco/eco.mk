@@ -23,3 +23,86 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src.sha256
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/design.json
+
+# Synthesis of the patched top, with the release 1.0 top's settings
+TOP.eco1        := $(TOP.culiacan_mf)
+RTL.eco1         = $(addprefix $(ECO_SRC)/,$(RTL.culiacan_mf))
+SDC.eco1        := $(SDC.culiacan_mf)
+MACRO_LIBS.eco1 := $(MACRO_LIBS.culiacan_mf)
+BLACKBOXES.eco1 := $(BLACKBOXES.culiacan_mf)
+PARAMS.eco1     := $(PARAMS.culiacan_mf)
+RESETS.eco1     := $(RESETS.culiacan_mf)
+CLOCKS.eco1     := $(CLOCKS.culiacan_mf)
+ECO_SYNTH       := $(ECO_DIR)/synth
+
+$(ECO_DIR)/stamps/synth.sha256: $(ECO_SRC)/design.json FORCE
+	@$(call stamp,$@,$(SYNTH_VERSION) $(SYNTH_VT) $(PARAMS.eco1) $(BLACKBOXES.eco1) $(RESETS.eco1),\
+	  $(RTL.eco1) $(SDC.eco1) $(STD_LIBS) $(MACRO_LIBS.eco1) $(SIGNOFF_SDC_DIR)/sdc.tcl tools/synth.tcl tools/tools.mk)
+
+$(ECO_SYNTH)/$(TOP.eco1).v: $(ECO_DIR)/stamps/synth.sha256
+	@echo "synthesis of the patched top"
+	$(call synthesize,eco1,$(ECO_SYNTH))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/$(TOP.eco1).v
+
+# Cones of the new and changed registers, against the released synthesis
+ECO_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_FUNCTION_LIBS := $(foreach kind,INVBUF_RVT_SS_nldm_220122 SIMPLE_RVT_SS_nldm_211120 \
+  AO_RVT_SS_nldm_211120 OA_RVT_SS_nldm_211120,$(ECO_KIT_LIB)/asap7sc7p5t_$(kind).lib.gz) \
+  $(ECO_KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+ECO_BLOCK_RTL := rtl/mf_bank.v rtl/mf_seq.v views/mf_sensor/mf_sensor.v
+
+$(ECO_DIR)/patch/cones.tcl: $(ECO_SYNTH)/$(TOP.eco1).v $(SYNTH_DIR.culiacan_mf)/$(TOP.culiacan_mf).v eco/cones.py
+	@echo "cones of the patched top"
+	@mkdir -p $(@D)
+	python3 eco/cones.py --old $(SYNTH_DIR.culiacan_mf)/$(TOP.culiacan_mf).v --new $(ECO_SYNTH)/$(TOP.eco1).v \
+	  --top $(TOP.eco1) --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --blocks $(ECO_BLOCK_RTL) \
+	  --liberty $(ECO_FUNCTION_LIBS) --out $(@D) > $(@D)/cones.log 2>&1 || { cat $(@D)/cones.log; exit 1; }
+	@cat $(@D)/cones.log
+
+# The ECO on the routed release 1.0 top
+# It runs in a flow variant of its own beside the release's results, from a
+# copy of the release's final database, and the variant's finishing stages
+# then write the GDS and the final views.
+ECO_VARIANT  := eco1
+ECO_RESULTS  := $(call flow_work,culiacan_mf)/results/asap7/culiacan_mf/$(ECO_VARIANT)
+ECO_FINAL    := $(abspath $(ECO_DIR)/final)
+eco_make      = $(call flow_make,culiacan_mf,$(1),final) FLOW_VARIANT=$(ECO_VARIANT) FLOW_OUT=$(ECO_FINAL)
+eco_run       = $(call eco_make) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) $(4) \
+  > $(ECO_FINAL)/$(3).log 2>&1 || { tail -n 30 $(ECO_FINAL)/$(3).log; exit 1; }
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/patch/cones.tcl $(call flow_final,culiacan_mf)/culiacan_mf.def eco/eco1.tcl
+	@echo "ECO of the routed top"
+	@rm -rf $(ECO_RESULTS) $(ECO_FINAL)
+	@mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	cp $(call flow_results,culiacan_mf)/6_final.odb $(ECO_RESULTS)/5_9_start.odb
+	cp $(call flow_results,culiacan_mf)/6_final.sdc $(ECO_RESULTS)/5_9_start.sdc
+	$(call eco_run,,eco/eco1.tcl,5_9_eco1,ECO_CONES=$(abspath $(ECO_DIR)/patch/cones.tcl))
+
+$(ECO_FINAL)/$(TOP.eco1).def: $(ECO_RESULTS)/5_route.odb
+	@echo "final of the ECO top"
+	$(call eco_make) do-finish do-gds > $(ECO_FINAL)/finish.log 2>&1 \
+	  || { tail -n 30 $(ECO_FINAL)/finish.log; exit 1; }
+	$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),\
+	  $(call eco_run,,$(FLOW_DIR)/scripts/report_final.tcl,6_9_report_$(mode)_$(corner),\
+	  FLOW_MODE=$(mode) FLOW_CORNER=$(corner) FLOW_MODE_SDC=$(abspath constraints/culiacan_mf_$(mode).sdc));))
+	$(call eco_run,,$(FLOW_DIR)/scripts/report_layout.tcl,6_9_report_layout)
+	$(call eco_run,,$(FLOW_DIR)/scripts/report_bumps.tcl,6_9_report_bumps)
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP.eco1).v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/$(TOP.eco1).spef
+	$(FLOW_PYTHON) $(FLOW_DIR)/scripts/gds_unique.py $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP.eco1).gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(TOP.eco1).def
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(ECO_FINAL) \
+	  $(call eco_make,$(shell command -v $(FLOW_VIEWER))) run \
+	  RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/picture.tcl) RUN_LOG_NAME_STEM=6_9_picture \
+	  > $(ECO_FINAL)/picture.log 2>&1 || { tail -n 30 $(ECO_FINAL)/picture.log; exit 1; }
+	cat $(ECO_FINAL)/eco.txt | grep -v '^  ' > $(ECO_FINAL)/summary.txt
+	cat $(ECO_FINAL)/layout.txt $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),\
+	  $(ECO_FINAL)/timing_$(mode)_$(corner).txt)) >> $(ECO_FINAL)/summary.txt
+	@cat $(ECO_FINAL)/summary.txt
+
+.PHONY: eco-cones eco-route eco-final
+eco-cones: $(ECO_DIR)/patch/cones.tcl
+eco-route: $(ECO_RESULTS)/5_route.odb
+eco-final: $(ECO_FINAL)/$(TOP.eco1).def

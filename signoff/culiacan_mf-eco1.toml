@@ -41,7 +41,65 @@ model = ["views/mf_sensor/mf_sensor.v"]
 # are written by flow/scripts/report_bumps.tcl from the routed top.
 [[rebuilt]]
 committed = "signoff/culiacan_mf.power.toml"
-built = "build/culiacan_mf/final/power_sources.toml"
+built = "build/eco1/final/power_sources.toml"
+
+# The ECO starts from the routed release 1.0 top, and everything that it
+# does not have to change stays as it is there
+[frozen]
+start = "build/culiacan_mf/final/culiacan_mf.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+# The cells after the two flop patterns are those of the released read and
+# error decode that only the changed registers used. The ECO sweeps them,
+# and lists them in build/eco1/final/eco.txt, from which this list is copied.
+except = [
+  "u_status.skip_count*", "u_crossbar.lkp_lost*",
+  "_07512_", "_07513_", "_07514_", "_07515_", "_07516_", "_07518_", "_07521_",
+  "_07522_", "_07523_", "_07524_", "_07525_", "_07528_", "_07529_", "_07530_",
+  "_07531_", "_07533_", "_07534_", "_07535_", "_07536_", "_07537_", "_07538_",
+  "_07539_", "_07540_", "_07541_", "_07542_", "_07543_", "_07544_", "_07545_",
+  "_07546_", "_07547_", "_07548_", "_07549_", "_07550_", "_07551_", "_07552_",
+  "_07553_", "_07554_", "_07555_", "_07556_", "_07557_", "_07558_", "_07559_",
+  "_07560_", "_07561_", "_07562_", "_07563_", "_07564_", "_07565_", "_07566_",
+  "_07567_", "_07568_", "_07569_", "_07570_", "_07571_", "_07572_", "_07573_",
+  "_07574_", "_07575_", "_07576_", "_07577_", "_07578_", "_07579_", "_07580_",
+  "_07581_", "_07582_", "_07583_", "_07584_", "_07585_", "_07586_", "_07587_",
+  "_07588_", "_07589_", "_07590_", "_07591_", "_07592_", "_07593_", "_07594_",
+  "_07595_", "_07596_", "_07597_", "_07598_", "_07599_", "_07600_", "_07601_",
+  "_07602_", "_07603_", "_07604_", "_07605_", "_07606_", "_07607_", "_07608_",
+  "_07609_", "_07610_", "_07611_", "_07612_", "_07613_", "_07614_", "_10984_",
+  "_10985_", "_10986_", "_10987_", "hold10429", "hold10670", "hold10672",
+  "hold10674", "hold10675", "hold10677", "hold10678", "hold10679", "hold10680",
+  "hold10681", "hold10682", "hold10685", "hold10689", "hold10690", "hold10880",
+  "hold10887", "hold10891", "hold10898", "hold10903", "hold10909", "hold10910",
+  "hold10911", "hold10913", "hold10914", "hold10915", "hold10917", "hold10923",
+  "hold10927", "hold10935", "hold4083", "hold4084", "hold4085", "hold4157",
+  "hold4158", "hold4159", "hold4160", "hold4161", "hold4162", "hold4163",
+  "hold4164", "hold4165", "hold4166", "hold4167", "hold4168", "hold4169",
+  "hold4170", "hold4171", "hold4372", "hold4409", "load_slew4829", "load_slew4830",
+  "load_slew4832", "load_slew4833", "load_slew4834", "load_slew5142", "load_slew5143",
+  "load_slew5144", "load_slew5145", "load_slew5148", "load_slew5181", "load_slew5182",
+  "load_slew8754", "load_slew9548", "load_slew9700", "load_slew9701", "load_slew9767",
+  "load_slew9768", "load_slew9769", "rebuffer2991",
+]
+reason = "the new skip-count and lost-lookup flops are new clock sinks on their neighbours' leaf nets, and the listed cells are dead logic of the changed registers' released cones, removed by the ECO"
+
+# Targets of the ECO: no released cell moves, and what it adds, resizes,
+# removes and routes again is recorded
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
 
 [files]
 synth = "build/eco1/synth/culiacan_mf.v"
