@@ -3,6 +3,7 @@
 # applied to a copy under build/eco1/src.
 
 ECO_DIR     := build/eco1
+ECO_SIGNOFF := build/signoff/culiacan_mf-eco1
 ECO_SRC     := $(ECO_DIR)/src
 ECO_COPIED  := rtl tb model tests design.json
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
@@ -53,7 +54,11 @@ ECO_FUNCTION_LIBS := $(foreach kind,INVBUF_RVT_SS_nldm_220122 SIMPLE_RVT_SS_nldm
   $(ECO_KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 ECO_BLOCK_RTL := rtl/mf_bank.v rtl/mf_seq.v views/mf_sensor/mf_sensor.v
 
-$(ECO_DIR)/patch/cones.tcl: $(ECO_SYNTH)/$(TOP.eco1).v $(SYNTH_DIR.culiacan_mf)/$(TOP.culiacan_mf).v eco/cones.py
+$(ECO_DIR)/stamps/cones.sha256: $(ECO_SYNTH)/$(TOP.eco1).v $(SYNTH_DIR.culiacan_mf)/$(TOP.culiacan_mf).v FORCE
+	@$(call stamp,$@,$(ECO_FUNCTION_LIBS),$(ECO_SYNTH)/$(TOP.eco1).v $(SYNTH_DIR.culiacan_mf)/$(TOP.culiacan_mf).v \
+	  eco/cones.py scripts/own/netlist.py $(ECO_BLOCK_RTL))
+
+$(ECO_DIR)/patch/cones.tcl: $(ECO_DIR)/stamps/cones.sha256
 	@echo "cones of the patched top"
 	@mkdir -p $(@D)
 	python3 eco/cones.py --old $(SYNTH_DIR.culiacan_mf)/$(TOP.culiacan_mf).v --new $(ECO_SYNTH)/$(TOP.eco1).v \
@@ -72,7 +77,12 @@ eco_make      = $(call flow_make,culiacan_mf,$(1),final) FLOW_VARIANT=$(ECO_VARI
 eco_run       = $(call eco_make) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) $(4) \
   > $(ECO_FINAL)/$(3).log 2>&1 || { tail -n 30 $(ECO_FINAL)/$(3).log; exit 1; }
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/patch/cones.tcl $(call flow_final,culiacan_mf)/culiacan_mf.def eco/eco1.tcl
+$(ECO_DIR)/stamps/route.sha256: $(ECO_DIR)/patch/cones.tcl $(call flow_final,culiacan_mf)/culiacan_mf.def FORCE
+	@$(call stamp,$@,$(OPENROAD_EXE) $(FLOW_THREADS) $(FLOW_DONT_USE),$(ECO_DIR)/patch/cones.tcl eco/eco1.tcl \
+	  $(call flow_results,culiacan_mf)/6_final.odb $(FLOW_DIR)/culiacan_mf/config.mk $(FLOW_DIR)/flow.mk \
+	  $(wildcard $(FLOW_ROUTE_SCRIPT_FILES)) $(FLOW_DIR)/scripts/picture.tcl constraints/culiacan_mf_func.sdc constraints/culiacan_mf_shift.sdc)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/stamps/route.sha256
 	@echo "ECO of the routed top"
 	@rm -rf $(ECO_RESULTS) $(ECO_FINAL)
 	@mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
@@ -106,3 +116,25 @@ $(ECO_FINAL)/$(TOP.eco1).def: $(ECO_RESULTS)/5_route.odb
 eco-cones: $(ECO_DIR)/patch/cones.tcl
 eco-route: $(ECO_RESULTS)/5_route.odb
 eco-final: $(ECO_FINAL)/$(TOP.eco1).def
+
+# Sign-off run of the ECO top
+.PHONY: build-eco1 signoff-eco1
+build-eco1: eco-final
+
+signoff-eco1: build-eco1
+	$(SIGNOFF) run signoff/culiacan_mf-eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+
+# Own checks on the ECO top: the sign-off run's export of the ECO layout
+# with the partitions' own, and the patched RTL for the four-state start
+ECO_OWN_CHECKS := own-scan-culiacan_mf own-xcheck-rtl own-xcheck-layout own-layout-culiacan_mf \
+  $(addprefix own-sensor-timing-,$(OWN_MODES)) own-skew own-flat
+
+.PHONY: own-eco1
+own-eco1: eco-src
+	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) OWN_FROM=signoff OWN_OUT=build/own/eco1 \
+	  OWN_SIGNOFF.culiacan_mf=$(ECO_SIGNOFF) OWN_RTL='$(sort $(wildcard $(ECO_SRC)/rtl/*.v))'
+
+# Hand-off views come from the ECO top
+HANDOFF_TOP_FINAL     := $(ECO_FINAL)
+HANDOFF_TOP_RESULTS   := $(ECO_RESULTS)
+HANDOFF_TOP_MAKE_ARGS := FLOW_VARIANT=$(ECO_VARIANT) FLOW_OUT=$(ECO_FINAL)

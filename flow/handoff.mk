@@ -23,13 +23,20 @@ HANDOFF_SENSOR_CORNER.fast    := ff
 HANDOFF_SENSOR_VIEWS := views/mf_sensor/mf_sensor.lef \
   $(foreach corner,$(HANDOFF_CORNERS),views/mf_sensor/mf_sensor_$(HANDOFF_SENSOR_CORNER.$(corner)).lib)
 
+# The top's routed layout: its final folder, the flow's results folder and
+# the flow variant that holds them. The release's own top is the default;
+# an ECO sets these before this file is read.
+HANDOFF_TOP_FINAL     ?= $(call flow_final,$(HANDOFF_TOP))
+HANDOFF_TOP_RESULTS   ?= $(call flow_results,$(HANDOFF_TOP))
+HANDOFF_TOP_MAKE_ARGS ?=
+
 # The final files by the name that the layout rules give them
-handoff_final = $(call flow_final,$(1))/$(1)
+handoff_final = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_TOP_FINAL),$(call flow_final,$(1)))/$(1)
 
 # A hand-off script in the stock flow's environment of a level: $(1) level,
 # $(2) script, $(3) log name, $(4) settings. The logs stay out of the level's
 # own log folder, whose run times the final stage sums up.
-handoff_run = $(call flow_make,$(1),,final) run RUN_SCRIPT=$(abspath $(HANDOFF_SCRIPTS)/$(2)) \
+handoff_run = $(call flow_make,$(1),,final) $(HANDOFF_TOP_MAKE_ARGS) run RUN_SCRIPT=$(abspath $(HANDOFF_SCRIPTS)/$(2)) \
   RUN_LOG_NAME_STEM=$(3) LOG_DIR=$(abspath $(HANDOFF_LOGS)/layout) NUM_CORES=$(HANDOFF_THREADS) $(4) \
   > $(HANDOFF_LOGS)/$(3).log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/$(3).log; exit 1; }
 
@@ -59,7 +66,7 @@ $(HANDOFF)/lef/$(HANDOFF_TOP).lef: $(call handoff_final,$(HANDOFF_TOP)).def $(HA
 	$(call handoff_run,$(HANDOFF_TOP),top_lef.tcl,handoff_lef,\
 	  HANDOFF_LEF=$(abspath $@).new HANDOFF_SUPPLIES='$(HANDOFF_SUPPLIES)')
 	$(HANDOFF_PYTHON) scripts/check_views.py supply-pins $@.new --top $(HANDOFF_TOP) \
-	  --bumps $(call flow_final,$(HANDOFF_TOP))/power_sources.toml --layer M9 \
+	  --bumps $(HANDOFF_TOP_FINAL)/power_sources.toml --layer M9 \
 	  | tee $(HANDOFF_WORK)/supply_pins.txt
 	mv $@.new $@
 
@@ -123,7 +130,7 @@ $(HANDOFF)/compare_$(1).txt: $(HANDOFF)/lib/$(HANDOFF_TOP)_$(1).lib $(HANDOFF_SC
 	OWN_PARTITIONS='$(foreach level,$(HANDOFF_PARTITIONS),$(level)=$(call handoff_final,$(level)).v=$(call handoff_final,$(level)).spef)' \
 	OWN_LIBS='$(call own_kit_libs,$(HANDOFF_KIT_CORNER.$(1))) $(OWN_MACRO_LIBS) views/mf_sensor/mf_sensor_$(HANDOFF_SENSOR_CORNER.$(1)).lib' \
 	HANDOFF_MODE_SDC=constraints/$(HANDOFF_TOP)_func.sdc HANDOFF_FLAT_LOAD=scripts/own/flat_load.tcl \
-	HANDOFF_PORT_SDC=$(call flow_results,$(HANDOFF_TOP))/6_final.sdc \
+	HANDOFF_PORT_SDC=$(HANDOFF_TOP_RESULTS)/6_final.sdc \
 	$(HANDOFF_STA) -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SCRIPTS)/port_timing.tcl \
 	  > $(HANDOFF_LOGS)/compare_flat_$(1).log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/compare_flat_$(1).log; exit 1; }
 	HANDOFF_SIDE=model HANDOFF_CORNER=$(1) HANDOFF_WORK=$(HANDOFF_WORK) OWN_TOP=$(HANDOFF_TOP) \
@@ -199,7 +206,7 @@ check-views-fault:
 	  $(HANDOFF)/lef/$(HANDOFF_TOP).lef > $(HANDOFF_FAULT)/lef/$(HANDOFF_TOP).lef.new
 	mv $(HANDOFF_FAULT)/lef/$(HANDOFF_TOP).lef.new $(HANDOFF_FAULT)/lef/$(HANDOFF_TOP).lef
 	if $(HANDOFF_PYTHON) scripts/check_views.py supply-pins $(HANDOFF_FAULT)/lef/$(HANDOFF_TOP).lef \
-	  --top $(HANDOFF_TOP) --bumps $(call flow_final,$(HANDOFF_TOP))/power_sources.toml --layer M9 \
+	  --top $(HANDOFF_TOP) --bumps $(HANDOFF_TOP_FINAL)/power_sources.toml --layer M9 \
 	  > $(HANDOFF_FAULT)/supply_pins.txt; then \
 	  cat $(HANDOFF_FAULT)/supply_pins.txt; echo "FAIL the supply pin check passed a moved pin"; exit 1; fi
 	cat $(HANDOFF_FAULT)/supply_pins.txt
