@@ -15,3 +15,4 @@ cycle and 1.0 GHz.
    integration
    verification
    design_review
+   eco

@@ -80,7 +80,8 @@ eco_run       = $(call eco_make) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STE
 $(ECO_DIR)/stamps/route.sha256: $(ECO_DIR)/patch/cones.tcl $(call flow_final,culiacan_mf)/culiacan_mf.def FORCE
 	@$(call stamp,$@,$(OPENROAD_EXE) $(FLOW_THREADS) $(FLOW_DONT_USE),$(ECO_DIR)/patch/cones.tcl eco/eco1.tcl \
 	  $(call flow_results,culiacan_mf)/6_final.odb $(FLOW_DIR)/culiacan_mf/config.mk $(FLOW_DIR)/flow.mk \
-	  $(wildcard $(FLOW_ROUTE_SCRIPT_FILES)) $(FLOW_DIR)/scripts/picture.tcl constraints/culiacan_mf_func.sdc constraints/culiacan_mf_shift.sdc)
+	  $(wildcard $(FLOW_ROUTE_SCRIPT_FILES)) $(FLOW_DIR)/scripts/picture.tcl eco/picture.tcl \
+	  constraints/culiacan_mf_func.sdc constraints/culiacan_mf_shift.sdc)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/stamps/route.sha256
 	@echo "ECO of the routed top"
@@ -107,6 +108,10 @@ $(ECO_FINAL)/$(TOP.eco1).def: $(ECO_RESULTS)/5_route.odb
 	  $(call eco_make,$(shell command -v $(FLOW_VIEWER))) run \
 	  RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/picture.tcl) RUN_LOG_NAME_STEM=6_9_picture \
 	  > $(ECO_FINAL)/picture.log 2>&1 || { tail -n 30 $(ECO_FINAL)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(ECO_FINAL) \
+	  $(call eco_make,$(shell command -v $(FLOW_VIEWER))) run \
+	  RUN_SCRIPT=$(abspath eco/picture.tcl) RUN_LOG_NAME_STEM=6_9_picture_eco1 \
+	  > $(ECO_FINAL)/picture_eco1.log 2>&1 || { tail -n 30 $(ECO_FINAL)/picture_eco1.log; exit 1; }
 	cat $(ECO_FINAL)/eco.txt | grep -v '^  ' > $(ECO_FINAL)/summary.txt
 	cat $(ECO_FINAL)/layout.txt $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),\
 	  $(ECO_FINAL)/timing_$(mode)_$(corner).txt)) >> $(ECO_FINAL)/summary.txt
@@ -138,3 +143,11 @@ own-eco1: eco-src
 HANDOFF_TOP_FINAL     := $(ECO_FINAL)
 HANDOFF_TOP_RESULTS   := $(ECO_RESULTS)
 HANDOFF_TOP_MAKE_ARGS := FLOW_VARIANT=$(ECO_VARIANT) FLOW_OUT=$(ECO_FINAL)
+
+# Bench and mutants of the ECO's configuration on the patched copy, for CI
+.PHONY: bench-eco1 mutants-eco1
+bench-eco1: eco-src
+	$(SIGNOFF) run signoff/culiacan_mf-eco1.toml -j $(THREADS) --only lock,design,bench --out $(ECO_SIGNOFF).bench
+
+mutants-eco1: eco-src
+	$(SIGNOFF) run signoff/culiacan_mf-eco1.toml -j $(THREADS) --only mutants --out $(ECO_SIGNOFF).mutants

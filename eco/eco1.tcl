@@ -517,6 +517,9 @@ foreach inst [$block getInsts] {
 }
 note "result: [llength [$block getInsts]] instances, [llength $new_insts] added, [llength $removed] removed, [llength $resized] resized, $chain_added flops into scan chain 10"
 note "fillers: $filler_count before, [llength [insts_of_master FILLER*]] after"
+foreach inst [lsort -command compare_inst_names $new_insts] {
+  puts $log "  added [$inst getName] [[$inst getMaster] getName]"
+}
 puts $log "touched nets [dict size $touched]"
 foreach name [lsort [dict keys $touched]] {
   puts $log "  net $name"
