@@ -5,8 +5,8 @@ Before design work the plan was reviewed by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row is a fault shown with a failing case. DR-1 to DR-9 came
-from that review, and DR-10 to DR-13 from reading the plan against the
-requirements later. Every fix is in the specification.
+from that review, DR-10 to DR-13 from reading the plan against the
+requirements later, and DR-14 from the review of the release 1.1 change. Every fix is in the specification.
 
 A fault is high where it gives a wrong output, a lost transfer or a stuck
 port, and medium where it makes a block's output depend on the blocks before
@@ -184,6 +184,25 @@ it, leaves the output open to two readings, or is a timing or routing risk.
      - ``m_seq_last`` is on the beat whose literals or record cover byte
        N-1, and a beat with neither is never sent.
      - ``+test=directed``, case ``zeros_runs``.
+   * - DR-14
+     - The SKIPS change (release 1.1) counted the positions that map to a
+       bank already taken. In a block's last group only position 4g has a
+       lookup, but the hash of positions 4g+1 to 4g+3 is still formed from
+       the bytes past the end, and a 12-byte block of zeros, whose last
+       group hashes all four positions to one bank, would add 3 where
+       nothing was skipped. The plan also left open whether a read in the
+       cycle of an increment sees it.
+     - medium
+     - The crossbar counts the losers from its own requests, which carry the
+       position's lookup bit, as four lookups less the banks asked for in a
+       full group and zero in a last group. The interface document gives the
+       edge at which a group's count enters SKIPS.
+     - ``+test=skips``: case ``one_bank`` (zero blocks of 4 to 4096 bytes,
+       three losses a group), reads at 0 to 9 edges after an issue, and
+       ``rst_n`` and ``axil_rst_n`` alone in mid-block. Every case run
+       compares SKIPS with the model. The fault
+       ``skips_last_group_counted`` of ``signoff/culiacan_mf-eco1.toml``
+       fails the bench.
 
 The same review found these parts of the plan sound: the macro count and
 sizes, the die's aspect ratio of 1.96, the partition areas at 54%, the pin

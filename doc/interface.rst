@@ -85,7 +85,11 @@ The lost lookups of group *g* enter SKIPS at the fourth ``clk`` edge after
 the edge of the slot that issued its hash, which is the edge that accepted
 beat *g+1*, or the edge of the block's first flush slot for its last group.
 The count is exact for any traffic and stalls, and a reset of
-``axil_rst_n`` alone leaves it counting.
+``axil_rst_n`` alone leaves it counting. While ``rst_n`` is low the register
+block still answers, and BLOCKS and SKIPS read zero once the reset has
+passed its synchronizer, for a read accepted at the fourth ``clk`` edge
+after ``rst_n`` falls or later. A read accepted earlier may return the
+count from before the reset.
 
 AXI4-Lite protocol
 ~~~~~~~~~~~~~~~~~~
