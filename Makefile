@@ -211,10 +211,10 @@ coverage: $(addprefix coverage-,$(LEVELS))
 # built side by side, and the release 1.0 top and then its ECO are built
 # while the partitions' runs go on. The partitions' runs call the command
 # directly, so that they leave the build's stamps to the top's build. The
-# ECO's configuration is run after the top's. The project's own checks
-# follow on the signed-off layouts of both tops. SIGNOFF_FLAGS adds options
-# such as --record. Every level is run even when one fails, and the target
-# fails if any did.
+# ECO's configuration is run after the top's, while the project's own checks
+# run on the signed-off release layouts, and the own checks of the ECO top
+# follow its run. SIGNOFF_FLAGS adds options such as --record. Every level
+# is run even when one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_BUILD.mf_bank     = final-mf_bank views-mf_bank
 SIGNOFF_BUILD.mf_seq      = final-mf_seq views-mf_seq
@@ -240,9 +240,11 @@ signoff:
 	done; \
 	wait $$top || { status=1; tail -n 30 build/signoff/build-culiacan_mf.log; }; \
 	$(SIGNOFF) run signoff/culiacan_mf.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/culiacan_mf || status=1; \
+	$(MAKE) --no-print-directory -k own OWN_FROM=signoff > build/signoff/own.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/culiacan_mf-eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory -k own OWN_FROM=signoff || status=1; \
 	$(MAKE) --no-print-directory own-eco1 || status=1; \
+	wait $$own || status=1; \
+	cat build/signoff/own.log; \
 	exit $$status
 
 # Continuous integration
