@@ -111,11 +111,18 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rules,$(corner
 HANDOFF_TOLERANCE ?= 10
 
 # Port checks beyond the tolerance that are reported without failing
-# s_axil_arvalid setup: the layout tool and the flat timer put 89.0 ps and
-# 77.7 ps on one OA332x1 stage of the path to u_axil_regs.s_axil_rdata[17].
-# The Liberty holds the layout tool's figure (slack 1989.1 ps at zero input
-# delay against 2000.7 ps flat at SS), so it is 11.6 ps pessimistic.
-HANDOFF_WAIVED ?= s_axil_arvalid:setup
+# s_axil_arvalid setup: in release 1.0 the layout tool and the flat timer
+# put 89.0 ps and 77.7 ps on one OA332x1 stage of the path to
+# u_axil_regs.s_axil_rdata[17], and the Liberty was 11.6 ps pessimistic. On
+# the release 1.1 ECO top the path runs through the ECO's read-accept net
+# (AND2x2, a slew buffer and an INVx2 into 33 flops, slews up to 199 ps at
+# SS), and the Liberty is 21.0 ps pessimistic (1872.1 ps against 1893.1 ps
+# flat at zero input delay).
+# s_axil_arvalid hold, ECO top only: the Liberty gives -442.6 ps against
+# -426.6 ps flat at SS (16.0 ps pessimistic). The flat worst ends are
+# read_ready (released path) and s_axil_rdata[27] (-424.1 ps, through the
+# read-accept net); the difference was not traced to one stage.
+HANDOFF_WAIVED ?= s_axil_arvalid:setup s_axil_arvalid:hold
 
 define handoff_compare_rules
 $(HANDOFF)/compare_$(1).txt: $(HANDOFF)/lib/$(HANDOFF_TOP)_$(1).lib $(HANDOFF_SCRIPTS)/port_timing.tcl \
