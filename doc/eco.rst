@@ -83,8 +83,14 @@ from a copy of the release's final database.
 
 The record of each run is ``build/eco1/final/eco.txt``: every added and
 removed cell, the leaf net of each new flop, the scan insertion points and
-the touched nets. ``build/eco1/final/culiacan_mf_eco1.png`` shows the new
-cells over the released ones.
+the touched nets. ``eco/picture.tcl`` draws the new cells over the released
+ones into ``build/eco1/final/culiacan_mf_eco1.png``. The copy below is
+from the release 1.1 run. The new cells are the lighter ones in the channel
+between ``u_bank0`` and ``u_bank1``, where the register block and the status
+registers stand, and in the spine beside the sensor, at the crossbar.
+
+.. image:: images/culiacan_mf_eco1.png
+   :width: 240
 
 Sign-off
 --------

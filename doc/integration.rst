@@ -9,6 +9,15 @@ and needs only its clocks, resets, supplies and the two streams. The ports
 and registers are specified in the interface document (Culiacan-MF
 interface).
 
+Release 1.1 adds the SKIPS register by an ECO on the routed top
+(the Release 1.1 ECO document). The ECO moved no cell of release 1.0 and
+changed no port, pin, outline or partition, so the outline, pins, supplies
+and partition figures below hold for both releases. On the ECO top the
+worst setup slack is 53.0 ps at SS and the worst hold slack 6.7 ps at FF,
+the worst static drop is 1.193%, scan chain 10 holds 1,664 flops, and the
+hand-off views are built from it. The other figures are those of release
+1.0, as follows.
+
 The layout figures here are those of the released layout. It was built by
 the closing run, ``make signoff`` in a clean checkout of commit ``ac4c62b``
 on December 23. Its layouts are identical byte for byte to those of commit
@@ -333,8 +342,9 @@ The SRAM macros have no test logic. ``scan_mode`` holds their enables low
 so that scan does not write them.
 
 Chains are stitched by location after placement. The lengths below are
-those of the project's scan shift simulation (``make own-scan``) in the
-closing run, on the netlists that its sign-off runs exported. Chain *n*
+those of the project's scan shift simulation (``make own-scan``, and
+``make own-eco1`` for the ECO top) in the release 1.1 run, on the netlists
+that its sign-off runs exported. Chain *n*
 runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain shifted with the
 length and polarity given by its netlist, both on the assembled top and in
 the run of its partition.
@@ -352,13 +362,17 @@ chain  flops                         clock         registers  inverted  partitio
 7      ``u_bank3``                   ``clk``       1,268      no        ``mf_bank`` chain 1
 8      ``u_seq``                     ``clk``       2,058      no        ``mf_seq`` chain 0
 9      ``u_seq``                     ``clk``       2,058      no        ``mf_seq`` chain 1
-10     the top's ``clk`` and         ``clk``       1,630      no        none
+10     the top's ``clk`` and         ``clk``       1,664      no        none
        sensor-domain flops
 11     the top's ``axil_clk`` flops  ``axil_clk``  83         yes       none
 =====  ============================  ============  =========  ========  =====================
 
-The 12 chains hold 15,969 registers. Each chain shifts in one cycle per
-register, so the longest, 8 and 9, take 2,058 shift cycles.
+The 12 chains hold 16,003 registers. Each chain shifts in one cycle per
+register, so the longest, 8 and 9, take 2,058 shift cycles. Chain 10 held
+1,630 flops in release 1.0. The ECO of release 1.1 put its 34 new flops
+into it, the two lost-lookup flops of the crossbar ahead of
+``u_crossbar.lkp_block`` and the 32 SKIPS flops ahead of
+``u_status.sample_load_prev``, and the chain keeps its polarity.
 
 Chain 10 starts with the nine sensor control registers, which load on the
 falling edge of ``clk`` in mode ``shift``. Since they stand at its head, the
@@ -431,12 +445,12 @@ and SPEF of each level) at each corner. Each data port is timed at zero external
 delay against its clock at the pin, through the flat design and through the
 model, and the difference in slack is the error of the arc. The tolerance is
 10 ps. The reset ports are not compared, because flat timing checks them as
-a path delay. One difference beyond the tolerance is listed in
-``flow/handoff.mk``: at ``s_axil_arvalid`` the layout tool and the flat timer
-disagree by 11.6 ps on one OA332x1 stage at SS, and the model holds the
-layout tool's figure, which is the pessimistic one. That figure comes from
-``make handoff`` on the layouts built before the closing run, whose top DEF,
-netlist and SPEF the closing run rebuilt byte for byte.
+a path delay. Two differences beyond the tolerance are listed in
+``flow/handoff.mk``, both at ``s_axil_arvalid`` and both pessimistic in the
+model. On the ECO top the model's setup slack is 21.0 ps below the flat
+one at SS, on the path through the ECO's read-accept net, and its hold
+slack 16.0 ps below. In release 1.0 only the setup difference was beyond
+the tolerance (11.6 ps, one OA332x1 stage).
 
 The kit's extraction rules have a single RC corner, so one SPEF serves every
 corner. The SDC files are written by the project and source a script of the

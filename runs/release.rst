@@ -1,5 +1,11 @@
+Releases
+========
+
+A checkout of ``main`` holds no release tags, so each release is named here
+by its commit.
+
 Release 1.0
-===========
+-----------
 
 After the closing run (``runs/signoff_runs.rst``) we ran the sign-off
 command with ``--release`` at each level, one run at a time, in the same
@@ -39,5 +45,14 @@ CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed 15 of 15
 steps in 623 s on commit ``a4efe3c`` and in 565 s on ``41c20ac``, the last
 commit before this line.
 
-The release is tagged ``v1.0``. Later commits up to the tag change only
-documents and run records, and the tag therefore builds the same layouts.
+Release 1.0 is commit ``9db569b``, tagged ``v1.0`` where the tag exists.
+Later commits up to it change only documents and run records, and it
+therefore builds the same layouts.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the SKIPS register by an ECO on the routed release 1.0
+top. Its layouts are those of the release 1.1 run (``runs/eco1.rst``), a
+clean ``make signoff`` at commit ``5209348``. The release run and the
+hand-off views of that checkout follow.

@@ -49,3 +49,8 @@ closing_ac4c62b,culiacan_mf,flat,0.0533,0.000,0.0075,-,-,-,-,ac4c62b,own flat ti
 release_ac4c62b,mf_bank,release,0.006,0.000,0.0098,0,0,3171.4,22986,ac4c62b,signoff --release: SIGNOFF PASS 29 checks (record within 2%)
 release_ac4c62b,mf_seq,release,0.012,0.000,0.0082,0,0,4025.1,27766,ac4c62b,signoff --release: SIGNOFF PASS 29 checks
 release_ac4c62b,culiacan_mf,release,0.0555,0.000,0.0075,0,0,1993.7,16916,ac4c62b,signoff --release: SIGNOFF PASS 31 checks; make handoff: every view built and checked
+eco1_first,culiacan_mf-eco1,signoff,0.053,0.000,0.0067,-,0,2015.3,17063,d97baac,first whole run of the ECO top: 32 passed; record failed with no row yet; 317 cells added 170 removed 0 moved; same layout as the release 1.1 run
+release11_5209348,mf_bank,signoff,0.006,0.000,0.0098,0,0,3171.4,22986,5209348,make signoff --record in a clean checkout: SIGNOFF PASS 27 checks (lock run apart: pass)
+release11_5209348,mf_seq,signoff,0.012,0.000,0.0082,0,0,4025.1,27766,5209348,SIGNOFF PASS 27 checks (lock run apart: pass)
+release11_5209348,culiacan_mf,signoff,0.0555,0.000,0.0075,0,0,1993.7,16916,5209348,release 1.0 top rebuilt byte for byte: SIGNOFF PASS 30 checks
+release11_5209348,culiacan_mf-eco1,signoff,0.053,0.000,0.0067,0,0,2015.3,17063,5209348,ECO top: SIGNOFF PASS 32 checks; frozen 0 changes; 709 nets routed again; own checks pass

@@ -15,6 +15,22 @@ culiacan_mf,setup_slack_ns,0.055492
 culiacan_mf,synth_cells,6090
 culiacan_mf,timed_endpoints,13130
 culiacan_mf,wire_length_um,311348
+culiacan_mf-eco1,bench_bytes_per_kcycle,4000
+culiacan_mf-eco1,bench_droop_ready_cycles,3
+culiacan_mf-eco1,bench_latency_max_cycles,14
+culiacan_mf-eco1,cell_area_um2,2015.29
+culiacan_mf-eco1,core_area_um2,132194
+culiacan_mf-eco1,die_area_um2,133864
+culiacan_mf-eco1,excepted_endpoints,32
+culiacan_mf-eco1,exceptions,14
+culiacan_mf-eco1,hold_slack_ns,0.006682
+culiacan_mf-eco1,max_delays_ns,1
+culiacan_mf-eco1,period_ns,1
+culiacan_mf-eco1,power_mw,269.003
+culiacan_mf-eco1,setup_slack_ns,0.053014
+culiacan_mf-eco1,synth_cells,6236
+culiacan_mf-eco1,timed_endpoints,13266
+culiacan_mf-eco1,wire_length_um,315561
 mf_bank,bench_bytes_per_kcycle,4000
 mf_bank,bench_droop_ready_cycles,3
 mf_bank,bench_latency_max_cycles,14

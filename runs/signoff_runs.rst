@@ -1,6 +1,34 @@
 Whole sign-off runs
 ===================
 
+Release 1.1 run
+---------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+``5209348`` (sign-off command 1.6d) rebuilt every level of release 1.0 and
+the release 1.1 ECO top from an empty build folder, and judged each:
+
+================  ======  ======  =============================================
+configuration     passed  failed  figures
+================  ======  ======  =============================================
+mf_bank           27      0       setup +6.2 ps (SS), hold +9.8 ps (FF), drop
+                                  0.381%, 51.9 mW, 22,986 cells placed
+mf_seq            27      0       setup +11.9 ps, hold +8.2 ps, drop 0.354%,
+                                  52.5 mW, 27,766 cells placed
+culiacan_mf       30      0       setup +55.5 ps, hold +7.5 ps, drop 1.192%,
+                                  268.9 mW, 16,916 cells placed
+culiacan_mf-eco1  32      0       setup +53.0 ps, hold +6.7 ps, drop 1.193%,
+                                  269.0 mW, 17,063 cells placed; 317 cells
+                                  added, 170 removed, 0 moved or resized
+================  ======  ======  =============================================
+
+Every level's figures equal those of the release 1.0 closing run, and
+the layouts of release 1.0 came out byte for byte as recorded in
+``runs/repeatability.rst``. The partitions' runs found no ``../shared/lock``
+beside the checkout (``lock`` not applicable); their lock was compared in
+runs of its own afterwards and passed. The own checks passed on both tops.
+The ECO is recorded in ``runs/eco1.rst``.
+
 Runs on the routed grid and the derived budgets
 -----------------------------------------------
 
