@@ -146,6 +146,22 @@ and ``signoff run signoff/LEVEL.toml --only lock`` on each partition
 afterwards passed (2 of 2 items each). The figures equal those in the
 table above. The own checks passed on both tops.
 
+The partitions' LEF and Liberty views came out the same in the first
+build of this session and in the release 1.1 run (first 16 digits of
+SHA-256), for comparison with later rebuilds::
+
+  480913d8ea4c7489  mf_bank/views/mf_bank.lef
+  ce3baeae727f43e1  mf_bank/views/mf_bank_slow.lib
+  03cf536d6728cf46  mf_bank/views/mf_bank_typical.lib
+  4514582feac7bb85  mf_bank/views/mf_bank_fast.lib
+  95cbc895c49ce18a  mf_seq/views/mf_seq.lef
+  78a112681e692ba6  mf_seq/views/mf_seq_slow.lib
+  d14e9926f15d9c91  mf_seq/views/mf_seq_typical.lib
+  6bb8143d3fa9d377  mf_seq/views/mf_seq_fast.lib
+
+The release 1.0 top's LEF and Liberty are no longer built, since the
+hand-off takes the top from the ECO.
+
 Not checked
 -----------
 

@@ -54,5 +54,47 @@ Release 1.1
 
 Release 1.1 adds the SKIPS register by an ECO on the routed release 1.0
 top. Its layouts are those of the release 1.1 run (``runs/eco1.rst``), a
-clean ``make signoff`` at commit ``5209348``. The release run and the
-hand-off views of that checkout follow.
+clean ``make signoff`` at commit ``5209348``. In that checkout we ran the
+sign-off command with ``--release`` on the ECO's configuration::
+
+  signoff run signoff/culiacan_mf-eco1.toml --release -j 8 --out build/signoff/culiacan_mf-eco1.release
+
+It passed, with ``record`` within 2% of the ECO's recorded figures (18 of
+18 items), ``frozen`` (no released cell moved or resized, 170 swept cells
+and 34 new clock sinks listed), the goals, the partitions' levels and the
+eight planted faults::
+
+  PASS  frozen       6 of 6 items passed, 124 s
+  PASS  faults       8 of 8 items passed, 305 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS culiacan_mf-eco1: 33 passed; not applicable: antenna
+
+The partitions and the release 1.0 top are those of release 1.0, rebuilt
+byte for byte, so their release runs above stand.
+
+``make handoff`` in the same checkout, with the comparison waivers of
+commit ``20c60b7``, built the views with the top from the ECO::
+
+  GDS CHECK PASS
+  SUPPLY PINS PASS
+  WAIVED s_axil_arvalid hold: model -442.6 ps against flat -426.6 ps, beyond the tolerance but listed in HANDOFF_WAIVED
+  WAIVED s_axil_arvalid setup: model 1872.1 ps against flat 1893.1 ps, beyond the tolerance but listed in HANDOFF_WAIVED
+  COMPARE PASS corner slow
+  WAIVED s_axil_arvalid setup: model 1910.5 ps against flat 1921.8 ps, beyond the tolerance but listed in HANDOFF_WAIVED
+  COMPARE PASS corner typical
+  COMPARE PASS corner fast
+  VIEWS PASS: 0 problems in build/handoff
+
+The two waivers at ``s_axil_arvalid`` are pessimistic in the model and are
+explained in ``flow/handoff.mk``; the hold difference is new with the ECO
+and was not traced to one stage. The top's LEF, Liberty and merged GDS came
+out the same as those of a second hand-off build of the same layouts.
+
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed 17 of 17
+steps in 1,540 s on commit ``5209348``, beside the release 1.1 run on the
+same machine, which is why it took longer than the 20-minute aim. The two
+new steps are the bench (61 s) and the mutants of the ECO's configuration.
+
+Release 1.1 is the commit that carries this record. The layouts that it
+builds are those of ``5209348``; the commits after it change documents,
+run records and the hand-off waivers only.
