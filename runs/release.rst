@@ -95,6 +95,6 @@ steps in 1,540 s on commit ``5209348``, beside the release 1.1 run on the
 same machine, which is why it took longer than the 20-minute aim. The two
 new steps are the bench (61 s) and the mutants of the ECO's configuration.
 
-Release 1.1 is the commit that carries this record. The layouts that it
-builds are those of ``5209348``; the commits after it change documents,
-run records and the hand-off waivers only.
+Release 1.1 is commit ``17603d7``, which carries this record. The layouts
+that it builds are those of ``5209348``; the commits between change
+documents, run records and the hand-off waivers only.
