@@ -72,7 +72,6 @@ $(foreach level,$(LEVELS),\
   $(eval SYNTH_NETLIST.$(level) := $(SYNTH_DIR.$(level))/$(TOP.$(level)).v))
 
 include flow/flow.mk
-include eco/eco.mk
 include flow/handoff.mk
 
 # Layout results, unless the flow names its own
@@ -208,13 +207,11 @@ coverage: $(addprefix coverage-,$(LEVELS))
 # Each level is built to GDS, the partitions with their hand-off views, and
 # then judged by a whole run of its own, one run at a time: the partitions
 # first, since the top reads their views and layouts. The two partitions are
-# built side by side, and the release 1.0 top and then its ECO are built
-# while the partitions' runs go on. The partitions' runs call the command
-# directly, so that they leave the build's stamps to the top's build. The
-# ECO's configuration is run after the top's, while the project's own checks
-# run on the signed-off release layouts, and the own checks of the ECO top
-# follow its run. SIGNOFF_FLAGS adds options such as --record. Every level
-# is run even when one fails, and the target fails if any did.
+# built side by side, and the top is built while the partitions' runs go on.
+# The partitions' runs call the command directly, so that they leave the
+# build's stamps to the top's build. The project's own checks follow the
+# top's run. SIGNOFF_FLAGS adds options such as --record. Every level is run
+# even when one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_BUILD.mf_bank     = final-mf_bank views-mf_bank
 SIGNOFF_BUILD.mf_seq      = final-mf_seq views-mf_seq
@@ -233,18 +230,13 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 signoff:
 	@status=0; mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory -j 2 build-mf_bank build-mf_seq || status=1; \
-	{ $(MAKE) --no-print-directory build-culiacan_mf && $(MAKE) --no-print-directory build-eco1; } \
-	  > build/signoff/build-culiacan_mf.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory build-culiacan_mf > build/signoff/build-culiacan_mf.log 2>&1 & top=$$!; \
 	for level in mf_bank mf_seq; do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	wait $$top || { status=1; tail -n 30 build/signoff/build-culiacan_mf.log; }; \
 	$(SIGNOFF) run signoff/culiacan_mf.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/culiacan_mf || status=1; \
-	$(MAKE) --no-print-directory -k own OWN_FROM=signoff > build/signoff/own.log 2>&1 & own=$$!; \
-	$(SIGNOFF) run signoff/culiacan_mf-eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory own-eco1 || status=1; \
-	wait $$own || status=1; \
-	cat build/signoff/own.log; \
+	$(MAKE) --no-print-directory -k own OWN_FROM=signoff || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -81,7 +81,11 @@
       "+test=regs +seed=6",
       "+test=directed",
       "+test=sensor +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=skips +seed=9"
+    ],
+    "defines": [
+      "CASES_DIR=\"tests/cases/\""
     ]
   },
   "spec": "doc/specification.rst",

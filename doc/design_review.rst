@@ -201,7 +201,7 @@ it, leaves the output open to two readings, or is a timing or routing risk.
        three losses a group), reads at 0 to 9 edges after an issue, and
        ``rst_n`` and ``axil_rst_n`` alone in mid-block. Every case run
        compares SKIPS with the model. The fault
-       ``skips_last_group_counted`` of ``signoff/culiacan_mf-eco1.toml``
+       ``skips_last_group_counted`` of ``signoff/culiacan_mf.toml``
        fails the bench.
 
 The same review found these parts of the plan sound: the macro count and

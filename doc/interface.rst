@@ -67,7 +67,7 @@ offset   name      access  reset       fields
                                        wrapping
 0x014    SCRATCH   RW      0           free for software
 0x018    SKIPS     RO      0           lookups that lost bank arbitration in the
-                                       crossbar, wrapping (from release 1.1)
+                                       crossbar, wrapping
 =======  ========  ======  ==========  ==============================================
 
 CTRL and SCRATCH are ``axil_clk`` registers and are reset by ``axil_rst_n``

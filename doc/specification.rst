@@ -69,7 +69,7 @@ repeat offset.
 
 The crossbar counts these losers, 0 to 3 for each group, at its output
 register, where the winners leave for the banks, and the register SKIPS
-adds them up (from release 1.1; see the interface document for its timing).
+adds them up (see the interface document for its timing).
 Positions without a lookup are not counted, and neither are the missing
 candidates of group *8m+1*, which come from the window line write and not
 from arbitration.

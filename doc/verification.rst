@@ -55,6 +55,8 @@ case                   content
                        with one beat every fifth cycle
 ``regs_traffic``       4 blocks of 4 KB of mixed data
 ``reset``              4 blocks of 4 KB of mixed data
+``one_bank``           all-zero blocks of 4 to 4,096 bytes, whose full
+                       groups hash all four positions to one bank
 =====================  ====================================================
 
 Testbench runs
@@ -125,6 +127,12 @@ run. It ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
        sample on every channel, and alert pulses in the last cycles of the
        start-up, which must leave no trace.
      - ``short_blocks``
+   * - ``skips``
+     - SKIPS against the model's count of lost lookups after each case, reads
+       at 0 to 9 ``clk`` edges after a hash issue, and ``rst_n`` and
+       ``axil_rst_n`` alone in mid-block. Every other run also compares SKIPS
+       with the model at its end.
+     - ``one_bank`` and every case's ``.skips.hex``
 
 Three runs print the figures that the specification's goals bound.
 

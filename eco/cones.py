@@ -220,7 +220,7 @@ def main():
     parser.add_argument("--kit", required=True, help="folder of the kit's cell models")
     parser.add_argument("--blocks", nargs="*", default=[], help="Verilog of the blocks that the top instantiates")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

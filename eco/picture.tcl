@@ -62,4 +62,4 @@ proc draw_picture {file area names} {
   save_image -area $area -resolution [expr {$size / 700.0}] $file
 }
 
-gui::show "draw_picture $out/${level}_eco1.png [list $area] [list $added]" false
+gui::show "draw_picture $out/${level}_$::env(ECO_NAME).png [list $area] [list $added]" false

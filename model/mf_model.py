@@ -144,6 +144,7 @@ class BlockModel:
         self.tables = new_tables() if tables is None else tables
         self.keep_trace = keep_trace
         self.groups = []
+        self.lost = []
         self.beats = []
         self.records = []
         self.history = self.start_history
@@ -234,6 +235,7 @@ class BlockModel:
         for group in range(self.size // 4):
             base = 4 * group
             hash_candidates, lookups, skipped = self._lookup(group)
+            self.lost.append(len(skipped))
 
             tested = self._tested(group, history_after)
             trace = GroupTrace(group, tested, history)
@@ -305,6 +307,11 @@ def encode_blocks(blocks):
     for block in blocks:
         beats.extend(encode_block(block))
     return beats
+
+
+def lost_lookups(block):
+    """Lookups of the block that lost their bank, as SKIPS counts them."""
+    return sum(BlockModel(block).lost)
 
 
 # Decoder and record checks
@@ -420,7 +427,8 @@ def main(arguments):
     usable = len(data) - len(data) % 4
     blocks = [data[start:min(start + MAX_BLOCK, usable)]
               for start in range(0, usable, MAX_BLOCK)]
-    beats = encode_blocks(blocks)
+    found = [BlockModel(block) for block in blocks]
+    beats = [beat for item in found for beat in item.beats]
     self_check(blocks, beats)
     for beat in beats:
         record = unpack_record(beat.rec)
@@ -429,6 +437,7 @@ def main(arguments):
         if beat.rec_valid:
             line += " LL=%d ML=%d OF=%d" % record
         print(line)
+    print("lost lookups %d" % sum(sum(item.lost) for item in found))
     return 0
 
 

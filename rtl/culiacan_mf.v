@@ -172,6 +172,7 @@ module culiacan_mf (
   wire [7:0]  lkp_lane;
   wire [35:0] lkp_bucket;
   wire [15:0] lkp_tag;
+  wire [1:0]  lkp_lost;
 
   mf_crossbar u_crossbar (
     .clk        (clk),
@@ -191,7 +192,8 @@ module culiacan_mf (
     .lkp_valid  (lkp_valid),
     .lkp_lane   (lkp_lane),
     .lkp_bucket (lkp_bucket),
-    .lkp_tag    (lkp_tag)
+    .lkp_tag    (lkp_tag),
+    .lkp_lost   (lkp_lost)
   );
 
   // Banks
@@ -420,6 +422,7 @@ module culiacan_mf (
   wire [1:0]  sensor_sel;
   wire        sensor_new;
   wire [31:0] block_count;
+  wire [31:0] skip_count;
 
   // Last-beat handshake, registered beside the east port so that
   // m_seq_ready does not have to cross the die to the block counter
@@ -443,11 +446,13 @@ module culiacan_mf (
     .sticky_clear (sticky_clear),
     .sensor_read  (sensor_read),
     .last_beat_out (last_beat_out),
+    .lookups_lost (lkp_lost),
     .droop_sticky (droop_sticky),
     .sensor_data  (sensor_data),
     .sensor_sel   (sensor_sel),
     .sensor_new   (sensor_new),
-    .block_count  (block_count)
+    .block_count  (block_count),
+    .skip_count   (skip_count)
   );
 
   mf_axil_regs u_axil_regs (
@@ -478,6 +483,7 @@ module culiacan_mf (
     .sensor_sel     (sensor_sel),
     .sensor_new     (sensor_new),
     .block_count    (block_count),
+    .skip_count     (skip_count),
     .ctrl_sns_en    (ctrl_sns_en),
     .ctrl_sns_sel   (ctrl_sns_sel),
     .ctrl_sns_thr   (ctrl_sns_thr),

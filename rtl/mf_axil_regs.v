@@ -37,6 +37,7 @@ module mf_axil_regs (
   input  wire [1:0]  sensor_sel,
   input  wire        sensor_new,
   input  wire [31:0] block_count,
+  input  wire [31:0] skip_count,
 
   output reg         ctrl_sns_en,
   output reg  [1:0]  ctrl_sns_sel,
@@ -45,13 +46,14 @@ module mf_axil_regs (
   output reg         sensor_read
 );
 
-  localparam [31:0] ID_VALUE = 32'h4D46_0001;
+  localparam [31:0] ID_VALUE = 32'h4D46_0002;
   localparam [9:0]  ID_INDEX = 10'd0;
   localparam [9:0]  CTRL_INDEX = 10'd1;
   localparam [9:0]  STATUS_INDEX = 10'd2;
   localparam [9:0]  SENSOR_INDEX = 10'd3;
   localparam [9:0]  BLOCKS_INDEX = 10'd4;
   localparam [9:0]  SCRATCH_INDEX = 10'd5;
+  localparam [9:0]  SKIPS_INDEX = 10'd6;
 
   // Write channel
   reg        write_ready;
@@ -75,7 +77,7 @@ module mf_axil_regs (
       write_ready <= write_request & !write_ready & !s_axil_bvalid;
       if (write_accept) begin
         s_axil_bvalid <= 1'b1;
-        write_error <= (write_index > SCRATCH_INDEX);
+        write_error <= (write_index > SKIPS_INDEX);
       end else if (s_axil_bready) begin
         s_axil_bvalid <= 1'b0;
       end
@@ -131,6 +133,7 @@ module mf_axil_regs (
       SENSOR_INDEX:  read_value = {15'd0, sensor_new, 2'd0, sensor_sel, 2'd0, sensor_data};
       BLOCKS_INDEX:  read_value = block_count;
       SCRATCH_INDEX: read_value = scratch;
+      SKIPS_INDEX:   read_value = skip_count;
       default:       read_value = 32'd0;
     endcase
   end
@@ -145,7 +148,7 @@ module mf_axil_regs (
       read_ready <= s_axil_arvalid & !read_ready & !s_axil_rvalid;
       if (read_accept) begin
         s_axil_rvalid <= 1'b1;
-        read_error <= (read_index > SCRATCH_INDEX);
+        read_error <= (read_index > SKIPS_INDEX);
       end else if (s_axil_rready) begin
         s_axil_rvalid <= 1'b0;
       end

@@ -1,5 +1,6 @@
 // Bank crossbar: the lowest valid position of a group that maps to a bank
-// wins it, and the others of that bank are skipped
+// wins it, and the others of that bank are skipped. The number of skipped
+// lookups of each group is registered for the SKIPS counter.
 module mf_crossbar (
   input  wire        clk,
   input  wire        rst_n,
@@ -20,7 +21,8 @@ module mf_crossbar (
   output reg  [3:0]  lkp_valid,
   output reg  [7:0]  lkp_lane,
   output reg  [35:0] lkp_bucket,
-  output reg  [15:0] lkp_tag
+  output reg  [15:0] lkp_tag,
+  output reg  [1:0]  lkp_lost
 );
 
   // In a block's last group only the first position has a lookup
@@ -51,6 +53,19 @@ module mf_crossbar (
     end
   end
 
+  // Lost lookups. Each bank with a request has one winner, so a full group
+  // loses four lookups less one for each bank that it asks for. The count of
+  // banks is taken modulo 4, since all four asked for means no loss.
+  reg [1:0] bank_count;
+
+  always @(*) begin
+    bank_count = 2'd0;
+    for (bank = 0; bank < 4; bank = bank + 1)
+      bank_count = bank_count + {1'b0, request[bank] != 4'd0};
+  end
+
+  wire [1:0] lost_count = 2'd0 - bank_count;
+
   integer k;
 
   always @(posedge clk) begin
@@ -58,11 +73,13 @@ module mf_crossbar (
       lkp_slot <= 1'b0;
       lkp_start <= 1'b0;
       lkp_valid <= 4'd0;
+      lkp_lost <= 2'd0;
     end else begin
       lkp_slot <= key_valid;
       lkp_start <= key_valid & key_start;
       for (k = 0; k < 4; k = k + 1)
         lkp_valid[k] <= key_valid & (request[k] != 4'd0);
+      lkp_lost <= (key_valid & key_full) ? lost_count : 2'd0;
     end
   end
 

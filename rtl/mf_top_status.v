@@ -1,7 +1,7 @@
-// Status, sensor sample and block count registers, held in clk for the
-// register block. A clear from axil_clk arrives as a register that is high
-// for one axil_clk cycle, so it takes effect at the first clk edge that sees
-// it, and a set at that edge or the one before wins.
+// Status, sensor sample, block count and skip count registers, held in clk
+// for the register block. A clear from axil_clk arrives as a register that
+// is high for one axil_clk cycle, so it takes effect at the first clk edge
+// that sees it, and a set at that edge or the one before wins.
 module mf_top_status (
   input  wire        clk,
   input  wire        rst_n,
@@ -16,12 +16,14 @@ module mf_top_status (
   input  wire        sensor_read,
 
   input  wire        last_beat_out,
+  input  wire [1:0]  lookups_lost,
 
   output reg         droop_sticky,
   output reg  [9:0]  sensor_data,
   output reg  [1:0]  sensor_sel,
   output reg         sensor_new,
-  output reg  [31:0] block_count
+  output reg  [31:0] block_count,
+  output reg  [31:0] skip_count
 );
 
   // Clears from axil_clk, once per request
@@ -91,6 +93,14 @@ module mf_top_status (
       last_beat_seen <= last_beat_out;
       block_count <= block_count + {31'd0, last_beat_seen};
     end
+  end
+
+  // Lookups that lost bank arbitration, one crossbar cycle after the loss
+  always @(posedge clk) begin
+    if (!rst_n)
+      skip_count <= 32'd0;
+    else
+      skip_count <= skip_count + {30'd0, lookups_lost};
   end
 
 endmodule

@@ -8,8 +8,6 @@ steps=(
   check-tools
   bench
   mutants
-  bench-eco1
-  mutants-eco1
   coverage-mf_bank
   coverage-mf_seq
   coverage-culiacan_mf

@@ -114,3 +114,45 @@ reason = "register reset, asserted asynchronously into its two-flop reset synchr
 scheme = "other"
 from = ["u_sensor.sns_droop"]
 reason = "asynchronous droop alert into the pulse catcher u_sensor_if.u_droop_sync.caught (asynchronous set, held until u_sync.stage2 has seen it, cleared during start-up), then two clk synchronizer stages"
+
+# Faults planted in the skipped-lookup counter and its read path, each of
+# which the bench must catch
+[[fault]]
+name = "skips_loss_bit1_stuck"
+build = '''sed -i -e "s/? lost_count :/? {1'b0, lost_count[0]} :/" rtl/mf_crossbar.v'''
+fails = "bench"
+
+[[fault]]
+name = "skips_loss_modulo_3"
+build = '''sed -i -e "s/= 2'd0 - bank_count;/= (2'd0 - bank_count) % 2'd3;/" rtl/mf_crossbar.v'''
+fails = "bench"
+
+[[fault]]
+name = "skips_last_group_counted"
+build = '''sed -i -e "s/(key_valid & key_full) ? lost_count/key_valid ? lost_count/" rtl/mf_crossbar.v'''
+fails = "bench"
+
+[[fault]]
+name = "skips_no_reset"
+build = '''sed -i -e "s/skip_count <= 32'd0;/skip_count <= skip_count;/" rtl/mf_top_status.v'''
+fails = "bench"
+
+[[fault]]
+name = "skips_read_index"
+build = '''sed -i -e "s/SKIPS_INDEX:   read_value = skip_count;/10'd7:         read_value = skip_count;/" rtl/mf_axil_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "skips_read_error_boundary"
+build = '''sed -i -e "s/(read_index > SKIPS_INDEX)/(read_index > SKIPS_INDEX + 10'd1)/" rtl/mf_axil_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "skips_one_edge_early"
+build = '''sed -i -e "s/output reg  \[1:0\]  lkp_lost/output wire [1:0]  lkp_lost/" -e "/lkp_lost <= /d" -e "s/^  wire \[1:0\] lost_count = .*/&\n  assign lkp_lost = (key_valid \& key_full) ? lost_count : 2'd0;/" rtl/mf_crossbar.v'''
+fails = "bench"
+
+[[fault]]
+name = "skips_one_edge_late"
+build = '''sed -i -e "s/lookups_lost};/lost_late};/" -e "s/^  \/\/ Lookups that lost bank arbitration.*/  reg [1:0] lost_late;\n  always @(posedge clk) lost_late <= lookups_lost;\n\n&/" rtl/mf_top_status.v'''
+fails = "bench"

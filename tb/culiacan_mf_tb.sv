@@ -1,6 +1,11 @@
 // Self-checking top-level testbench of culiacan_mf
 `timescale 1ns / 1ps
 
+// Vector folder, from the directory that the bench runs in
+`ifndef CASES_DIR
+`define CASES_DIR "tests/cases/"
+`endif
+
 module culiacan_mf_tb;
 
   import mf_sensor_pkg::*;
@@ -28,6 +33,10 @@ module culiacan_mf_tb;
   localparam int POWERUP_QUIET_EDGE = 8;
   localparam int POWERUP_AXIL_QUIET_EDGE = 6;
 
+  // A read accepted this many clk edges after a hash issue, or later, sees
+  // the lookups that the issued group lost
+  localparam int SKIPS_READ_EDGES = 5;
+
   // Bounds of the bench's own
   localparam int AXIL_TIMEOUT_EDGES = 200;
   localparam int MAX_ERRORS = 10;
@@ -39,7 +48,8 @@ module culiacan_mf_tb;
   localparam logic [11:0] ADDR_SENSOR = 12'h00c;
   localparam logic [11:0] ADDR_BLOCKS = 12'h010;
   localparam logic [11:0] ADDR_SCRATCH = 12'h014;
-  localparam logic [31:0] ID_VALUE = 32'h4d46_0001;
+  localparam logic [11:0] ADDR_SKIPS = 12'h018;
+  localparam logic [31:0] ID_VALUE = 32'h4d46_0002;
   localparam logic [31:0] CTRL_MASK = 32'h0000_3f07;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -181,6 +191,7 @@ module culiacan_mf_tb;
   logic [35:0] in_file [0:MAX_BEATS];
   logic [79:0] out_file [0:MAX_OUT_BEATS];
   logic [15:0] blocks_file [0:MAX_BLOCKS];
+  logic [15:0] skips_file [0:MAX_BLOCKS];
 
   string case_name = "";
   int in_count = 0;
@@ -194,6 +205,12 @@ module culiacan_mf_tb;
   int block_first_out [0:MAX_BLOCKS-1];
   int block_out_beats [0:MAX_BLOCKS-1];
   int block_of_beat [0:MAX_BEATS-1];
+
+  // Lost lookups: the model's count of each block, and the specification's
+  // steps by group, kept at the index of the group's own beat
+  int block_skips [0:MAX_BLOCKS-1];
+  int block_lost [0:MAX_BLOCKS-1];
+  int group_lost [0:MAX_BEATS-1];
 
   function automatic logic [7:0] input_byte(int block, int position);
     int beat;
@@ -214,17 +231,20 @@ module culiacan_mf_tb;
     int beat;
     int out_index;
 
-    base = {"tests/cases/", name};
+    base = {`CASES_DIR, name};
     case_name = name;
     for (int i = 0; i <= MAX_BEATS; i++)
       in_file[i] = {36{1'b1}};
     for (int i = 0; i <= MAX_OUT_BEATS; i++)
       out_file[i] = {80{1'b1}};
-    for (int i = 0; i <= MAX_BLOCKS; i++)
+    for (int i = 0; i <= MAX_BLOCKS; i++) begin
       blocks_file[i] = 16'hffff;
+      skips_file[i] = 16'hffff;
+    end
     $readmemh({base, ".in.hex"}, in_file);
     $readmemh({base, ".out.hex"}, out_file);
     $readmemh({base, ".blocks.hex"}, blocks_file);
+    $readmemh({base, ".skips.hex"}, skips_file);
 
     // Counts
     in_count = int'(in_file[0]);
@@ -304,6 +324,22 @@ module culiacan_mf_tb;
       finish_run();
       return;
     end
+
+    // Lost lookups of each block
+    if (int'(skips_file[0]) != block_count) begin
+      fail($sformatf("case %s: the lost lookups file lists %0d blocks, expected %0d",
+                     name, int'(skips_file[0]), block_count));
+      finish_run();
+      return;
+    end
+    for (int b = 0; b < block_count; b++) begin
+      if (skips_file[b + 1] == 16'hffff) begin
+        fail($sformatf("case %s: lost lookups of block %0d missing", name, b));
+        finish_run();
+        return;
+      end
+      block_skips[b] = int'(skips_file[b + 1]);
+    end
     $display("case %s: %0d blocks, %0d bytes, %0d output beats", name, block_count, bytes, out_count);
     check_prediction();
   endtask
@@ -380,6 +416,7 @@ module culiacan_mf_tb;
     int start;
     int index;
     int lit_count;
+    int lost;
     bit started;
     bit [3:0] bank_used;
     logic [31:0] word;
@@ -399,6 +436,7 @@ module culiacan_mf_tb;
     history = '{1, 4, 8};
     parse = 0;
     run = 0;
+    block_lost[block] = 0;
     for (int group = 0; group < length / 4; group++) begin
       if (group < 5)
         tested = '{1, 4, 8};
@@ -407,6 +445,7 @@ module culiacan_mf_tb;
 
       // Hash lookups, one per bank, then the repeat offsets
       bank_used = 4'd0;
+      lost = 0;
       for (int j = 0; j < 4; j++) begin
         position = 4 * group + j;
         best_length[j] = 0;
@@ -434,6 +473,8 @@ module culiacan_mf_tb;
             end
             hash_entry[index + 1] = hash_entry[index];
             hash_entry[index] = {hash[20:17], 12'(position)};
+          end else begin
+            lost++;
           end
         end
         if (group % 8 != 1) begin
@@ -484,6 +525,8 @@ module culiacan_mf_tb;
         predicted_count++;
       end
       history_left[group] = history;
+      group_lost[block_first_beat[block] + group] = lost;
+      block_lost[block] += lost;
     end
     predicted[predicted_count - 1][76] = 1'b1;
   endfunction
@@ -508,6 +551,10 @@ module culiacan_mf_tb;
     if (shown == 0 && predicted_count != out_count)
       fail($sformatf("case %s: %0d output beats in the vectors, %0d from the specification's steps",
                      case_name, out_count, predicted_count));
+    for (int b = 0; b < block_count; b++)
+      if (block_lost[b] != block_skips[b])
+        fail($sformatf("case %s block %0d: %0d lost lookups in the vectors, %0d from the specification's steps",
+                       case_name, b, block_skips[b], block_lost[b]));
   endfunction
 
   // Blocks made up by the bench: literals from a random alphabet, runs,
@@ -585,6 +632,8 @@ module culiacan_mf_tb;
     in_count = beat;
     block_count = count;
     predict_case();
+    for (int b = 0; b < count; b++)
+      block_skips[b] = block_lost[b];
     out_count = predicted_count;
     for (int i = 0; i < predicted_count; i++)
       out_beat[i] = predicted[i];
@@ -678,6 +727,16 @@ module culiacan_mf_tb;
   int stall_cycles = 0;
   logic        held_valid = 1'b0;
   logic [76:0] held_beat = 77'd0;
+
+  // Hash issues that lost lookups since rst_n, with the count after each,
+  // and the model's count of the blocks whose last beat was taken
+  real         skips_issue_time [$];
+  logic [31:0] skips_issue_total [$];
+  logic [31:0] skips_total = 32'd0;
+  logic [31:0] skips_model_total = 32'd0;
+  real         skips_clear_time = 0.0;
+  int          skips_reads = 0;
+  int          skips_reads_near = 0;
 
   // Stream source and sink
 
@@ -969,6 +1028,15 @@ module culiacan_mf_tb;
         end
         if (in_beat[index][32])
           tlast_edge[block_of_beat[index]] = edge_count;
+
+        // The beat after a group issues that group's hash
+        if (index != block_first_beat[block_of_beat[index]] && group_lost[index - 1] > 0) begin
+          skips_total += 32'(group_lost[index - 1]);
+          skips_issue_time.push_back($realtime);
+          skips_issue_total.push_back(skips_total);
+        end
+        if (in_beat[index][32])
+          skips_model_total += 32'(block_skips[block_of_beat[index]]);
         source_next = index + 1;
       end
     end else if (tready_must_stay_high && !s_axis_tready) begin
@@ -1009,6 +1077,15 @@ module culiacan_mf_tb;
       fail($sformatf("watchdog: %0d cycles", watchdog_cycles));
       finish_run();
     end
+  end
+
+  // rst_n clears SKIPS and the lookups still on their way to it
+  always @(negedge rst_n) begin
+    skips_clear_time = $realtime;
+    skips_issue_time.delete();
+    skips_issue_total.delete();
+    skips_total = 32'd0;
+    skips_model_total = 32'd0;
   end
 
   // axil_clk monitor state
@@ -1285,7 +1362,7 @@ module culiacan_mf_tb;
   endtask
 
   function automatic bit address_mapped(logic [11:0] address);
-    return address[11:2] <= 10'd5;
+    return address[11:2] <= 10'd6;
   endfunction
 
   // Accesses with their response checked
@@ -1384,6 +1461,65 @@ module culiacan_mf_tb;
     expected = blocks_before(ar_accept_time - 3.0 * period + 0.01);
     if (data !== 32'(expected))
       fail($sformatf("BLOCKS reads %0d, %0d blocks left three or more edges before the read", data, expected));
+  endtask
+
+  // SKIPS for a read accepted at a given time
+  function automatic logic [31:0] skips_expected(real accept_time);
+    real limit;
+    limit = accept_time - real'(SKIPS_READ_EDGES) * period + 0.01;
+    for (int i = skips_issue_time.size() - 1; i >= 0; i--)
+      if (skips_issue_time[i] <= limit)
+        return skips_issue_total[i];
+    return 32'd0;
+  endfunction
+
+  // A read is judged once rst_n has acted on the count. It counts as near
+  // an issue when a group issued 4 or 5 edges before it lost lookups, so
+  // that a count taken one edge early or late shows.
+  task automatic check_skips_register();
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit done;
+    read_register(ADDR_SKIPS, data, done);
+    if (!done || ar_accept_time < skips_clear_time + real'(QUIET_EDGE) * period)
+      return;
+    expected = skips_expected(ar_accept_time);
+    skips_reads++;
+    if (skips_expected(ar_accept_time - period) != skips_expected(ar_accept_time + period))
+      skips_reads_near++;
+    if (data !== expected)
+      fail($sformatf("SKIPS reads %0d, expected %0d from the lookups lost by groups issued five or more edges before the read",
+                     data, expected));
+  endtask
+
+  // With the stream idle, SKIPS holds the model's count of the blocks sent
+  // since rst_n
+  task automatic check_skips_total();
+    logic [31:0] data;
+    bit done;
+    read_register(ADDR_SKIPS, data, done);
+    if (!done)
+      return;
+    $display("SKIPS reads %0d with the stream idle, the model gives %0d", data, skips_model_total);
+    if (data !== skips_model_total)
+      fail($sformatf("SKIPS reads %0d with the stream idle, the model gives %0d", data, skips_model_total));
+  endtask
+
+  bit skips_reading = 1'b0;
+
+  task automatic read_skips_along();
+    while (skips_reading) begin
+      check_skips_register();
+      repeat (random_range(0, 3))
+        wait_axil_drive();
+    end
+  endtask
+
+  task automatic stop_skips_reads();
+    skips_reading = 1'b0;
+    wait (!read_busy);
+    $display("%0d reads of SKIPS judged, %0d of them 4 or 5 edges after a hash issue with lost lookups",
+             skips_reads, skips_reads_near);
   endtask
 
   // Background register traffic
@@ -1718,6 +1854,7 @@ module culiacan_mf_tb;
       fail($sformatf("throughput %0d bytes per kcycle, below 4000", bytes_per_kcycle));
     if (latency_max > 16)
       fail($sformatf("latency %0d cycles, above 16", latency_max));
+    check_skips_total();
   endtask
 
   task automatic run_stalls();
@@ -1728,11 +1865,17 @@ module culiacan_mf_tb;
     stall_percent = 25;
     long_stall_percent = 1;
     send_blocks(0, block_count);
+    skips_reading = 1'b1;
+    fork
+      read_skips_along();
+    join_none
     wait_stream_done(60000);
+    stop_skips_reads();
     if (blocks_done != block_count)
       fail($sformatf("%0d of %0d blocks done", blocks_done, block_count));
     $display("%0d beats over %0d cycles: %0d input gap cycles, %0d cycles with s_axis_tready low, %0d output stall cycles",
              accepted_beats, last_accept_edge - first_accept_edge + 1, gap_cycles, ready_low_cycles, stall_cycles);
+    check_skips_total();
   endtask
 
   // One reset per slot, asserted in mid-block at a random point of the cycle
@@ -1818,6 +1961,7 @@ module culiacan_mf_tb;
             read_status(status);
             if (status[2] !== 1'b1)
               fail($sformatf("STATUS reads %08h just after rst_n, starting should be set", status));
+            check_skips_register();
           end
         join
         $display("slot %0d: rst_n at phase %.2f, register traffic %0d; beat taken %0d edges after the release",
@@ -1842,10 +1986,13 @@ module culiacan_mf_tb;
         expect_register(ADDR_CTRL, 32'd0);
         expect_register(ADDR_SCRATCH, 32'd0);
         expect_register(ADDR_ID, ID_VALUE);
+        check_skips_register();
         wait_cycles(40);
         check_sampling_stopped();
-        if (!core)
+        if (!core) begin
           check_blocks_register();
+          check_skips_register();
+        end
         write_ctrl(ctrl_word(1'b1, slot % 4, 0));
         write_scratch(random_word(), 4'hf);
       end else begin
@@ -1860,11 +2007,13 @@ module culiacan_mf_tb;
       if (core) begin
         pause_traffic();
         check_blocks_register();
+        check_skips_total();
         wait_sensor_sample(registers ? slot % 4 : 2);
         axil_hold = 1'b0;
       end
     end
     pause_traffic();
+    check_skips_total();
     traffic_run = 1'b0;
     axil_hold = 1'b0;
     wait (!traffic_active);
@@ -1978,6 +2127,11 @@ module culiacan_mf_tb;
     write_register(ADDR_STATUS, 32'h0000_0006);
     expect_register(ADDR_STATUS, 32'd0, 32'h0000_0007);
     check_blocks_register();
+    check_skips_register();
+    write_register(ADDR_SKIPS, 32'h0000_0000);
+    check_skips_register();
+    write_register(12'h01a, 32'hffff_ffff, 4'b0101);
+    check_skips_register();
 
     // SCRATCH and CTRL with every strobe pattern
     write_scratch(32'hffff_ffff, 4'hf);
@@ -2001,8 +2155,8 @@ module culiacan_mf_tb;
     check_blocks_register();
 
     // Unmapped addresses
-    write_register(12'h018, 32'h1234_5678);
-    expect_register(12'h018, 32'd0);
+    write_register(12'h01c, 32'h1234_5678);
+    expect_register(12'h01c, 32'd0);
     write_register(12'hffc, 32'h1234_5678);
     expect_register(12'hffc, 32'd0);
     expect_register(12'h800, 32'd0);
@@ -2083,6 +2237,7 @@ module culiacan_mf_tb;
     wait_cycles(20);
     check_blocks_register();
     expect_register(ADDR_BLOCKS, 32'(block_count));
+    check_skips_total();
   endtask
 
   // Blocks made up from the seed, with gaps and stalls, and the block count
@@ -2100,13 +2255,19 @@ module culiacan_mf_tb;
     send_blocks(0, block_count);
     blocks_reading = 1'b1;
     fork
-      while (blocks_reading)
+      while (blocks_reading) begin
         check_blocks_register();
+        if (random_percent(50))
+          check_skips_register();
+      end
     join_none
     wait_stream_done(40000);
     blocks_reading = 1'b0;
     wait (!read_busy);
     $display("%0d reads of BLOCKS within 6 cycles after a block's last beat", blocks_reads_near_end);
+    $display("%0d reads of SKIPS judged, %0d of them 4 or 5 edges after a hash issue with lost lookups",
+             skips_reads, skips_reads_near);
+    check_skips_total();
     if (blocks_done != block_count)
       fail($sformatf("%0d of %0d blocks done", blocks_done, block_count));
     $display("%0d records, %0d beats over %0d cycles", records, accepted_beats,
@@ -2141,7 +2302,168 @@ module culiacan_mf_tb;
       if (edges > 14)
         fail($sformatf("case %s: m_seq_last %0d cycles after tlast with idle input, above 14", case_name, edges));
       wait_cycles(20);
+      check_skips_total();
     end
+  endtask
+
+  // Show the next beat and take it away once it is accepted
+  task automatic send_one_beat();
+    show_beat(source_next);
+    do
+      wait_clk_drive();
+    while (!input_accepted);
+    hide_beat();
+  endtask
+
+  // Lost lookups. Block 0 of one_bank is 4 KB of zeros, in which every full
+  // group loses three lookups, so SKIPS rises by three in each cycle of
+  // streaming.
+  task automatic run_skips();
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit done;
+    int placed [0:9];
+    int lead;
+    int offset;
+    int sent;
+    int stop_beat;
+
+    load_case("one_bank");
+    power_up(0);
+
+    // Register map
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_SKIPS, 32'd0);
+    write_register(ADDR_SKIPS, 32'hffff_ffff);
+    expect_register(ADDR_SKIPS, 32'd0);
+    expect_register(12'h01b, 32'd0);
+    write_register(12'h01c, 32'hffff_ffff);
+    expect_register(12'h01c, 32'd0);
+    expect_register(12'h01f, 32'd0);
+    expect_register(12'h020, 32'd0);
+    expect_register(ADDR_SCRATCH, scratch_value);
+    expect_register(ADDR_CTRL, ctrl_value);
+
+    // Every block of the case back to back, the short ones included, with
+    // SKIPS read all along and written once while it counts
+    skips_reading = 1'b1;
+    fork
+      read_skips_along();
+    join_none
+    send_blocks(0, block_count);
+    wait (source_next >= 300);
+    write_register(ADDR_SKIPS, 32'h0000_0000);
+    wait_stream_done(8000);
+    stop_skips_reads();
+    check_skips_total();
+
+    // One beat at a time, each issuing a group that loses three lookups,
+    // and a read started between two cycles before and six after the beat.
+    // The two phases of axil_clk take turns, so the read is accepted from
+    // 0 to 9 edges after the issue.
+    placed = '{default: 0};
+    source_hold = 1'b1;
+    source_next = block_first_beat[0];
+    source_stop = source_next + block_beats[0];
+    wait_clk_drive();
+    send_one_beat();
+    for (int trial = 0; trial < 18; trial++) begin
+      lead = trial / 2 - 2;
+      wait_cycles(8);
+      while ((axil_clk == 1'b1) != (trial % 2 == 0))
+        wait_clk_drive();
+      fork
+        begin
+          if (lead < 0)
+            wait_cycles(-lead);
+          send_one_beat();
+        end
+        begin
+          if (lead > 0)
+            wait_cycles(lead);
+          read_register(ADDR_SKIPS, data, done);
+        end
+      join
+      offset = int'($floor((ar_accept_time - skips_issue_time[$]) / period + 0.5));
+      expected = skips_expected(ar_accept_time);
+      $display("read accepted %0d edges after the hash issue of group %0d: SKIPS %0d, expected %0d",
+               offset, source_next - 2, data, expected);
+      if (data !== expected)
+        fail($sformatf("SKIPS reads %0d in a read accepted %0d edges after a hash issue, expected %0d",
+                       data, offset, expected));
+      if (offset >= 0 && offset <= 9)
+        placed[offset]++;
+    end
+    for (int i = 3; i <= 6; i++)
+      if (placed[i] == 0)
+        fail($sformatf("no read of SKIPS was accepted %0d edges after a hash issue", i));
+    source_hold = 1'b0;
+    wait_stream_done(4000);
+    check_skips_total();
+
+    // rst_n alone in mid-block: SKIPS reads zero after the release and then
+    // counts the fresh block only
+    skips_reading = 1'b1;
+    fork
+      read_skips_along();
+    join_none
+    send_blocks(0, 1);
+    stop_beat = block_first_beat[0] + random_range(100, 900);
+    wait (source_next >= stop_beat);
+    stop_skips_reads();
+    align_to_cycle(random_range(0, 7));
+    assert_rst_n(0);
+    #(RESET_CYCLES * period);
+    release_rst_n();
+    fork
+      check_stream_restart(1'b0);
+      begin
+        read_register(ADDR_SKIPS, data, done);
+        if (done && data !== 32'd0)
+          fail($sformatf("SKIPS reads %0d just after rst_n, expected 0", data));
+      end
+    join
+    skips_reading = 1'b1;
+    fork
+      read_skips_along();
+    join_none
+    wait_stream_done(4000);
+    stop_skips_reads();
+    check_skips_total();
+
+    // axil_rst_n alone in mid-block leaves SKIPS counting
+    send_blocks(0, 1);
+    stop_beat = block_first_beat[0] + random_range(100, 900);
+    wait (source_next >= stop_beat);
+    align_to_cycle(random_range(0, 7));
+    assert_axil_rst_n();
+    #(2 * RESET_CYCLES * period);
+    read_at_axil_release(ADDR_SKIPS, data);
+    expected = skips_expected(ar_accept_time);
+    $display("first read after axil_rst_n: SKIPS %0d, expected %0d", data, expected);
+    if (data !== expected || expected == 32'd0)
+      fail($sformatf("SKIPS reads %0d in the first read after axil_rst_n, expected %0d", data, expected));
+    wait_stream_done(4000);
+    check_skips_total();
+
+    // The count past 16 bits. Its wrap at 2^32 would take more than a
+    // billion groups, so bits 17 to 31 are only seen to stay zero.
+    skips_reading = 1'b1;
+    fork
+      read_skips_along();
+    join_none
+    sent = 0;
+    while (skips_model_total < 32'h0001_0000) begin
+      send_blocks(0, 1);
+      wait_stream_done(4000);
+      sent++;
+    end
+    stop_skips_reads();
+    $display("block 0 sent %0d more times", sent);
+    check_skips_total();
+    read_register(ADDR_SKIPS, data, done);
+    if (done && data[31:16] !== 16'd1)
+      fail($sformatf("SKIPS reads %08h, expected a count between 2^16 and 2^17", data));
   endtask
 
   // The divider starts a fixed number of edges after the release of rst_n, so
@@ -2302,6 +2624,10 @@ module culiacan_mf_tb;
       "random": begin
         watchdog_cycles = 60000;
         run_random();
+      end
+      "skips": begin
+        watchdog_cycles = 40000;
+        run_skips();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1,15 +1,10 @@
-# Release 1.1 ECO on the routed release 1.0 top: the skipped-lookup counter
-#
-# The cones of the new and changed registers (cones.tcl, written by
-# eco/cones.py) are built into the routed database beside the logic that
-# they join. Every cell of the release stays where it is, dead logic is
-# swept, the new flops join the clock tree at their neighbours' leaf nets
-# and scan chain 10, and only the touched nets are repaired and routed again.
+# Functional ECO on a routed top, from the cones that eco/cones.py wrote
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/util.tcl
 load_design 5_9_start.odb 5_9_start.sdc
 source $::env(ECO_CONES)
+set eco $::env(ECO_NAME)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -77,7 +72,7 @@ proc source_net {reference} {
       }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [find_or_create_net "eco1_[$inst getName]_$pin"]
+        set net [find_or_create_net "${::eco}_[$inst getName]_$pin"]
         $iterm connect $net
         lappend ::touched_nets $net
       }
@@ -494,10 +489,10 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$eco.rpt
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco1.rpt -verbose 1 \
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_$eco.rpt -verbose 1 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 # Fillers back, and the record
@@ -515,7 +510,7 @@ foreach inst [$block getInsts] {
     lappend resized $name
   }
 }
-note "result: [llength [$block getInsts]] instances, [llength $new_insts] added, [llength $removed] removed, [llength $resized] resized, $chain_added flops into scan chain 10"
+note "result: [llength [$block getInsts]] instances, [llength $new_insts] added, [llength $removed] removed, [llength $resized] resized, $chain_added flops into scan chains"
 note "fillers: $filler_count before, [llength [insts_of_master FILLER*]] after"
 foreach inst [lsort -command compare_inst_names $new_insts] {
   puts $log "  added [$inst getName] [[$inst getMaster] getName]"
