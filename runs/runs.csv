@@ -55,3 +55,4 @@ release11_5209348,mf_seq,signoff,0.012,0.000,0.0082,0,0,4025.1,27766,5209348,SIG
 release11_5209348,culiacan_mf,signoff,0.0555,0.000,0.0075,0,0,1993.7,16916,5209348,release 1.0 top rebuilt byte for byte: SIGNOFF PASS 30 checks
 release11_5209348,culiacan_mf-eco1,signoff,0.053,0.000,0.0067,0,0,2015.3,17063,5209348,ECO top: SIGNOFF PASS 32 checks; frozen 0 changes; 709 nets routed again; own checks pass
 release11_5209348,culiacan_mf-eco1,release,0.053,0.000,0.0067,0,0,2015.3,17063,5209348,signoff --release: SIGNOFF PASS 33 checks (record 18 of 18 within 2%); make handoff from the ECO top: every view built and checked; 2 waivers at s_axil_arvalid
+merge_skips,culiacan_mf,synth,-,-,-,-,-,1521.0,6236,5e324f4,merged RTL: netlist equal byte for byte to the release 1.1 patched synthesis; equivalence proved against it (exit 0)
