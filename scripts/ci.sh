@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 steps=(
   check-tools
   bench
+  skips-unit
   mutants
   coverage-mf_bank
   coverage-mf_seq

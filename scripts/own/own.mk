@@ -86,7 +86,7 @@ own_lef  = $(call own_pick,build/$(1)/views/$(1).lef build/$(1)/abstract/$(1).le
 
 .PHONY: own own-scan own-xcheck own-layout own-loop own-skew own-flat own-dr1 own-cells
 
-own: own-scan own-xcheck own-layout own-loop own-skew own-flat own-dr1
+own: own-scan own-xcheck own-layout own-loop own-skew own-flat own-dr1 skips-unit
 
 # Run-time copy of the kit's cell models for every threshold
 own-cells:
@@ -271,3 +271,41 @@ own-budget: $(foreach mode,$(OWN_MODES),$(addprefix own-budget-$(mode)-,$(OWN_CO
 	OWN_OUT=$(OWN_OUT)/ports OWN_SESSIONS='$(OWN_BUDGET_SESSIONS)' \
 	$(OWN_STA) -no_splash -exit $(OWN_SCRIPTS)/port_budget.tcl > $(OWN_OUT)/ports/table.log 2>&1; \
 	  status=$$?; cat $(OWN_OUT)/ports/table.log; exit $$status
+
+# SKIPS counter and read path at unit level
+SKIPS_RTL := $(addprefix rtl/,mf_reset_sync.v mf_reset_ctrl.v mf_top_status.v mf_axil_regs.v)
+
+.PHONY: skips-unit skips-unit-fault
+skips-unit:
+	@mkdir -p $(OWN_OUT)/skips
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/run_bench.py --name "skips unit" --top skips_tb \
+	  --files $(SKIPS_RTL) tb/skips/skips_tb.sv --expect "SKIPS PASS" \
+	  --out $(OWN_OUT)/skips/rtl --simulate '$(OWN_SIM_RTL)' 2>&1 | tee $(OWN_OUT)/skips/rtl.log
+
+# The same test on a copy of mf_top_status.v with one counter bit stuck at
+# SKIPS_FAULT_LEVEL, which must fail. The target fails where the copy equals
+# the source, or where the bench ends without its own verdict, because a
+# simulation that could not run fails as well.
+SKIPS_FAULT_BIT   ?= 24
+SKIPS_FAULT_LEVEL ?= 0
+SKIPS_FAULT_DIR   := $(OWN_OUT)/skips/fault
+skips_fault_term = $(if $(filter 1,$(SKIPS_FAULT_LEVEL)),| (32'd1 << $(SKIPS_FAULT_BIT)),\& ~(32'd1 << $(SKIPS_FAULT_BIT)))
+
+skips-unit-fault:
+	@mkdir -p $(SKIPS_FAULT_DIR)
+	sed "s/^\( *skip_count <= \)\(skip_count + .*\);/\1(\2) $(skips_fault_term);/" \
+	  rtl/mf_top_status.v > $(SKIPS_FAULT_DIR)/mf_top_status.v
+	@! cmp -s rtl/mf_top_status.v $(SKIPS_FAULT_DIR)/mf_top_status.v \
+	  || { echo "FAIL skips fault: no counter line changed in rtl/mf_top_status.v"; exit 1; }
+	@diff rtl/mf_top_status.v $(SKIPS_FAULT_DIR)/mf_top_status.v || true
+	@if $(OWN_PYTHON) $(OWN_SCRIPTS)/run_bench.py --name "skips unit, bit $(SKIPS_FAULT_BIT) stuck at $(SKIPS_FAULT_LEVEL)" \
+	  --top skips_tb --files $(filter-out rtl/mf_top_status.v,$(SKIPS_RTL)) $(SKIPS_FAULT_DIR)/mf_top_status.v \
+	  tb/skips/skips_tb.sv --expect "SKIPS PASS" --out $(SKIPS_FAULT_DIR) --simulate '$(OWN_SIM_RTL)' \
+	  > $(SKIPS_FAULT_DIR)/run.log 2>&1; then \
+	  cat $(SKIPS_FAULT_DIR)/run.log; \
+	  echo "FAIL skips fault: the test passed with bit $(SKIPS_FAULT_BIT) stuck at $(SKIPS_FAULT_LEVEL)"; exit 1; \
+	fi; \
+	cat $(SKIPS_FAULT_DIR)/run.log; \
+	grep -q '^SKIPS FAIL' $(SKIPS_FAULT_DIR)/sim.log \
+	  || { echo "FAIL skips fault: the bench ended without SKIPS FAIL"; exit 1; }; \
+	echo "PASS skips fault: the test failed with bit $(SKIPS_FAULT_BIT) stuck at $(SKIPS_FAULT_LEVEL)"
