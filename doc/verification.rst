@@ -180,7 +180,7 @@ equivalence checker then proves equal to the RTL.
 Own scripts
 -----------
 
-Five short scripts cover what the sign-off command leaves out.
+Six short scripts cover what the sign-off command leaves out.
 
 ===========================  ==============================================
 script                       check
@@ -201,12 +201,27 @@ window slot assertion        the testbench's directed and workload runs on
                              the RTL, with ``line_write_slot`` bound to the
                              ``ww_`` ports of every bank and of ``mf_seq``
                              (``make own-dr1``)
+SKIPS unit test              the counter and its read path from
+                             ``lkp_lost`` to ``s_axil_rdata``, with counts
+                             written just below each power of two up to
+                             the 32-bit wrap, and reads at each ``clk``
+                             edge after ``rst_n`` falls
+                             (``make skips-unit``, also in CI)
 floorplan and scan check     in CI, on the placed design and the flow's
                              settings: utilization, the sensor keep-out,
                              pin sides, macro orientation, channel widths,
                              routing layers per level, 12 chains that mix
                              no clocks, SLVT share at most 35%
 ===========================  ==============================================
+
+The top-level bench cannot count to the 32-bit wrap of SKIPS in a short
+run and does not judge a read in the first four ``clk`` edges of a reset.
+The SKIPS unit test covers both. A read accepted at the fourth edge after
+``rst_n`` falls, or later, must return zero. One accepted earlier must
+return the count from before the reset or zero when no lookup was lost
+around the fall, and it is not judged otherwise, since the interface
+document leaves that count open. Its run is recorded in
+``runs/skips_unit.rst``.
 
 A script that cannot run, or a check it cannot decide, is a failure. A
 miss stands in ``signoff/pending`` with its figure until it is closed. In
