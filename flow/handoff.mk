@@ -96,11 +96,12 @@ $(HANDOFF)/lib/mf_sensor_%.lib: views/mf_sensor/mf_sensor_%.lib
 define handoff_liberty_rules
 $(HANDOFF)/lib/$(HANDOFF_TOP)_$(1).lib: $(call handoff_final,$(HANDOFF_TOP)).def $(HANDOFF_SCRIPTS)/top_liberty.tcl \
   $(foreach level,$(HANDOFF_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level)_$(1).lib) \
-  views/mf_sensor/mf_sensor_$(HANDOFF_SENSOR_CORNER.$(1)).lib
+  views/mf_sensor/mf_sensor_$(HANDOFF_SENSOR_CORNER.$(1)).lib $(PNR_VIEW_TCL)
 	@echo "Liberty of $(HANDOFF_TOP), corner $(1)"
 	@mkdir -p $$(dir $$@) $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	$$(call handoff_run,$(HANDOFF_TOP),top_liberty.tcl,handoff_lib_$(1),\
-	  FLOW_CORNER=$(1) HANDOFF_LIB=$(abspath $(HANDOFF))/lib/$(HANDOFF_TOP)_$(1).lib HANDOFF_WORK=$(abspath $(HANDOFF_WORK)))
+	  FLOW_CORNER=$(1) HANDOFF_LIB=$(abspath $(HANDOFF))/lib/$(HANDOFF_TOP)_$(1).lib HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+	  HANDOFF_VIEW_TCL=$(PNR_VIEW_TCL))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rules,$(corner))))
 
@@ -110,19 +111,13 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rules,$(corner
 # within the tolerance in ps.
 HANDOFF_TOLERANCE ?= 10
 
-# Port checks beyond the tolerance that are reported without failing
-# s_axil_arvalid setup: in release 1.0 the layout tool and the flat timer
-# put 89.0 ps and 77.7 ps on one OA332x1 stage of the path to
-# u_axil_regs.s_axil_rdata[17], and the Liberty was 11.6 ps pessimistic. On
-# the release 1.1 ECO top the path runs through the ECO's read-accept net
-# (AND2x2, a slew buffer and an INVx2 into 33 flops, slews up to 199 ps at
-# SS), and the Liberty is 21.0 ps pessimistic (1872.1 ps against 1893.1 ps
-# flat at zero input delay).
-# s_axil_arvalid hold, ECO top only: the Liberty gives -442.6 ps against
-# -426.6 ps flat at SS (16.0 ps pessimistic). The flat worst ends are
-# read_ready (released path) and s_axil_rdata[27] (-424.1 ps, through the
-# read-accept net); the difference was not traced to one stage.
-HANDOFF_WAIVED ?= s_axil_arvalid:setup s_axil_arvalid:hold
+# Port checks beyond the tolerance that are reported without failing.
+# None is listed. The model is written with each gate input timed alone, as
+# flat timing does. At s_axil_arvalid the ECO's read-accept net drives two
+# inputs of an AO32x1 (hold) and of an OA332x1 (setup), and timed as
+# switching together these put 16.0 ps of hold and 21.0 ps of setup into
+# the model at SS that flat timing does not see.
+HANDOFF_WAIVED ?=
 
 define handoff_compare_rules
 $(HANDOFF)/compare_$(1).txt: $(HANDOFF)/lib/$(HANDOFF_TOP)_$(1).lib $(HANDOFF_SCRIPTS)/port_timing.tcl \

@@ -31,4 +31,10 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# The layout tool's own timing settings, so that the model is timed as the
+# flat design is at sign-off
+if {[info exists ::env(HANDOFF_VIEW_TCL)] && $::env(HANDOFF_VIEW_TCL) ne ""} {
+  source $::env(HANDOFF_VIEW_TCL)
+}
+
 write_timing_model -library_name ${level}_$corner $lib
