@@ -445,12 +445,14 @@ and SPEF of each level) at each corner. Each data port is timed at zero external
 delay against its clock at the pin, through the flat design and through the
 model, and the difference in slack is the error of the arc. The tolerance is
 10 ps. The reset ports are not compared, because flat timing checks them as
-a path delay. Two differences beyond the tolerance are listed in
-``flow/handoff.mk``, both at ``s_axil_arvalid`` and both pessimistic in the
-model. On the ECO top the model's setup slack is 21.0 ps below the flat
-one at SS, on the path through the ECO's read-accept net, and its hold
-slack 16.0 ps below. In release 1.0 only the setup difference was beyond
-the tolerance (11.6 ps, one OA332x1 stage).
+a path delay. No difference is waived.
+
+The Liberty is written by the layout tool's timer with each gate input timed
+alone, as the flat timer and a chip's STA time them. By default that timer
+takes two inputs of one gate on one net as switching together. At
+``s_axil_arvalid`` the ECO's read-accept net drives two inputs of an AO32x1
+and of an OA332x1, and a model written that way was 16.0 ps pessimistic in
+hold and 21.0 ps in setup at SS (``runs/liberty_hold_trace.rst``).
 
 The kit's extraction rules have a single RC corner, so one SPEF serves every
 corner. The SDC files are written by the project and source a script of the
