@@ -248,3 +248,24 @@ ci:
 .PHONY: compare-builds
 compare-builds:
 	scripts/compare_builds.sh build $(OTHER_BUILD)
+
+# Power breakdown of the sign-off power runs (POWER_RUNS=folder of the runs)
+POWER_RUNS   ?= build/signoff
+POWER_LEVELS ?= $(LEVELS)
+power_limits  = signoff/$(firstword $(subst -, ,$(1))).limits.toml
+
+build/power/%.tsv: $(POWER_RUNS)/%/power/instances.tsv scripts/power_breakdown.tcl
+	@mkdir -p $(@D)
+	POWER_RUN=$(abspath $(POWER_RUNS)/$*) POWER_TABLE=$(abspath $@) \
+	  $(OWN_OPENROAD) -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl > build/power/$*.log 2>&1 \
+	  || { tail -n 5 build/power/$*.log; exit 1; }
+
+build/power/%.txt: build/power/%.tsv scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py $< --limits $(call power_limits,$*) --report $(POWER_RUNS)/$*/report.json \
+	  $(if $(filter culiacan_mf%,$*),--partition mf_bank=$(POWER_RUNS)/mf_bank/report.json \
+	  --partition mf_seq=$(POWER_RUNS)/mf_seq/report.json) > $@
+
+.PRECIOUS: build/power/%.tsv
+.PHONY: power-breakdown
+power-breakdown: $(POWER_LEVELS:%=build/power/%.txt)
+	@cat $^
