@@ -156,3 +156,11 @@ fails = "bench"
 name = "skips_one_edge_late"
 build = '''sed -i -e "s/lookups_lost};/lost_late};/" -e "s/^  \/\/ Lookups that lost bank arbitration.*/  reg [1:0] lost_late;\n  always @(posedge clk) lost_late <= lookups_lost;\n\n&/" rtl/mf_top_status.v'''
 fails = "bench"
+
+# Power aim of release 2.0. The top's own cells drew 7.72 mW in release 1.1
+# (power_mw less the partitions' and the sensor's figures), and the aim is
+# 10% off that, 6.95 mW. power_mw adds the partitions at their own aims
+# (4 x 48.71 + 49.64 mW) and the sensor's 1.2 mW (runs/power_breakdown.rst).
+[[goal]]
+figure = "power_mw"
+max = 252.63

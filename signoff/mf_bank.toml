@@ -123,3 +123,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# Power aim of release 2.0: at least 10% off the standard-cell share of
+# power_mw, which is power_mw less the macros' fixed 20 mW. Release 1.1 gave
+# 51.90 mW, a share of 31.90 mW, so the aim is 3.19 mW off
+# (runs/power_breakdown.rst).
+[[goal]]
+figure = "power_mw"
+max = 48.71

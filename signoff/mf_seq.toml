@@ -140,3 +140,11 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 what = "constant_output"
 names = ["m_seq_rec[19]", "m_seq_rec[20]", "m_seq_rec[21]", "m_seq_rec[22]", "m_seq_rec[23]", "m_seq_rec[24]", "m_seq_rec[25]", "m_seq_rec[39]"]
 reason = "match length is at most 32, so record bits 25:19 are zero, and bit 39 is reserved as zero"
+
+# Power aim of release 2.0: at least 10% off the standard-cell share of
+# power_mw, which is power_mw less the macros' fixed 24 mW. Release 1.1 gave
+# 52.49 mW, a share of 28.49 mW, so the aim is 2.85 mW off
+# (runs/power_breakdown.rst).
+[[goal]]
+figure = "power_mw"
+max = 49.64
