@@ -1,4 +1,6 @@
-# Clock gate check: SE on scan_en, GCLK to registers only, every clock timed
+# Clock gate check: SE on scan_en, GCLK to registers only, every clock timed.
+# A memory's own gate drives that memory's clock pins alone, and its SE is
+# tied low, since the memories are outside the scan chains.
 
 source $::env(FLOW_SCRIPTS)/util.tcl
 
@@ -7,15 +9,49 @@ set faults {}
 set gated_registers 0
 set gates [insts_of_master ICG*]
 
+proc tied_low {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc memory_gate {gated} {
+  set loads 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
+set memory_gates 0
 foreach gate $gates {
   set name [$gate getName]
-  if {[[$gate findITerm SE] getNet] ne $scan_enable} {
-    lappend faults "$name: SE is not on scan_en"
-  }
   set gated [[$gate findITerm GCLK] getNet]
   if {$gated eq "NULL"} {
     lappend faults "$name: GCLK drives nothing"
     continue
+  }
+  if {[memory_gate $gated]} {
+    incr memory_gates
+    if {![tied_low [[$gate findITerm SE] getNet]]} {
+      lappend faults "$name: SE of a memory's gate is not tied low"
+    }
+    continue
+  }
+  if {[[$gate findITerm SE] getNet] ne $scan_enable} {
+    lappend faults "$name: SE is not on scan_en"
   }
   foreach iterm [$gated getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -34,7 +70,7 @@ foreach gate $gates {
 set report_file $::env(REPORTS_DIR)/2_clock_gates.rpt
 check_setup -verbose -no_clock -clock_gating > $report_file
 set report [open $report_file a]
-puts $report "clock gates [llength $gates], registers behind them $gated_registers"
+puts $report "clock gates [llength $gates], registers behind them $gated_registers, memory gates $memory_gates"
 foreach fault $faults {
   puts $report "fault: $fault"
 }
@@ -43,7 +79,7 @@ close $report
 set channel [open $report_file]
 set unclocked [regexp -all -line {^Warning} [read $channel]]
 close $channel
-puts "clock gates: [llength $gates] gates, $gated_registers registers behind them, [llength $faults] faults, $unclocked timer warnings"
+puts "clock gates: [llength $gates] gates, $gated_registers registers behind them, $memory_gates memory gates, [llength $faults] faults, $unclocked timer warnings"
 if {[llength $faults] || $unclocked} {
   error "clock gate check failed, see $report_file"
 }
