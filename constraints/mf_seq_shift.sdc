@@ -40,7 +40,10 @@ set_input_delay {*}$core_clock -max 350 [get_ports rst_n]
 set_input_delay {*}$core_clock -max 710 [get_ports ww_*]
 set_input_delay {*}$core_clock -max 690 [get_ports la_*]
 set_input_delay {*}$core_clock -max 780 [get_ports res*]
-set_input_delay {*}$core_clock -min 0 [get_ports {rst_n ww_* la_* res*}]
+# Hold budgets, as for the banks (runs/hold_budgets.rst)
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 80 [get_ports {ww_* la_*}]
+set_input_delay {*}$core_clock -min 70 [get_ports res*]
 set_output_delay {*}$core_clock -max 510 [get_ports cr_*]
 set_output_delay {*}$core_clock -min 0 [get_ports cr_*]
 

@@ -56,25 +56,28 @@ load_ff = 5
 # flat timing on the routed top and partitions, over the four bank
 # instances at SS and FF, from the mean clock arrival at the bank's
 # registers, plus 50 ps, rounded up to 10 ps. rst_n (worst 0.40 ns) and the
-# scan ports (untimed in func) keep "*".
+# scan ports (untimed in func) keep "*". The minimum of each bus is the
+# hold budget of the SDCs: the top delivers it at least that late, so that
+# its hold padding stands once at the top's drivers and not at every bank
+# (runs/hold_budgets.rst).
 [[timing.port]]
 name = "lkp_*"
 modes = ["func"]
-input_ns = [0.0, 0.68]
+input_ns = [0.03, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ww_*"
 modes = ["func"]
-input_ns = [0.0, 0.69]
+input_ns = [0.04, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "la_*"
 modes = ["func"]
-input_ns = [0.0, 0.66]
+input_ns = [0.04, 0.66]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -91,21 +94,21 @@ load_ff = 5
 [[timing.port]]
 name = "lkp_*"
 modes = ["shift"]
-input_ns = [0.0, 0.62]
+input_ns = [0.03, 0.62]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ww_*"
 modes = ["shift"]
-input_ns = [0.0, 0.70]
+input_ns = [0.04, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "la_*"
 modes = ["shift"]
-input_ns = [0.0, 0.63]
+input_ns = [0.04, 0.63]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

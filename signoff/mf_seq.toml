@@ -56,25 +56,26 @@ load_ff = 5
 # flat timing on the routed top and partitions, at SS and FF, from the mean
 # clock arrival at the sequencer's registers, plus 50 ps, rounded up to
 # 10 ps. rst_n (worst 0.27 ns), cr_count (worst need 0.29 ns) and the scan
-# ports (untimed in func) keep "*".
+# ports (untimed in func) keep "*". The minimum of each input bus is the
+# hold budget of the SDCs, as for the banks (runs/hold_budgets.rst).
 [[timing.port]]
 name = "ww_*"
 modes = ["func"]
-input_ns = [0.0, 0.69]
+input_ns = [0.08, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "la_*"
 modes = ["func"]
-input_ns = [0.0, 0.66]
+input_ns = [0.08, 0.66]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "res*"
 modes = ["func"]
-input_ns = [0.0, 0.72]
+input_ns = [0.07, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -93,21 +94,21 @@ load_ff = 5
 [[timing.port]]
 name = "ww_*"
 modes = ["shift"]
-input_ns = [0.0, 0.71]
+input_ns = [0.08, 0.71]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "la_*"
 modes = ["shift"]
-input_ns = [0.0, 0.69]
+input_ns = [0.08, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "res*"
 modes = ["shift"]
-input_ns = [0.0, 0.78]
+input_ns = [0.07, 0.78]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
