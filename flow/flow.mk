@@ -28,6 +28,17 @@ include tools/pnr.mk
 # no scan twin, and the flow must not bring it back.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
+# Spare cells
+# Each level places a share of its logic cells as spares after global
+# placement (SPARE_PERCENT, SPARE_PITCH and SPARE_REACH in its settings).
+# Every cluster holds the mix below in this order, repeated as the share
+# allows. The kit has no MUX2, so AO22 with the cluster's inverter stands
+# in for one. Drives are x1 or x2, since DONT_USE bars the fractional ones.
+export SPARE_MIX = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+export SPARE_TIE        = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT = 12
+
 flow_work    = $(abspath $(FLOW_BUILD)/$(1)/orfs)
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
 

@@ -53,6 +53,14 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Spare cells for metal-only ECOs: 1.5% of the logic cells in clusters on a
+# 25 um grid, with more clusters until every point of the rows lies
+# within 30 um of one (flow/scripts/spares.tcl)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PERCENT         = 1.5
+export SPARE_PITCH           = 25
+export SPARE_REACH           = 30
+
 # Clock tree
 # The tree counts each partition's own insertion delay from its view, so
 # that the partitions' registers and the top's see the clock together, and

@@ -28,11 +28,22 @@ set channel [open $out/check_setup.rpt]
 set setup_report [read $channel]
 close $channel
 
+set setup_warnings [regexp -all -line {^Warning} $setup_report]
+
+# Spare flops have their clock tied low (flow/scripts/spares.tcl), so the
+# timer lists them as unclocked. A list of spare clocks alone passes.
+if {[regexp {(?n)^Warning: There (?:is|are) \d+ unclocked register/latch pins?\.\n((?:  \S+\n?)*)} \
+      $setup_report -> listed]} {
+  set others [lsearch -all -inline -not -regexp [split [string trim $listed] \n] {^\s*spare_\d+_\d+/CLK$}]
+  if {![llength $others]} {
+    incr setup_warnings -1
+  }
+}
+
 # An abstract has no arc from a constant output, so an output port driven
 # straight from one is untimed here although the flat design ties it.
 set abstract_constants {}
-set setup_warnings [regexp -all -line {^Warning} $setup_report]
-if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.\n((?:  \S+\n?)*)} \
+if {[regexp {(?n)^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.\n((?:  \S+\n?)*)} \
       $setup_report -> count listed] && $setup_warnings == 1} {
   foreach endpoint [split [string trim $listed] \n] {
     set endpoint [string trim $endpoint]
@@ -53,6 +64,7 @@ if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.\n((?:  
     set setup_warnings 0
   }
 }
+
 if {$setup_warnings} {
   lappend faults "check_setup: $setup_warnings warnings in $out/check_setup.rpt"
 }

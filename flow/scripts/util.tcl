@@ -225,3 +225,31 @@ proc balanced_clock_hold_uncertainty {} {
       -from [get_clocks $late] -to [get_clocks $early]
   }
 }
+
+# Spare cells of the level, with their cluster number, sorted by name
+proc spare_insts {} {
+  set spares {}
+  foreach inst [insts_of_master *] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+      lappend spares $inst
+    }
+  }
+  return $spares
+}
+
+# Spare map: one line a cell with its cluster, name, master, lower-left
+# corner in microns and orientation
+proc write_spare_map {path header} {
+  set channel [open $path w]
+  foreach line $header {
+    puts $channel "# $line"
+  }
+  puts $channel [format "# %-7s %-16s %-24s %9s %9s %s" cluster name master x_um y_um orient]
+  foreach inst [spare_insts] {
+    regexp {^spare_(\d+)_} [$inst getName] -> cluster
+    lassign [$inst getLocation] x y
+    puts $channel [format "%-9d %-16s %-24s %9.3f %9.3f %s" [scan $cluster %d] [$inst getName] \
+      [[$inst getMaster] getName] [to_um $x] [to_um $y] [$inst getOrient]]
+  }
+  close $channel
+}
