@@ -12,7 +12,7 @@ FLOW_BUILD   ?= build
 # that a change to them leaves the placement standing.
 FLOW_ROUTE_SCRIPT_FILES := $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post.tcl grt_pre.tcl \
   grt_hold.tcl check_grt.tcl drt_post.tcl final_pre.tcl report_final.tcl report_layout.tcl report_bumps.tcl \
-  gds_unique.py congestion_map.tcl)
+  gds_unique.py congestion_map.tcl spare_map.tcl)
 FLOW_SCRIPT_FILES := $(filter-out $(FLOW_ROUTE_SCRIPT_FILES),$(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl)))
 # Scripts that only one level's settings name count for that level alone, so
 # that a change to the top's grid leaves the partitions standing.
@@ -190,6 +190,7 @@ $(call flow_final,$(1))/$(1).def: $(call flow_results,$(1))/5_route.odb
 	  $$(call flow_run,$(1),report_final.tcl,6_9_report_$$(mode)_$$(corner),\
 	  FLOW_MODE=$$(mode) FLOW_CORNER=$$(corner) FLOW_MODE_SDC=$(abspath constraints/$(1)_$$(mode).sdc));))
 	$$(call flow_run,$(1),report_layout.tcl,6_9_report_layout)
+	$$(call flow_run,$(1),spare_map.tcl,6_9_spare_map,FLOW_PLACE_OUT=$(abspath $(FLOW_BUILD)/$(1)/place))
 	$(if $(filter culiacan_mf,$(1)),$$(call flow_run,$(1),report_bumps.tcl,6_9_report_bumps))
 	cp $(call flow_results,$(1))/6_final.v $(call flow_final,$(1))/$(1).v
 	cp $(call flow_results,$(1))/6_final.spef $(call flow_final,$(1))/$(1).spef

@@ -170,6 +170,10 @@ $(HANDOFF)/sdc/$(1)_$(mode).sdc: constraints/$(1)_$(mode).sdc
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 )
+
+$(HANDOFF)/spares/$(1)_spares.txt: $(call handoff_final,$(1)).def
+	@mkdir -p $$(dir $$@)
+	cp $(call handoff_final,$(1))_spares.txt $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 
@@ -178,14 +182,15 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/$(HANDOFF_TOP).gds \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/mf_sensor_$(HANDOFF_SENSOR_CORNER.$(corner)).lib) \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/spef/$(level).spef) \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/spares/$(level)_spares.txt)
 HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/compare_$(corner).txt)
 
 # View check
-# check-views-fault runs the view check on a copy with one view removed and
-# one renamed, the supply pin check on a top LEF with VDD_SNS moved off its
-# bump, and the GDS check on a top with an empty partition and an empty
-# spare cell. It passes only when each check fails as it should.
+# check-views-fault runs the view check on a copy with one view removed, one
+# renamed and a spare map that names a cell the netlist lacks, the supply
+# pin check on a top LEF with VDD_SNS moved off its bump, and the GDS check
+# on a top with an empty partition and an empty spare cell. It passes only when each check fails as it should.
 handoff_check = $(HANDOFF_PYTHON) scripts/check_views.py views $(1) --top $(HANDOFF_TOP) \
   --partitions $(HANDOFF_PARTITIONS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 HANDOFF_FAULT ?= $(FLOW_BUILD)/handoff_fault
@@ -204,11 +209,14 @@ check-views-fault:
 	sed 's/^MACRO mf_seq$$/MACRO mf_seq_copy/; s/^END mf_seq$$/END mf_seq_copy/' \
 	  $(HANDOFF)/lef/mf_seq.lef > $(HANDOFF_FAULT)/lef/mf_seq.lef.new
 	mv $(HANDOFF_FAULT)/lef/mf_seq.lef.new $(HANDOFF_FAULT)/lef/mf_seq.lef
+	rm $(HANDOFF_FAULT)/spares/mf_bank_spares.txt
+	sed '0,/ spare_/s/ spare_/ spare_lost_/' $(HANDOFF)/spares/mf_bank_spares.txt > $(HANDOFF_FAULT)/spares/mf_bank_spares.txt
 	if $(call handoff_check,$(HANDOFF_FAULT)) > $(HANDOFF_FAULT)/check_views.txt; then \
 	  cat $(HANDOFF_FAULT)/check_views.txt; echo "FAIL the view check passed a faulted set"; exit 1; fi
 	cat $(HANDOFF_FAULT)/check_views.txt
 	grep -q "FAIL missing .*lib/$(HANDOFF_TOP)_typical.lib" $(HANDOFF_FAULT)/check_views.txt
 	grep -q "FAIL .*lef/mf_seq.lef" $(HANDOFF_FAULT)/check_views.txt
+	grep -q "FAIL .*spares/mf_bank_spares.txt: .*spare_lost_" $(HANDOFF_FAULT)/check_views.txt
 	sed '/PIN VDD_SNS/,/END VDD_SNS/ s/RECT .*/RECT 205.38 1.071 206.98 258.669 ;/' \
 	  $(HANDOFF)/lef/$(HANDOFF_TOP).lef > $(HANDOFF_FAULT)/lef/$(HANDOFF_TOP).lef.new
 	mv $(HANDOFF_FAULT)/lef/$(HANDOFF_TOP).lef.new $(HANDOFF_FAULT)/lef/$(HANDOFF_TOP).lef

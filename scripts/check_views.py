@@ -103,6 +103,19 @@ def gds_name(path, name):
     return None
 
 
+def spare_map_name(path, netlist):
+    """Every cell of a spare map is an instance of the level's netlist."""
+    names = [line.split()[1] for line in read_text(path).splitlines()
+             if line.strip() and not line.startswith("#")]
+    if not names:
+        return "lists no spare cell"
+    instances = set(re.findall(r"^\s*\S+\s+\\?(\S+)\s*\(", read_text(netlist), re.MULTILINE))
+    missing = [name for name in names if name not in instances]
+    if missing:
+        return f"{len(missing)} cells not in {netlist}, such as {missing[0]}"
+    return None
+
+
 def expected_views(args):
     views = [(f"gds/{args.top}.gds", gds_name, (args.top,))]
     levels = args.partitions + [args.top]
@@ -121,6 +134,8 @@ def expected_views(args):
         for mode in args.modes:
             views.append((f"sdc/{level}_{mode}.sdc", sdc_name,
                           (level, os.path.join(args.folder, "netlist", f"{level}.v"))))
+        views.append((f"spares/{level}_spares.txt", spare_map_name,
+                      (os.path.join(args.folder, "netlist", f"{level}.v"),)))
     return views
 
 
