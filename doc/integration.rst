@@ -378,6 +378,89 @@ Chain 10 starts with the nine sensor control registers, which load on the
 falling edge of ``clk`` in mode ``shift``. Since they stand at its head, the
 chain still shifts in one cycle for each of its registers.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a late logic change can be made in
+metal alone. They stand in small clusters over the rows. Each cluster holds
+the cells below in this order, repeated as far as the level's share of 1.5%
+of its logic cells allows. The kit has no two-input mux, so an ``AO22x1``
+with the cluster's inverter stands in for one.
+
+==================  ====================================================
+cell                typical use in an ECO
+==================  ====================================================
+``INVx2``           inversion, a mux select, a small repeater
+``BUFx2``           a buffer or delay on a short net
+``NAND2x1``         two-input logic
+``NOR2x1``          two-input logic
+``AOI22x1``         and-or-invert of two pairs
+``OAI22x1``         or-and-invert of two pairs
+``XOR2x1``          compare or parity bit
+``AO22x1``          two-input mux, with the inverter on the select
+``DFFHQNx1``        a new register bit (not a scan flop)
+==================  ====================================================
+
+All are RVT cells (``_ASAP7_75t_R``). The clusters start on a 25 um grid
+over the core, and the flow adds clusters until every point of the rows lies
+within 30 um of one. In the top they stand in the lanes beside the
+partitions (the spine, the channels and the margins), since the top has rows
+nowhere else. The sensor's keep-out holds no row and therefore no spare.
+
+Every input of a spare is tied low through a ``TIELOx1`` of its cluster,
+with at most 12 pins on a tie, and this includes the flop's ``CLK``. The
+outputs are open. Spares and ties are fixed and don't-touch. Timing repair
+therefore leaves them alone. The clock tree does not see the flops, because
+their clock pins are tied. The spare flops are not scan flops, so the scan
+chains leave them out. A cell is named ``spare_<cluster>_<index>``, a tie
+``spare_<cluster>_tie<n>`` and a tie net ``spare_<cluster>_low<n>``.
+
+=============  ======  ====  ========  ======================  ============
+level          spares  ties  clusters  share of logic cells    worst reach
+=============  ======  ====  ========  ======================  ============
+``mf_bank``    312     72    24        1.57% of 19,863         16.4 um
+``mf_seq``     390     78    26        1.59% of 24,521         18.6 um
+=============  ======  ====  ========  ======================  ============
+
+The figures are those of the placements in the run record of the spare
+cells. The top's come with its first build with spares.
+
+The spare map ``build/<level>/final/<level>_spares.txt`` lists each spare
+and tie cell with its cluster, name, master, lower-left corner in um and
+orientation. Its header gives the counts and the worst reach. The final
+stage writes it from the routed database. The stage fails if a spare has
+changed its master or place, is no longer fixed and don't-touch, has an
+input off its tie or an output on a net.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only ECO runs on the routed database of the level, as follows:
+
+#. Find where the change must act, for example at the driver and the loads
+   of the net that it cuts, and take the nearest cluster from the spare map
+   that has the cells it needs.
+#. Clear don't-touch on each spare used and on its tie net
+   (``setDoNotTouch 0``). The database refuses to connect a pin to a
+   don't-touch net.
+#. Disconnect the spare's inputs from the tie net and connect them and its
+   output to the nets of the change. The tie cell stays in place, even
+   without loads, because removing it would change the base layers. A
+   spare flop takes its ``CLK`` from the nearest leaf net of the clock
+   tree. The clock skew at that flop must then be checked.
+#. Route in metal only: ``global_route -start_incremental``, then
+   ``odb::dbWire_destroy`` on each net whose pins changed,
+   ``global_route -end_incremental`` and ``detailed_route``. The router
+   can also move neighbouring wires. No cell is placed, moved or resized.
+#. Sign the result off with a configuration that has a ``[frozen]`` table
+   keeping ``base_layers`` against the released layout, which proves that
+   only metal and via layers changed.
+
+For example, an ECO that needs one more enable term on a register's input
+in ``u_bank0`` takes a ``NAND2x1`` and an ``INVx2`` of the cluster nearest
+that register. The two gates are disconnected from their tie and wired in
+front of the register's data input.
+
 Hand-off views
 --------------
 
@@ -410,6 +493,8 @@ file                               corner     use
                                               ``spef/<level>_<corner>.spef``
 ``sdc/<level>_<mode>.sdc``         every      constraints of mode ``func`` and ``shift``
 ``compare_<corner>.txt``           each       the top's Liberty against flat timing
+``spares/<level>_spares.txt``      none       the spare map of each level, for metal-only
+                                              ECOs (see Spare cells)
 =================================  =========  ===============================================
 
 The GDS is checked before it is copied. It must have the single top cell
@@ -459,10 +544,12 @@ against the mean register clock of the block. A chip STA without that
 script must set its input and output delays on these ports.
 
 ``scripts/check_views.py`` checks that each view exists, is not empty and
-names its level as its cell, library or design, and that each port named in
-an SDC exists in the netlist of the level. ``make handoff`` ends with it, and
+names its level as its cell, library or design, that each port named in
+an SDC exists in the netlist of the level, and that each cell of a spare map
+is an instance of the level's netlist. ``make handoff`` ends with it, and
 ``make check-views`` runs it alone. ``make check-views-fault`` shows it fail
-on a copy of ``build/handoff`` with one view deleted and one renamed,
+on a copy of ``build/handoff`` with one view deleted, one renamed and a
+spare map that names a cell the netlist lacks,
 together with the supply pin check on a moved ``VDD_SNS`` pin and the GDS
 check on a faulty top (``tests/cases/handoff_bad_gds.py``). It passes only
 when each of the three checks fails as it should.

@@ -55,3 +55,7 @@ release11_5209348,mf_seq,signoff,0.012,0.000,0.0082,0,0,4025.1,27766,5209348,SIG
 release11_5209348,culiacan_mf,signoff,0.0555,0.000,0.0075,0,0,1993.7,16916,5209348,release 1.0 top rebuilt byte for byte: SIGNOFF PASS 30 checks
 release11_5209348,culiacan_mf-eco1,signoff,0.053,0.000,0.0067,0,0,2015.3,17063,5209348,ECO top: SIGNOFF PASS 32 checks; frozen 0 changes; 709 nets routed again; own checks pass
 release11_5209348,culiacan_mf-eco1,release,0.053,0.000,0.0067,0,0,2015.3,17063,5209348,signoff --release: SIGNOFF PASS 33 checks (record 18 of 18 within 2%); make handoff from the ECO top: every view built and checked; 2 waivers at s_axil_arvalid
+spares_base_1305545,mf_bank,final,0.000,0.000,0.010,4,0,3171.4,22986,1305545,base of the spare cells at 4 threads: repeats release 1.1 (22986 cells); utilization 54.0% (own layout check); overflow is the global route's at block edges
+spares_438c254,mf_bank,final,0.000,0.000,0.010,2,0,3168.8,22792,438c254,312 spares and 72 ties in 24 clusters (1.57%; reach 16.4 um); utilization 53.9%; signoff --only size structure equiv rtl crossings placement grid routing lvs constrained: 10 passed
+spares_438c254,mf_bank,equiv,-,-,-,-,-,-,-,438c254,make equiv-mf_bank on the placed netlist with the spares: equivalent (placement run again at 8 flow threads by the rule)
+spares_438c254,mf_seq,grt,0.000,0.000,0.012,5,-,-,-,438c254,390 spares and 78 ties in 26 clusters (1.59%; reach 18.6 um); global route check failed: 1 track of overflow at (39.33 135.09) away from block edges

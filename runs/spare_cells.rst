@@ -1,0 +1,149 @@
+Spare cells
+===========
+
+Release 2.0 gives every level spare cells for metal-only ECOs.
+``flow/scripts/spares.tcl`` runs after global placement (the stock flow's
+``POST_GLOBAL_PLACE_TCL`` hook, after the scan stitch of
+``POST_GLOBAL_PLACE_SKIP_IO_TCL``). It places 1.5% of the level's logic
+cells as spares in clusters on a 25 um grid over the rows and adds clusters
+until every point of the rows lies within 30 um of one. Each cluster holds
+``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
+``XOR2x1``, ``AO22x1`` (the kit has no MUX2) and ``DFFHQNx1`` in this order,
+repeated as the share allows. The inputs are tied low through ``TIELOx1``
+cells of the cluster, at most 12 pins a tie, and the outputs stay open. The
+final stage writes the spare map and fails if a spare has moved or changed
+(``flow/scripts/spare_map.tcl``).
+
+The runs below are builds of this branch with 4 threads. The "before"
+figures of ``mf_bank`` come from a build of commit ``1305545`` in the same
+folder, which repeated the release 1.1 partition exactly (22,986 cells,
+3,171.4 um2).
+
+===============  ======  ====  ========  =====================  ===========
+level            spares  ties  clusters  share of logic cells   worst reach
+===============  ======  ====  ========  =====================  ===========
+``mf_bank``      312     72    24        1.57% of 19,863        16.4 um
+``mf_seq``       390     78    26        1.59% of 24,521        18.6 um
+===============  ======  ====  ========  =====================  ===========
+
+The reach is the distance from the farthest point of the rows (sampled each
+micron along every fourth row) to its nearest cluster centre. A cluster
+spans at most 1.9 x 1.6 um in ``mf_bank`` and 2.7 x 1.9 um in ``mf_seq``.
+
+mf_bank
+-------
+
+=====================================  ===========  ===========
+figure                                 before       with spares
+=====================================  ===========  ===========
+cells (final, no fill or taps)         22,986       22,792
+cell area (final)                      3,171.4 um2  3,168.8 um2
+utilization, placed (export summary)   52.4%        52.6%
+utilization, final                     54.0%        53.9%
+clock tree sinks (CTS-0010)            2,543        2,543
+global route overflow, block edges     4            2
+setup slack, func, SS                  +0.006 ns    +0.015 ns
+hold slack, func, FF                   +0.010 ns    +0.010 ns
+=====================================  ===========  ===========
+
+The final utilization is that of the own layout check
+(``make own-layout-mf_bank OWN_FROM=final``). The spares add 39.2 um2, yet
+the final layout has 578 fewer other cells than before, mostly from hold
+repair after a slightly different placement, so the area fell by 2.6 um2.
+
+What each step was told:
+
+- Placement and repair: spares and ties are placed ``FIRM`` (``FIXED`` in
+  the DEF) and don't-touch, and so are the tie nets. Repair left them alone
+  and warned once that it kept the 72 ties as they are.
+
+- Clock tree: the flops' ``CLK`` is tied low, so they are on no clock net.
+  The tree builder saw the same 2,543 sinks as before and stopped on
+  nothing, although the flops are don't-touch from placement on. The
+  database refuses to disconnect a pin of a don't-touch cell (ODB-0370, seen
+  in the fault test below), which is what stops the tree builder on a
+  don't-touch flop that hangs on the clock net. A tied flop is never a sink.
+- Scan: the spares come after the stitch and are ``DFFHQN``, while the
+  stitch takes ``SDFH*`` flops only. The chains kept their 1,267 and 1,268
+  flops.
+- Equivalence: nothing. ``make equiv-mf_bank`` proved the placed netlist,
+  which holds the 24 spare flops, equal to the RTL, with registers not
+  paired one to one (this was the netlist of the second placement, see
+  below), so ``tools/equiv.tcl`` is unchanged.
+- Placement check (``flow/scripts/export_place.tcl``): the timer lists the
+  tied spare clocks as unclocked. The first placement failed on it::
+
+    Warning: There are 24 unclocked register/latch pins.
+      spare_000_08/CLK
+
+  The check now passes a list that holds spare clocks alone and fails on any
+  other unclocked pin.
+
+Sign-off of the routed ``mf_bank`` with spares
+(``signoff run signoff/mf_bank.toml --only size,structure,equiv,rtl,crossings,placement,grid,routing,lvs,constrained``,
+out folder ``build/signoff/spares-mf_bank``) passed every check:
+
+=============  ========  ====================================================
+check          items     what it could have judged
+=============  ========  ====================================================
+size           2 of 2    spares counted as cells
+structure      6 of 6    constant outputs, unread inputs, open outputs
+equiv          6 of 6    extra registers against the synthesized netlist
+rtl            6 of 6    extra registers against the RTL
+crossings      2 of 2    flops with no clock
+placement      4 of 4    legality and taps of the fixed clusters
+grid           7 of 7    supply pins of the added cells
+routing        6 of 6    tie nets, opens and shorts
+lvs            7 of 7    the spares' pins against the database
+constrained    19 of 19  unclocked spare flops
+=============  ========  ====================================================
+
+None of them named a spare, so ``signoff/mf_bank.toml`` needs no entry and
+``signoff/pending`` no row. The own layout check passes at 53.9%.
+
+The spare map check was seen to fail on a planted fault. A copy of the
+routed database with one ``NAND2x1`` input cut, its output on a new net and
+one flop no longer fixed gave three failures (``spare_003_02/A is open``,
+``spare_003_02/Y drives fault_net``, ``spare_005_08 is PLACED``), and the
+clean copy passed with 384 cells as placed. The view check's spare map test
+reported ``1 cells not in build/mf_bank/final/mf_bank.v, such as
+spare_lost_000_00`` on a map with one name changed, and nothing on the
+real one.
+
+mf_seq
+------
+
+The spares were placed (390 in 26 clusters) and the clock tree built, but
+the global route check stopped the run::
+
+  overflow of 1 at (39.33 135.09) - (39.90 135.66)
+  grt_overflow_at_block_edges 4
+  grt_fault overflow of 1 tracks away from block edges
+
+Cluster 17 (``spare_017_*``, around 40.9, 140.1 um) stands about 5 um
+from that point. Its 15 spares and three ties fill rows that the global
+placement had given to other logic, and the cells that they pushed aside
+may have caused the overflow. No second attempt was made. Two fixes are
+open: a gap of one site between the spares of a cluster, or centres moved
+off the densest bins of the global placement. Setup at global route was
++0.008 ns at SS and hold +0.012 ns at FF.
+
+The top
+-------
+
+The top was not built with spares, since its views need a routed
+``mf_seq``. Its clusters would stand in the lanes beside the partitions,
+which hold all of the top's rows.
+
+Not checked
+-----------
+
+Sign-off of ``mf_seq`` and the top, the own scan and four-state
+simulations on the new netlists and the hand-off (``make handoff`` and
+``make check-views-fault``) were not run. The placement of ``mf_bank`` was
+run a second time by ``make equiv-mf_bank``, whose rule depends on the
+placement, with the default of 8 flow threads. That run removed the
+routed databases from the flow's results folder, so ``make final-mf_bank``
+will route again. The routed files in ``build/mf_bank/final`` and their
+sign-off come from the first placement, and the spare map is the same in
+both, since it depends only on the rows and fixed cells.
