@@ -239,12 +239,12 @@ congestion-culiacan_mf: $(FLOW_CONGESTION)/culiacan_mf_sensor.txt
 # Hand-off views of a routed partition: LEF abstract, and Liberty at the
 # slow, typical and fast corners, each written in a session of its own
 define view_rules
-$(FLOW_BUILD)/$(1)/views/$(1).lef: $(call flow_final,$(1))/$(1).def
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(call flow_final,$(1))/$(1).def $(FLOW_DIR)/scripts/abstract.tcl $(PNR_VIEW_TCL)
 	@echo "views of $(1)"
 	@mkdir -p $(FLOW_BUILD)/$(1)/views
 	$$(foreach corner,slow typical fast,$$(call flow_make,$(1),,views) run \
 	  RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$(corner) \
-	  FLOW_CORNER=$$(corner) FLOW_ABSTRACT=$(abspath $(FLOW_BUILD)/$(1)/views) FLOW_ABSTRACT_STAGE=6_final \
+	  FLOW_CORNER=$$(corner) FLOW_ABSTRACT=$(abspath $(FLOW_BUILD)/$(1)/views) FLOW_ABSTRACT_STAGE=6_final FLOW_VIEW_TCL=$(PNR_VIEW_TCL) \
 	  > $(FLOW_BUILD)/$(1)/views/$$(corner).log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/views/$$(corner).log; exit 1; };)
 

@@ -35,6 +35,12 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
+# The layout tool's own timing settings, so that the view is timed as the
+# flat design is at sign-off
+if {[info exists ::env(FLOW_VIEW_TCL)] && $::env(FLOW_VIEW_TCL) ne ""} {
+  source $::env(FLOW_VIEW_TCL)
+}
+
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
