@@ -171,10 +171,12 @@ proc free_site {index width want} {
 }
 
 # Each cell goes to the free place nearest its cluster's centre, a row
-# counting as much as its height in distance.
+# counting as much as its height in distance. A free site is kept on each
+# side of a spare: packed tight, a cluster left the router one track short
+# at its pins in mf_seq (runs/spare_cells.rst).
 proc place_spare {inst cx cy} {
   global rows row_taken site_width row_height
-  set width [expr {int(round([to_um [[$inst getMaster] getWidth]] / $site_width))}]
+  set width [expr {int(round([to_um [[$inst getMaster] getWidth]] / $site_width)) + 2}]
   set best {}
   set best_cost 1e9
   set index 0
@@ -200,7 +202,7 @@ proc place_spare {inst cx cy} {
   lassign $best index site
   lassign [lindex $rows $index] row x0 y0
   $inst setOrient [$row getOrient]
-  $inst setLocation [to_dbu [expr {$x0 + $site * $site_width}]] [to_dbu $y0]
+  $inst setLocation [to_dbu [expr {$x0 + ($site + 1) * $site_width}]] [to_dbu $y0]
   $inst setPlacementStatus FIRM
   lappend row_taken($index) [list $site [expr {$site + $width}]]
 }
