@@ -45,7 +45,7 @@ set_input_delay {*}$core_clock -max 630 [get_ports la_*]
 # bank's inputs (runs/hold_budgets.rst)
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 30 [get_ports lkp_*]
-set_input_delay {*}$core_clock -min 40 [get_ports {ww_* la_*}]
+set_input_delay {*}$core_clock -min 20 [get_ports {ww_* la_*}]
 set_output_delay {*}$core_clock -max 750 [get_ports res_*]
 set_output_delay {*}$core_clock -min 0 [get_ports res_*]
 

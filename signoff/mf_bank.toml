@@ -70,14 +70,14 @@ load_ff = 5
 [[timing.port]]
 name = "ww_*"
 modes = ["func"]
-input_ns = [0.04, 0.69]
+input_ns = [0.02, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "la_*"
 modes = ["func"]
-input_ns = [0.04, 0.66]
+input_ns = [0.02, 0.66]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -101,14 +101,14 @@ load_ff = 5
 [[timing.port]]
 name = "ww_*"
 modes = ["shift"]
-input_ns = [0.04, 0.70]
+input_ns = [0.02, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "la_*"
 modes = ["shift"]
-input_ns = [0.04, 0.63]
+input_ns = [0.02, 0.63]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

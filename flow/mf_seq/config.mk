@@ -65,11 +65,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Spare cells for metal-only ECOs: 1.5% of the logic cells in clusters on a
 # 25 um grid, with more clusters until every point of the rows lies
-# within 30 um of one (flow/scripts/spares.tcl)
+# within 30 um of one, each cluster moved up to 6 um to the least
+# crowded free spot (flow/scripts/spares.tcl)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export SPARE_PERCENT         = 1.5
 export SPARE_PITCH           = 25
 export SPARE_REACH           = 30
+export SPARE_SHIFT           = 6
 
 # Clock tree
 # The memories' clock pins stay on the clock net, and the tree builder

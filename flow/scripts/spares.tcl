@@ -140,6 +140,65 @@ while 1 {
   lappend centres $worst_point
   add_centre $worst_point
 }
+
+# Each centre then moves, by up to SPARE_SHIFT, to the free point whose
+# surroundings hold the least cell area after global placement. A cluster
+# in the densest spot of mf_seq left the router one track short beside it.
+set bin 2.0
+set density [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  lassign [inst_centre $inst] x y
+  lassign [master_size $inst] width height
+  dict incr density "[expr {int(($x - $core_x0) / $bin)}] [expr {int(($y - $core_y0) / $bin)}]" \
+    [expr {int(round($width * $height * 1000))}]
+}
+proc area_around {density origin bin x y} {
+  lassign $origin x0 y0
+  set column [expr {int(($x - $x0) / $bin)}]
+  set line [expr {int(($y - $y0) / $bin)}]
+  set sum 0
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set key "[expr {$column + $i}] [expr {$line + $j}]"
+      if {[dict exists $density $key]} {
+        incr sum [dict get $density $key]
+      }
+    }
+  }
+  return $sum
+}
+set origin [list $core_x0 $core_y0]
+set shift $::env(SPARE_SHIFT)
+set moved {}
+foreach centre $centres {
+  lassign $centre cx cy
+  set best $centre
+  set best_area [area_around $density $origin $bin $cx $cy]
+  foreach point $samples {
+    lassign $point px py
+    if {abs($px - $cx) > $shift || abs($py - $cy) > $shift || hypot($px - $cx, $py - $cy) > $shift} {
+      continue
+    }
+    set area [area_around $density $origin $bin $px $py]
+    if {$area < $best_area} {
+      set best $point
+      set best_area $area
+    }
+  }
+  lappend moved $best
+}
+set centres $moved
+set nearest [lmap point $samples {expr {1e9}}]
+foreach centre $centres {
+  add_centre $centre
+}
+set coverage [tcl::mathfunc::max {*}$nearest]
+if {$coverage > $reach} {
+  error [format "spare clusters reach only %.1f um after the density shift, against %.1f um" $coverage $reach]
+}
 set clusters [llength $centres]
 
 # Cells of a cluster
