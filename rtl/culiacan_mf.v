@@ -328,8 +328,8 @@ module culiacan_mf (
     .rst_n           (seq_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[9:8]),
-    .scan_out        (scan_out[9:8]),
+    .scan_in         (scan_in[10:8]),
+    .scan_out        (scan_out[10:8]),
     .ww_slot         (ww_slot),
     .ww_group        (ww_group),
     .ww_en           (ww_en),
@@ -365,8 +365,11 @@ module culiacan_mf (
     .m_seq_last      (m_seq_last)
   );
 
-  // Top chains
-  assign scan_out[11:10] = 2'b00;
+  // Scan chains
+  // Chains 0 to 10 run through the partitions, and layout stitches a segment
+  // of the top's own clk flops ahead of each. Chain 11 holds the axil_clk
+  // flops alone.
+  assign scan_out[11] = 1'b0;
 
   // Sensor
   wire       ctrl_sns_en;

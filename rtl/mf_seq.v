@@ -9,8 +9,8 @@ module mf_seq (
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire         scan_mode,
-  input  wire [1:0]   scan_in,
-  output wire [1:0]   scan_out,
+  input  wire [2:0]   scan_in,
+  output wire [2:0]   scan_out,
 
   input  wire         ww_slot,
   input  wire [9:0]   ww_group,
@@ -52,7 +52,7 @@ module mf_seq (
 );
 
   // Scan chains are stitched after synthesis
-  assign scan_out = 2'b00;
+  assign scan_out = 3'b000;
 
   // Window slot edge registers. The wide ones load only with a slot, and
   // the line data only with a line write.
