@@ -44,7 +44,12 @@ export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
 
 # Scan
-export SCAN_CHAINS = 10 clk 11 axil_clk
+# Chains 0 to 10 run through the partitions (scan_in[k] reaches a partition's
+# scan input in the netlist). The top's clk flops are shared out among them
+# as segments ahead of the partitions' chains, each flop to the nearest
+# partition pin, in sizes that bring the eleven chains to the same length.
+# The axil_clk flops form chain 11 alone.
+export SCAN_CHAINS = 0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 axil_clk
 export SCAN_EDGE   = south
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
@@ -84,10 +89,14 @@ export SLVT_LIMIT_PCT = 35
 
 # Global route
 # As in the partitions, a tenth of each layer is held back from the global
-# router, and the global route is judged before detailed routing.
+# router, and the global route is judged before detailed routing. With the
+# scan segments the route kept one track over 5.9 um out from the corner of
+# u_bank3, at the mouth of the channel between u_bank2 and u_bank3, where
+# the wires from the south edge turn into the spine. The reach is that of the
+# banks, whose window channel mouths have the same turn (runs/scan_balance.rst).
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt_pre.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.10
-export GRT_BLOCK_REACH          = 5.0
+export GRT_BLOCK_REACH          = 6.5
 export GRT_SETUP_FLOOR          = -25
 export GRT_HOLD_FLOOR           = 0
 

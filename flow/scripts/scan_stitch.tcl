@@ -5,7 +5,9 @@ source $::env(FLOW_SCRIPTS)/util.tcl
 set block [flow_block]
 set db [ord::get_db]
 # SCAN_CHAINS lists pairs of chain index and clock port. A chain holds only
-# flops of its clock, and bands of its snake start and end at SCAN_EDGE.
+# flops of its clock. A chain of the level's own is a snake whose bands
+# start and end at SCAN_EDGE, and a chain that runs on into a partition gets
+# a segment of the level's flops ahead of it.
 set chain_plan $::env(SCAN_CHAINS)
 set entry_edge $::env(SCAN_EDGE)
 set band_width 10.0
@@ -176,6 +178,24 @@ proc remove_idle_ties {net} {
   }
 }
 
+# Buffers left without loads, back to the port, whose net stays
+proc remove_idle_buffers {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+      return
+    }
+    set driver [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
 # Clock of every scan flop
 set clock_names [lsort -unique [lmap {index clock} $chain_plan {set clock}]]
 set flops [insts_of_master SDFH*]
@@ -188,7 +208,96 @@ foreach flop $flops {
   lappend members([lindex $ports 0]) $flop
 }
 
-# Chains of each clock, split by location along the entry edge
+# Partition behind each chain
+# The netlist joins scan_in[k] to a partition's scan input, directly or
+# through buffers, when chain k runs on through that partition. The chain's
+# own flops then form a segment ahead of the partition's chain, which ends
+# at the partition's scan_out. Each partition's stitch wrote its chain
+# lengths beside its placement.
+proc partition_input {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $iterm
+    }
+    if {$depth < 8 && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [partition_input [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc pin_centre {box} {
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+foreach {index clock} $chain_plan {
+  set feeds [partition_input [port_net scan_in\[$index\]] 0]
+  if {$feeds eq ""} {
+    continue
+  }
+  set partition [[$feeds getInst] getMaster]
+  if {![regexp {^scan_in\[(\d+)\]$} [[$feeds getMTerm] getName] -> inner]} {
+    error "scan_in\[$index\] feeds [[$feeds getInst] getName]/[[$feeds getMTerm] getName], not a scan input"
+  }
+  set table_file $::env(FLOW_VIEWS)/[$partition getName]/place/scan_chains.txt
+  if {![file exists $table_file]} {
+    error "no chain lengths of [$partition getName] in $table_file"
+  }
+  set table [open $table_file]
+  foreach line [split [read $table] \n] {
+    if {[llength $line] == 3 && [lindex $line 0] == $inner} {
+      set behind($index) [lindex $line 2]
+    }
+  }
+  close $table
+  if {![info exists behind($index)]} {
+    error "$table_file has no chain $inner"
+  }
+  set partition_pin($index) $feeds
+  set chain_end($index) [pin_centre [$feeds getBBox]]
+}
+
+# Chains of each clock
+proc distance {point other} {
+  return [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+}
+
+# Order of a segment: a walk to the nearest flop left, from its end at the
+# partition's pin, read backwards
+proc walk_to {flops end} {
+  set left {}
+  foreach flop $flops {
+    lappend left [list $flop [inst_centre $flop]]
+  }
+  set order {}
+  set here $end
+  while {[llength $left]} {
+    set best 0
+    set best_distance 1e30
+    set position 0
+    foreach item $left {
+      set gap [distance [lindex $item 1] $here]
+      if {$gap < $best_distance} {
+        set best_distance $gap
+        set best $position
+      }
+      incr position
+    }
+    lassign [lindex $left $best] flop here
+    set order [linsert $order 0 $flop]
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
 foreach clock $clock_names {
   set indexes [lmap {index chain_clock} $chain_plan {
     if {$chain_clock ne $clock} continue
@@ -197,16 +306,119 @@ foreach clock $clock_names {
   if {![info exists members($clock)]} {
     error "no scan flops on clock $clock"
   }
-  set along [expr {$entry_edge eq "west" ? 1 : 0}]
-  set keyed [lmap flop $members($clock) {list $flop [lindex [inst_centre $flop] $along]}]
-  set sorted [lmap item [lsort -real -index 1 $keyed] {lindex $item 0}]
-  set count [llength $sorted]
-  set chains [llength $indexes]
-  for {set part 0} {$part < $chains} {incr part} {
-    set first [expr {$part * $count / $chains}]
-    set last [expr {($part + 1) * $count / $chains - 1}]
-    set chain_of([lindex $indexes $part]) [snake_order [lrange $sorted $first $last] $entry_edge $band_width]
+  set through [lmap index $indexes {
+    if {![info exists behind($index)]} continue
+    set index
+  }]
+
+  # Chains of their own: split by location along the entry edge
+  if {![llength $through]} {
+    set along [expr {$entry_edge eq "west" ? 1 : 0}]
+    set keyed [lmap flop $members($clock) {list $flop [lindex [inst_centre $flop] $along]}]
+    set sorted [lmap item [lsort -real -index 1 $keyed] {lindex $item 0}]
+    set count [llength $sorted]
+    set chains [llength $indexes]
+    for {set part 0} {$part < $chains} {incr part} {
+      set first [expr {$part * $count / $chains}]
+      set last [expr {($part + 1) * $count / $chains - 1}]
+      set chain_of([lindex $indexes $part]) [snake_order [lrange $sorted $first $last] $entry_edge $band_width]
+    }
+    continue
   }
+
+  # Segments ahead of the partitions: sizes that bring every chain of the
+  # clock to the same length, to within one flop
+  set total [llength $members($clock)]
+  foreach index $indexes {
+    if {![info exists behind($index)]} {
+      set behind($index) 0
+      set chain_end($index) [pin_centre [[[flow_block] findBTerm scan_out\[$index\]] getBBox]]
+    }
+    incr total $behind($index)
+  }
+  set chains [llength $indexes]
+  set part 0
+  foreach index $indexes {
+    set size($index) [expr {$total / $chains + ($part < $total % $chains) - $behind($index)}]
+    if {$size($index) < 0} {
+      error "chain $index is longer behind its segment ($behind($index)) than the balanced $total / $chains"
+    }
+    set segment($index) {}
+    incr part
+  }
+
+  # Each flop to the nearest chain end with room left
+  set pairs {}
+  foreach flop $members($clock) {
+    set centre [inst_centre $flop]
+    foreach index $indexes {
+      lappend pairs [list [distance $centre $chain_end($index)] $flop $index]
+    }
+  }
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair reach flop index
+    if {[info exists taken($flop)] || [llength $segment($index)] >= $size($index)} {
+      continue
+    }
+    set taken($flop) $index
+    lappend segment($index) $flop
+  }
+
+  # Swaps between two segments while they shorten the sum of distances
+  foreach flop $members($clock) {
+    set centre [inst_centre $flop]
+    foreach index $indexes {
+      set gap($flop,$index) [distance $centre $chain_end($index)]
+    }
+  }
+  set swaps 0
+  for {set sweep 0} {$sweep < 200} {incr sweep} {
+    set swapped 0
+    foreach a $indexes {
+      foreach b $indexes {
+        if {$a >= $b || ![llength $segment($a)] || ![llength $segment($b)]} {
+          continue
+        }
+        set best_a {1e30 {}}
+        foreach flop $segment($a) {
+          set change [expr {$gap($flop,$b) - $gap($flop,$a)}]
+          if {$change < [lindex $best_a 0]} {
+            set best_a [list $change $flop]
+          }
+        }
+        set best_b {1e30 {}}
+        foreach flop $segment($b) {
+          set change [expr {$gap($flop,$a) - $gap($flop,$b)}]
+          if {$change < [lindex $best_b 0]} {
+            set best_b [list $change $flop]
+          }
+        }
+        if {[lindex $best_a 0] + [lindex $best_b 0] < -0.5} {
+          set from_a [lindex $best_a 1]
+          set from_b [lindex $best_b 1]
+          set segment($a) [lreplace $segment($a) [lsearch -exact $segment($a) $from_a] \
+            [lsearch -exact $segment($a) $from_a] $from_b]
+          set segment($b) [lreplace $segment($b) [lsearch -exact $segment($b) $from_b] \
+            [lsearch -exact $segment($b) $from_b] $from_a]
+          incr swapped
+        }
+      }
+    }
+    incr swaps $swapped
+    if {!$swapped} {
+      break
+    }
+  }
+
+  set wire 0.0
+  foreach index $indexes {
+    foreach flop $segment($index) {
+      set wire [expr {$wire + $gap($flop,$index)}]
+    }
+    set chain_of($index) [walk_to $segment($index) $chain_end($index)]
+  }
+  puts [format "scan segments on %s: %d flops of this level and %d behind them in %d chains, %d swaps, %.0f um from the flops to their chain ends" \
+    $clock [llength $members($clock)] [expr {$total - [llength $members($clock)]}] $chains $swaps $wire]
 }
 
 # A flop on the falling edge takes its clock through an inverter
@@ -228,6 +440,10 @@ proc falling_edge {flop} {
 # own registers, in mode func and, through the mux's test input, in mode
 # shift: a shift path from a clock register into one of them misses hold by
 # about that much, while a path the other way has it in hand.
+# Chain lengths for the level above
+set table [open $::env(FLOW_OUT)/scan_chains.txt w]
+puts $table "# chain clock flops"
+
 foreach {index clock} $chain_plan {
   set falling {}
   set divided {}
@@ -241,6 +457,11 @@ foreach {index clock} $chain_plan {
       lappend rising $flop
     }
   }
+  # A synchronizer's first stage leaves the end of the chain, or of the
+  # segment ahead of a partition, for the head of the rising-edge flops
+  for {set turn 0} {$turn < [llength $rising] && [sync_first_stage [lindex $rising end]]} {incr turn} {
+    set rising [linsert [lrange $rising 0 end-1] 0 [lindex $rising end]]
+  }
   set chain [concat $falling $divided $rising]
   if {[llength $falling] > 0} {
     puts "scan chain $index starts with [llength $falling] falling-edge flops"
@@ -248,20 +469,47 @@ foreach {index clock} $chain_plan {
   if {[llength $divided] > 0} {
     puts "scan chain $index then has [llength $divided] rising-edge flops on a divided clock"
   }
-  for {set turn 0} {$turn < [llength $chain] && [sync_first_stage [lindex $chain end]]} {incr turn} {
-    set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
-  }
-  if {[sync_first_stage [lindex $chain end]]} {
+  if {[llength $chain] && [sync_first_stage [lindex $chain end]]} {
     error "scan chain $index can only end on a synchronizer's first stage"
   }
+  if {![llength $chain] && ![info exists partition_pin($index)]} {
+    error "scan chain $index holds no flops"
+  }
+
   set previous [port_net scan_in\[$index\]]
+  set here [pin_centre [[[flow_block] findBTerm scan_in\[$index\]] getBBox]]
+  set wire 0.0
   foreach flop $chain {
     set shift_in [$flop findITerm SI]
     $shift_in disconnect
     $shift_in connect $previous
     set previous [output_net $flop QN]
+    set wire [expr {$wire + [distance $here [inst_centre $flop]]}]
+    set here [inst_centre $flop]
   }
-  connect_scan_out scan_out\[$index\] [lindex $chain end]
-  puts [format "scan chain %2d on %-8s %5d flops, from %s to %s" $index $clock \
-    [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  set length [llength $chain]
+  puts $table "$index $clock $length"
+
+  # Chains of their own end at their scan output
+  if {![info exists partition_pin($index)]} {
+    connect_scan_out scan_out\[$index\] [lindex $chain end]
+    set wire [expr {$wire + [distance $here [pin_centre [[[flow_block] findBTerm scan_out\[$index\]] getBBox]]]}]
+    puts [format "scan chain %2d on %-8s %5d flops, from %s to %s, %.0f um" $index $clock \
+      $length [[lindex $chain 0] getName] [[lindex $chain end] getName] $wire]
+    continue
+  }
+
+  # A segment ends at the partition's scan input, in place of the port's
+  # net and any buffers that the netlist had on it
+  set pin $partition_pin($index)
+  if {$length} {
+    set old_net [$pin getNet]
+    $pin disconnect
+    $pin connect $previous
+    remove_idle_buffers $old_net
+  }
+  set wire [expr {$wire + [distance $here $chain_end($index)]}]
+  puts [format "scan chain %2d on %-8s %5d flops, %.0f um, then %s %s with %d: %d in all" $index $clock \
+    $length $wire [[$pin getInst] getName] [[$pin getMTerm] getName] $behind($index) [expr {$length + $behind($index)}]]
 }
+close $table
