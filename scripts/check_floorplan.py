@@ -35,7 +35,7 @@ TARGETS = {
         "layers": ("M2", "M6"),
         "supply_layer": "M6",
         "edges": [("m_seq_*", "east", None), ("*", "west", None)],
-        "chains": [(0, "clk"), (1, "clk")],
+        "chains": [(0, "clk"), (1, "clk"), (2, "clk")],
         "mirrored": False,
     },
     "culiacan_mf": {
@@ -50,7 +50,7 @@ TARGETS = {
             ("axil_*", "north", None),
             ("*", "south", None),
         ],
-        "chains": [(10, "clk"), (11, "axil_clk")],
+        "chains": [(index, "clk") for index in range(11)] + [(11, "axil_clk")],
         "mirrored": False,
         "keep_out": ("mf_sensor", 4.0, "M7"),
     },
@@ -60,6 +60,7 @@ OUTLINE_TOLERANCE_UM = 2.0   # each side, against the planned outline
 UTILIZATION_BAND = 6.0       # points either side of the planned figure
 PIN_FRONT_UM = 6.0           # free depth in front of a macro's pin edge
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+PARTITIONS = ("mf_bank", "mf_seq")
 BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 FLOPS = re.compile(r"^(DFF|SDF|DHL|DLL)")
 
@@ -289,6 +290,7 @@ def check_level(level, def_path, config_path, build):
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(PLATFORM, "lef", name) for name in ("fakeram7_64x256.lef", "fakeregfile_128x64.lef")]
     lefs += sorted(glob.glob(os.path.join(build, "*", "abstract", "*.lef")))
+    lefs += sorted(glob.glob(os.path.join(build, "*", "views", "*.lef")))
     lefs += sorted(glob.glob(os.path.join(ROOT, "views", "*", "*.lef")))
     masters = read_lefs(lefs)
     design = read_def(def_path)
@@ -516,6 +518,8 @@ def check_chains(level, target, config, design, masters, failures):
             master = master_of(inst)
             if pin == "SI" and master.startswith("SDFH"):
                 reached.append((inst, pin))
+            elif master in PARTITIONS and pin.startswith("scan_in["):
+                reached.append((inst, pin))
             elif BUFFERS.match(master) and not is_output(inst, pin) and depth < 32:
                 out = [p for p in masters[master]["pins"] if masters[master]["pins"][p]["direction"] == "OUTPUT"]
                 if out and (inst, out[0]) in net_of:
@@ -556,6 +560,7 @@ def check_chains(level, target, config, design, masters, failures):
             failures.add(f"scan_in[{index}] drives nothing")
             continue
         chain = []
+        through = []
         net = start
         ended = False
         while True:
@@ -569,6 +574,19 @@ def check_chains(level, target, config, design, masters, failures):
                 if not ended:
                     failures.add(f"chain {index} ends at {pin}")
                 break
+            # A partition's own chain, from its scan input to the scan
+            # output of the same index, and on at the top
+            if master_of(inst) in PARTITIONS:
+                last = chain[-1].replace("\\", "") if chain else ""
+                if re.search(r"(^|\.)stage1(\[\d+\])?(\$|$)", last):
+                    failures.add(f"chain {index} enters {inst} from the synchronizer stage {last}")
+                inner = pin.replace("scan_in", "scan_out")
+                through.append(f"{inst} {pin}")
+                net = net_of.get((inst, inner))
+                if net is None:
+                    failures.add(f"chain {index}: {inst} drives nothing from {inner}")
+                    break
+                continue
             if inst in visited:
                 failures.add(f"chain {index} meets {inst} twice")
                 break
@@ -579,6 +597,8 @@ def check_chains(level, target, config, design, masters, failures):
                 failures.add(f"chain {index}: {inst} drives nothing from QN")
                 break
         if not chain:
+            if not through:
+                failures.add(f"chain {index} holds no flops")
             continue
         clocks = set()
         for inst in chain:
@@ -586,9 +606,10 @@ def check_chains(level, target, config, design, masters, failures):
         if clocks != {clock}:
             failures.add(f"chain {index} holds flops of {sorted(clocks)}, planned {clock} alone")
         last = chain[-1].replace("\\", "")
-        if re.search(r"(^|\.)stage1(\[\d+\])?(\$|$)", last):
+        if not through and re.search(r"(^|\.)stage1(\[\d+\])?(\$|$)", last):
             failures.add(f"chain {index} ends on the synchronizer stage {last}")
-        print(f"{level}: chain {index} on {clock}: {len(chain)} flops{'' if ended else ', open'}")
+        behind = f", then {', '.join(through)}" if through else ""
+        print(f"{level}: chain {index} on {clock}: {len(chain)} flops{behind}{'' if ended else ', open'}")
     missing = scan_flops - visited
     if missing:
         failures.add(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")

@@ -323,7 +323,7 @@ def main():
         copies = sum(1 for instance in module.instances if instance.cell == name)
         total += copies * len(scan_flops(inner_level.module))
     chained = sum(len(chain.flops) for chain in chains.values())
-    report = [f"chain  flops  clock      inverting  falling  head                          tail"]
+    report = [f"chain  flops  cycles  clock      inverting  falling  head                          tail"]
     for index in sorted(chains):
         chain = chains[index]
         for problem in chain.problems:
@@ -347,7 +347,7 @@ def main():
             fail(f"chain {index}: falling-edge flops at positions {group[0]} to {group[-1]} of "
                  f"{len(chain.flops)} ({chain.flops[group[0]].name} first) follow a rising-edge flop; "
                  f"they belong at the head of the chain, or the chain shifts one cycle short")
-        report.append(f"{index:5d}  {len(chain.flops):5d}  {','.join(clocks):9s}  {chain.inverting:9d}  "
+        report.append(f"{index:5d}  {len(chain.flops):5d}  {shift_cycles(chain.flops):6d}  {','.join(clocks):9s}  {chain.inverting:9d}  "
                       f"{len(falling):7d}  {chain.flops[0].name[:28]:28s}  {chain.flops[-1].name}")
         for position in falling:
             report.append(f"       falling-edge flop at position {position}: {chain.flops[position].name}")
@@ -356,6 +356,23 @@ def main():
         others += [f"{name}/{instance.name}" for instance in inner_level.module.instances
                    if OTHER_FLOP.match(instance.cell)]
     report.append(f"scan flops {total}, in chains {chained}")
+
+    # Test time: a pattern shifts for as many cycles as the slowest chain
+    # takes, and each clock's chains are held to their mean
+    timed = {index: shift_cycles(chain.flops) for index, chain in chains.items() if chain.flops}
+    if timed:
+        longest = max(timed.values())
+        slowest = ", ".join(str(index) for index in sorted(timed) if timed[index] == longest)
+        report.append(f"shift cycles {longest}, set by chain {slowest}")
+    by_clock = {}
+    for index, chain in chains.items():
+        clocks = {flop.clock for flop in chain.flops}
+        if len(clocks) == 1:
+            by_clock.setdefault(clocks.pop(), []).append(len(chain.flops))
+    for clock, lengths in sorted(by_clock.items()):
+        mean = sum(lengths) / len(lengths)
+        report.append(f"chains on {clock}: {len(lengths)}, mean {mean:.1f} flops, longest {max(lengths)} "
+                      f"({100.0 * (max(lengths) / mean - 1):+.1f}% of the mean)")
     for name in others:
         report.append(f"not a scan flop: {name}")
     with open(os.path.join(args.out, "chains.txt"), "w") as handle:
