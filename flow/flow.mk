@@ -58,10 +58,12 @@ flow_sdc     = $(SDC.$(1))
 # The top reads the partitions' hand-off views. With FLOW_TOP_VIEWS set to
 # abstract it reads their placement abstracts instead, which lets the top
 # start before the partitions are routed, with estimated clock latencies.
+# The top's scan segments are sized from the partitions' chain lengths.
 FLOW_TOP_VIEWS ?= views
 FLOW_AFTER.culiacan_mf  = $(FLOW_TOP_VIEWS)-mf_bank $(FLOW_TOP_VIEWS)-mf_seq
 FLOW_INPUTS.culiacan_mf = $(foreach level,mf_bank mf_seq,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level).lef \
-  $(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level)_$(corner).lib)) \
+  $(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level)_$(corner).lib) \
+  $(FLOW_BUILD)/$(level)/place/scan_chains.txt) \
   $(wildcard views/mf_sensor/*.lef views/mf_sensor/*.lib)
 
 define flow_rules
