@@ -341,42 +341,64 @@ pulse catcher and the four reset synchronizer stages are outside the chains.
 The SRAM macros have no test logic. ``scan_mode`` holds their enables low
 so that scan does not write them.
 
-Chains are stitched by location after placement. The lengths below are
-those of the project's scan shift simulation (``make own-scan``, and
-``make own-eco1`` for the ECO top) in the release 1.1 run, on the netlists
-that its sign-off runs exported. Chain *n*
-runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain shifted with the
-length and polarity given by its netlist, both on the assembled top and in
-the run of its partition.
+Chains 0 to 10 shift on ``clk``. Chain *k* runs from ``scan_in[k]``
+through a segment of the top's own ``clk`` flops into a partition's scan
+input, through that partition's chain, and out of the partition straight to
+``scan_out[k]``. Chain 11 holds the 83 ``axil_clk`` flops of the top alone.
+Each partition stitches its chains by location after placement, and the top
+then stitches its segments after its own first placement.
 
-=====  ============================  ============  =========  ========  =====================
-chain  flops                         clock         registers  inverted  partition's own chain
-=====  ============================  ============  =========  ========  =====================
-0      ``u_bank0``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
-1      ``u_bank0``                   ``clk``       1,268      no        ``mf_bank`` chain 1
-2      ``u_bank1``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
-3      ``u_bank1``                   ``clk``       1,268      no        ``mf_bank`` chain 1
-4      ``u_bank2``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
-5      ``u_bank2``                   ``clk``       1,268      no        ``mf_bank`` chain 1
-6      ``u_bank3``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
-7      ``u_bank3``                   ``clk``       1,268      no        ``mf_bank`` chain 1
-8      ``u_seq``                     ``clk``       2,058      no        ``mf_seq`` chain 0
-9      ``u_seq``                     ``clk``       2,058      no        ``mf_seq`` chain 1
-10     the top's ``clk`` and         ``clk``       1,664      no        none
-       sensor-domain flops
-11     the top's ``axil_clk`` flops  ``axil_clk``  83         yes       none
-=====  ============================  ============  =========  ========  =====================
+The segments are sized so that every ``clk`` chain holds the same number of
+flops. In release 2.0 the top has 1,664 ``clk`` flops, and the partitions'
+chains hold 1,267 and 1,268 (each bank) and 3 x 1,372 (``mf_seq``), 15,920
+flops in all, or 1,447.3 for each of the eleven chains. An even split of the
+top's flops (151 or 152 a segment) would already be within 10% of that
+mean, with the ``mf_seq`` chains at 1,524 (5.3% above it). Sized to the
+partitions' chains, the segments bring every chain to 1,447 or 1,448. The
+top's flow reads the partitions' chain lengths from the table that each
+partition's stitch writes beside its placement. Each flop of the top goes
+to the segment whose partition pin is nearest, within the sizes, so that
+the segment's wires stay in the spine near that pin, and the segment ends
+on the flop next to the pin.
 
-The 12 chains hold 16,003 registers. Each chain shifts in one cycle per
-register, so the longest, 8 and 9, take 2,058 shift cycles. Chain 10 held
-1,630 flops in release 1.0. The ECO of release 1.1 put its 34 new flops
-into it, the two lost-lookup flops of the crossbar ahead of
-``u_crossbar.lkp_block`` and the 32 SKIPS flops ahead of
-``u_status.sample_load_prev``, and the chain keeps its polarity.
+The lengths below are those of the project's scan shift simulation (``make
+own-scan``) in the run of ``runs/scan_balance.rst``, on the routed netlists
+of its layouts. Each chain shifted with the length and polarity given by its
+netlist, both on the assembled top and in the run of its partition.
 
-Chain 10 starts with the nine sensor control registers, which load on the
-falling edge of ``clk`` in mode ``shift``. Since they stand at its head, the
-chain still shifts in one cycle for each of its registers.
+=====  =======  =================================  ======  =========  ========
+chain  segment  partition chain                    flops   cycles     inverted
+=====  =======  =================================  ======  =========  ========
+0      181      ``u_bank0`` chain 0, 1,267         1,448   1,448      no
+1      180      ``u_bank0`` chain 1, 1,268         1,448   1,448      no
+2      181      ``u_bank1`` chain 0, 1,267         1,448   1,448      no
+3      179      ``u_bank1`` chain 1, 1,268         1,447   1,447      yes
+4      180      ``u_bank2`` chain 0, 1,267         1,447   1,447      yes
+5      179      ``u_bank2`` chain 1, 1,268         1,447   1,447      yes
+6      180      ``u_bank3`` chain 0, 1,267         1,447   1,447      yes
+7      179      ``u_bank3`` chain 1, 1,268         1,447   1,447      yes
+8      75       ``u_seq`` chain 0, 1,372           1,447   1,447      yes
+9      75       ``u_seq`` chain 1, 1,372           1,447   1,447      yes
+10     75       ``u_seq`` chain 2, 1,372           1,447   1,447      yes
+11     83       none (``axil_clk``)                83      83         yes
+=====  =======  =================================  ======  =========  ========
+
+A pattern therefore takes 1,448 shift cycles. In release 1.1 the two
+``mf_seq`` chains of 2,058 flops set 2,058, while the top's 1,664 ``clk``
+flops formed chain 10 alone and the eight bank chains held 1,267 or 1,268.
+That is 29.6% fewer shift cycles for the same 16,003 flops.
+
+The nine sensor control registers, which load on the falling edge of
+``clk`` in mode ``shift``, stand at the head of the segment of chain 5, and
+the 15 registers of the divided sample clock follow them. The chain still
+shifts in one cycle for each of its registers.
+
+The flop at the end of a segment launches into the partition's first flop,
+whose clock arrives later by the partition's insertion delay. The top's flow
+repairs hold on these paths in mode ``shift``, where the partition's view
+gives the hold time at its ``scan_in`` pins. In the run above they met hold
+at FF by 84 ps or more. The same paths are timed in mode ``func``, where
+they carry no data.
 
 Hand-off views
 --------------

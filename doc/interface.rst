@@ -45,6 +45,31 @@ s_axil_rvalid            out  1      axil_clk   N
 s_axil_rready            in   1      axil_clk   N
 =======================  ===  =====  =========  ====  ============================
 
+Scan chains
+-----------
+
+In mode ``shift`` (``scan_mode`` and ``scan_en`` high, every clock at
+10 ns) the block shifts 12 chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 10 shift on ``clk``. Each starts with a segment of the top's own
+``clk`` flops and continues through one chain of a partition, and chain 11
+holds the top's ``axil_clk`` flops alone.
+
+=======  ============================  ==========================================
+chain    partition behind the segment  flops in release 2.0
+=======  ============================  ==========================================
+0, 1     ``u_bank0`` chains 0, 1       1,448 each
+2, 3     ``u_bank1`` chains 0, 1       1,448 and 1,447
+4 to 7   ``u_bank2``, ``u_bank3``      1,447 each
+8 to 10  ``u_seq`` chains 0 to 2       1,447 each
+11       none                          83 (``axil_clk``)
+=======  ============================  ==========================================
+
+A pattern takes 1,448 shift cycles, set by the longest chain, against 2,058
+in release 1.1, whose ``u_seq`` had two chains of 2,058 flops and whose top
+chain 10 held its own 1,664 ``clk`` flops. The lengths are those of the run
+in ``runs/scan_balance.rst``. They follow the layout, and the integration
+notes give them with each chain's polarity.
+
 Registers
 ---------
 

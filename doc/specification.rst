@@ -313,9 +313,15 @@ rst_n             in   1       synchronous reset, low active, from the top's
                                reset sequencer
 scan_en           in   1       scan shift enable; opens the clock gates
 scan_mode         in   1       test mode; holds the macros' enables low
-scan_in           in   2       scan chain inputs
-scan_out          out  2       scan chain outputs (tied low in the RTL)
+scan_in           in   2, 3    scan chain inputs, 2 in ``mf_bank`` and 3 in
+                               ``mf_seq``
+scan_out          out  2, 3    scan chain outputs (tied low in the RTL)
 ================  ===  ======  =================================================
+
+The top drives each partition's ``scan_in[j]`` from a segment of its own
+``clk`` flops, which layout stitches ahead of it, and takes ``scan_out[j]``
+straight to its own scan output. The RTL connects the two scan inputs
+directly, as a chain whose segment is empty.
 
 ``lkp_``: top to bank *k*
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -55,3 +55,10 @@ release11_5209348,mf_seq,signoff,0.012,0.000,0.0082,0,0,4025.1,27766,5209348,SIG
 release11_5209348,culiacan_mf,signoff,0.0555,0.000,0.0075,0,0,1993.7,16916,5209348,release 1.0 top rebuilt byte for byte: SIGNOFF PASS 30 checks
 release11_5209348,culiacan_mf-eco1,signoff,0.053,0.000,0.0067,0,0,2015.3,17063,5209348,ECO top: SIGNOFF PASS 32 checks; frozen 0 changes; 709 nets routed again; own checks pass
 release11_5209348,culiacan_mf-eco1,release,0.053,0.000,0.0067,0,0,2015.3,17063,5209348,signoff --release: SIGNOFF PASS 33 checks (record 18 of 18 within 2%); make handoff from the ECO top: every view built and checked; 2 waivers at s_axil_arvalid
+scan_seq_grt,mf_seq,grt,-0.003,-,0.011,2,-,-,-,3b9bef7,failed at the global-route gate: three scan chains; one track over on two gcell edges 5.5 um from a window macro's pin edge (reach 5.0 um); flow from the working tree
+scan_balance,mf_seq,final,0.000,0.000,0.008,2,0,4063.4,28327,3b9bef7,three chains of 1372; worst setup slack +0.016; 54.0% utilization; 3543 hold buffers; reach 6.5 um; flow from the working tree
+scan_balance,mf_bank,final,0.000,0.000,0.010,4,0,3171.4,22986,3b9bef7,unchanged: chains 1267 and 1268; worst setup slack +0.006; flow from the working tree
+scan_top_grt,culiacan_mf,grt,0.000,-,0.011,2,-,-,-,3b9bef7,failed at the global-route gate: scan segments; one track over 5.9 um from the corner of u_bank3 at the channel mouth (reach 5.0 um); flow from the working tree
+scan_balance,culiacan_mf,final,0.000,0.000,0.002,2,0,2036.5,17262,3b9bef7,segments of 179 to 181 and 75 flops; chains of 1447 and 1448; worst setup slack +0.077 func; shift hold +0.002 at FF; reach 6.5 um; flow from the working tree
+scan_balance_seq,mf_seq,signoff,0.033,0.000,0.0076,-,-,-,-,3b9bef7,signoff --only slack design: pass 36 and 14 items; shift hold +0.0076 ns at FF
+scan_balance_top,culiacan_mf,signoff,0.075,0.000,0.0086,-,-,-,-,3b9bef7,signoff --only slack on the partitions' views: pass 42 items; shift hold +0.0086 ns at FF (scan_in[7] into the head of chain 7); boundary scan paths +84 ps or more
