@@ -65,12 +65,14 @@ output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Scan is stitched after placement
+# Scan is stitched after placement. Layout puts a segment of the top's own
+# flops between each scan input and the partition's scan input behind it, so
+# the partitions' scan inputs are held as well.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_bank*/scan_in*" = 0, "u_seq/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the layout flow after synthesis"
+reason = "scan flops and chains are added by the layout flow after synthesis, and the partitions' scan inputs, which their flops read only with scan_en high, are rewired from the top's scan inputs to the ends of the top's scan segments"
 
 # The match length never exceeds 32, so the upper bits of its 13-bit record
 # field are zero, and bit 39 of the record is reserved as zero. The top ties
