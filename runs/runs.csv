@@ -62,3 +62,4 @@ scan_top_grt,culiacan_mf,grt,0.000,-,0.011,2,-,-,-,3b9bef7,failed at the global-
 scan_balance,culiacan_mf,final,0.000,0.000,0.002,2,0,2036.5,17262,3b9bef7,segments of 179 to 181 and 75 flops; chains of 1447 and 1448; worst setup slack +0.077 func; shift hold +0.002 at FF; reach 6.5 um; flow from the working tree
 scan_balance_seq,mf_seq,signoff,0.033,0.000,0.0076,-,-,-,-,3b9bef7,signoff --only slack design: pass 36 and 14 items; shift hold +0.0076 ns at FF
 scan_balance_top,culiacan_mf,signoff,0.075,0.000,0.0086,-,-,-,-,3b9bef7,signoff --only slack on the partitions' views: pass 42 items; shift hold +0.0086 ns at FF (scan_in[7] into the head of chain 7); boundary scan paths +84 ps or more
+scan_balance_top_equiv,culiacan_mf,signoff,-,-,-,-,-,-,-,3b9bef7,signoff --only equiv: failed on 11 rewired partition scan inputs; with them held at 0 under [[inserted]]: equiv rtl structure crossings pass

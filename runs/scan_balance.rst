@@ -136,6 +136,34 @@ hold, and the ECO top +53.0 ps and +6.7 ps. Both the flow and sign-off find
 the top's worst hold in ``shift`` on the port path into the head of chain 7,
 which the shift constraints time from a minimum input delay of 0.
 
+Equivalence
+-----------
+
+Sign-off's equivalence compares the partitions' inputs at the top, in mode
+``func``. With the ``[[inserted]]`` entry of release 1.1 it failed on the
+rewired scan inputs::
+
+  FAIL  equiv        5 of 6 items passed, 29 s
+          fail macros: 11 of 3031 macro inputs differ from the synthesised netlist: u_seq/scan_in[0], u_seq/scan_in[1], u_seq/scan_in[2], u_bank3/scan_in[0], u_bank3/scan_in[1] and 6 more
+
+The RTL joins each partition's ``scan_in`` to a top scan input, while the
+layout drives it from the last flop of a segment. A partition reads its scan
+inputs only with ``scan_en`` high, which the comparison holds low, so the
+entry now holds the partitions' scan inputs at 0 as well, with that reason.
+The entry's ``ports`` take top ports only, and listing the pins there was
+refused (``u_bank0/scan_in* matches no port of the final netlist``)::
+
+  PASS  equiv        6 of 6 items passed, 28 s
+          note: compared only with scan_en = 0, scan_mode = 0, u_bank*/scan_in* = 0, u_seq/scan_in* = 0
+
+The same entry serves the comparison with the RTL, and the segments' ends
+at the partitions' pins leave the crossings and the netlist structure
+clean (``--only rtl`` and ``--only crossings,structure`` on the top)::
+
+  PASS  rtl          6 of 6 items passed, 40 s
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    5 of 5 items passed, 44 s
+
 Checks seen to fail
 -------------------
 
@@ -159,11 +187,9 @@ Left open
   folders alone. CI checks ``mf_bank`` only.
 * ``mf_seq`` took 584 more hold buffers than in the release. They were not
   traced to the new chain order.
-* Equivalence, the crossings, DRC and the other sign-off checks were not
-  run on this layout, nor the other own checks (flat timing, four-state
-  start, layout targets). Sign-off's equivalence compares the partitions'
-  input pins in mode ``func``, and their scan inputs are now driven by a top
-  flop in the layout but by a port in the RTL. Whether ``[[inserted]]``
-  covers such a pin has not been seen.
+* DRC, LVS, the power grid, static drop, the bench, gate-level simulation and
+  the other sign-off checks were not run on this layout, nor at the
+  partitions beyond slack and design, nor the other own checks (flat
+  timing, four-state start, layout targets).
 * The top's segments carry an estimated 7,068 um of scan wiring. A snake
   order within each segment, as the partitions use, may shorten it.
