@@ -172,6 +172,12 @@ Checks seen to fail
 
     FAIL scan culiacan_mf chain 5: 1447 flops, expected 1446 cycles, 706 of 1466 bits wrong (1 unknown), first at cycle 1446; best fit 1447 cycles inverted, 1465 of 1465 samples
 
+* The scan check's new balance rule (the top's chains of a clock within 10%
+  of their mean) on the netlists of the release 1.0 top with the release
+  1.1 partitions, structure only, without the simulation::
+
+    FAIL scan culiacan_mf: the longest chain on clk holds 2058 flops, 42.5% above the mean of 1444.2, more than 10%
+
 * ``scripts/check_floorplan.py`` on a copy of the top's placed DEF with the
   connection of ``u_seq`` ``scan_in[2]`` removed::
 

@@ -31,6 +31,9 @@ OWN_MODELS.culiacan_mf  := tb/mf_sensor_pkg.sv views/mf_sensor/mf_sensor.v \
 OWN_SCAN_CLOCKS.mf_bank      := clk
 OWN_SCAN_CLOCKS.mf_seq       := clk
 OWN_SCAN_CLOCKS.culiacan_mf  := clk axil_clk
+# The top's chains of one clock must stay within 10% of their mean length,
+# so that no chain sets the test time far above the others
+OWN_SCAN_BALANCE.culiacan_mf := 10
 
 own_kit_libs = $(foreach vt,RVT LVT SLVT,\
   $(OWN_KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -103,7 +106,8 @@ own-scan-$(1): own-cells
 	@echo "scan shift of $(1) from $(call own_netlist,$(1))"
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/scan_check.py --level $(1) --netlist $(call own_netlist,$(1)) \
 	  $(if $(filter $(OWN_TOP),$(1)),$(foreach partition,$(OWN_PARTITIONS),--partition $(partition)=$(call own_netlist,$(partition)))) \
-	  --clocks $(OWN_SCAN_CLOCKS.$(1)) --cells $(OWN_CELLS) --models $(OWN_MODELS.$(1)) \
+	  --clocks $(OWN_SCAN_CLOCKS.$(1)) $(if $(OWN_SCAN_BALANCE.$(1)),--balance $(OWN_SCAN_BALANCE.$(1))) \
+	  --cells $(OWN_CELLS) --models $(OWN_MODELS.$(1)) \
 	  --bench tb/scan/scan_tb.sv --out $(OWN_OUT)/scan/$(1) $(foreach chain,$(OWN_SCAN_DROP),--drop-flop $(chain)) \
 	  --simulate '$(OWN_SIM_NETLIST)' 2>&1 | tee $(OWN_OUT)/scan/$(1).log
 endef

@@ -273,6 +273,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command with {files} and {top}")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--balance", type=float, metavar="PCT",
+                        help="fail where a clock's longest chain lies more than PCT above that clock's mean")
     parser.add_argument("--drop-flop", type=int, action="append", default=[], metavar="CHAIN",
                         help="expect the chain one flop shorter than traced, to see the shift fail")
     args = parser.parse_args()
@@ -369,10 +371,15 @@ def main():
         clocks = {flop.clock for flop in chain.flops}
         if len(clocks) == 1:
             by_clock.setdefault(clocks.pop(), []).append(len(chain.flops))
+    unbalanced = []
     for clock, lengths in sorted(by_clock.items()):
         mean = sum(lengths) / len(lengths)
+        excess = 100.0 * (max(lengths) / mean - 1)
         report.append(f"chains on {clock}: {len(lengths)}, mean {mean:.1f} flops, longest {max(lengths)} "
-                      f"({100.0 * (max(lengths) / mean - 1):+.1f}% of the mean)")
+                      f"({excess:+.1f}% of the mean)")
+        if args.balance is not None and excess > args.balance:
+            unbalanced.append(f"the longest chain on {clock} holds {max(lengths)} flops, {excess:.1f}% above "
+                              f"the mean of {mean:.1f}, more than {args.balance:g}%")
     for name in others:
         report.append(f"not a scan flop: {name}")
     with open(os.path.join(args.out, "chains.txt"), "w") as handle:
@@ -380,6 +387,8 @@ def main():
     print("\n".join(report))
     if chained != total:
         fail(f"{total} scan flops, but {chained} are in chains")
+    for text in unbalanced:
+        fail(text)
     if any(not chain.flops or chain.problems for chain in chains.values()):
         return 1
     print(f"PASS {tag}: {len(chains)} chains traced, {chained} flops" if not failed
