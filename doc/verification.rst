@@ -188,7 +188,8 @@ script                       check
 scan chain simulation        a pattern shifted through every chain of every
                              level's final netlist in mode ``shift``, so
                              each chain's length, order and polarity are
-                             seen
+                             seen, with the top's chains of one clock
+                             within 10% of their mean length
 four-state simulation        a short run of the top's netlist from unknown
                              state. After reset, no control output
                              (``s_axis_tready``, ``m_seq_valid``,
