@@ -45,7 +45,7 @@ export IO_PLACER_V          = M5 M7
 
 # Scan
 # Chains 0 to 10 run through the partitions (scan_in[k] reaches a partition's
-# scan input in the netlist). The top's clk flops are shared out among them
+# scan input in the netlist). The top's clk flops are divided among them
 # as segments ahead of the partitions' chains, each flop to the nearest
 # partition pin, in sizes that bring the eleven chains to the same length.
 # The axil_clk flops form chain 11 alone.
