@@ -60,3 +60,11 @@ spares_base_1305545,mf_bank,final,0.000,0.000,0.010,4,0,3171.4,22986,1305545,bas
 spares_438c254,mf_bank,final,0.000,0.000,0.010,2,0,3168.8,22792,438c254,312 spares and 72 ties in 24 clusters (1.57%; reach 16.4 um); utilization 53.9%; signoff --only size structure equiv rtl crossings placement grid routing lvs constrained: 10 passed
 spares_438c254,mf_bank,equiv,-,-,-,-,-,-,-,438c254,make equiv-mf_bank on the placed netlist with the spares: equivalent (placement run again at 8 flow threads by the rule)
 spares_438c254,mf_seq,grt,0.000,0.000,0.012,5,-,-,-,438c254,390 spares and 78 ties in 26 clusters (1.59%; reach 18.6 um); global route check failed: 1 track of overflow at (39.33 135.09) away from block edges
+scan_seq_grt,mf_seq,grt,-0.003,-,0.011,2,-,-,-,3b9bef7,failed at the global-route gate: three scan chains; one track over on two gcell edges 5.5 um from a window macro's pin edge (reach 5.0 um); flow from the working tree
+scan_balance,mf_seq,final,0.000,0.000,0.008,2,0,4063.4,28327,3b9bef7,three chains of 1372; worst setup slack +0.016; 54.0% utilization; 3543 hold buffers; reach 6.5 um; flow from the working tree
+scan_balance,mf_bank,final,0.000,0.000,0.010,4,0,3171.4,22986,3b9bef7,unchanged: chains 1267 and 1268; worst setup slack +0.006; flow from the working tree
+scan_top_grt,culiacan_mf,grt,0.000,-,0.011,2,-,-,-,3b9bef7,failed at the global-route gate: scan segments; one track over 5.9 um from the corner of u_bank3 at the channel mouth (reach 5.0 um); flow from the working tree
+scan_balance,culiacan_mf,final,0.000,0.000,0.002,2,0,2036.5,17262,3b9bef7,segments of 179 to 181 and 75 flops; chains of 1447 and 1448; worst setup slack +0.077 func; shift hold +0.002 at FF; reach 6.5 um; flow from the working tree
+scan_balance_seq,mf_seq,signoff,0.033,0.000,0.0076,-,-,-,-,3b9bef7,signoff --only slack design: pass 36 and 14 items; shift hold +0.0076 ns at FF
+scan_balance_top,culiacan_mf,signoff,0.075,0.000,0.0086,-,-,-,-,3b9bef7,signoff --only slack on the partitions' views: pass 42 items; shift hold +0.0086 ns at FF (scan_in[7] into the head of chain 7); boundary scan paths +84 ps or more
+scan_balance_top_equiv,culiacan_mf,signoff,-,-,-,-,-,-,-,3b9bef7,signoff --only equiv: failed on 11 rewired partition scan inputs; with them held at 0 under [[inserted]]: equiv rtl structure crossings pass
