@@ -64,8 +64,40 @@ foreach row [$block getRows] {
   set row_taken($index) $taken
 }
 
+# Cell area after global placement, in bins of 2 um
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set origin [list $core_x0 $core_y0]
+set bin 2.0
+set density [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  lassign [inst_centre $inst] x y
+  lassign [master_size $inst] width height
+  dict incr density "[expr {int(($x - $core_x0) / $bin)}] [expr {int(($y - $core_y0) / $bin)}]" \
+    [expr {int(round($width * $height * 1000))}]
+}
+proc area_around {density origin bin x y {reach 1}} {
+  lassign $origin x0 y0
+  set column [expr {int(($x - $x0) / $bin)}]
+  set line [expr {int(($y - $y0) / $bin)}]
+  set sum 0
+  for {set i -$reach} {$i <= $reach} {incr i} {
+    for {set j -$reach} {$j <= $reach} {incr j} {
+      set key "[expr {$column + $i}] [expr {$line + $j}]"
+      if {[dict exists $density $key]} {
+        incr sum [dict get $density $key]
+      }
+    }
+  }
+  return $sum
+}
+
 # Points of the placed area, one each micron along every fourth row, on
-# free sites only
+# free sites with a placed cell within about 5 um. At the top that is the
+# lanes and channels that hold its logic, not the empty rows around the
+# partitions.
 set samples {}
 for {set index 0} {$index < [llength $rows]} {incr index 4} {
   lassign [lindex $rows $index] row x0 y0 sites
@@ -78,7 +110,8 @@ for {set index 0} {$index < [llength $rows]} {incr index 4} {
         break
       }
     }
-    if {$free} {
+    set x [expr {$x0 + $site * $site_width}]
+    if {$free && [area_around $density $origin $bin $x [expr {$y0 + $row_height / 2}] 2] > 0} {
       lappend samples [list [expr {$x0 + $site * $site_width}] [expr {$y0 + $row_height / 2}]]
     }
   }
@@ -91,7 +124,6 @@ if {![llength $samples]} {
 # A grid of SPARE_PITCH gives the first centres, each moved to the nearest
 # free point within half a pitch. Then the point farthest from any centre
 # gets one of its own until every point lies within SPARE_REACH.
-lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set pitch $::env(SPARE_PITCH)
 set reach $::env(SPARE_REACH)
 set columns [expr {max(1, int(round(($core_x1 - $core_x0) / $pitch)))}]
@@ -144,33 +176,9 @@ while 1 {
 # Each centre then moves, by up to SPARE_SHIFT, to the free point whose
 # surroundings hold the least cell area after global placement. A cluster
 # in the densest spot of mf_seq left the router one track short beside it.
-set bin 2.0
-set density [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  lassign [inst_centre $inst] x y
-  lassign [master_size $inst] width height
-  dict incr density "[expr {int(($x - $core_x0) / $bin)}] [expr {int(($y - $core_y0) / $bin)}]" \
-    [expr {int(round($width * $height * 1000))}]
-}
-proc area_around {density origin bin x y} {
-  lassign $origin x0 y0
-  set column [expr {int(($x - $x0) / $bin)}]
-  set line [expr {int(($y - $y0) / $bin)}]
-  set sum 0
-  for {set i -1} {$i <= 1} {incr i} {
-    for {set j -1} {$j <= 1} {incr j} {
-      set key "[expr {$column + $i}] [expr {$line + $j}]"
-      if {[dict exists $density $key]} {
-        incr sum [dict get $density $key]
-      }
-    }
-  }
-  return $sum
-}
-set origin [list $core_x0 $core_y0]
+# Each centre then moves, by up to SPARE_SHIFT, to the free point whose
+# surroundings hold the least cell area after global placement. A cluster
+# in the densest spot of mf_seq left the router one track short beside it.
 set shift $::env(SPARE_SHIFT)
 set moved {}
 foreach centre $centres {
