@@ -440,6 +440,7 @@ module culiacan_mf (
 
   mf_top_status u_status (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (core_rst_n),
     .started      (started),
     .droop_sync   (droop_sync),
@@ -460,6 +461,7 @@ module culiacan_mf (
 
   mf_axil_regs u_axil_regs (
     .axil_clk       (axil_clk),
+    .scan_en        (scan_en),
     .rst_n          (axil_core_rst_n),
     .port_enable    (axil_enable),
     .s_axil_awaddr  (s_axil_awaddr),

@@ -5,6 +5,7 @@
 module mf_axil_regs (
   input  wire        axil_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        port_enable,
 
   // Address bits 1:0 are ignored
@@ -93,7 +94,6 @@ module mf_axil_regs (
       ctrl_sns_en <= 1'b0;
       ctrl_sns_sel <= 2'd0;
       ctrl_sns_thr <= 6'd0;
-      scratch <= 32'd0;
       sticky_clear <= 1'b0;
     end else begin
       if (ctrl_write & s_axil_wstrb[0]) begin
@@ -102,15 +102,33 @@ module mf_axil_regs (
       end
       if (ctrl_write & s_axil_wstrb[1])
         ctrl_sns_thr <= s_axil_wdata[13:8];
-      if (scratch_write & s_axil_wstrb[0])
-        scratch[7:0] <= s_axil_wdata[7:0];
-      if (scratch_write & s_axil_wstrb[1])
-        scratch[15:8] <= s_axil_wdata[15:8];
-      if (scratch_write & s_axil_wstrb[2])
-        scratch[23:16] <= s_axil_wdata[23:16];
-      if (scratch_write & s_axil_wstrb[3])
-        scratch[31:24] <= s_axil_wdata[31:24];
       sticky_clear <= write_accept & (write_index == STATUS_INDEX) & s_axil_wstrb[0] & s_axil_wdata[0];
+    end
+  end
+
+  // SCRATCH and the read data load in few cycles, so their clocks stop in
+  // the others (runs/power_recovery.rst)
+  wire scratch_clk;
+
+  mf_clock_gate u_scratch_gate (
+    .clk         (axil_clk),
+    .enable      (!rst_n | scratch_write),
+    .test_enable (scan_en),
+    .gated_clk   (scratch_clk)
+  );
+
+  always @(posedge scratch_clk) begin
+    if (!rst_n) begin
+      scratch <= 32'd0;
+    end else begin
+      if (s_axil_wstrb[0])
+        scratch[7:0] <= s_axil_wdata[7:0];
+      if (s_axil_wstrb[1])
+        scratch[15:8] <= s_axil_wdata[15:8];
+      if (s_axil_wstrb[2])
+        scratch[23:16] <= s_axil_wdata[23:16];
+      if (s_axil_wstrb[3])
+        scratch[31:24] <= s_axil_wdata[31:24];
     end
   end
 
@@ -156,9 +174,17 @@ module mf_axil_regs (
     end
   end
 
-  always @(posedge axil_clk) begin
-    if (read_accept)
-      s_axil_rdata <= read_value;
+  wire read_clk;
+
+  mf_clock_gate u_read_gate (
+    .clk         (axil_clk),
+    .enable      (read_accept),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    s_axil_rdata <= read_value;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module mf_top_status (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        started,
   input  wire        droop_sync,
 
@@ -61,19 +62,35 @@ module mf_top_status (
   end
 
   // Last sensor sample
-  reg sample_load_prev;
+  // The sample and the two counters load in few cycles, so their clocks
+  // stop in the others (runs/power_recovery.rst).
+  reg  sample_load_prev;
+  wire sample_clk;
+
+  mf_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (!rst_n | sample_load),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always @(posedge sample_clk) begin
+    if (!rst_n) begin
+      sensor_data <= 10'd0;
+      sensor_sel <= 2'd0;
+    end else begin
+      sensor_data <= sample_data;
+      sensor_sel <= sample_sel;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       sample_load_prev <= 1'b0;
-      sensor_data <= 10'd0;
-      sensor_sel <= 2'd0;
       sensor_new <= 1'b0;
     end else begin
       sample_load_prev <= sample_load;
       if (sample_load) begin
-        sensor_data <= sample_data;
-        sensor_sel <= sample_sel;
         sensor_new <= 1'b1;
       end else if (read_now & !sample_load_prev) begin
         sensor_new <= 1'b0;
@@ -83,20 +100,41 @@ module mf_top_status (
 
   // Blocks whose last beat left the east port. The handshake arrives from
   // the far end of the die, so it is registered once more beside the counter.
-  reg last_beat_seen;
+  reg  last_beat_seen;
+  wire block_clk;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       last_beat_seen <= 1'b0;
-      block_count <= 32'd0;
-    end else begin
+    else
       last_beat_seen <= last_beat_out;
-      block_count <= block_count + {31'd0, last_beat_seen};
-    end
+  end
+
+  mf_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (!rst_n | last_beat_seen),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always @(posedge block_clk) begin
+    if (!rst_n)
+      block_count <= 32'd0;
+    else
+      block_count <= block_count + 32'd1;
   end
 
   // Lookups that lost bank arbitration, one crossbar cycle after the loss
-  always @(posedge clk) begin
+  wire skip_clk;
+
+  mf_clock_gate u_skip_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (lookups_lost != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (skip_clk)
+  );
+
+  always @(posedge skip_clk) begin
     if (!rst_n)
       skip_count <= 32'd0;
     else

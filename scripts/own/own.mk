@@ -277,7 +277,7 @@ own-budget: $(foreach mode,$(OWN_MODES),$(addprefix own-budget-$(mode)-,$(OWN_CO
 	  status=$$?; cat $(OWN_OUT)/ports/table.log; exit $$status
 
 # SKIPS counter and read path at unit level
-SKIPS_RTL := $(addprefix rtl/,mf_reset_sync.v mf_reset_ctrl.v mf_top_status.v mf_axil_regs.v)
+SKIPS_RTL := models/asap7_cells.v $(addprefix rtl/,mf_clock_gate.v mf_reset_sync.v mf_reset_ctrl.v mf_top_status.v mf_axil_regs.v)
 
 .PHONY: skips-unit skips-unit-fault
 skips-unit:

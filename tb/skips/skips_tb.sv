@@ -64,6 +64,7 @@ module skips_tb;
 
   mf_top_status u_status (
     .clk           (clk),
+    .scan_en       (1'b0),
     .rst_n         (core_rst_n),
     .started       (started),
     .droop_sync    (1'b0),
@@ -84,6 +85,7 @@ module skips_tb;
 
   mf_axil_regs u_axil_regs (
     .axil_clk       (axil_clk),
+    .scan_en        (1'b0),
     .rst_n          (axil_core_rst_n),
     .port_enable    (axil_enable),
     .s_axil_awaddr  (12'd0),
