@@ -73,17 +73,32 @@ if {[info exists ::env(CTS_BALANCE_CLOCKS)]} {
 
 # Memory clock pins on the register tree
 # A memory clocked apart from its registers costs hold buffers at every
-# input, or setup at its outputs. Each memory's clock must arrive within the
-# registers' own spread, widened by the tree's skew limit.
+# input, or setup at its outputs. Each memory clock pin (every port of a
+# register file, each behind its own gate) must arrive within the
+# registers' own spread, widened by the tree's skew limit. Spare flops have
+# their clock tied off, so they have no arrival and stay out of the spread.
 set register_arrivals {}
-set memory_arrivals {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_property $pin instance]
+  if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
-  if {[get_property $cell is_memory]} {
-    lappend memory_arrivals [get_full_name $pin] $arrival
-  } elseif {![string match ICG* [get_property $cell ref_name]]} {
-    lappend register_arrivals $arrival
+  if {[string match spare_* [get_name $cell]]} {
+    continue
+  }
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "register clock pin [get_full_name $pin] has no clock arrival"
+  }
+  lappend register_arrivals $arrival
+}
+set memory_arrivals {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_memory]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+    lappend memory_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
 }
 if {[llength $memory_arrivals]} {
@@ -92,6 +107,9 @@ if {[llength $memory_arrivals]} {
   puts [format "clock tree: registers from %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
   foreach {name arrival} $memory_arrivals {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "memory clock $name has no clock arrival"
+    }
     puts [format "clock tree: memory clock %s at %.1f ps" $name $arrival]
     if {$arrival < $early || $arrival > $late} {
       error [format "memory clock %s at %.1f ps lies off the register tree (%.1f to %.1f ps)" \

@@ -176,9 +176,6 @@ while 1 {
 # Each centre then moves, by up to SPARE_SHIFT, to the free point whose
 # surroundings hold the least cell area after global placement. A cluster
 # in the densest spot of mf_seq left the router one track short beside it.
-# Each centre then moves, by up to SPARE_SHIFT, to the free point whose
-# surroundings hold the least cell area after global placement. A cluster
-# in the densest spot of mf_seq left the router one track short beside it.
 set shift $::env(SPARE_SHIFT)
 set moved {}
 foreach centre $centres {
