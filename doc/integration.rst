@@ -423,11 +423,18 @@ cell                typical use in an ECO
 ``DFFHQNx1``        a new register bit (not a scan flop)
 ==================  ====================================================
 
-All are RVT cells (``_ASAP7_75t_R``). The clusters start on a 25 um grid
-over the core, and the flow adds clusters until every point of the rows lies
-within 30 um of one. In the top they stand in the lanes beside the
-partitions (the spine, the channels and the margins), since the top has rows
-nowhere else. The sensor's keep-out holds no row and therefore no spare.
+All are RVT cells (``_ASAP7_75t_R``). In the partitions the clusters start
+on a 25 um grid over the core, and the flow adds clusters until every point
+of the placed area (a row point with a placed cell within about 5 um) lies
+within 30 um of one. Each cluster then moves by up to 6 um to the least
+crowded free spot, and every spare keeps a free site on each side, since a
+cluster packed into the densest spot of ``mf_seq`` left the global route a
+track short. In the top the placed area is the lanes beside the partitions
+(the spine, the channels and the margins), and the grid is 42 um, as wide
+as the 30 um reach allows. Because every cluster holds the whole mix and
+the top's logic is spread thin along the lanes, the top carries more than
+1.5% of its logic cells as spares. The sensor's keep-out holds no row and
+therefore no spare.
 
 Every input of a spare is tied low through a ``TIELOx1`` of its cluster,
 with at most 12 pins on a tie, and this includes the flop's ``CLK``. The
@@ -469,7 +476,11 @@ A metal-only ECO runs on the routed database of the level, as follows:
    output to the nets of the change. The tie cell stays in place, even
    without loads, because removing it would change the base layers. A
    spare flop takes its ``CLK`` from the nearest leaf net of the clock
-   tree. The clock skew at that flop must then be checked.
+   tree. The clock skew at that flop must then be checked. A spare flop has
+   no scan input and no reset. Its reset, where the register needs one, is
+   a spare ``NOR2x1`` or ``AO22x1`` in front of its data input, as the
+   design's synchronous resets are. It stays outside the scan chains, so
+   the ECO lists that bit as not scanned in its sign-off record.
 #. Route in metal only: ``global_route -start_incremental``, then
    ``odb::dbWire_destroy`` on each net whose pins changed,
    ``global_route -end_incremental`` and ``detailed_route``. The router

@@ -54,21 +54,23 @@ Chains 0 to 10 shift on ``clk``. Each starts with a segment of the top's own
 ``clk`` flops and continues through one chain of a partition, and chain 11
 holds the top's ``axil_clk`` flops alone.
 
-=======  ============================  ==========================================
-chain    partition behind the segment  flops in release 2.0
-=======  ============================  ==========================================
-0, 1     ``u_bank0`` chains 0, 1       1,448 each
-2, 3     ``u_bank1`` chains 0, 1       1,448 and 1,447
-4 to 7   ``u_bank2``, ``u_bank3``      1,447 each
-8 to 10  ``u_seq`` chains 0 to 2       1,447 each
-11       none                          83 (``axil_clk``)
-=======  ============================  ==========================================
+=======  ============================
+chain    partition behind the segment
+=======  ============================
+0, 1     ``u_bank0`` chains 0, 1
+2, 3     ``u_bank1`` chains 0, 1
+4, 5     ``u_bank2`` chains 0, 1
+6, 7     ``u_bank3`` chains 0, 1
+8 to 10  ``u_seq`` chains 0 to 2
+11       none (``axil_clk`` flops)
+=======  ============================
 
-A pattern takes 1,448 shift cycles, set by the longest chain, against 2,058
-in release 1.1, whose ``u_seq`` had two chains of 2,058 flops and whose top
-chain 10 held its own 1,664 ``clk`` flops. The lengths are those of the run
-in ``runs/scan_balance.rst``. They follow the layout, and the integration
-notes give them with each chain's polarity.
+The layout sizes the top's segments so that the 15,920 ``clk`` flops share
+out evenly: every ``clk`` chain holds 1,447 or 1,448 flops, and a pattern
+takes 1,448 shift cycles, against 2,058 in release 1.1. Chain 11 holds 83
+flops. Every flop inverts the shifted bit, so a chain of odd length
+inverts. Which chains hold 1,448 flops follows the placement, and the
+integration notes give the release build's lengths and polarities.
 
 Registers
 ---------
