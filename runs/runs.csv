@@ -68,3 +68,14 @@ scan_balance,culiacan_mf,final,0.000,0.000,0.002,2,0,2036.5,17262,3b9bef7,segmen
 scan_balance_seq,mf_seq,signoff,0.033,0.000,0.0076,-,-,-,-,3b9bef7,signoff --only slack design: pass 36 and 14 items; shift hold +0.0076 ns at FF
 scan_balance_top,culiacan_mf,signoff,0.075,0.000,0.0086,-,-,-,-,3b9bef7,signoff --only slack on the partitions' views: pass 42 items; shift hold +0.0086 ns at FF (scan_in[7] into the head of chain 7); boundary scan paths +84 ps or more
 scan_balance_top_equiv,culiacan_mf,signoff,-,-,-,-,-,-,-,3b9bef7,signoff --only equiv: failed on 11 rewired partition scan inputs; with them held at 0 under [[inserted]]: equiv rtl structure crossings pass
+power_sram_gates,mf_bank,final,0.000,0.000,0.011,0,0,-,22739,38cc6cd,memory clock gates at 4 threads: power_mw 51.894 to 44.486; setup +13 ps
+power_recovery_cts,mf_bank,final,0.000,0.000,0.010,0,0,-,22938,db60bff,power recovery after the tree's repair at 4 threads: power_mw 51.822 (from 51.894); not adopted
+hold_budgets_40,mf_bank,final,0.000,0.000,0.010,0,0,-,21477,21fc7f6,hold budgets at 3 threads: 1606 hold buffers (from 3066)
+hold_budgets_40,mf_seq,final,0.000,0.000,0.011,0,0,-,26271,21fc7f6,hold budgets at 3 threads: 1386 hold buffers (from 2959)
+hold_budgets_40,culiacan_mf,grt,-,-,-,1,-,-,-,21fc7f6,bank ww_/la_ at 40 ps: top global route overflow of 1 at (209.8 112.3); check stopped
+integration_r20,mf_bank,final,0.000,0.000,0.010,0,0,-,22337,3e6d26c,memory gates, hold budgets (bank 20 ps), spares, 2 chains: power_mw 44.244; 2081 hold buffers
+integration_r20,mf_seq,final,0.000,0.000,0.011,0,0,-,26445,3e6d26c,memory gates, hold budgets, spares, 3 chains: power_mw 51.017; 1299 hold buffers
+integration_r20_pitch42,culiacan_mf,grt,-0.065,-,0.033,0,-,-,-,3e6d26c,top with register gates and a 42 um spare grid: setup -64.7 ps at SS on s_axis_tlast to u_ingress.flush_block; check stopped
+integration_v2,culiacan_mf,final,0.000,0.000,0.008,0,0,-,18111,3e6d26c,42 um spare grid without the register gates: own cells 7.76 mW (power_mw 8.96 with the sensor)
+integration_v1,culiacan_mf,final,0.000,0.000,0.011,0,0,-,18210,3e6d26c,register gates and a 25 um spare grid: setup +87 ps; own cells 7.50 mW (power_mw 8.70 with the sensor)
+power_recovery_grt,culiacan_mf,final,0.000,0.000,-0.014,0,0,-,18344,3e6d26c,power recovery on the top's global route: shift hold -14 ps at FF; not adopted

@@ -59,14 +59,15 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Spare cells for metal-only ECOs: 1.5% of the logic cells in clusters on a
-# 42 um grid, with more clusters until every point of the placed lanes lies
-# within 30 um of one, each cluster moved up to 6 um to the least
-# crowded free spot (flow/scripts/spares.tcl). The top's logic is spread
-# thin along the lanes, so the clusters, each with the whole mix, hold more
-# than 1.5% here; the grid is as wide as the reach allows.
+# 25 um grid, with more clusters until every point of the placed lanes lies
+# within 30 um of one, each cluster moved up to 6 um to the least crowded
+# free spot (flow/scripts/spares.tcl). The top's logic is spread thin along
+# the lanes, so the clusters, each with the whole mix, hold more than 1.5%
+# here. A 42 um grid gave 2.6%, and its top missed setup by 65 ps at the
+# global route on an input path from s_axis_tlast (runs/spare_cells.rst).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export SPARE_PERCENT         = 1.5
-export SPARE_PITCH           = 42
+export SPARE_PITCH           = 25
 export SPARE_REACH           = 30
 export SPARE_SHIFT           = 6
 
