@@ -341,42 +341,158 @@ pulse catcher and the four reset synchronizer stages are outside the chains.
 The SRAM macros have no test logic. ``scan_mode`` holds their enables low
 so that scan does not write them.
 
-Chains are stitched by location after placement. The lengths below are
-those of the project's scan shift simulation (``make own-scan``, and
-``make own-eco1`` for the ECO top) in the release 1.1 run, on the netlists
-that its sign-off runs exported. Chain *n*
-runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain shifted with the
-length and polarity given by its netlist, both on the assembled top and in
-the run of its partition.
+Chains 0 to 10 shift on ``clk``. Chain *k* runs from ``scan_in[k]``
+through a segment of the top's own ``clk`` flops into a partition's scan
+input, through that partition's chain, and out of the partition straight to
+``scan_out[k]``. Chain 11 holds the 83 ``axil_clk`` flops of the top alone.
+Each partition stitches its chains by location after placement, and the top
+then stitches its segments after its own first placement.
 
-=====  ============================  ============  =========  ========  =====================
-chain  flops                         clock         registers  inverted  partition's own chain
-=====  ============================  ============  =========  ========  =====================
-0      ``u_bank0``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
-1      ``u_bank0``                   ``clk``       1,268      no        ``mf_bank`` chain 1
-2      ``u_bank1``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
-3      ``u_bank1``                   ``clk``       1,268      no        ``mf_bank`` chain 1
-4      ``u_bank2``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
-5      ``u_bank2``                   ``clk``       1,268      no        ``mf_bank`` chain 1
-6      ``u_bank3``                   ``clk``       1,267      yes       ``mf_bank`` chain 0
-7      ``u_bank3``                   ``clk``       1,268      no        ``mf_bank`` chain 1
-8      ``u_seq``                     ``clk``       2,058      no        ``mf_seq`` chain 0
-9      ``u_seq``                     ``clk``       2,058      no        ``mf_seq`` chain 1
-10     the top's ``clk`` and         ``clk``       1,664      no        none
-       sensor-domain flops
-11     the top's ``axil_clk`` flops  ``axil_clk``  83         yes       none
-=====  ============================  ============  =========  ========  =====================
+The segments are sized so that every ``clk`` chain holds the same number of
+flops. In release 2.0 the top has 1,664 ``clk`` flops, and the partitions'
+chains hold 1,267 and 1,268 (each bank) and 3 x 1,372 (``mf_seq``), 15,920
+flops in all, or 1,447.3 for each of the eleven chains. An even split of the
+top's flops (151 or 152 a segment) would already be within 10% of that
+mean, with the ``mf_seq`` chains at 1,524 (5.3% above it). Sized to the
+partitions' chains, the segments bring every chain to 1,447 or 1,448. The
+top's flow reads the partitions' chain lengths from the table that each
+partition's stitch writes beside its placement. Each flop of the top goes
+to the segment whose partition pin is nearest, within the sizes, so that
+the segment's wires stay in the spine near that pin, and the segment ends
+on the flop next to the pin.
 
-The 12 chains hold 16,003 registers. Each chain shifts in one cycle per
-register, so the longest, 8 and 9, take 2,058 shift cycles. Chain 10 held
-1,630 flops in release 1.0. The ECO of release 1.1 put its 34 new flops
-into it, the two lost-lookup flops of the crossbar ahead of
-``u_crossbar.lkp_block`` and the 32 SKIPS flops ahead of
-``u_status.sample_load_prev``, and the chain keeps its polarity.
+The lengths below are those of the project's scan shift simulation (``make
+own-scan``) in the run of ``runs/scan_balance.rst``, on the routed netlists
+of its layouts. Each chain shifted with the length and polarity given by its
+netlist, both on the assembled top and in the run of its partition.
 
-Chain 10 starts with the nine sensor control registers, which load on the
-falling edge of ``clk`` in mode ``shift``. Since they stand at its head, the
-chain still shifts in one cycle for each of its registers.
+=====  =======  =================================  ======  =========  ========
+chain  segment  partition chain                    flops   cycles     inverted
+=====  =======  =================================  ======  =========  ========
+0      181      ``u_bank0`` chain 0, 1,267         1,448   1,448      no
+1      180      ``u_bank0`` chain 1, 1,268         1,448   1,448      no
+2      181      ``u_bank1`` chain 0, 1,267         1,448   1,448      no
+3      179      ``u_bank1`` chain 1, 1,268         1,447   1,447      yes
+4      180      ``u_bank2`` chain 0, 1,267         1,447   1,447      yes
+5      179      ``u_bank2`` chain 1, 1,268         1,447   1,447      yes
+6      180      ``u_bank3`` chain 0, 1,267         1,447   1,447      yes
+7      179      ``u_bank3`` chain 1, 1,268         1,447   1,447      yes
+8      75       ``u_seq`` chain 0, 1,372           1,447   1,447      yes
+9      75       ``u_seq`` chain 1, 1,372           1,447   1,447      yes
+10     75       ``u_seq`` chain 2, 1,372           1,447   1,447      yes
+11     83       none (``axil_clk``)                83      83         yes
+=====  =======  =================================  ======  =========  ========
+
+A pattern therefore takes 1,448 shift cycles. In release 1.1 the two
+``mf_seq`` chains of 2,058 flops set 2,058, while the top's 1,664 ``clk``
+flops formed chain 10 alone and the eight bank chains held 1,267 or 1,268.
+That is 29.6% fewer shift cycles for the same 16,003 flops.
+
+The nine sensor control registers, which load on the falling edge of
+``clk`` in mode ``shift``, stand at the head of the segment of chain 5, and
+the 15 registers of the divided sample clock follow them. The chain still
+shifts in one cycle for each of its registers.
+
+The flop at the end of a segment launches into the partition's first flop,
+whose clock arrives later by the partition's insertion delay. The top's flow
+repairs hold on these paths in mode ``shift``, where the partition's view
+gives the hold time at its ``scan_in`` pins. In the run above they met hold
+at FF by 84 ps or more. The same paths are timed in mode ``func``, where
+they carry no data.
+
+Spare cells
+-----------
+
+Every level carries spare cells, so that a late logic change can be made in
+metal alone. They stand in small clusters over the rows. Each cluster holds
+the cells below in this order, repeated as far as the level's share of 1.5%
+of its logic cells allows. The kit has no two-input mux, so an ``AO22x1``
+with the cluster's inverter stands in for one.
+
+==================  ====================================================
+cell                typical use in an ECO
+==================  ====================================================
+``INVx2``           inversion, a mux select, a small repeater
+``BUFx2``           a buffer or delay on a short net
+``NAND2x1``         two-input logic
+``NOR2x1``          two-input logic
+``AOI22x1``         and-or-invert of two pairs
+``OAI22x1``         or-and-invert of two pairs
+``XOR2x1``          compare or parity bit
+``AO22x1``          two-input mux, with the inverter on the select
+``DFFHQNx1``        a new register bit (not a scan flop)
+==================  ====================================================
+
+All are RVT cells (``_ASAP7_75t_R``). In the partitions the clusters start
+on a 25 um grid over the core, and the flow adds clusters until every point
+of the placed area (a row point with a placed cell within about 5 um) lies
+within 30 um of one. Each cluster then moves by up to 6 um to the least
+crowded free spot, and every spare keeps a free site on each side, since a
+cluster packed into the densest spot of ``mf_seq`` left the global route a
+track short. In the top the placed area is the lanes beside the partitions
+(the spine, the channels and the margins), and the grid is 42 um, as wide
+as the 30 um reach allows. Because every cluster holds the whole mix and
+the top's logic is spread thin along the lanes, the top carries more than
+1.5% of its logic cells as spares. The sensor's keep-out holds no row and
+therefore no spare.
+
+Every input of a spare is tied low through a ``TIELOx1`` of its cluster,
+with at most 12 pins on a tie, and this includes the flop's ``CLK``. The
+outputs are open. Spares and ties are fixed and don't-touch. Timing repair
+therefore leaves them alone. The clock tree does not see the flops, because
+their clock pins are tied. The spare flops are not scan flops, so the scan
+chains leave them out. A cell is named ``spare_<cluster>_<index>``, a tie
+``spare_<cluster>_tie<n>`` and a tie net ``spare_<cluster>_low<n>``.
+
+=============  ======  ====  ========  ======================  ============
+level          spares  ties  clusters  share of logic cells    worst reach
+=============  ======  ====  ========  ======================  ============
+``mf_bank``    312     72    24        1.57% of 19,863         16.4 um
+``mf_seq``     390     78    26        1.59% of 24,521         18.6 um
+=============  ======  ====  ========  ======================  ============
+
+The figures are those of the placements in the run record of the spare
+cells. The top's come with its first build with spares.
+
+The spare map ``build/<level>/final/<level>_spares.txt`` lists each spare
+and tie cell with its cluster, name, master, lower-left corner in um and
+orientation. Its header gives the counts and the worst reach. The final
+stage writes it from the routed database. The stage fails if a spare has
+changed its master or place, is no longer fixed and don't-touch, has an
+input off its tie or an output on a net.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only ECO runs on the routed database of the level, as follows:
+
+#. Find where the change must act, for example at the driver and the loads
+   of the net that it cuts, and take the nearest cluster from the spare map
+   that has the cells it needs.
+#. Clear don't-touch on each spare used and on its tie net
+   (``setDoNotTouch 0``). The database refuses to connect a pin to a
+   don't-touch net.
+#. Disconnect the spare's inputs from the tie net and connect them and its
+   output to the nets of the change. The tie cell stays in place, even
+   without loads, because removing it would change the base layers. A
+   spare flop takes its ``CLK`` from the nearest leaf net of the clock
+   tree. The clock skew at that flop must then be checked. A spare flop has
+   no scan input and no reset. Its reset, where the register needs one, is
+   a spare ``NOR2x1`` or ``AO22x1`` in front of its data input, as the
+   design's synchronous resets are. It stays outside the scan chains, so
+   the ECO lists that bit as not scanned in its sign-off record.
+#. Route in metal only: ``global_route -start_incremental``, then
+   ``odb::dbWire_destroy`` on each net whose pins changed,
+   ``global_route -end_incremental`` and ``detailed_route``. The router
+   can also move neighbouring wires. No cell is placed, moved or resized.
+#. Sign the result off with a configuration that has a ``[frozen]`` table
+   keeping ``base_layers`` against the released layout, which proves that
+   only metal and via layers changed.
+
+For example, an ECO that needs one more enable term on a register's input
+in ``u_bank0`` takes a ``NAND2x1`` and an ``INVx2`` of the cluster nearest
+that register. The two gates are disconnected from their tie and wired in
+front of the register's data input.
 
 Hand-off views
 --------------
@@ -410,6 +526,8 @@ file                               corner     use
                                               ``spef/<level>_<corner>.spef``
 ``sdc/<level>_<mode>.sdc``         every      constraints of mode ``func`` and ``shift``
 ``compare_<corner>.txt``           each       the top's Liberty against flat timing
+``spares/<level>_spares.txt``      none       the spare map of each level, for metal-only
+                                              ECOs (see Spare cells)
 =================================  =========  ===============================================
 
 The GDS is checked before it is copied. It must have the single top cell
@@ -461,10 +579,12 @@ against the mean register clock of the block. A chip STA without that
 script must set its input and output delays on these ports.
 
 ``scripts/check_views.py`` checks that each view exists, is not empty and
-names its level as its cell, library or design, and that each port named in
-an SDC exists in the netlist of the level. ``make handoff`` ends with it, and
+names its level as its cell, library or design, that each port named in
+an SDC exists in the netlist of the level, and that each cell of a spare map
+is an instance of the level's netlist. ``make handoff`` ends with it, and
 ``make check-views`` runs it alone. ``make check-views-fault`` shows it fail
-on a copy of ``build/handoff`` with one view deleted and one renamed,
+on a copy of ``build/handoff`` with one view deleted, one renamed and a
+spare map that names a cell the netlist lacks,
 together with the supply pin check on a moved ``VDD_SNS`` pin and the GDS
 check on a faulty top (``tests/cases/handoff_bad_gds.py``). It passes only
 when each of the three checks fails as it should.

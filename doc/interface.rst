@@ -45,6 +45,33 @@ s_axil_rvalid            out  1      axil_clk   N
 s_axil_rready            in   1      axil_clk   N
 =======================  ===  =====  =========  ====  ============================
 
+Scan chains
+-----------
+
+In mode ``shift`` (``scan_mode`` and ``scan_en`` high, every clock at
+10 ns) the block shifts 12 chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 10 shift on ``clk``. Each starts with a segment of the top's own
+``clk`` flops and continues through one chain of a partition, and chain 11
+holds the top's ``axil_clk`` flops alone.
+
+=======  ============================
+chain    partition behind the segment
+=======  ============================
+0, 1     ``u_bank0`` chains 0, 1
+2, 3     ``u_bank1`` chains 0, 1
+4, 5     ``u_bank2`` chains 0, 1
+6, 7     ``u_bank3`` chains 0, 1
+8 to 10  ``u_seq`` chains 0 to 2
+11       none (``axil_clk`` flops)
+=======  ============================
+
+The layout sizes the top's segments so that the 15,920 ``clk`` flops share
+out evenly: every ``clk`` chain holds 1,447 or 1,448 flops, and a pattern
+takes 1,448 shift cycles, against 2,058 in release 1.1. Chain 11 holds 83
+flops. Every flop inverts the shifted bit, so a chain of odd length
+inverts. Which chains hold 1,448 flops follows the placement, and the
+integration notes give the release build's lengths and polarities.
+
 Registers
 ---------
 

@@ -12,7 +12,7 @@ FLOW_BUILD   ?= build
 # that a change to them leaves the placement standing.
 FLOW_ROUTE_SCRIPT_FILES := $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post.tcl grt_pre.tcl \
   grt_hold.tcl check_grt.tcl drt_post.tcl final_pre.tcl report_final.tcl report_layout.tcl report_bumps.tcl \
-  gds_unique.py congestion_map.tcl)
+  gds_unique.py congestion_map.tcl spare_map.tcl)
 FLOW_SCRIPT_FILES := $(filter-out $(FLOW_ROUTE_SCRIPT_FILES),$(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl)))
 # Scripts that only one level's settings name count for that level alone, so
 # that a change to the top's grid leaves the partitions standing.
@@ -27,6 +27,17 @@ include tools/pnr.mk
 # The platform's own list is replaced, so it is repeated here. DFFHQx4 has
 # no scan twin, and the flow must not bring it back.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# Spare cells
+# Each level places a share of its logic cells as spares after global
+# placement (SPARE_PERCENT, SPARE_PITCH and SPARE_REACH in its settings).
+# Every cluster holds the mix below in this order, repeated as the share
+# allows. The kit has no MUX2, so AO22 with the cluster's inverter stands
+# in for one. Drives are x1 or x2, since DONT_USE bars the fractional ones.
+export SPARE_MIX = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+export SPARE_TIE        = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT = 12
 
 flow_work    = $(abspath $(FLOW_BUILD)/$(1)/orfs)
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
@@ -58,10 +69,12 @@ flow_sdc     = $(SDC.$(1))
 # The top reads the partitions' hand-off views. With FLOW_TOP_VIEWS set to
 # abstract it reads their placement abstracts instead, which lets the top
 # start before the partitions are routed, with estimated clock latencies.
+# The top's scan segments are sized from the partitions' chain lengths.
 FLOW_TOP_VIEWS ?= views
 FLOW_AFTER.culiacan_mf  = $(FLOW_TOP_VIEWS)-mf_bank $(FLOW_TOP_VIEWS)-mf_seq
 FLOW_INPUTS.culiacan_mf = $(foreach level,mf_bank mf_seq,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level).lef \
-  $(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level)_$(corner).lib)) \
+  $(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level)_$(corner).lib) \
+  $(FLOW_BUILD)/$(level)/place/scan_chains.txt) \
   $(wildcard views/mf_sensor/*.lef views/mf_sensor/*.lib)
 
 define flow_rules
@@ -179,6 +192,7 @@ $(call flow_final,$(1))/$(1).def: $(call flow_results,$(1))/5_route.odb
 	  $$(call flow_run,$(1),report_final.tcl,6_9_report_$$(mode)_$$(corner),\
 	  FLOW_MODE=$$(mode) FLOW_CORNER=$$(corner) FLOW_MODE_SDC=$(abspath constraints/$(1)_$$(mode).sdc));))
 	$$(call flow_run,$(1),report_layout.tcl,6_9_report_layout)
+	$$(call flow_run,$(1),spare_map.tcl,6_9_spare_map,FLOW_PLACE_OUT=$(abspath $(FLOW_BUILD)/$(1)/place))
 	$(if $(filter culiacan_mf,$(1)),$$(call flow_run,$(1),report_bumps.tcl,6_9_report_bumps))
 	cp $(call flow_results,$(1))/6_final.v $(call flow_final,$(1))/$(1).v
 	cp $(call flow_results,$(1))/6_final.spef $(call flow_final,$(1))/$(1).spef
@@ -227,12 +241,12 @@ congestion-culiacan_mf: $(FLOW_CONGESTION)/culiacan_mf_sensor.txt
 # Hand-off views of a routed partition: LEF abstract, and Liberty at the
 # slow, typical and fast corners, each written in a session of its own
 define view_rules
-$(FLOW_BUILD)/$(1)/views/$(1).lef: $(call flow_final,$(1))/$(1).def
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(call flow_final,$(1))/$(1).def $(FLOW_DIR)/scripts/abstract.tcl $(PNR_VIEW_TCL)
 	@echo "views of $(1)"
 	@mkdir -p $(FLOW_BUILD)/$(1)/views
 	$$(foreach corner,slow typical fast,$$(call flow_make,$(1),,views) run \
 	  RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/abstract.tcl) RUN_LOG_NAME_STEM=6_9_views_$$(corner) \
-	  FLOW_CORNER=$$(corner) FLOW_ABSTRACT=$(abspath $(FLOW_BUILD)/$(1)/views) FLOW_ABSTRACT_STAGE=6_final \
+	  FLOW_CORNER=$$(corner) FLOW_ABSTRACT=$(abspath $(FLOW_BUILD)/$(1)/views) FLOW_ABSTRACT_STAGE=6_final FLOW_VIEW_TCL=$(PNR_VIEW_TCL) \
 	  > $(FLOW_BUILD)/$(1)/views/$$(corner).log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/views/$$(corner).log; exit 1; };)
 

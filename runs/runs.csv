@@ -56,3 +56,26 @@ release11_5209348,culiacan_mf,signoff,0.0555,0.000,0.0075,0,0,1993.7,16916,52093
 release11_5209348,culiacan_mf-eco1,signoff,0.053,0.000,0.0067,0,0,2015.3,17063,5209348,ECO top: SIGNOFF PASS 32 checks; frozen 0 changes; 709 nets routed again; own checks pass
 release11_5209348,culiacan_mf-eco1,release,0.053,0.000,0.0067,0,0,2015.3,17063,5209348,signoff --release: SIGNOFF PASS 33 checks (record 18 of 18 within 2%); make handoff from the ECO top: every view built and checked; 2 waivers at s_axil_arvalid
 merge_skips,culiacan_mf,synth,-,-,-,-,-,1521.0,6236,5e324f4,merged RTL: netlist equal byte for byte to the release 1.1 patched synthesis; equivalence proved against it (exit 0)
+spares_base_1305545,mf_bank,final,0.000,0.000,0.010,4,0,3171.4,22986,1305545,base of the spare cells at 4 threads: repeats release 1.1 (22986 cells); utilization 54.0% (own layout check); overflow is the global route's at block edges
+spares_438c254,mf_bank,final,0.000,0.000,0.010,2,0,3168.8,22792,438c254,312 spares and 72 ties in 24 clusters (1.57%; reach 16.4 um); utilization 53.9%; signoff --only size structure equiv rtl crossings placement grid routing lvs constrained: 10 passed
+spares_438c254,mf_bank,equiv,-,-,-,-,-,-,-,438c254,make equiv-mf_bank on the placed netlist with the spares: equivalent (placement run again at 8 flow threads by the rule)
+spares_438c254,mf_seq,grt,0.000,0.000,0.012,5,-,-,-,438c254,390 spares and 78 ties in 26 clusters (1.59%; reach 18.6 um); global route check failed: 1 track of overflow at (39.33 135.09) away from block edges
+scan_seq_grt,mf_seq,grt,-0.003,-,0.011,2,-,-,-,3b9bef7,failed at the global-route gate: three scan chains; one track over on two gcell edges 5.5 um from a window macro's pin edge (reach 5.0 um); flow from the working tree
+scan_balance,mf_seq,final,0.000,0.000,0.008,2,0,4063.4,28327,3b9bef7,three chains of 1372; worst setup slack +0.016; 54.0% utilization; 3543 hold buffers; reach 6.5 um; flow from the working tree
+scan_balance,mf_bank,final,0.000,0.000,0.010,4,0,3171.4,22986,3b9bef7,unchanged: chains 1267 and 1268; worst setup slack +0.006; flow from the working tree
+scan_top_grt,culiacan_mf,grt,0.000,-,0.011,2,-,-,-,3b9bef7,failed at the global-route gate: scan segments; one track over 5.9 um from the corner of u_bank3 at the channel mouth (reach 5.0 um); flow from the working tree
+scan_balance,culiacan_mf,final,0.000,0.000,0.002,2,0,2036.5,17262,3b9bef7,segments of 179 to 181 and 75 flops; chains of 1447 and 1448; worst setup slack +0.077 func; shift hold +0.002 at FF; reach 6.5 um; flow from the working tree
+scan_balance_seq,mf_seq,signoff,0.033,0.000,0.0076,-,-,-,-,3b9bef7,signoff --only slack design: pass 36 and 14 items; shift hold +0.0076 ns at FF
+scan_balance_top,culiacan_mf,signoff,0.075,0.000,0.0086,-,-,-,-,3b9bef7,signoff --only slack on the partitions' views: pass 42 items; shift hold +0.0086 ns at FF (scan_in[7] into the head of chain 7); boundary scan paths +84 ps or more
+scan_balance_top_equiv,culiacan_mf,signoff,-,-,-,-,-,-,-,3b9bef7,signoff --only equiv: failed on 11 rewired partition scan inputs; with them held at 0 under [[inserted]]: equiv rtl structure crossings pass
+power_sram_gates,mf_bank,final,0.000,0.000,0.011,0,0,-,22739,38cc6cd,memory clock gates at 4 threads: power_mw 51.894 to 44.486; setup +13 ps
+power_recovery_cts,mf_bank,final,0.000,0.000,0.010,0,0,-,22938,db60bff,power recovery after the tree's repair at 4 threads: power_mw 51.822 (from 51.894); not adopted
+hold_budgets_40,mf_bank,final,0.000,0.000,0.010,0,0,-,21477,21fc7f6,hold budgets at 3 threads: 1606 hold buffers (from 3066)
+hold_budgets_40,mf_seq,final,0.000,0.000,0.011,0,0,-,26271,21fc7f6,hold budgets at 3 threads: 1386 hold buffers (from 2959)
+hold_budgets_40,culiacan_mf,grt,-,-,-,1,-,-,-,21fc7f6,bank ww_/la_ at 40 ps: top global route overflow of 1 at (209.8 112.3); check stopped
+integration_r20,mf_bank,final,0.000,0.000,0.010,0,0,-,22337,3e6d26c,memory gates, hold budgets (bank 20 ps), spares, 2 chains: power_mw 44.244; 2081 hold buffers
+integration_r20,mf_seq,final,0.000,0.000,0.011,0,0,-,26445,3e6d26c,memory gates, hold budgets, spares, 3 chains: power_mw 51.017; 1299 hold buffers
+integration_r20_pitch42,culiacan_mf,grt,-0.065,-,0.033,0,-,-,-,3e6d26c,top with register gates and a 42 um spare grid: setup -64.7 ps at SS on s_axis_tlast to u_ingress.flush_block; check stopped
+integration_v2,culiacan_mf,final,0.000,0.000,0.008,0,0,-,18111,3e6d26c,42 um spare grid without the register gates: own cells 7.76 mW (power_mw 8.96 with the sensor)
+integration_v1,culiacan_mf,final,0.000,0.000,0.011,0,0,-,18210,3e6d26c,register gates and a 25 um spare grid: setup +87 ps; own cells 7.50 mW (power_mw 8.70 with the sensor)
+power_recovery_grt,culiacan_mf,final,0.000,0.000,-0.014,0,0,-,18344,3e6d26c,power recovery on the top's global route: shift hold -14 ps at FF; not adopted
