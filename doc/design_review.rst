@@ -6,7 +6,10 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row is a fault shown with a failing case. DR-1 to DR-9 came
 from that review, DR-10 to DR-13 from reading the plan against the
-requirements later, and DR-14 from the review of the release 1.1 change. Every fix is in the specification.
+requirements later, DR-14 from the review of the release 1.1 change, and
+DR-15 to DR-18 from the review of the release 2.0 changes (memory and
+register clock gates, hold budgets, spare cells and the balanced scan
+chains). Every fix is in the specification or the flow.
 
 A fault is high where it gives a wrong output, a lost transfer or a stuck
 port, and medium where it makes a block's output depend on the blocks before
@@ -203,6 +206,43 @@ it, leaves the output open to two readings, or is a timing or routing risk.
        compares SKIPS with the model. The fault
        ``skips_last_group_counted`` of ``signoff/culiacan_mf.toml``
        fails the bench.
+   * - DR-15
+     - The memory clock check of the clock tree stage took its register
+       spread from every register clock pin. The spare flops have their
+       clock tied, so the spread began at minus infinity, and a memory clock
+       that arrived early would have passed.
+     - medium
+     - The spare flops stay out of the spread, and any other register or
+       memory clock pin without an arrival fails the stage.
+     - The clock tree log of every partition (release 2.0 build: bank
+       registers from 237.4 to 247.9 ps).
+   * - DR-16
+     - With their own clock gates, the register files' write clocks no
+       longer shared the read clock's net, and the memory clock check
+       looked only at the read clock. A late write clock costs hold at the
+       write address, data and mask, an early one setup.
+     - medium
+     - The check takes every clock pin of every memory.
+     - The clock tree log lists ``rclk`` and ``wclk`` of both register
+       files in each bank.
+   * - DR-17
+     - The scan chapter of the interface document gave each chain's length
+       and the chain that holds the falling-edge sensor flops, which follow
+       the placement: in a later build those flops headed chain 1, not 5.
+     - medium
+     - The interface document states what holds for every build (11
+       ``clk`` chains of 1,447 or 1,448 flops, chain 11 on ``axil_clk``,
+       inversion by length), and the integration notes give the release
+       build's chains.
+     - The own scan check on the release netlists.
+   * - DR-18
+     - A spare flop is neither a scan flop nor reset, so a register bit
+       added from it in a metal-only ECO would leave full scan and the
+       synchronous reset rule unnoted.
+     - medium
+     - The integration notes say how the bit takes its reset from a spare
+       gate and that the ECO lists it as not scanned.
+     - Review of the integration notes; no ECO has used a spare yet.
 
 The same review found these parts of the plan sound: the macro count and
 sizes, the die's aspect ratio of 1.96, the partition areas at 54%, the pin
