@@ -35,11 +35,13 @@ sdc = ["constraints/mf_seq_shift.sdc"]
 # Port budgets of the partition. Every port is registered at the partition's
 # edge, so the budget leaves the top's wire most of the cycle. The "*"
 # figures of func are the first budgets, those of shift the lowest derived
-# ones. The named entries below tighten them in each mode.
+# ones. The named entries below tighten them in each mode. A named entry
+# can only lower the minimum of "*", so "*" carries 80 ps, the largest hold budget (ww_*, la_*), and the
+# other ports' SDC minimum of 0 lies below it.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.08, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -47,7 +49,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.35]
+input_ns = [0.08, 0.35]
 output_ns = [0.0, 0.51]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
