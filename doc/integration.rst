@@ -447,12 +447,12 @@ chains leave them out. A cell is named ``spare_<cluster>_<index>``, a tie
 =============  ======  ====  ========  ======================  ============
 level          spares  ties  clusters  share of logic cells    worst reach
 =============  ======  ====  ========  ======================  ============
-``mf_bank``    312     72    24        1.57% of 19,863         16.4 um
-``mf_seq``     390     78    26        1.59% of 24,521         18.6 um
+``mf_bank``    312     72    24        1.58% of 19,730         20.8 um
+``mf_seq``     375     75    25        1.53% of 24,525         22.3 um
+top            477     106   53        5.04% of 9,473          19.1 um
 =============  ======  ====  ========  ======================  ============
 
-The figures are those of the placements in the run record of the spare
-cells. The top's come with its first build with spares.
+The figures are those of the release 2.0 layouts (``runs/spare_cells.rst``).
 
 The spare map ``build/<level>/final/<level>_spares.txt`` lists each spare
 and tie cell with its cluster, name, master, lower-left corner in um and

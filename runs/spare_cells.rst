@@ -135,12 +135,45 @@ The top was not built with spares, since its views need a routed
 ``mf_seq``. Its clusters would stand in the lanes beside the partitions,
 which hold all of the top's rows.
 
+Second attempt and the top
+--------------------------
+
+Two changes followed the ``mf_seq`` overflow. Each cluster centre now moves
+by up to 6 um to the free spot whose surroundings (a 6 um window) hold the
+least cell area after global placement, and every spare keeps a free site
+on each side. The sample points of the placed area now need a placed cell
+within about 5 um, so that the top's clusters cover the lanes that hold its
+logic and not the empty rows around the partitions. With the hold budgets
+and the balanced chains in the same build, every level routed with no
+overflow.
+
+The top's logic is spread thin along the lanes, and every cluster holds the
+whole mix, so its share comes out above 1.5%. On a 42 um grid, as wide as
+the 30 um reach allows, the top held 243 spares in 27 clusters (2.56%), but
+that build missed setup at the global route by 64.7 ps on the input path
+from ``s_axis_tlast`` to ``u_ingress.flush_block``, whose register the
+placement had put 211 um from its pin with an early clock. The same top
+without the register clock gates, and the one on a 25 um grid with them,
+both passed (+53 and +52 ps at the global route). The release keeps the
+25 um grid.
+
+Release 2.0 build (clean run of ``runs/signoff_runs.rst``; spare maps of
+``build/<level>/final``):
+
+===============  ======  ====  ========  =====================  ===========
+level            spares  ties  clusters  share of logic cells   worst reach
+===============  ======  ====  ========  =====================  ===========
+``mf_bank``      312     72    24        1.58% of 19,730        20.8 um
+``mf_seq``       375     75    25        1.53% of 24,525        22.3 um
+top              477     106   53        5.04% of 9,473         19.1 um
+===============  ======  ====  ========  =====================  ===========
+
 Not checked
 -----------
 
-Sign-off of ``mf_seq`` and the top, the own scan and four-state
-simulations on the new netlists and the hand-off (``make handoff`` and
-``make check-views-fault``) were not run. The placement of ``mf_bank`` was
+In the first runs, sign-off of ``mf_seq`` and the top, the own scan and
+four-state simulations on the new netlists and the hand-off were not run;
+the release 2.0 run covers them (``runs/signoff_runs.rst``). The placement of ``mf_bank`` was
 run a second time by ``make equiv-mf_bank``, whose rule depends on the
 placement, with the default of 8 flow threads. That run removed the
 routed databases from the flow's results folder, so ``make final-mf_bank``
