@@ -31,6 +31,25 @@ foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $h
   puts "FIGURE flat_${mode}_${corner}_$name [format %.1f [sta::time_sta_ui $value]]"
 }
 
+# Worst path of the whole design at each check, so that a negative figure
+# above names its path
+foreach {delay check} {max setup min hold} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    fail "no $check path in the design"
+    continue
+  }
+  set path [lindex $paths 0]
+  set text [format "design %s worst %.1f ps from %s to %s" $check [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $report $text
+  puts "$tag: $text"
+  with_output_to_variable detail [list report_checks -path_delay $delay \
+    -from [get_property $path startpoint] -to [get_property $path endpoint] \
+    -format full_clock_expanded -digits 1]
+  puts $report $detail
+}
+
 # Worst paths across each partition's boundary
 foreach instance $instances {
   set pins [get_pins $instance/*]
