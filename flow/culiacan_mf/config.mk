@@ -92,6 +92,15 @@ export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN            = 10
 export CTS_BALANCE_HOLD_UNCERTAINTY = 28
 
+# The clk inputs count from the register nearest the mean arrival of the
+# top's own registers. Across the chip the mean includes the partitions'
+# registers, and flat timing then chose a register that the tree reaches
+# 16.6 ps later at the fast corner (scan_in[10]: hold +14.4 ps at the top's
+# sign-off, -2.2 ps flat; runs/flat_timing.rst). Their hold is repaired 20 ps
+# beyond the margin. The sensor and register clocks have no partition
+# registers, so their inputs keep the plain margin.
+export FLOW_PORT_HOLD_MARGIN = clk:20
+
 # The test controls are constant in every mode, and their nets get their
 # slew repaired apart, after the global route.
 export TEST_CONTROL_PORTS = scan_en scan_mode

@@ -118,6 +118,7 @@ if {[llength $memory_arrivals]} {
   }
 }
 
+port_hold_margin
 puts "before repair: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Setup and hold repair, both corners

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_MODE_SDC)
 set_propagated_clock [all_clocks]
 balanced_clock_hold_uncertainty
+port_hold_margin
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
 puts "mode $::env(FLOW_MODE): hold [format %.1f [worst_slack -min]] ps before repair"
@@ -30,6 +31,7 @@ repair_design -slew_margin 20
 read_sdc $::env(FLOW_MODE_SDC)
 set_propagated_clock [all_clocks]
 balanced_clock_hold_uncertainty
+port_hold_margin
 estimate_parasitics -global_routing
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -226,6 +226,48 @@ proc balanced_clock_hold_uncertainty {} {
   }
 }
 
+# Extra hold margin at the input ports of the clocks named in
+# FLOW_PORT_HOLD_MARGIN (CLOCK:PS ...). A port's budget counts from the
+# register nearest the clock's mean arrival. At the top that mean is taken
+# over the top's own registers, since the partitions enter as timing views,
+# while in the chip it is taken over the partitions' registers too, which
+# the tree reaches later. The inputs of such a clock are repaired against a
+# minimum delay lowered by the margin, so that they hold against either
+# reference. The reference is the same register that the constraints chose.
+proc port_hold_margin {} {
+  if {![info exists ::env(FLOW_PORT_HOLD_MARGIN)]} {
+    return
+  }
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  foreach entry $::env(FLOW_PORT_HOLD_MARGIN) {
+    lassign [split $entry :] name margin
+    set ports {}
+    foreach port [all_inputs] {
+      if {[get_full_name $port] in $sources} {
+        continue
+      }
+      set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+      if {![llength $paths]} {
+        continue
+      }
+      set clock [get_property [lindex $paths 0] startpoint_clock]
+      if {$clock ne "" && [get_name $clock] eq $name} {
+        lappend ports $port
+      }
+    }
+    if {![llength $ports]} {
+      error "port hold margin: no input port is timed by clock $name"
+    }
+    set_input_delay {*}[at_mean_arrival $name] -min -add_delay [expr {-$margin}] $ports
+    puts "port hold margin: $margin ps on [llength $ports] inputs of $name"
+  }
+}
+
 # Spare cells of the level, with their cluster number, sorted by name
 proc spare_insts {} {
   set spares {}
