@@ -55,3 +55,29 @@ roughly.
 The hold buffers at the memory inputs remain the bulk of the repair (2,263 in
 the bank and 3,080 in ``mf_seq`` after the global route's repair). The
 figures rest on the macros' single typical view with its 10% derate.
+
+Failure branches of the check
+-----------------------------
+
+The check stops the clock tree stage in two ways: a memory clock pin with no
+arrival (an open pin, or one that the tree left without a clock), and a
+memory clock outside the registers' spread widened by the skew limit.
+``scripts/own/memory_clock_fault.tcl`` reads a bank's database after the
+tree (``4_cts.odb`` of the release 2.0 build of ``890a10d``), changes the
+clock pin of ``gen_window[0].u_window.u_odd.u_macro`` and sources
+``flow/scripts/cts_post.tcl``, through the flow's ``run`` target with
+``RUN_SCRIPT`` set to the script. Both cases stopped, as they must::
+
+  case open: pin left unconnected
+  clock tree: registers from 224.7 to 242.8 ps
+  clock tree: memory clock gen_window[0].u_window.u_even.u_macro/clk at 236.1 ps
+  STOPPED: memory clock gen_window[0].u_window.u_odd.u_macro/clk has no clock arrival
+
+  case root: pin moved to the port net clk
+  clock tree: registers from 312.8 to 331.6 ps
+  clock tree: memory clock gen_window[0].u_window.u_odd.u_macro/clk at 121.9 ps
+  STOPPED: memory clock gen_window[0].u_window.u_odd.u_macro/clk at 121.9 ps lies off the register tree (282.8 to 361.6 ps)
+
+In the second case the macro's clock pin on the root net slows the whole
+tree, which moves the registers' spread as well. The unchanged database
+passes the check in every layout run, since the stage would stop otherwise.
