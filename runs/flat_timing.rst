@@ -268,6 +268,65 @@ endpoint, at one ``clk`` cycle from the reset controller::
   ...
                516.7   slack (MET)
 
+Release 2.0: hold at a chip port in mode shift
+----------------------------------------------
+
+The clean run of ``890a10d`` (``make signoff --record``) failed one own
+check: flat timing in mode shift at FF gave a hold WNS and TNS of -2.2 ps,
+while every partition crossing held by 30 ps or more and the top's own
+sign-off passed with +11.5 ps. The check then printed only the worst path
+across each boundary, so the endpoint was not named. Since ``24bfd61`` it
+also prints the worst setup and hold path of the whole design. Run on the
+same layouts, from ``/var/cache`` with the scripts of ``24bfd61``::
+
+  flat shift fast: design hold worst -2.2 ps from scan_in[10] to u_ingress.la_data[137]$_DFF_P_/SI
+
+The path lies wholly in the top: the port, three slew buffers and the first
+flop of top chain segment 10. What differs is the port's reference. The
+constraints count every ``clk`` port from ``at_mean_arrival clk``, the
+register nearest the mean clock arrival. In the top's own sign-off that
+mean is taken over the top's registers alone, since the partitions enter as
+timing views, and the command chose ``u_ingress.flush_buffer[134]``. In the
+flat session the mean also covers the partitions' registers (2,535 in
+each bank and 4,116 in ``mf_seq``, as the budget script counts them), which
+the tree reaches later, and the timer chose
+``u_seq/u_ring.g_entry[1].history[31]``, at 254.5 ps::
+
+                        0.0    0.0   clock clk (rise edge)
+     1   13.3   28.0   15.1   15.1 ^ clk (in)
+  ...
+                19.3    2.6  254.5 ^ u_seq/u_ring.g_entry[1].history[31]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                        0.0  254.5 v input external delay
+     1    4.1   11.4    4.3  258.8 v scan_in[10] (in)
+     1    2.3    9.4   15.9  274.8 v load_slew4924/Y (BUFx2_ASAP7_75t_R)
+     1   16.9    7.9   13.3  288.0 v load_slew4925/Y (BUFx16f_ASAP7_75t_L)
+     1    2.6   11.3   34.5  322.5 v load_slew4926/Y (BUFx2_ASAP7_75t_R)
+                11.4    0.6  323.2 v u_ingress.la_data[137]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+  ...
+                22.7    2.5  308.7 ^ u_ingress.la_data[137]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                        8.0  316.7   clock uncertainty
+                        8.7  325.4   library hold time
+                             -2.2   slack (VIOLATED)
+
+The top's sign-off gave the same path +14.4 ps (``timing/shift/FF/sta.tsv``
+of the run), so the flat reference lies 16.6 ps later. The top's flow
+repaired its inputs with the 10 ps hold margin against its own reference
+only. The other ``clk`` inputs below 30 ps at the top's sign-off were
+``scan_in[9]`` (17.7 ps), ``scan_in[8]`` (25.6 ps) and
+``s_axis_tdata[17]`` (26.9 ps); the ``axil_clk`` inputs have no partition
+registers, so both sessions count them from the same register.
+
+Both references are a mean of the clock's registers and neither is wrong,
+so the cure is in the layout: the top must hold against either. Since
+``842aed5`` the top's flow (``FLOW_PORT_HOLD_MARGIN = clk:20`` in its
+configuration, ``port_hold_margin`` in ``flow/scripts/util.tcl``) adds a
+minimum input delay of -20 ps against the same reference register to every
+``clk`` input before each hold repair, after the tree and on the global
+route in mode shift. On the database of the same run's tree the margin
+reached 35 inputs in mode func and took ``s_axis_tdata[17]``'s estimate
+from +28.6 to +6.8 ps before repair. The result is in the clean run of
+release 2.0 (``runs/signoff_runs.rst``).
+
 Not run or not checked
 ----------------------
 
