@@ -39,7 +39,7 @@ set core_clock [at_mean_arrival clk]
 set_input_delay {*}$core_clock -max 440 [get_ports rst_n]
 set_input_delay {*}$core_clock -max 620 [get_ports lkp_*]
 set_input_delay {*}$core_clock -max 700 [get_ports ww_*]
-set_input_delay {*}$core_clock -max 630 [get_ports la_*]
+set_input_delay {*}$core_clock -max 690 [get_ports la_*]
 # Hold budgets: the top delivers the spine buses at least this late, so
 # that their hold padding sits once at the top's drivers and not at every
 # bank's inputs (runs/hold_budgets.rst)

@@ -39,8 +39,8 @@ set core_clock [at_mean_arrival clk]
 # West edge: window writes, lookahead and bank results in, credits out
 set_input_delay {*}$core_clock -max 550 [get_ports rst_n]
 set_input_delay {*}$core_clock -max 690 [get_ports ww_*]
-set_input_delay {*}$core_clock -max 660 [get_ports la_*]
-set_input_delay {*}$core_clock -max 720 [get_ports res*]
+set_input_delay {*}$core_clock -max 720 [get_ports la_*]
+set_input_delay {*}$core_clock -max 790 [get_ports res*]
 # Hold budgets, as for the banks (runs/hold_budgets.rst)
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 80 [get_ports {ww_* la_*}]
@@ -51,11 +51,11 @@ set_output_delay {*}$core_clock -min 0 [get_ports cr_*]
 # East edge: output stream
 set_input_delay {*}$core_clock -max 600 [get_ports m_seq_* -filter "direction == input"]
 set_input_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == input"]
-set_output_delay {*}$core_clock -max 570 [get_ports m_seq_* -filter "direction == output"]
+set_output_delay {*}$core_clock -max 690 [get_ports m_seq_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == output"]
 
 # Scan chains
-set_input_delay {*}$core_clock -max 550 [get_ports scan_in*]
+set_input_delay {*}$core_clock -max 610 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 550 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

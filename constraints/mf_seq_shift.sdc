@@ -50,11 +50,11 @@ set_output_delay {*}$core_clock -min 0 [get_ports cr_*]
 # East edge: output stream
 set_input_delay {*}$core_clock -max 2150 [get_ports m_seq_* -filter "direction == input"]
 set_input_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == input"]
-set_output_delay {*}$core_clock -max 2110 [get_ports m_seq_* -filter "direction == output"]
+set_output_delay {*}$core_clock -max 2290 [get_ports m_seq_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == output"]
 
 # Scan chains
 set_input_delay {*}$core_clock -max 2540 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 2200 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 2400 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

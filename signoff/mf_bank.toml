@@ -110,7 +110,7 @@ load_ff = 5
 [[timing.port]]
 name = "la_*"
 modes = ["shift"]
-input_ns = [0.02, 0.63]
+input_ns = [0.02, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -57,9 +57,11 @@ load_ff = 5
 # Derived budgets, func: the worst arrival (inputs) or need (outputs) of
 # flat timing on the routed top and partitions, at SS and FF, from the mean
 # clock arrival at the sequencer's registers, plus 50 ps, rounded up to
-# 10 ps. rst_n (worst 0.27 ns), cr_count (worst need 0.29 ns) and the scan
-# ports (untimed in func) keep "*". The minimum of each input bus is the
-# hold budget of the SDCs, as for the banks (runs/hold_budgets.rst).
+# 10 ps. rst_n (worst 0.27 ns) and cr_count (worst need 0.29 ns) keep "*".
+# The minimum of each input bus is the hold budget of the SDCs, as for the
+# banks (runs/hold_budgets.rst). On the release 2.0 layouts the top took
+# more than the budget at la_*, res*, the m_seq_ outputs and scan_in in func,
+# and those budgets follow (runs/port_budgets.rst).
 [[timing.port]]
 name = "ww_*"
 modes = ["func"]
@@ -70,14 +72,14 @@ load_ff = 5
 [[timing.port]]
 name = "la_*"
 modes = ["func"]
-input_ns = [0.08, 0.66]
+input_ns = [0.08, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "res*"
 modes = ["func"]
-input_ns = [0.07, 0.72]
+input_ns = [0.07, 0.79]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -86,7 +88,16 @@ load_ff = 5
 name = "m_seq_*"
 modes = ["func"]
 input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.57]
+output_ns = [0.0, 0.69]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# scan_in reaches the first flop's SI, which func times as well
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -118,7 +129,7 @@ load_ff = 5
 name = "m_seq_*"
 modes = ["shift"]
 input_ns = [0.0, 2.15]
-output_ns = [0.0, 2.11]
+output_ns = [0.0, 2.29]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -126,7 +137,7 @@ load_ff = 5
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.54]
-output_ns = [0.0, 2.20]
+output_ns = [0.0, 2.40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
