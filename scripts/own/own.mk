@@ -89,7 +89,7 @@ own_lef  = $(call own_pick,build/$(1)/views/$(1).lef build/$(1)/abstract/$(1).le
 
 .PHONY: own own-scan own-xcheck own-layout own-loop own-skew own-flat own-dr1 own-cells
 
-own: own-scan own-xcheck own-layout own-loop own-skew own-flat own-dr1 skips-unit
+own: own-scan own-xcheck own-layout own-loop own-skew own-flat own-budget own-dr1 skips-unit
 
 # Run-time copy of the kit's cell models for every threshold
 own-cells:

@@ -72,16 +72,53 @@ if {![info exists ::env(OWN_MODE)]} {
     close $file
   }
 
-  # Budget: worst figure plus the margin, to 10 ps outward
+  # The budgets that each partition is laid out against: the port delays of
+  # its constraints, by group, direction, side and mode
+  set sdc_dir [expr {[info exists ::env(OWN_BUDGET_SDC_DIR)] ? $::env(OWN_BUDGET_SDC_DIR) : "constraints"}]
+  set budgets {}
+  foreach module [lsort -unique [lmap key [dict keys $worst] {lindex $key 0}]] {
+    foreach mode [lsort -unique [lmap key [dict keys $worst] {lindex $key 4}]] {
+      set path [file join $sdc_dir ${module}_$mode.sdc]
+      if {![file isfile $path]} {
+        fail "missing constraints $path"
+        continue
+      }
+      set file [open $path]
+      set found 0
+      foreach line [split [read $file] \n] {
+        if {![regexp {^\s*set_(input|output)_delay\s+\{\*\}\$core_clock\s+-(max|min)\s+(-?[0-9.]+)\s+\[get_ports\s+(\{[^\}]*\}|\S+?)[\s\]]} \
+              $line -> direction side value patterns]} {
+          if {[regexp {^\s*set_(input|output)_delay} $line]} {
+            fail "$path: port delay not read: $line"
+          }
+          continue
+        }
+        incr found
+        foreach pattern [string trim $patterns "{}"] {
+          set group [group_of [string trimright $pattern *]]
+          dict set budgets [list $module $group ${direction} $side $mode] $value
+        }
+      }
+      close $file
+      if {!$found} {
+        fail "no port delay in $path"
+      }
+    }
+  }
+
+  # Derived budget: worst figure plus the margin, to 10 ps outward. The
+  # layout's budget agrees when the top takes no more than it leaves (max)
+  # and delivers no earlier than it assumes (min).
   set table [open [file join $out port_budget.csv] w]
-  puts $table "module,group,direction,side,mode,worst_ps,instance,pin,corner,timed,untimed,budget_ps"
+  puts $table "module,group,direction,side,mode,worst_ps,instance,pin,corner,timed,untimed,budget_ps,layout_budget_ps,agrees"
   set keys [lsort -unique [concat [dict keys $worst] [expr {[info exists untimed] ? [dict keys $untimed] : {}}]]]
   foreach key $keys {
     lassign $key module group direction side mode
     set count [expr {[info exists timed] && [dict exists $timed $key] ? [dict get $timed $key] : 0}]
     set missing [expr {[info exists untimed] && [dict exists $untimed $key] ? [dict get $untimed $key] : 0}]
+    set layout [expr {[dict exists $budgets $key] ? [dict get $budgets $key] : "-"}]
     if {![dict exists $worst $key]} {
-      puts $table [join [list {*}$key untimed - - - 0 $missing -] ,]
+      puts $table [join [list {*}$key untimed - - - 0 $missing - $layout -] ,]
       continue
     }
     lassign [dict get $worst $key] figure instance pin corner
@@ -90,7 +127,16 @@ if {![info exists ::env(OWN_MODE)]} {
     } else {
       set budget [expr {10 * int(floor(($figure - $hold_margin) / 10.0))}]
     }
-    set row [list {*}$key [format %.1f $figure] $instance $pin $corner $count $missing $budget]
+    if {$layout eq "-"} {
+      set agrees no
+      fail "$key: timed, but the constraints set no budget"
+    } elseif {($side eq "max" && $figure <= $layout) || ($side eq "min" && $figure >= $layout)} {
+      set agrees yes
+    } else {
+      set agrees no
+      fail [format "%s: the top takes %.1f ps at %s %s, the layout's budget is %s ps" $key $figure $instance $pin $layout]
+    }
+    set row [list {*}$key [format %.1f $figure] $instance $pin $corner $count $missing $budget $layout $agrees]
     puts $table [join $row ,]
     puts "$tag: [join $row { }]"
   }
