@@ -323,3 +323,68 @@ results therefore stays 30.1 ps short of what the top-level layout takes.
 No check fails on it, because the flat path meets, but a bank layout that
 used its whole 670 ps could miss by up to 30 ps in the flat design. This is listed
 in the README as open.
+
+Release 2.0: budgets against what the top takes
+-----------------------------------------------
+
+The partitions of release 2.0 carry hold budgets at their inputs
+(``runs/hold_budgets.rst``): ``mf_seq`` asks for data no earlier than 80 ps
+(``ww_*``, ``la_*``) and 70 ps (``res*``) after its mean clock arrival, and
+the banks 30 ps (``lkp_*``) and 20 ps (``ww_*``, ``la_*``). The top now pads
+those buses once, so its share of each cycle grew, and the scan ports
+changed when the top's ``clk`` segments were stitched ahead of the
+partitions' chains (``runs/scan_balance.rst``).
+
+``make own-budget OWN_FROM=final OWN_THREADS=2`` on the layouts of the
+clean run of ``890a10d`` measured every partition port. The table step
+then only derived budgets; since ``39615e8`` it also compares the worst
+figure of each group with the port delay of the partition's own
+constraints and fails above it. Run again on the same figures
+(``build/own/ports/*.csv`` of that run) against the constraints of
+``890a10d``, it failed on seven groups::
+
+  FAIL budget table: mf_bank la_ input max shift: the top takes 632.6 ps at u_bank0 la_count[1], the layout's budget is 630 ps
+  FAIL budget table: mf_seq la_ input max func: the top takes 667.8 ps at u_seq la_data[205], the layout's budget is 660 ps
+  FAIL budget table: mf_seq m_seq_ output max func: the top takes 638.5 ps at u_seq m_seq_rec[12], the layout's budget is 570 ps
+  FAIL budget table: mf_seq m_seq_ output max shift: the top takes 2238.5 ps at u_seq m_seq_rec[12], the layout's budget is 2110 ps
+  FAIL budget table: mf_seq res_ input max func: the top takes 732.2 ps at u_seq res0_slot[1], the layout's budget is 720 ps
+  FAIL budget table: mf_seq scan_ input max func: the top takes 554.4 ps at u_seq scan_in[1], the layout's budget is 550 ps
+  FAIL budget table: mf_seq scan_ output max shift: the top takes 2342.6 ps at u_seq scan_out[1], the layout's budget is 2200 ps
+  FAIL budget table: 7 problems
+
+Every hold figure lay above its ``-min`` budget. The banks' results, open
+since release 1.1 (700.1 ps against 670 ps), now take 632.2 ps at
+``u_bank2 res_len[0]``, within the bank's 670 ps in func and 750 ps in
+shift, with 45.3 ps of hold at FF.
+
+The seven budgets were raised by the same rule as before, the worst figure
+plus 50 ps to the next 10 ps, in the SDCs and in the ``[[timing.port]]``
+entries of the sign-off configurations (``4ce6b4e``):
+
+========  ============  ====  =====  ======  ======  =================================
+level     group         dir   mode   before  after   room left inside after 30 ps
+                                                     uncertainty (func)
+========  ============  ====  =====  ======  ======  =================================
+mf_bank   ``la_*``      in    shift  630     690     9.28 ns
+mf_seq    ``la_*``      in    func   660     720     250 ps
+mf_seq    ``res*``      in    func   720     790     180 ps
+mf_seq    ``m_seq_*``   out   func   570     690     280 ps
+mf_seq    ``scan_in``   in    func   550     610     360 ps
+mf_seq    ``m_seq_*``   out   shift  2110    2290    7.68 ns
+mf_seq    ``scan_out``  out   shift  2200    2400    7.57 ns
+========  ============  ====  =====  ======  ======  =================================
+
+The ``mf_seq`` sign-off of ``890a10d`` had room for all but one: its
+lowest setup slacks at SS from these inputs were 57.3 ps (``la_valid`` to
+the lookahead clock gate's enable), 115.0 ps (``res1_valid``) and 172.7 ps
+(``scan_in[2]``), and 213.1 ps into ``m_seq_rec``. Only the lookahead
+gate's enable, 2.7 ps short on that layout, had to be repaired, which the
+flow does against the new budget. ``scan_in`` reaches the first flops' SI
+pins, which the sign-off times in func as well, so it gets a func entry of
+its own in place of ``*``.
+
+The sign-off ``sdc`` check of ``mf_seq`` with the new configuration passed
+on the layout of ``890a10d`` (``signoff run signoff/mf_seq.toml --only
+sdc``, 20 of 20 items, 748 s). The release 2.0 clean run lays both
+partitions out against the new budgets; its figures follow in
+``runs/signoff_runs.rst`` and ``doc/timing.rst``.
