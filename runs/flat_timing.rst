@@ -324,8 +324,17 @@ minimum input delay of -20 ps against the same reference register to every
 ``clk`` input before each hold repair, after the tree and on the global
 route in mode shift. On the database of the same run's tree the margin
 reached 35 inputs in mode func and took ``s_axis_tdata[17]``'s estimate
-from +28.6 to +6.8 ps before repair. The result is in the clean run of
-release 2.0 (``runs/signoff_runs.rst``).
+from +28.6 to +6.8 ps before repair. On a top laid out with it and with the
+crossing uncertainty of ``b0ed883`` (``runs/top_hold_crossing.rst``), on the
+partitions of the same build, flat timing from the flow's own netlists and
+SPEF passed::
+
+  flat shift fast: design hold worst 10.5 ps from u_ingress.flush_buffer[97]$_DFF_P_/QN to u_ingress.recent[97]$_DFF_P_/SI
+  PASS flat shift fast: setup WNS 917.0 ps, hold WNS 10.5 ps
+  PASS flat func slow: setup WNS 16.2 ps, hold WNS 32.3 ps
+
+The sign-off exports of the clean run of release 2.0 are timed again by
+``make own`` in that run (``runs/signoff_runs.rst``).
 
 Not run or not checked
 ----------------------
