@@ -79,3 +79,6 @@ integration_r20_pitch42,culiacan_mf,grt,-0.065,-,0.033,0,-,-,-,3e6d26c,top with 
 integration_v2,culiacan_mf,final,0.000,0.000,0.008,0,0,-,18111,3e6d26c,42 um spare grid without the register gates: own cells 7.76 mW (power_mw 8.96 with the sensor)
 integration_v1,culiacan_mf,final,0.000,0.000,0.011,0,0,-,18210,3e6d26c,register gates and a 25 um spare grid: setup +87 ps; own cells 7.50 mW (power_mw 8.70 with the sensor)
 power_recovery_grt,culiacan_mf,final,0.000,0.000,-0.014,0,0,-,18344,3e6d26c,power recovery on the top's global route: shift hold -14 ps at FF; not adopted
+clean_39615e8_top,culiacan_mf,final,0.000,0.000,-0.003,0,0,-,18520,39615e8,raised partition budgets and the port hold margin; hold -2.6 ps at SS from u_status into the AXI4-Lite read data; run stopped
+crossing_uncertainty_45,culiacan_mf,final,0.000,0.000,0.009,0,0,-,18921,39615e8,clk to axil_clk hold uncertainty 45 ps; hold +31 ps at SS and +9 ps at FF; setup +37 ps at SS
+crossing_uncertainty_65,culiacan_mf,final,0.000,0.000,0.010,0,0,-,18686,39615e8,clk to axil_clk hold uncertainty 65 ps; hold +33 ps at SS and +10 ps at FF; setup +46 ps at SS; flat shift FF hold +10.5 ps; adopted in b0ed883
