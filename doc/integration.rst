@@ -9,24 +9,25 @@ and needs only its clocks, resets, supplies and the two streams. The ports
 and registers are specified in the interface document (Culiacan-MF
 interface).
 
-Release 1.1 adds the SKIPS register by an ECO on the routed top
-(the Release 1.1 ECO document). The ECO moved no cell of release 1.0 and
-changed no port, pin, outline or partition, so the outline, pins, supplies
-and partition figures below hold for both releases. On the ECO top the
-worst setup slack is 53.0 ps at SS and the worst hold slack 6.7 ps at FF,
-the worst static drop is 1.193%, scan chain 10 holds 1,664 flops, and the
-hand-off views are built from it. The other figures are those of release
-1.0, as follows.
+Release 2.0 is a base spin. The SKIPS register, added to release 1.1 by an
+ECO on the routed top, is part of the RTL, the memories' clocks and the
+top's rarely loaded registers are gated, the spine buses carry hold budgets,
+every level holds spare cells for metal-only ECOs (see below), and the scan
+chains are balanced. The outline, pins, supplies and partition outlines are
+those of release 1.1; the scan chains and the partitions' port budgets
+changed, as the sections on them say.
 
-The layout figures here are those of the released layout. It was built by
-the closing run, ``make signoff`` in a clean checkout of commit ``ac4c62b``
-on December 23. Its layouts are identical byte for byte to those of commit
-``173247c``, which the run records below also name. All levels gave
-``SIGNOFF PASS`` and all project checks passed. The worst setup slack of the
-top was 55.5 ps at SS and its worst hold slack 7.5 ps at FF. Timing through
-the SRAM macros rests on their single typical view, and the sensor timing
-rests on the figures of its views. Both are therefore estimates. The same holds for power and static drop,
-which take the macros' power from the specification's figures.
+The figures here come from the release 2.0 run, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit ``b0ed883`` with an
+empty build folder, unless a figure names another run. It gave ``SIGNOFF
+PASS`` for ``mf_bank`` and ``SIGNOFF OPEN`` for ``mf_seq`` (its own power
+goal, 51.27 mW against 49.64 mW) and for the top (the ``levels`` check,
+which follows ``mf_seq``). The worst setup slack of the top was 47.7 ps at
+SS and its worst hold slack 9.7 ps at FF. Timing through the SRAM macros
+rests on their single typical view, and the sensor timing rests on the
+figures of its views. Both are therefore estimates. The same holds for
+power and static drop, which take the macros' power from the
+specification's figures.
 
 Outline and layers
 ------------------
@@ -103,9 +104,9 @@ their own direction, 400 ps for ``s_axis_tready`` out of the west edge and
 450 ps for ``m_seq_ready`` into the east edge. The resets have no budget. They are
 bounded by ``set_max_delay`` of 1.0 ns from the pin to their synchronizers.
 In mode ``func`` the scan inputs are held static and the scan outputs are
-not timed. In the closing run each port register saw its clock within
-10.6 ps of the mean arrival on ``clk`` and 0.8 ps on ``axil_clk``, against
-the sign-off limits of 50 and 100 ps.
+not timed. In the release 2.0 run each port register saw its clock within
+25.5 ps of the mean arrival on ``clk`` and 2.5 ps on ``axil_clk`` (SS),
+against the sign-off limits of 50 and 100 ps.
 
 Clocks
 ------
@@ -127,16 +128,22 @@ mode ``shift`` both pins run at 100 MHz.
 
 The clock trees of the block include the insertion delay of each
 partition, and the registers of all levels see the clock together. At the
-top-level registers the closing layout reports these insertion delays:
+top-level registers the release 2.0 layout reports these insertion delays
+(the flow's final report of the top):
 
 ============  ======  ===============================  ============
 clock         corner  pin to register, min/mean/max    spread
 ============  ======  ===============================  ============
-``clk``       SS      456 / 464 / 474 ps               18 ps
-``axil_clk``  SS      505 / 506 / 506 ps               1 ps
-``clk``       FF      245 / 254 / 266 ps               21 ps
-``axil_clk``  FF      262 / 263 / 264 ps               1 ps
+``clk``       SS      478 / 500 / 511 ps               33 ps
+``axil_clk``  SS      534 / 535 / 539 ps               5 ps
+``clk``       FF      273 / 296 / 307 ps               34 ps
+``axil_clk``  FF      274 / 276 / 277 ps               3 ps
 ============  ======  ===============================  ============
+
+``axil_clk`` is built to the latency of ``clk`` with delay buffers on its
+port net. It comes out later than ``clk``'s mean at SS once routed, and the
+crossings from ``clk`` into it carry extra hold margin in the layout
+(``runs/top_hold_crossing.rst``).
 
 Resets
 ------
@@ -200,25 +207,31 @@ block that keeps these sites on the chip's bump grid is allowed.
 The static drop budget of the block is 2% of the supply, split into 1.6% in
 the top-level grid and 0.4% in each partition, because the drops of the two
 levels add. Drop
-outside the block, up to the bumps, is the chip's. The closing run measured
+outside the block, up to the bumps, is the chip's. The release 2.0 run measured
 these drops at 0.70 V (estimates, as the power behind them is):
 
 ===========  ===========  =======  ================  ===========================================
 level        net          limit    drop              worst node
 ===========  ===========  =======  ================  ===========================================
-top          ``VDD``      1.6%     1.19%, 8.35 mV    a clock buffer in the spine at
-                                                     (206.39, 125.01) um
-top          ``VSS``      1.6%     0.96%, 6.71 mV    a clock buffer in the spine at
-                                                     (172.26, 125.82) um
+top          ``VDD``      1.6%     1.11%, 7.74 mV    a clock buffer in the spine at
+                                                     (205.74, 125.01) um
+top          ``VSS``      1.6%     1.09%, 7.61 mV    a filler cell in the spine at
+                                                     (172.21, 129.60) um
 top          ``VDD_SNS``  1.6%     0.10%, 0.73 mV    ``u_sensor`` at (187.12, 132.96) um
-``mf_bank``  ``VDD``      0.4%     0.311%, 2.18 mV   a hash macro of way 0
-``mf_bank``  ``VSS``      0.4%     0.381%, 2.67 mV   a hash macro of way 0
-``mf_seq``   ``VDD``      0.4%     0.354%, 2.48 mV   a leaf clock buffer
-``mf_seq``   ``VSS``      0.4%     0.288%, 2.02 mV   a window macro of copy 2
+``mf_bank``  ``VDD``      0.4%     0.26%, 1.84 mV    a hash macro of way 0
+``mf_bank``  ``VSS``      0.4%     0.32%, 2.25 mV    a hash macro of way 0
+``mf_seq``   ``VDD``      0.4%     0.35%, 2.44 mV    a clock buffer
+``mf_seq``   ``VSS``      0.4%     0.38%, 2.67 mV    a leaf clock buffer
 ===========  ===========  =======  ================  ===========================================
 
-Added over the two levels, the worst nodes give at most 1.54% on ``VDD``
-(1.19% and 0.354%) and 1.34% on ``VSS`` (0.96% and 0.381%), against the
+The run measured them with these words (``ir/NET.log`` of each level's
+sign-off run), for example at the top::
+
+  Worstcase IR drop: 7.74e-03 V
+  Percentage drop  : 1.11 %
+
+Added over the two levels, the worst nodes give at most 1.46% on ``VDD``
+(1.11% and 0.35%) and 1.47% on ``VSS`` (1.09% and 0.38%), against the
 2% of the specification.
 
 The power comes from the workload run's activity, without glitches, and
@@ -228,16 +241,20 @@ macro:
 ==================  ==========  ==========================================
 part                power       source
 ==================  ==========  ==========================================
-each ``mf_bank``    51.9 mW     its own sign-off run
-``mf_seq``          52.5 mW     its own sign-off run
-the top's cells     7.6 mW      the top's sign-off run
-``VDD`` total       267.7 mW    382 mA at 0.70 V
+each ``mf_bank``    44.2 mW     its own sign-off run
+``mf_seq``          51.3 mW     its own sign-off run
+the top's cells     7.8 mW      the top's sign-off run, less the
+                                partitions and the sensor
+``VDD`` total       236.0 mW    337 mA at 0.70 V
 ``VDD_SNS``         0.6 mW      the sensor's Liberty
 ==================  ==========  ==========================================
 
-Eight instances draw about 2.1 W on ``VDD`` by these figures. The top's
-sign-off run reports 268.9 mW in all, because it counts the sensor at
-1.2 mW, twice its figure (``runs/sensor.rst``).
+Eight instances draw about 1.9 W on ``VDD`` by these figures. The top's
+sign-off run reports 237.2 mW in all, because it counts the sensor at
+1.2 mW, twice its figure (``runs/sensor.rst``). The banks' saving against
+release 1.1 (51.9 mW) comes mostly from the memory clock gates, which the
+abstract memory model credits with its whole clock energy
+(``runs/power_recovery.rst``).
 
 Sensor
 ------
@@ -250,22 +267,23 @@ keep-out is held by the top-level rows, which end 4 um from each block, and
 the nearest row lies 4.026 um from the body. No wire, via or supply shape
 below M7 lies over the body apart from the 22 M4 pin stubs at its west edge.
 ``VDD_SNS`` reaches it from its dedicated bump through the M9 strap and four
-M8 straps over the body, and dropped 0.10% in the closing run. Its interface meets timing in both
-modes, with the closing run's parasitics, at the slow (SS) and fast (FF)
-corners. The worst slacks of each group of pins are as follows (estimates,
-because they rest on the sensor views):
+M8 straps over the body, and dropped 0.10% in the release 2.0 run. Its
+interface meets timing in both modes, with that run's parasitics, at the
+slow (SS) and fast (FF) corners. The worst slacks of each group of pins over
+both corners, as the project's sensor timing check prints them, are as
+follows (estimates, because they rest on the sensor views):
 
 =======  ==============================  ===============  ===============
 mode     pins                            setup            hold
 =======  ==============================  ===============  ===============
-func     ``sns_en``, ``sns_sel``,        3,330 ps (SS)    3,694 ps (FF)
+func     ``sns_en``, ``sns_sel``,        3,325 ps         3,796 ps
          ``sns_thr``
-func     ``sns_data``, ``sns_valid``     6,392 ps (SS)    309 ps (SS)
-func     ``sns_droop``                   898 ps (SS)      none
-shift    ``sns_en``, ``sns_sel``,        4,321 ps (SS)    4,697 ps (FF)
+func     ``sns_data``, ``sns_valid``     6,390 ps         312 ps
+func     ``sns_droop``                   949 ps           none
+shift    ``sns_en``, ``sns_sel``,        4,320 ps         4,805 ps
          ``sns_thr``
-shift    ``sns_data``, ``sns_valid``     8,392 ps (SS)    309 ps (SS)
-shift    ``sns_droop``                   898 ps (SS)      none
+shift    ``sns_data``, ``sns_valid``     8,390 ps         312 ps
+shift    ``sns_droop``                   949 ps           none
 =======  ==============================  ===============  ===============
 
 Because ``sns_droop`` is asynchronous, its figure is the slack against the
@@ -448,11 +466,13 @@ chains leave them out. A cell is named ``spare_<cluster>_<index>``, a tie
 level          spares  ties  clusters  share of logic cells    worst reach
 =============  ======  ====  ========  ======================  ============
 ``mf_bank``    312     72    24        1.58% of 19,730         20.8 um
-``mf_seq``     375     75    25        1.53% of 24,525         22.3 um
-top            477     106   53        5.04% of 9,473          19.1 um
+``mf_seq``     375     75    25        1.51% of 24,827         22.0 um
+top            477     106   53        5.03% of 9,491          17.4 um
 =============  ======  ====  ========  ======================  ============
 
-The figures are those of the release 2.0 layouts (``runs/spare_cells.rst``).
+The figures are those of the release 2.0 run's layouts, from the header of
+each spare map (``runs/spare_cells.rst`` has those of the layouts before the
+port budgets were raised).
 
 The spare map ``build/<level>/final/<level>_spares.txt`` lists each spare
 and tie cell with its cluster, name, master, lower-left corner in um and
