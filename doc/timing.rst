@@ -236,95 +236,123 @@ and the partition keeps the rest for its edge stage. For example, ``mf_bank`` gi
 690 ps before ``ww_*`` in func, which leaves the bank's input stage 280 ps of
 the 1 ns cycle after the 30 ps uncertainty.
 
-The budgets were derived from flat timing of the routed design
-(``runs/port_budgets.rst``). Each is the worst figure of its group over all
-instances and both corners, plus 50 ps, rounded up to 10 ps. ``rst_n``,
-``cr_*`` and the scan ports of func keep the ``*`` entry of the sign-off
-configuration (550 ps), and in shift that entry holds the lowest derived
-budgets. The same figures stand in ``constraints/mf_bank_func.sdc``,
+The budgets were first derived from flat timing of the routed design
+(``runs/port_budgets.rst``): each is the worst figure of its group over all
+instances and both corners, plus 50 ps, rounded up to 10 ps. Release 2.0
+added hold budgets (the ``-min`` values: ``lkp_*`` 30 ps and ``ww_*``,
+``la_*`` 20 ps at the banks; ``ww_*``, ``la_*`` 80 ps and ``res*`` 70 ps at
+``mf_seq``; ``runs/hold_budgets.rst``), so that the top pads the broadcast
+buses once, and raised seven setup budgets to what the top takes on the
+release 2.0 layouts. The same figures stand in ``constraints/mf_bank_func.sdc``,
 ``mf_bank_shift.sdc``, ``mf_seq_func.sdc`` and ``mf_seq_shift.sdc``, and as
 ``[[timing.port]]`` entries in ``signoff/mf_bank.toml`` and
-``signoff/mf_seq.toml``. All ``-min`` values are 0.
+``signoff/mf_seq.toml``.
 
-The closing layout column gives the worst figure that the same derivation
-finds on the layouts of the closing run (``make signoff`` at commit
-``173247c`` in a clean clone, sessions ``budget_closing_*`` in
-``runs/flat_timing.rst``), and the margin left is the budget less that
-figure. The hold column is the lowest hold figure on the same layouts, which
-must stay at or above the ``-min`` of 0. All figures are in ps.
+``make own-budget`` measures what the top takes at every partition pin in
+flat timing, counted from the mean clock arrival at that instance's
+registers without uncertainty, at SS and FF, and compares the worst figure
+of each group with the partition's own budget: the top may take no more than
+a ``-max`` budget and deliver no earlier than a ``-min`` one. The tables give
+each budget, the worst figure on the layouts of the run of ``890a10d``
+(before the seven budgets were raised) and on those of the release 2.0 run
+of ``b0ed883`` with its pin, the margin left on the latter, and whether it
+agrees. All figures are in ps; "max" rows are setup budgets and "min" rows
+hold budgets.
 
 Mode func (``clk`` at 1 ns):
 
-========  ===========  ===  ======  ============================  ============================  ======  =====
-level     group        dir  budget  derived from                  closing layout                margin  hold
-                                                                                                left
-========  ===========  ===  ======  ============================  ============================  ======  =====
-mf_bank   ``lkp_*``    in   680     620.1, u_bank2 lkp_pos[5]     552.3, u_bank2 lkp_block      127.7   52.8
-mf_bank   ``ww_*``     in   690     636.8, u_bank1 ww_data[118]   637.2, u_bank3 ww_data[247]   52.8    23.2
-mf_bank   ``la_*``     in   660     609.9, u_bank0 la_data[114]   550.9, u_bank0 la_data[185]   109.1   43.4
-mf_bank   ``res_*``    out  670     612.1, u_bank0 res_offset[9]  700.1, u_bank0 res_offset[5]  -30.1   74.7
-mf_bank   ``rst_n``    in   550     399.7, u_bank2                373.3, u_bank2                176.7   57.4
-mf_bank   ``scan_*``   \-   550     untimed                       untimed                       \-      \-
-mf_seq    ``ww_*``     in   690     635.6, ww_data[17]            648.9, ww_data[247]           41.1    110.4
-mf_seq    ``la_*``     in   660     610.0, la_data[276]           614.0, la_data[245]           46.0    110.6
-mf_seq    ``res*``     in   720     661.1, res2_len[4]            716.1, res0_len[1]            3.9     93.8
-mf_seq    ``m_seq_*``  in   600     542.8, m_seq_ready            545.1, m_seq_ready            54.9    1.5
-mf_seq    ``m_seq_*``  out  570     513.0, m_seq_rec[11]          459.3, m_seq_rec[1]           110.7   40.8
-mf_seq    ``cr_*``     out  550     293.8, cr_count[1]            450.0, cr_count[1]            100.0   149.1
-mf_seq    ``rst_n``    in   550     273.1                         304.3                         245.7   93.7
-mf_seq    ``scan_*``   \-   550     untimed                       untimed                       \-      \-
-========  ===========  ===  ======  ============================  ============================  ======  =====
+=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
+level    group        dir  side  budget  890a10d layouts  b0ed883 layouts              margin  agrees
+=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
+mf_bank  ``la_*``     in   max   660     632.6            591.9, u_bank1 la_data[267]  68.1    yes
+mf_bank  ``la_*``     in   min   20      49.9             30.7, u_bank0 la_data[268]   10.7    yes
+mf_bank  ``lkp_*``    in   max   680     547.4            570.0, u_bank1 lkp_tag[1]    110.0   yes
+mf_bank  ``lkp_*``    in   min   30      70.7             32.9, u_bank0 lkp_tag[3]     2.9     yes
+mf_bank  ``res*``     out  max   670     632.2            638.5, u_bank0 res_len[2]    31.5    yes
+mf_bank  ``res*``     out  min   0       45.3             42.9, u_bank3 res_slot[0]    42.9    yes
+mf_bank  ``rst_n``    in   max   550     315.7            319.4, u_bank0 rst_n         230.6   yes
+mf_bank  ``rst_n``    in   min   0       72.3             36.8, u_bank1 rst_n          36.8    yes
+mf_bank  ``scan_*``   in   max   550     334.2            403.2, u_bank2 scan_in[1]    146.8   yes
+mf_bank  ``scan_*``   in   min   0       41.3             5.2, u_bank1 scan_in[1]      5.2     yes
+mf_bank  ``ww_*``     in   max   690     646.6            598.2, u_bank1 ww_data[107]  91.8    yes
+mf_bank  ``ww_*``     in   min   20      49.0             27.8, u_bank2 ww_data[33]    7.8     yes
+mf_seq   ``cr_*``     out  max   550     500.8            481.2, cr_count[0]           68.8    yes
+mf_seq   ``cr_*``     out  min   0       120.9            156.5, cr_count[1]           156.5   yes
+mf_seq   ``la_*``     in   max   720     667.8            690.8, la_data[234]          29.2    yes
+mf_seq   ``la_*``     in   min   80      133.6            147.9, la_group[1]           67.9    yes
+mf_seq   ``m_seq_*``  in   max   600     531.3            530.3, m_seq_ready           69.7    yes
+mf_seq   ``m_seq_*``  in   min   0       6.6              -18.3, m_seq_ready           -18.3   no
+mf_seq   ``m_seq_*``  out  max   690     638.5            659.8, m_seq_rec[36]         30.2    yes
+mf_seq   ``m_seq_*``  out  min   0       100.8            76.2, m_seq_last             76.2    yes
+mf_seq   ``res*``     in   max   790     732.2            735.5, res0_len[2]           54.5    yes
+mf_seq   ``res*``     in   min   70      104.0            97.6, res3_slot[0]           27.6    yes
+mf_seq   ``rst_n``    in   max   550     338.9            304.5, rst_n                 245.5   yes
+mf_seq   ``rst_n``    in   min   0       116.1            79.6, rst_n                  79.6    yes
+mf_seq   ``scan_*``   in   max   610     554.4            440.8, scan_in[0]            169.2   yes
+mf_seq   ``scan_*``   in   min   0       47.8             95.6, scan_in[1]             95.6    yes
+mf_seq   ``ww_*``     in   max   690     668.3            688.9, ww_data[214]          1.1     yes
+mf_seq   ``ww_*``     in   min   80      140.8            116.4, ww_line[1]            36.4    yes
+=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
 
 Mode shift (``clk`` at 10 ns):
 
-========  ============  ===  ======  ============================  ============================  ======  =====
-level     group         dir  budget  derived from                  closing layout                margin  hold
-                                                                                                 left
-========  ============  ===  ======  ============================  ============================  ======  =====
-mf_bank   ``lkp_*``     in   620     563.9, u_bank2 lkp_pos[11]    552.3, u_bank2 lkp_block      67.7    52.8
-mf_bank   ``ww_*``      in   700     644.5, u_bank3 ww_data[247]   637.2, u_bank3 ww_data[247]   62.8    23.2
-mf_bank   ``la_*``      in   630     570.7, u_bank0 la_data[185]   550.9, u_bank0 la_data[185]   79.1    43.4
-mf_bank   ``res_*``     out  750     696.1, u_bank0 res_offset[5]  700.1, u_bank0 res_offset[5]  49.9    74.7
-mf_bank   ``rst_n``     in   440     380.4, u_bank2                373.3, u_bank2                66.7    57.4
-mf_bank   ``scan_in``   in   2500    2443.3, u_bank2 scan_in[0]    2430.9, u_bank2 scan_in[0]    69.1    38.5
-mf_bank   ``scan_out``  out  2530    2478.9, u_bank1 scan_out[1]   2458.3, u_bank1 scan_out[1]   71.7    102.7
-mf_seq    ``ww_*``      in   710     659.2, ww_data[247]           648.9, ww_data[247]           61.1    110.4
-mf_seq    ``la_*``      in   690     631.0, la_data[200]           614.0, la_data[245]           76.0    110.6
-mf_seq    ``res*``      in   780     722.5, res0_len[1]            716.1, res0_len[1]            63.9    93.8
-mf_seq    ``m_seq_*``   in   2150    2100.0, m_seq_ready           2095.6, m_seq_ready           54.4    2.0
-mf_seq    ``m_seq_*``   out  2110    2055.1, m_seq_rec[1]          2058.8, m_seq_rec[1]          51.2    40.3
-mf_seq    ``cr_*``      out  510     456.1, cr_count[1]            450.0, cr_count[1]            60.0    149.1
-mf_seq    ``rst_n``     in   350     299.6                         304.3                         45.7    93.7
-mf_seq    ``scan_in``   in   2540    2486.8, scan_in[1]            2477.3, scan_in[1]            62.7    143.3
-mf_seq    ``scan_out``  out  2200    2146.4, scan_out[1]           2155.8, scan_out[1]           44.2    95.6
-========  ============  ===  ======  ============================  ============================  ======  =====
+=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
+level    group        dir  side  budget  890a10d layouts  b0ed883 layouts              margin  agrees
+=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
+mf_bank  ``la_*``     in   max   690     632.6            591.9, u_bank1 la_data[267]  98.1    yes
+mf_bank  ``la_*``     in   min   20      49.9             30.7, u_bank0 la_data[268]   10.7    yes
+mf_bank  ``lkp_*``    in   max   620     547.4            570.0, u_bank1 lkp_tag[1]    50.0    yes
+mf_bank  ``lkp_*``    in   min   30      70.7             32.9, u_bank0 lkp_tag[3]     2.9     yes
+mf_bank  ``res*``     out  max   750     632.2            638.5, u_bank0 res_len[2]    111.5   yes
+mf_bank  ``res*``     out  min   0       45.3             42.9, u_bank3 res_slot[0]    42.9    yes
+mf_bank  ``rst_n``    in   max   440     315.7            319.4, u_bank0 rst_n         120.6   yes
+mf_bank  ``rst_n``    in   min   0       72.3             36.8, u_bank1 rst_n          36.8    yes
+mf_bank  ``scan_*``   in   max   2500    334.2            403.2, u_bank2 scan_in[1]    2096.8  yes
+mf_bank  ``scan_*``   in   min   0       41.3             5.2, u_bank1 scan_in[1]      5.2     yes
+mf_bank  ``scan_*``   out  max   2530    2523.5           2341.7, u_bank1 scan_out[0]  188.3   yes
+mf_bank  ``scan_*``   out  min   0       117.2            113.6, u_bank2 scan_out[1]   113.6   yes
+mf_bank  ``ww_*``     in   max   700     646.6            598.2, u_bank1 ww_data[107]  101.8   yes
+mf_bank  ``ww_*``     in   min   20      49.0             27.8, u_bank2 ww_data[33]    7.8     yes
+mf_seq   ``cr_*``     out  max   510     500.8            481.2, cr_count[0]           28.8    yes
+mf_seq   ``cr_*``     out  min   0       120.9            156.5, cr_count[1]           156.5   yes
+mf_seq   ``la_*``     in   max   690     667.8            690.8, la_data[234]          -0.8    no
+mf_seq   ``la_*``     in   min   80      133.6            147.9, la_group[1]           67.9    yes
+mf_seq   ``m_seq_*``  in   max   2150    2081.3           2078.2, m_seq_ready          71.8    yes
+mf_seq   ``m_seq_*``  in   min   0       6.6              -16.2, m_seq_ready           -16.2   no
+mf_seq   ``m_seq_*``  out  max   2290    2238.5           2261.9, m_seq_rec[36]        28.1    yes
+mf_seq   ``m_seq_*``  out  min   0       101.6            76.2, m_seq_last             76.2    yes
+mf_seq   ``res*``     in   max   780     732.2            735.5, res0_len[2]           44.5    yes
+mf_seq   ``res*``     in   min   70      104.0            97.6, res3_slot[0]           27.6    yes
+mf_seq   ``rst_n``    in   max   350     338.9            304.5, rst_n                 45.5    yes
+mf_seq   ``rst_n``    in   min   0       116.1            79.6, rst_n                  79.6    yes
+mf_seq   ``scan_*``   in   max   2540    554.4            440.8, scan_in[0]            2099.2  yes
+mf_seq   ``scan_*``   in   min   0       47.8             95.6, scan_in[1]             95.6    yes
+mf_seq   ``scan_*``   out  max   2400    2342.6           2253.6, scan_out[0]          146.4   yes
+mf_seq   ``scan_*``   out  min   0       152.9            111.0, scan_out[1]           111.0   yes
+mf_seq   ``ww_*``     in   max   710     668.3            688.9, ww_data[214]          21.1    yes
+mf_seq   ``ww_*``     in   min   80      140.8            116.4, ww_line[1]            36.4    yes
+=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
 
-On the closing layouts all setup figures are worst at SS and all hold
-figures lowest at FF. The figures of the groups inside the design are the
+On the layouts of ``b0ed883`` three groups of ``mf_seq`` disagree, and
+``make own-budget`` fails on them (``runs/port_budgets.rst``):
+
+* ``m_seq_ready`` reaches ``u_seq`` 18.3 ps (func) and 16.2 ps (shift)
+  before the partition's mean clock arrival at SS, where its budget assumes
+  no change before it. It comes straight from the chip port, whose input
+  delay counts from the flat design's reference register, and the top adds
+  no delay on it, since the partition's view asks for none. ``u_seq`` holds
+  the path with 77.6 ps at SS and 34.4 ps at FF in its own sign-off, and the
+  flat hold path meets.
+* ``la_*`` in shift takes 690.8 ps against 690 ps, where the func budget
+  was raised to 720 ps and the shift one was not. Shift runs at 10 ns.
+
+``ww_*`` of ``mf_seq`` in func agrees with 1.1 ps to spare. The banks'
+results, which overran their budget by 30.1 ps in release 1.1, now take
+638.5 ps of the 670 ps. The figures of the groups inside the design are the
 same in both modes, because they count only data launched by ``clk`` from
 the mean clock arrival, which the case analysis of shift does not move. The
-``m_seq_`` and scan figures include the port delays of the top (450 ps in and
-400 ps out in func, 2000 ps in shift). ``scan_en`` and ``scan_mode`` are held
-by case analysis and untimed, and the scan ports have no path in func.
-
-One group overran its budget on the closing layouts. In func the top
-needed 700.1 ps after the ``res_offset[5]`` pin of ``u_bank0``, 30.1 ps more
-than the 670 ps that the bank was laid out to leave it. The func budget came
-from the top-level layout before the partitions were laid out again
-(612.1 ps), while the shift derivation on the later top already measured
-696.1 ps on the same pin. The flat path still met at SS with
-90.4 ps of slack, because the bank register drives the pin 202 ps after
-the mean clock arrival of the bank, where the budget allowed 300 ps. Twelve
-top-level buffers then take the result from 669.0 to 1128.0 ps, and the
-input buffer and four hold buffers of ``u_seq`` add 169 ps before its
-register. A budget of 760 ps, derived from these figures, was tried. The
-bank laid out again against it failed setup at SS by 4.1 ps on a
-``ww_slot`` input. The budget therefore stayed at 670 ps and the overrun
-remains, with the flat path met (``runs/port_budgets.rst``).
-
-``res*`` of ``mf_seq`` in func keeps 3.9 ps, and the flat path through
-``u_seq/res0_len[1]`` meets with 114.6 ps at SS. The lowest hold figure is
-``m_seq_ready`` at 1.5 ps above the ``-min`` of 0, and the flat hold path from
-that port into ``u_seq`` meets with 27.5 ps at FF. The flat timing of the
-closing layouts, with all paths across the partition boundaries, is
+``m_seq_`` figures and the scan outputs' include the port delays of the top
+(450 ps in and 400 ps out in func, 2000 ps in shift). ``scan_en`` and
+``scan_mode`` are held by case analysis and untimed. The flat timing of the
+same layouts, with all paths across the partition boundaries, is
 recorded in ``runs/flat_timing.rst``.

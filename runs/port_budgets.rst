@@ -385,6 +385,27 @@ its own in place of ``*``.
 
 The sign-off ``sdc`` check of ``mf_seq`` with the new configuration passed
 on the layout of ``890a10d`` (``signoff run signoff/mf_seq.toml --only
-sdc``, 20 of 20 items, 748 s). The release 2.0 clean run lays both
-partitions out against the new budgets; its figures follow in
-``runs/signoff_runs.rst`` and ``doc/timing.rst``.
+sdc``, 20 of 20 items, 748 s). The release 2.0 clean run laid both
+partitions out against the new budgets.
+
+On its layouts (``make signoff --record`` of ``b0ed883``, whose ``make own``
+now runs the budget table), the seven raised groups agreed, and so did the
+banks' results (638.5 ps of 670). Three groups of ``mf_seq`` did not, and
+``own-budget`` failed::
+
+  FAIL budget table: mf_seq la_ input max shift: the top takes 690.8 ps at u_seq la_data[234], the layout's budget is 690 ps
+  FAIL budget table: mf_seq m_seq_ input min func: the top takes -18.3 ps at u_seq m_seq_ready, the layout's budget is 0 ps
+  FAIL budget table: mf_seq m_seq_ input min shift: the top takes -16.2 ps at u_seq m_seq_ready, the layout's budget is 0 ps
+  FAIL budget table: 3 problems
+
+Each layout moves what the top takes. ``la_*`` of ``mf_seq`` grew from
+667.8 to 690.8 ps, which the func budget of 720 ps covers but the shift
+budget of 690 ps, left as it was, does not. ``m_seq_ready`` comes straight
+from the chip port into ``u_seq``, whose view asks for no hold delay at the
+top, and its input delay counts from the flat design's reference register;
+it moved from +6.6 to -18.3 ps at SS against the partition's minimum of 0.
+``u_seq`` holds that path with 77.6 ps at SS and 34.4 ps at FF in its own
+sign-off, and flat hold met (+9.7 ps at FF), so no path fails; the two
+levels' contracts disagree. ``ww_*`` of ``mf_seq`` in func agrees with 1.1
+ps to spare. The full tables are in ``doc/timing.rst``. These three groups
+stay open.

@@ -2,19 +2,19 @@ name,figure,value
 culiacan_mf,bench_bytes_per_kcycle,4000
 culiacan_mf,bench_droop_ready_cycles,3
 culiacan_mf,bench_latency_max_cycles,14
-culiacan_mf,cell_area_um2,1993.71
+culiacan_mf,cell_area_um2,2182.79
 culiacan_mf,core_area_um2,132194
 culiacan_mf,die_area_um2,133864
 culiacan_mf,excepted_endpoints,32
 culiacan_mf,exceptions,14
-culiacan_mf,hold_slack_ns,0.007458
+culiacan_mf,hold_slack_ns,0.009688
 culiacan_mf,max_delays_ns,1
 culiacan_mf,period_ns,1
-culiacan_mf,power_mw,268.915
-culiacan_mf,setup_slack_ns,0.055492
-culiacan_mf,synth_cells,6090
-culiacan_mf,timed_endpoints,13130
-culiacan_mf,wire_length_um,311348
+culiacan_mf,power_mw,237.228
+culiacan_mf,setup_slack_ns,0.047699
+culiacan_mf,synth_cells,6204
+culiacan_mf,timed_endpoints,13278
+culiacan_mf,wire_length_um,311376
 culiacan_mf-eco1,bench_bytes_per_kcycle,4000
 culiacan_mf-eco1,bench_droop_ready_cycles,3
 culiacan_mf-eco1,bench_latency_max_cycles,14
@@ -34,30 +34,30 @@ culiacan_mf-eco1,wire_length_um,315561
 mf_bank,bench_bytes_per_kcycle,4000
 mf_bank,bench_droop_ready_cycles,3
 mf_bank,bench_latency_max_cycles,14
-mf_bank,cell_area_um2,3171.35
+mf_bank,cell_area_um2,3119.2
 mf_bank,core_area_um2,18570.3
 mf_bank,die_area_um2,18881.1
 mf_bank,excepted_endpoints,0
 mf_bank,exceptions,4
-mf_bank,hold_slack_ns,0.009837
+mf_bank,hold_slack_ns,0.010944
 mf_bank,period_ns,1
-mf_bank,power_mw,51.8992
-mf_bank,setup_slack_ns,0.006173
-mf_bank,synth_cells,17521
-mf_bank,timed_endpoints,12892
-mf_bank,wire_length_um,256462
+mf_bank,power_mw,44.2438
+mf_bank,setup_slack_ns,0.008802
+mf_bank,synth_cells,17173
+mf_bank,timed_endpoints,11564
+mf_bank,wire_length_um,260597
 mf_seq,bench_bytes_per_kcycle,4000
 mf_seq,bench_droop_ready_cycles,3
 mf_seq,bench_latency_max_cycles,14
-mf_seq,cell_area_um2,4025.12
+mf_seq,cell_area_um2,3957.84
 mf_seq,core_area_um2,24937.9
 mf_seq,die_area_um2,25303.9
 mf_seq,excepted_endpoints,0
 mf_seq,exceptions,4
-mf_seq,hold_slack_ns,0.008211
+mf_seq,hold_slack_ns,0.011655
 mf_seq,period_ns,1
-mf_seq,power_mw,52.4885
-mf_seq,setup_slack_ns,0.011889
-mf_seq,synth_cells,21699
-mf_seq,timed_endpoints,19856
-mf_seq,wire_length_um,367728
+mf_seq,power_mw,51.2723
+mf_seq,setup_slack_ns,0.019439
+mf_seq,synth_cells,21890
+mf_seq,timed_endpoints,18286
+mf_seq,wire_length_um,368068

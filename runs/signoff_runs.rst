@@ -1,6 +1,75 @@
 Whole sign-off runs
 ===================
 
+Release 2.0 run
+---------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+``b0ed883`` (sign-off command 1.6d), with ``build/`` linked to an empty
+folder under ``/var/cache`` and ``../shared`` beside the clone so that the
+lock was compared, built every level from synthesis to GDS and judged each.
+It started at 16:13, and the top's sign-off run ended at 17:37, its
+``drc`` check alone taking 2,445 s:
+
+================  ======  ====  =============================================
+configuration     passed  open  figures
+================  ======  ====  =============================================
+mf_bank           28      0     setup +8.8 ps (SS), hold +10.9 ps (FF), drop
+                                0.32%, 44.24 mW, 22,337 cells placed
+mf_seq            27      1     setup +19.4 ps, hold +11.7 ps, drop 0.38%,
+                                51.27 mW, 27,228 cells placed; open:
+                                ``goals`` (power 51.27 mW, goal 49.64 mW)
+culiacan_mf       30      1     setup +47.7 ps, hold +9.7 ps, drop 1.11%,
+                                237.23 mW, 18,686 cells placed; open:
+                                ``levels`` (``mf_seq`` is open)
+================  ======  ====  =============================================
+
+The verdict lines::
+
+  SIGNOFF PASS mf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN mf_seq (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN culiacan_mf (not signed off): 30 passed; open: levels; not applicable: frozen, antenna, record
+
+No check failed. The top's ``faults`` check found all eight planted faults
+of ``rtl/`` (8 of 8 items). ``mf_bank`` came out with the same figures as
+in the run of ``890a10d`` below, since its inputs changed only in a shift
+budget that its layout does not feel. ``mf_seq`` was laid out against the
+raised port budgets (``runs/port_budgets.rst``): its setup slack fell from
++37.1 to +19.4 ps, its standard-cell area rose from 3,896 to 3,958 um2 and
+its power from 51.02 to 51.27 mW. The top carries the extra hold margin at
+its ``clk`` inputs (``runs/flat_timing.rst``) and on its ``clk`` to
+``axil_clk`` crossings (``runs/top_hold_crossing.rst``): 2,503 hold buffers
+against 2,016 in the ``890a10d`` run, and its own cells draw 7.78 mW against
+7.50. The figures that ``--record`` wrote to ``runs/signoff.csv`` are those
+of this run.
+
+Of the project checks (``make own`` in the same run, ``OWN_FROM=signoff``,
+on the sign-off command's exports and extractions), all passed but the
+port budget table, which found three groups of ``mf_seq`` outside their
+budgets (``runs/port_budgets.rst``), so ``make signoff`` ended with an error.
+Scan shifted all 12 chains (longest 1,448 flops), the skew at the crossing
+registers spread 38.5 ps at SS, the SKIPS unit test and the DR-1 assertion
+passed, and flat timing gave::
+
+  PASS flat func slow: setup WNS 23.6 ps, hold WNS 31.4 ps
+  PASS flat func fast: setup WNS 266.2 ps, hold WNS 9.7 ps
+  PASS flat shift slow: setup WNS 838.0 ps, hold WNS 31.4 ps
+  PASS flat shift fast: setup WNS 918.1 ps, hold WNS 9.7 ps
+
+Release 2.0 integration run
+---------------------------
+
+The first clean run of release 2.0, ``make signoff --record`` of
+``890a10d``, gave the same verdicts (``mf_bank`` PASS with the figures
+above; ``mf_seq`` OPEN on its power goal at 51.02 mW with setup +37.1 ps
+and hold +10.2 ps; the top OPEN on ``levels`` with 236.69 mW, setup +80.2
+ps and hold +11.5 ps). Of its project checks, flat timing in mode shift at
+FF failed with -2.2 ps of hold at ``scan_in[10]``, and the budget script,
+run afterwards on its layouts, found seven partition port groups above
+their budgets. Both led to the changes that the run of ``b0ed883`` carries.
+A run of ``39615e8`` was stopped when its top missed hold at SS on the
+``clk`` to ``axil_clk`` crossings.
+
 Release 1.1 run
 ---------------
 
