@@ -98,3 +98,14 @@ new steps are the bench (61 s) and the mutants of the ECO's configuration.
 Release 1.1 is commit ``17603d7``, which carries this record. The layouts
 that it builds are those of ``5209348``; the commits between change
 documents, run records and the hand-off waivers only.
+
+Release 2.0
+-----------
+
+Release 2.0 is not released. Its run, a clean ``make signoff
+SIGNOFF_FLAGS=--record`` of ``b0ed883`` (``runs/signoff_runs.rst``), gave
+``SIGNOFF PASS`` for ``mf_bank`` only: ``mf_seq`` stays ``SIGNOFF OPEN`` on
+its own power goal (51.27 mW against 49.64 mW, after three attempts,
+``runs/power_recovery.rst``), and the top on ``levels``, which follows it.
+``signoff run --release`` is made only when every level passes, so none was
+run, and no commit is named as release 2.0.
