@@ -407,5 +407,20 @@ it moved from +6.6 to -18.3 ps at SS against the partition's minimum of 0.
 ``u_seq`` holds that path with 77.6 ps at SS and 34.4 ps at FF in its own
 sign-off, and flat hold met (+9.7 ps at FF), so no path fails; the two
 levels' contracts disagree. ``ww_*`` of ``mf_seq`` in func agrees with 1.1
-ps to spare. The full tables are in ``doc/timing.rst``. These three groups
-stay open.
+ps to spare. The full tables are in ``doc/timing.rst``.
+
+One attempt followed, on branch ``budgets2b`` (commit ``d3474e8``, not
+merged): ``mf_seq``'s ``m_seq_*`` inputs were given a minimum of -40 ps
+(the figure less 20 ps, to 10 ps) and ``la_*`` 750 ps in shift, and a clean
+``make signoff`` began from an empty build. The new minimum made the flow
+add hold delay on ``m_seq_ready`` inside ``u_seq``, and the layout that
+followed failed the global route check before detailed routing::
+
+  grt_setup_ns_slow -0.007
+  grt_fault overflow of 1 tracks away from block edges
+  Error: check_grt.tcl, 99 global route of mf_seq is not ready for detailed routing: overflow of 1 tracks away from block edges
+
+The run was stopped there. These three groups stay open; the approaches
+left are a hold stage in the top for ``m_seq_ready`` toward ``u_seq`` (the
+top can then pad it as it pads the broadcast buses) with the shift budget
+raised alone, and a placement fix for the overflow.

@@ -82,3 +82,4 @@ power_recovery_grt,culiacan_mf,final,0.000,0.000,-0.014,0,0,-,18344,3e6d26c,powe
 clean_39615e8_top,culiacan_mf,final,0.000,0.000,-0.003,0,0,-,18520,39615e8,raised partition budgets and the port hold margin; hold -2.6 ps at SS from u_status into the AXI4-Lite read data; run stopped
 crossing_uncertainty_45,culiacan_mf,final,0.000,0.000,0.009,0,0,-,18921,39615e8,clk to axil_clk hold uncertainty 45 ps; hold +31 ps at SS and +9 ps at FF; setup +37 ps at SS
 crossing_uncertainty_65,culiacan_mf,final,0.000,0.000,0.010,0,0,-,18686,39615e8,clk to axil_clk hold uncertainty 65 ps; hold +33 ps at SS and +10 ps at FF; setup +46 ps at SS; flat shift FF hold +10.5 ps; adopted in b0ed883
+budgets_d3474e8_seq,mf_seq,grt,-0.007,-,0.012,1,-,-,-,d3474e8,m_seq_ inputs at -40 ps minimum and la_ 750 ps in shift; global route overflow of 1 track away from block edges; run stopped
