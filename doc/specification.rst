@@ -425,6 +425,11 @@ and each repeat tester        64x256    even lines in one, odd in the
 
 A read of lines *L* and *L+1* (modulo 128) takes one word from each macro of
 a copy: the even macro at word ``(L+1) >> 1``, the odd macro at ``L >> 1``.
+In a repeat tester's copy, a macro is enabled for a read only when that word
+differs from the word it last read, or was written since. Otherwise the
+macro's output still holds the word, and its clock stays stopped. With one
+offset, consecutive groups read the same pair of words for eight groups, so
+most window slots of ``mf_seq`` enable no macro at all.
 An emptied table is made with one valid flop per row, shared by the ways
 since every insert writes the same row of every way, and cleared on
 ``lkp_start``. A row whose valid flop is clear reads as zero, and the first

@@ -3,9 +3,12 @@
 // line. The field of 35 bytes from that byte is rotated out of the two macro
 // words and loaded into the aligned registers when the slot control
 // transfers it, which can be several cycles after the read because the macros
-// hold their output until the next read.
+// hold their output until the next read. A macro is read again only when
+// its line differs from the one it last read or that line was written since,
+// because its output still holds that line otherwise.
 module mf_seq_copy (
   input  wire         clk,
+  input  wire         rst_n,
   input  wire         scan_en,
   input  wire         scan_mode,
   input  wire         slot,
@@ -48,10 +51,41 @@ module mf_seq_copy (
   wire [255:0] even_data;
   wire [255:0] odd_data;
 
-  assign even_enable = slot && !scan_mode && (!write || !line[0]);
-  assign odd_enable = slot && !scan_mode && (!write || line[0]);
   assign even_address = write ? line[6:1] : start_next_line[11:6];
   assign odd_address = write ? line[6:1] : start[11:6];
+
+  // Read reuse: the line that each macro's output holds, and whether it is
+  // still the line in the macro
+  wire       even_access;
+  wire       odd_access;
+  reg        even_held;
+  reg        odd_held;
+  reg  [5:0] even_held_address;
+  reg  [5:0] odd_held_address;
+
+  assign even_access = slot && !scan_mode && (!write || !line[0]);
+  assign odd_access = slot && !scan_mode && (!write || line[0]);
+  assign even_enable = even_access && (write || !even_held || even_address != even_held_address);
+  assign odd_enable = odd_access && (write || !odd_held || odd_address != odd_held_address);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      even_held <= 1'b0;
+      odd_held <= 1'b0;
+    end else begin
+      if (even_enable)
+        even_held <= !write || (even_held && even_address != even_held_address);
+      if (odd_enable)
+        odd_held <= !write || (odd_held && odd_address != odd_held_address);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (even_enable && !write)
+      even_held_address <= even_address;
+    if (odd_enable && !write)
+      odd_held_address <= odd_address;
+  end
 
   mf_sram_64x256 u_even (
     .clk        (clk),

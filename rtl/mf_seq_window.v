@@ -46,6 +46,7 @@ module mf_seq_window (
     for (copy = 0; copy < 3; copy = copy + 1) begin : g_copy
       mf_seq_copy u_copy (
         .clk              (clk),
+        .rst_n            (rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
         .slot             (slot),
