@@ -208,6 +208,11 @@ SKIPS unit test              the counter and its read path from
                              the 32-bit wrap, and reads at each ``clk``
                              edge after ``rst_n`` falls
                              (``make skips-unit``, also in CI)
+window copy unit test        one repeat window copy of ``mf_seq`` against
+                             a model of the window and of the read reuse:
+                             the field after every transfer, and each
+                             macro's enable in every cycle
+                             (``make copy-unit``, also in CI)
 floorplan and scan check     in CI, on the placed design and the flow's
                              settings: utilization, the sensor keep-out,
                              pin sides, macro orientation, channel widths,

@@ -8,6 +8,7 @@ steps=(
   check-tools
   bench
   skips-unit
+  copy-unit
   mutants
   coverage-mf_bank
   coverage-mf_seq

@@ -89,7 +89,7 @@ own_lef  = $(call own_pick,build/$(1)/views/$(1).lef build/$(1)/abstract/$(1).le
 
 .PHONY: own own-scan own-xcheck own-layout own-loop own-skew own-flat own-dr1 own-cells
 
-own: own-scan own-xcheck own-layout own-loop own-skew own-flat own-budget own-dr1 skips-unit
+own: own-scan own-xcheck own-layout own-loop own-skew own-flat own-budget own-dr1 skips-unit copy-unit
 
 # Run-time copy of the kit's cell models for every threshold
 own-cells:
@@ -313,3 +313,51 @@ skips-unit-fault:
 	grep -q '^SKIPS FAIL' $(SKIPS_FAULT_DIR)/sim.log \
 	  || { echo "FAIL skips fault: the bench ended without SKIPS FAIL"; exit 1; }; \
 	echo "PASS skips fault: the test failed with bit $(SKIPS_FAULT_BIT) stuck at $(SKIPS_FAULT_LEVEL)"
+
+# Repeat window copy at unit level: the field at every transfer and the
+# macro enables of the read reuse
+COPY_RTL := models/asap7_cells.v models/fakeram7_64x256.v \
+  $(addprefix rtl/,mf_clock_gate.v mf_sram_64x256.v mf_seq_copy.v)
+
+.PHONY: copy-unit copy-unit-fault
+copy-unit:
+	@mkdir -p $(OWN_OUT)/copy
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/run_bench.py --name "copy unit" --top copy_reuse_tb \
+	  --files $(COPY_RTL) tb/copy/copy_reuse_tb.sv --expect "COPY PASS" \
+	  --out $(OWN_OUT)/copy/rtl --simulate '$(OWN_SIM_RTL)' 2>&1 | tee $(OWN_OUT)/copy/rtl.log
+
+# The same test on copies of mf_seq_copy.v with a planted fault, each of
+# which must fail: the held flag kept over a write into the held line
+# (keep), or never set, so that every slot reads (unset). A target fails
+# where the copy equals the source, or where the bench ends without its own
+# verdict, because a simulation that could not run fails as well.
+COPY_FAULTS     := keep unset
+COPY_FAULT_DIR  := $(OWN_OUT)/copy/fault
+COPY_FAULT_EDIT.keep  := s/^\( *\)\(even\|odd\)_held <= \(.*write.*\);/\1\2_held <= \2_held || !write;/
+COPY_FAULT_EDIT.unset := s/^\( *\)\(even\|odd\)_held <= \(.*write.*\);/\1\2_held <= 1'b0;/
+COPY_FAULT_TEXT.keep  := the held flag kept over a write into the held line
+COPY_FAULT_TEXT.unset := the held flag never set
+
+define copy_fault_rules
+.PHONY: copy-unit-fault-$(1)
+copy-unit-fault-$(1):
+	@mkdir -p $(COPY_FAULT_DIR)/$(1)
+	sed "$(COPY_FAULT_EDIT.$(1))" rtl/mf_seq_copy.v > $(COPY_FAULT_DIR)/$(1)/mf_seq_copy.v
+	@! cmp -s rtl/mf_seq_copy.v $(COPY_FAULT_DIR)/$(1)/mf_seq_copy.v \
+	  || { echo "FAIL copy fault $(1): no held flag line changed in rtl/mf_seq_copy.v"; exit 1; }
+	@diff rtl/mf_seq_copy.v $(COPY_FAULT_DIR)/$(1)/mf_seq_copy.v || true
+	@if $(OWN_PYTHON) $(OWN_SCRIPTS)/run_bench.py --name "copy unit, $(COPY_FAULT_TEXT.$(1))" \
+	  --top copy_reuse_tb --files $(filter-out rtl/mf_seq_copy.v,$(COPY_RTL)) $(COPY_FAULT_DIR)/$(1)/mf_seq_copy.v \
+	  tb/copy/copy_reuse_tb.sv --expect "COPY PASS" --out $(COPY_FAULT_DIR)/$(1) --simulate '$(OWN_SIM_RTL)' \
+	  > $(COPY_FAULT_DIR)/$(1)/run.log 2>&1; then \
+	  cat $(COPY_FAULT_DIR)/$(1)/run.log; \
+	  echo "FAIL copy fault $(1): the test passed with $(COPY_FAULT_TEXT.$(1))"; exit 1; \
+	fi; \
+	cat $(COPY_FAULT_DIR)/$(1)/run.log; \
+	grep -q '^COPY FAIL' $(COPY_FAULT_DIR)/$(1)/sim.log \
+	  || { echo "FAIL copy fault $(1): the bench ended without COPY FAIL"; exit 1; }; \
+	echo "PASS copy fault $(1): the test failed with $(COPY_FAULT_TEXT.$(1))"
+endef
+$(foreach fault,$(COPY_FAULTS),$(eval $(call copy_fault_rules,$(fault))))
+
+copy-unit-fault: $(addprefix copy-unit-fault-,$(COPY_FAULTS))
