@@ -31,7 +31,7 @@ set columns {mode corner instance module pin group direction side figure_ps mean
 # Joined table
 if {![info exists ::env(OWN_MODE)]} {
   set tag "budget table"
-  set worst {}
+  set rows {}
   foreach session $::env(OWN_SESSIONS) {
     set path [file join $out $session.csv]
     if {![file isfile $path]} {
@@ -52,32 +52,22 @@ if {![info exists ::env(OWN_MODE)]} {
         continue
       }
       lassign $fields mode corner instance module pin group direction side figure mean at
-      set key [list $module $group $direction $side $mode]
-      if {$figure eq "untimed"} {
-        dict incr untimed $key
-        continue
-      }
-      if {![string is double -strict $figure] || $side ni {max min}} {
+      if {$figure ne "untimed" && (![string is double -strict $figure] || $side ni {max min})} {
         fail "$path:$number is not a figure: $line"
         continue
       }
-      dict incr timed $key
-      set later [expr {$side eq "max"}]
-      if {![dict exists $worst $key] ||
-          ($later && $figure > [lindex [dict get $worst $key] 0]) ||
-          (!$later && $figure < [lindex [dict get $worst $key] 0])} {
-        dict set worst $key [list $figure $instance $pin $corner]
-      }
+      lappend rows $fields
     }
     close $file
   }
 
   # The budgets that each partition is laid out against: the port delays of
-  # its constraints, by group, direction, side and mode
+  # its constraints in file order, since a later line on the same port
+  # replaces an earlier one
   set sdc_dir [expr {[info exists ::env(OWN_BUDGET_SDC_DIR)] ? $::env(OWN_BUDGET_SDC_DIR) : "constraints"}]
-  set budgets {}
-  foreach module [lsort -unique [lmap key [dict keys $worst] {lindex $key 0}]] {
-    foreach mode [lsort -unique [lmap key [dict keys $worst] {lindex $key 4}]] {
+  set delays [dict create]
+  foreach module [lsort -unique [lmap row $rows {lindex $row 3}]] {
+    foreach mode [lsort -unique [lmap row $rows {lindex $row 0}]] {
       set path [file join $sdc_dir ${module}_$mode.sdc]
       if {![file isfile $path]} {
         fail "missing constraints $path"
@@ -95,8 +85,7 @@ if {![info exists ::env(OWN_MODE)]} {
         }
         incr found
         foreach pattern [string trim $patterns "{}"] {
-          set group [group_of [string trimright $pattern *]]
-          dict set budgets [list $module $group ${direction} $side $mode] $value
+          dict lappend delays [list $module $mode $direction $side] [list $pattern $value]
         }
       }
       close $file
@@ -105,20 +94,72 @@ if {![info exists ::env(OWN_MODE)]} {
       }
     }
   }
+  proc layout_budget {delays module mode direction side pin} {
+    set budget "-"
+    set key [list $module $mode $direction $side]
+    if {[dict exists $delays $key]} {
+      foreach entry [dict get $delays $key] {
+        lassign $entry pattern value
+        if {[string match $pattern $pin]} {
+          set budget $value
+        }
+      }
+    }
+    return $budget
+  }
+
+  # Each pin against its own budget. For every group the table keeps the
+  # worst figure, from which a budget is derived, and the pin with the
+  # least margin to its layout's budget, which decides whether they agree.
+  set worst {}
+  set tightest {}
+  set budgets {}
+  foreach row $rows {
+    lassign $row mode corner instance module pin group direction side figure mean at
+    set key [list $module $group $direction $side $mode]
+    if {$figure eq "untimed"} {
+      dict incr untimed $key
+      continue
+    }
+    dict incr timed $key
+    dict set budgets $key [lsort -unique -real [concat [expr {[dict exists $budgets $key] ? [dict get $budgets $key] : {}}] \
+      [lsearch -all -inline -not [list [layout_budget $delays $module $mode $direction $side $pin]] -]]]
+    set later [expr {$side eq "max"}]
+    if {![dict exists $worst $key] ||
+        ($later && $figure > [lindex [dict get $worst $key] 0]) ||
+        (!$later && $figure < [lindex [dict get $worst $key] 0])} {
+      dict set worst $key [list $figure $instance $pin $corner]
+    }
+    set layout [layout_budget $delays $module $mode $direction $side $pin]
+    if {$layout eq "-"} {
+      fail "$key: $instance $pin is timed, but the constraints set no budget"
+      continue
+    }
+    set margin [expr {$later ? $layout - $figure : $figure - $layout}]
+    if {![dict exists $tightest $key] || $margin < [lindex [dict get $tightest $key] 0]} {
+      dict set tightest $key [list $margin $figure $instance $pin $corner $layout]
+    }
+  }
 
   # Derived budget: worst figure plus the margin, to 10 ps outward. The
   # layout's budget agrees when the top takes no more than it leaves (max)
-  # and delivers no earlier than it assumes (min).
+  # and delivers no earlier than it assumes (min), at every pin.
   set table [open [file join $out port_budget.csv] w]
-  puts $table "module,group,direction,side,mode,worst_ps,instance,pin,corner,timed,untimed,budget_ps,layout_budget_ps,agrees"
+  puts $table "module,group,direction,side,mode,worst_ps,instance,pin,corner,timed,untimed,budget_ps,layout_budget_ps,agrees,tightest_pin,tightest_ps,tightest_budget_ps,margin_ps"
   set keys [lsort -unique [concat [dict keys $worst] [expr {[info exists untimed] ? [dict keys $untimed] : {}}]]]
   foreach key $keys {
     lassign $key module group direction side mode
     set count [expr {[info exists timed] && [dict exists $timed $key] ? [dict get $timed $key] : 0}]
     set missing [expr {[info exists untimed] && [dict exists $untimed $key] ? [dict get $untimed $key] : 0}]
-    set layout [expr {[dict exists $budgets $key] ? [dict get $budgets $key] : "-"}]
     if {![dict exists $worst $key]} {
-      puts $table [join [list {*}$key untimed - - - 0 $missing - $layout -] ,]
+      set layout "-"
+      set lines [list $module $mode $direction $side]
+      foreach pattern [expr {[dict exists $delays $lines] ? [dict get $delays $lines] : {}}] {
+        if {[group_of [string trimright [lindex $pattern 0] *]] eq $group} {
+          set layout [lindex $pattern 1]
+        }
+      }
+      puts $table [join [list {*}$key untimed - - - 0 $missing - $layout - - - - -] ,]
       continue
     }
     lassign [dict get $worst $key] figure instance pin corner
@@ -127,16 +168,22 @@ if {![info exists ::env(OWN_MODE)]} {
     } else {
       set budget [expr {10 * int(floor(($figure - $hold_margin) / 10.0))}]
     }
-    if {$layout eq "-"} {
+    set layout [join [dict get $budgets $key] /]
+    if {![dict exists $tightest $key]} {
       set agrees no
-      fail "$key: timed, but the constraints set no budget"
-    } elseif {($side eq "max" && $figure <= $layout) || ($side eq "min" && $figure >= $layout)} {
-      set agrees yes
+      set least [list - - - - -]
     } else {
-      set agrees no
-      fail [format "%s: the top takes %.1f ps at %s %s, the layout's budget is %s ps" $key $figure $instance $pin $layout]
+      lassign [dict get $tightest $key] margin least_figure least_instance least_pin least_corner least_layout
+      set least [list "$least_instance $least_pin" [format %.1f $least_figure] $least_layout [format %.1f $margin]]
+      if {$margin >= 0} {
+        set agrees yes
+      } else {
+        set agrees no
+        fail [format "%s: the top takes %.1f ps at %s %s, the layout's budget is %s ps" \
+          $key $least_figure $least_instance $least_pin $least_layout]
+      }
     }
-    set row [list {*}$key [format %.1f $figure] $instance $pin $corner $count $missing $budget $layout $agrees]
+    set row [list {*}$key [format %.1f $figure] $instance $pin $corner $count $missing $budget $layout $agrees {*}$least]
     puts $table [join $row ,]
     puts "$tag: [join $row { }]"
   }
