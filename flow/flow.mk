@@ -73,7 +73,7 @@ flow_sdc     = $(SDC.$(1))
 FLOW_TOP_VIEWS ?= views
 FLOW_AFTER.culiacan_mf  = $(FLOW_TOP_VIEWS)-mf_bank $(FLOW_TOP_VIEWS)-mf_seq
 FLOW_INPUTS.culiacan_mf = $(foreach level,mf_bank mf_seq,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level).lef \
-  $(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level)_$(corner).lib) \
+  $(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/$(FLOW_TOP_VIEWS)/$(level)_$(corner)_budget.lib) \
   $(FLOW_BUILD)/$(level)/place/scan_chains.txt) \
   $(wildcard views/mf_sensor/*.lef views/mf_sensor/*.lib)
 
@@ -131,7 +131,7 @@ $(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/place/$(1).def
 	  > $(FLOW_BUILD)/$(1)/abstract/$$(corner).log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/abstract/$$(corner).log; exit 1; };)
 
-$(FLOW_BUILD)/$(1)/abstract/$(1)_slow.lib $(FLOW_BUILD)/$(1)/abstract/$(1)_fast.lib: $(FLOW_BUILD)/$(1)/abstract/$(1).lef
+$(foreach corner,slow fast,$(FLOW_BUILD)/$(1)/abstract/$(1)_$(corner).lib $(FLOW_BUILD)/$(1)/abstract/$(1)_$(corner)_budget.lib): $(FLOW_BUILD)/$(1)/abstract/$(1).lef
 
 .PHONY: abstract-$(1)
 abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1).lef
@@ -250,7 +250,7 @@ $(FLOW_BUILD)/$(1)/views/$(1).lef: $(call flow_final,$(1))/$(1).def $(FLOW_DIR)/
 	  > $(FLOW_BUILD)/$(1)/views/$$(corner).log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/views/$$(corner).log; exit 1; };)
 
-$(foreach corner,slow typical fast,$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib): $(FLOW_BUILD)/$(1)/views/$(1).lef
+$(foreach corner,slow typical fast,$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib $(FLOW_BUILD)/$(1)/views/$(1)_$(corner)_budget.lib): $(FLOW_BUILD)/$(1)/views/$(1).lef
 
 .PHONY: views-$(1)
 views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
