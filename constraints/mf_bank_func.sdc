@@ -46,7 +46,7 @@ set_input_delay {*}$core_clock -max 660 [get_ports la_*]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 30 [get_ports lkp_*]
 set_input_delay {*}$core_clock -min 20 [get_ports {ww_* la_*}]
-set_output_delay {*}$core_clock -max 670 [get_ports res_*]
+set_output_delay {*}$core_clock -max 730 [get_ports res_*]
 set_output_delay {*}$core_clock -min 0 [get_ports res_*]
 
 # Scan chains

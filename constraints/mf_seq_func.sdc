@@ -40,6 +40,11 @@ set core_clock [at_mean_arrival clk]
 set_input_delay {*}$core_clock -max 550 [get_ports rst_n]
 set_input_delay {*}$core_clock -max 690 [get_ports ww_*]
 set_input_delay {*}$core_clock -max 720 [get_ports la_*]
+# The data bits of both buses reach registers and the window macros' write
+# data, and get more of the cycle than the controls, which enable the clock
+# gates near the root of the tree
+set_input_delay {*}$core_clock -max 770 [get_ports ww_data*]
+set_input_delay {*}$core_clock -max 780 [get_ports la_data*]
 set_input_delay {*}$core_clock -max 790 [get_ports res*]
 # Hold budgets, as for the banks (runs/hold_budgets.rst)
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
@@ -49,7 +54,7 @@ set_output_delay {*}$core_clock -max 550 [get_ports cr_*]
 set_output_delay {*}$core_clock -min 0 [get_ports cr_*]
 
 # East edge: output stream
-set_input_delay {*}$core_clock -max 600 [get_ports m_seq_* -filter "direction == input"]
+set_input_delay {*}$core_clock -max 660 [get_ports m_seq_* -filter "direction == input"]
 set_input_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == input"]
 set_output_delay {*}$core_clock -max 690 [get_ports m_seq_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == output"]

@@ -37,8 +37,8 @@ set core_clock [at_mean_arrival clk]
 
 # West edge: window writes, lookahead and bank results in, credits out
 set_input_delay {*}$core_clock -max 350 [get_ports rst_n]
-set_input_delay {*}$core_clock -max 710 [get_ports ww_*]
-set_input_delay {*}$core_clock -max 690 [get_ports la_*]
+set_input_delay {*}$core_clock -max 770 [get_ports ww_*]
+set_input_delay {*}$core_clock -max 780 [get_ports la_*]
 set_input_delay {*}$core_clock -max 780 [get_ports res*]
 # Hold budgets, as for the banks (runs/hold_budgets.rst)
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
@@ -48,7 +48,7 @@ set_output_delay {*}$core_clock -max 510 [get_ports cr_*]
 set_output_delay {*}$core_clock -min 0 [get_ports cr_*]
 
 # East edge: output stream
-set_input_delay {*}$core_clock -max 2150 [get_ports m_seq_* -filter "direction == input"]
+set_input_delay {*}$core_clock -max 2200 [get_ports m_seq_* -filter "direction == input"]
 set_input_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == input"]
 set_output_delay {*}$core_clock -max 2290 [get_ports m_seq_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == output"]
@@ -56,5 +56,5 @@ set_output_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == 
 # Scan chains
 set_input_delay {*}$core_clock -max 2540 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 2400 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 2580 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

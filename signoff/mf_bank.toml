@@ -83,10 +83,13 @@ input_ns = [0.02, 0.66]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The results went from 670 to 730 ps once the top's clock reached mf_seq
+# together with the banks, which left the top 673.3 ps after the pin
+# (runs/port_budgets.rst)
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [0.0, 0.67]
+output_ns = [0.0, 0.73]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

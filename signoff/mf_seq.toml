@@ -76,6 +76,22 @@ input_ns = [0.08, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The data bits of both buses end at registers and macro write data, and
+# take more of the cycle than the controls, which enable clock gates
+[[timing.port]]
+name = "ww_data*"
+modes = ["func"]
+input_ns = [0.08, 0.77]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "la_data*"
+modes = ["func"]
+input_ns = [0.08, 0.78]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "res*"
 modes = ["func"]
@@ -83,11 +99,14 @@ input_ns = [0.07, 0.79]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# The m_seq_ figures carry the top's own port delays (450 ps in, 400 ps out)
+# The m_seq_ figures carry the top's own port delays (450 ps in, 400 ps
+# out). m_seq_ready reaches u_seq after the top's hold padding for its
+# budget of 0, which took it to 623.1 ps in one build, so its maximum is
+# 660 ps.
 [[timing.port]]
 name = "m_seq_*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.66]
 output_ns = [0.0, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -107,14 +126,14 @@ load_ff = 5
 [[timing.port]]
 name = "ww_*"
 modes = ["shift"]
-input_ns = [0.08, 0.71]
+input_ns = [0.08, 0.77]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "la_*"
 modes = ["shift"]
-input_ns = [0.08, 0.69]
+input_ns = [0.08, 0.78]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -128,7 +147,7 @@ load_ff = 5
 [[timing.port]]
 name = "m_seq_*"
 modes = ["shift"]
-input_ns = [0.0, 2.15]
+input_ns = [0.0, 2.20]
 output_ns = [0.0, 2.29]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -137,7 +156,7 @@ load_ff = 5
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.54]
-output_ns = [0.0, 2.40]
+output_ns = [0.0, 2.58]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
