@@ -331,12 +331,20 @@ copy-unit:
 # (keep), or never set, so that every slot reads (unset). A target fails
 # where the copy equals the source, or where the bench ends without its own
 # verdict, because a simulation that could not run fails as well.
-COPY_FAULTS     := keep unset
+# The last three are the mutants of the sign-off run that the top's bench
+# cannot see, since they change only when a macro is enabled.
+COPY_FAULTS     := keep unset odd_held_ignored held_not_set address_not_kept
 COPY_FAULT_DIR  := $(OWN_OUT)/copy/fault
 COPY_FAULT_EDIT.keep  := s/^\( *\)\(even\|odd\)_held <= \(.*write.*\);/\1\2_held <= \2_held || !write;/
 COPY_FAULT_EDIT.unset := s/^\( *\)\(even\|odd\)_held <= \(.*write.*\);/\1\2_held <= 1'b0;/
+COPY_FAULT_EDIT.odd_held_ignored := s/(write || !odd_held || /(write || 1'b1 || /
+COPY_FAULT_EDIT.held_not_set     := s/even_held <= !write || /even_held <= !1'b1 || /
+COPY_FAULT_EDIT.address_not_kept := s/if (even_enable \&\& !write)/if (even_enable \&\& !1'b1)/
 COPY_FAULT_TEXT.keep  := the held flag kept over a write into the held line
 COPY_FAULT_TEXT.unset := the held flag never set
+COPY_FAULT_TEXT.odd_held_ignored := the odd macro's held flag ignored (mutant 90 of mf_seq)
+COPY_FAULT_TEXT.held_not_set     := the even held flag never set by a read (mutant 107 of mf_seq)
+COPY_FAULT_TEXT.address_not_kept := the even held word's address never kept (mutant 109 of mf_seq)
 
 define copy_fault_rules
 .PHONY: copy-unit-fault-$(1)
