@@ -9,7 +9,10 @@ file mkdir [file dirname $lib] $work
 
 # One corner a session, because with several loaded every arc gets the
 # slow clock-to-output
+# The top's layout reads the partitions' budget views, whose hold arcs ask
+# for the budgets. The model is written from their views as laid out.
 foreach library $::env([string toupper $corner]_LIB_FILES) {
+  regsub {_budget\.lib$} $library .lib library
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
