@@ -17,13 +17,11 @@ chains are balanced. The outline, pins, supplies and partition outlines are
 those of release 1.1; the scan chains and the partitions' port budgets
 changed, as the sections on them say.
 
-The figures here come from the release 2.0 run, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean clone of commit ``b0ed883`` with an
+The figures here come from the release 2.0 closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit ``8112c60`` with an
 empty build folder, unless a figure names another run. It gave ``SIGNOFF
-PASS`` for ``mf_bank`` and ``SIGNOFF OPEN`` for ``mf_seq`` (its own power
-goal, 51.27 mW against 49.64 mW) and for the top (the ``levels`` check,
-which follows ``mf_seq``). The worst setup slack of the top was 47.7 ps at
-SS and its worst hold slack 9.7 ps at FF. Timing through the SRAM macros
+PASS`` at every level. The worst setup slack of the top was 48.8 ps at SS
+and its worst hold slack 5.8 ps at FF. Timing through the SRAM macros
 rests on their single typical view, and the sensor timing rests on the
 figures of its views. Both are therefore estimates. The same holds for
 power and static drop, which take the macros' power from the
@@ -134,10 +132,10 @@ top-level registers the release 2.0 layout reports these insertion delays
 ============  ======  ===============================  ============
 clock         corner  pin to register, min/mean/max    spread
 ============  ======  ===============================  ============
-``clk``       SS      478 / 500 / 511 ps               33 ps
-``axil_clk``  SS      534 / 535 / 539 ps               5 ps
-``clk``       FF      273 / 296 / 307 ps               34 ps
-``axil_clk``  FF      274 / 276 / 277 ps               3 ps
+``clk``       SS      532 / 559 / 569 ps               37 ps
+``axil_clk``  SS      632 / 634 / 636 ps               4 ps
+``clk``       FF      293 / 316 / 326 ps               33 ps
+``axil_clk``  FF      325 / 327 / 328 ps               3 ps
 ============  ======  ===============================  ============
 
 ``axil_clk`` is built to the latency of ``clk`` with delay buffers on its
@@ -465,14 +463,14 @@ chains leave them out. A cell is named ``spare_<cluster>_<index>``, a tie
 =============  ======  ====  ========  ======================  ============
 level          spares  ties  clusters  share of logic cells    worst reach
 =============  ======  ====  ========  ======================  ============
-``mf_bank``    312     72    24        1.58% of 19,730         20.8 um
-``mf_seq``     375     75    25        1.51% of 24,827         22.0 um
-top            477     106   53        5.03% of 9,491          17.4 um
+``mf_bank``    312     72    24        1.58% of 19,688         21.1 um
+``mf_seq``     375     75    25        1.52% of 24,699         22.1 um
+top            243     54    27        2.57% of 9,471          28.3 um
 =============  ======  ====  ========  ======================  ============
 
-The figures are those of the release 2.0 run's layouts, from the header of
-each spare map (``runs/spare_cells.rst`` has those of the layouts before the
-port budgets were raised).
+The figures are those of the release 2.0 closing run's layouts (commit
+``8112c60``), from the header of each spare map (``runs/spare_cells.rst``
+has those of earlier layouts).
 
 The spare map ``build/<level>/final/<level>_spares.txt`` lists each spare
 and tie cell with its cluster, name, master, lower-left corner in um and
@@ -591,6 +589,12 @@ takes two inputs of one gate on one net as switching together. At
 ``s_axil_arvalid`` the ECO's read-accept net drives two inputs of an AO32x1
 and of an OA332x1, and a model written that way was 16.0 ps pessimistic in
 hold and 21.0 ps in setup at SS (``runs/liberty_hold_trace.rst``).
+
+The partitions' Liberty in the hand-off is their timing as laid out. The
+top's own layout reads copies whose hold arcs are raised to each input's
+hold budget (``build/LEVEL/views/LEVEL_CORNER_budget.lib``), so that the top
+keeps to the budgets of ``doc/timing.rst``. Those copies are not handed
+off.
 
 The kit's extraction rules have a single RC corner, so one SPEF serves every
 corner. The SDC files are written by the project and source a script of the

@@ -242,117 +242,119 @@ instances and both corners, plus 50 ps, rounded up to 10 ps. Release 2.0
 added hold budgets (the ``-min`` values: ``lkp_*`` 30 ps and ``ww_*``,
 ``la_*`` 20 ps at the banks; ``ww_*``, ``la_*`` 80 ps and ``res*`` 70 ps at
 ``mf_seq``; ``runs/hold_budgets.rst``), so that the top pads the broadcast
-buses once, and raised seven setup budgets to what the top takes on the
-release 2.0 layouts. The same figures stand in ``constraints/mf_bank_func.sdc``,
+buses once, and raised the setup budgets that the top overran on the
+release 2.0 layouts. In ``mf_seq`` the data bits of ``ww_*`` and ``la_*``
+have budgets of their own in func (770 and 780 ps), above those of the
+buses' controls (690 and 720 ps), which enable clock gates near the root
+of its tree. The same figures stand in ``constraints/mf_bank_func.sdc``,
 ``mf_bank_shift.sdc``, ``mf_seq_func.sdc`` and ``mf_seq_shift.sdc``, and as
 ``[[timing.port]]`` entries in ``signoff/mf_bank.toml`` and
 ``signoff/mf_seq.toml``.
 
+The top keeps to the hold budgets by construction. Its layout reads a
+copy of each partition's timing view whose hold arcs are raised by the
+partition's own hold slack at the budget, input by input, so that the
+top's hold repair delivers every input no earlier than its budget
+(``flow/scripts/abstract.tcl``). The setup budgets are not built into the
+views, and the table below is what shows that the top keeps to them.
+
 ``make own-budget`` measures what the top takes at every partition pin in
 flat timing, counted from the mean clock arrival at that instance's
-registers without uncertainty, at SS and FF, and compares the worst figure
-of each group with the partition's own budget: the top may take no more than
-a ``-max`` budget and deliver no earlier than a ``-min`` one. The tables give
-each budget, the worst figure on the layouts of the run of ``890a10d``
-(before the seven budgets were raised) and on those of the release 2.0 run
-of ``b0ed883`` with its pin, the margin left on the latter, and whether it
-agrees. All figures are in ps; "max" rows are setup budgets and "min" rows
-hold budgets.
+registers without uncertainty, at SS and FF, and compares each pin with the
+budget that the partition's constraints give it: the top may take no more
+than a ``-max`` budget and deliver no earlier than a ``-min`` one. The
+tables give each group's budgets, its worst figure on the layouts of the
+run of ``b0ed883`` (before the read reuse and the budget views), and, on
+the layouts of the release 2.0 closing run of ``8112c60``, the pin with the
+least margin, its figure and margin, and whether the group agrees. All
+figures are in ps; "max" rows are setup budgets and "min" rows hold
+budgets. The tables were written from that run's
+``build/own/ports/port_budget.csv``.
 
-Mode func (``clk`` at 1 ns):
+Mode func:
 
-=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
-level    group        dir  side  budget  890a10d layouts  b0ed883 layouts              margin  agrees
-=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
-mf_bank  ``la_*``     in   max   660     632.6            591.9, u_bank1 la_data[267]  68.1    yes
-mf_bank  ``la_*``     in   min   20      49.9             30.7, u_bank0 la_data[268]   10.7    yes
-mf_bank  ``lkp_*``    in   max   680     547.4            570.0, u_bank1 lkp_tag[1]    110.0   yes
-mf_bank  ``lkp_*``    in   min   30      70.7             32.9, u_bank0 lkp_tag[3]     2.9     yes
-mf_bank  ``res*``     out  max   670     632.2            638.5, u_bank0 res_len[2]    31.5    yes
-mf_bank  ``res*``     out  min   0       45.3             42.9, u_bank3 res_slot[0]    42.9    yes
-mf_bank  ``rst_n``    in   max   550     315.7            319.4, u_bank0 rst_n         230.6   yes
-mf_bank  ``rst_n``    in   min   0       72.3             36.8, u_bank1 rst_n          36.8    yes
-mf_bank  ``scan_*``   in   max   550     334.2            403.2, u_bank2 scan_in[1]    146.8   yes
-mf_bank  ``scan_*``   in   min   0       41.3             5.2, u_bank1 scan_in[1]      5.2     yes
-mf_bank  ``ww_*``     in   max   690     646.6            598.2, u_bank1 ww_data[107]  91.8    yes
-mf_bank  ``ww_*``     in   min   20      49.0             27.8, u_bank2 ww_data[33]    7.8     yes
-mf_seq   ``cr_*``     out  max   550     500.8            481.2, cr_count[0]           68.8    yes
-mf_seq   ``cr_*``     out  min   0       120.9            156.5, cr_count[1]           156.5   yes
-mf_seq   ``la_*``     in   max   720     667.8            690.8, la_data[234]          29.2    yes
-mf_seq   ``la_*``     in   min   80      133.6            147.9, la_group[1]           67.9    yes
-mf_seq   ``m_seq_*``  in   max   600     531.3            530.3, m_seq_ready           69.7    yes
-mf_seq   ``m_seq_*``  in   min   0       6.6              -18.3, m_seq_ready           -18.3   no
-mf_seq   ``m_seq_*``  out  max   690     638.5            659.8, m_seq_rec[36]         30.2    yes
-mf_seq   ``m_seq_*``  out  min   0       100.8            76.2, m_seq_last             76.2    yes
-mf_seq   ``res*``     in   max   790     732.2            735.5, res0_len[2]           54.5    yes
-mf_seq   ``res*``     in   min   70      104.0            97.6, res3_slot[0]           27.6    yes
-mf_seq   ``rst_n``    in   max   550     338.9            304.5, rst_n                 245.5   yes
-mf_seq   ``rst_n``    in   min   0       116.1            79.6, rst_n                  79.6    yes
-mf_seq   ``scan_*``   in   max   610     554.4            440.8, scan_in[0]            169.2   yes
-mf_seq   ``scan_*``   in   min   0       47.8             95.6, scan_in[1]             95.6    yes
-mf_seq   ``ww_*``     in   max   690     668.3            688.9, ww_data[214]          1.1     yes
-mf_seq   ``ww_*``     in   min   80      140.8            116.4, ww_line[1]            36.4    yes
-=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
+=======  ===========  ===  ====  =======  =============  ===========================  ======  ======
+level    group        dir  side  budget   b0ed883 worst  8112c60, least margin        margin  agrees
+=======  ===========  ===  ====  =======  =============  ===========================  ======  ======
+mf_bank  ``la_*``     in   max   660      591.9          596.5, u_bank0 la_data[166]  63.5    yes
+mf_bank  ``la_*``     in   min   20       30.7           53.1, u_bank0 la_data[141]   33.1    yes
+mf_bank  ``lkp_*``    in   max   680      570.0          515.3, u_bank2 lkp_pos[6]    164.7   yes
+mf_bank  ``lkp_*``    in   min   30       32.9           63.7, u_bank2 lkp_bucket[7]  33.7    yes
+mf_bank  ``res*``     out  max   730      638.5          653.1, u_bank2 res_len[3]    76.9    yes
+mf_bank  ``res*``     out  min   0        42.9           26.0, u_bank3 res_len[2]     26.0    yes
+mf_bank  ``rst_n``    in   max   550      319.4          379.0, u_bank2 rst_n         171.0   yes
+mf_bank  ``rst_n``    in   min   0        36.8           36.9, u_bank1 rst_n          36.9    yes
+mf_bank  ``scan_*``   in   max   550      403.2          398.2, u_bank2 scan_in[0]    151.8   yes
+mf_bank  ``scan_*``   in   min   0        5.2            5.6, u_bank1 scan_in[1]      5.6     yes
+mf_bank  ``ww_*``     in   max   690      598.2          652.8, u_bank3 ww_data[118]  37.2    yes
+mf_bank  ``ww_*``     in   min   20       27.8           40.3, u_bank2 ww_data[121]   20.3    yes
+mf_seq   ``cr_*``     out  max   550      481.2          372.4, cr_count[0]           177.6   yes
+mf_seq   ``cr_*``     out  min   0        156.5          53.8, cr_count[1]            53.8    yes
+mf_seq   ``la_*``     in   max   720/780  690.8          696.9, la_data[265]          83.1    yes
+mf_seq   ``la_*``     in   min   80       147.9          126.8, la_group[2]           46.8    yes
+mf_seq   ``m_seq_*``  in   max   660      530.3          602.2, m_seq_ready           57.8    yes
+mf_seq   ``m_seq_*``  in   min   0        -18.3          34.5, m_seq_ready            34.5    yes
+mf_seq   ``m_seq_*``  out  max   690      659.8          677.1, m_seq_lit_data[6]     12.9    yes
+mf_seq   ``m_seq_*``  out  min   0        76.2           93.2, m_seq_valid            93.2    yes
+mf_seq   ``res*``     in   max   790      735.5          735.0, res2_slot[0]          55.0    yes
+mf_seq   ``res*``     in   min   70       97.6           79.5, res3_len[2]            9.5     yes
+mf_seq   ``rst_n``    in   max   550      304.5          321.9, rst_n                 228.1   yes
+mf_seq   ``rst_n``    in   min   0        79.6           99.7, rst_n                  99.7    yes
+mf_seq   ``scan_*``   in   max   610      440.8          470.9, scan_in[1]            139.1   yes
+mf_seq   ``scan_*``   in   min   0        95.6           81.9, scan_in[2]             81.9    yes
+mf_seq   ``ww_*``     in   max   690/770  688.9          714.7, ww_data[244]          55.3    yes
+mf_seq   ``ww_*``     in   min   80       116.4          139.2, ww_group[3]           59.2    yes
+=======  ===========  ===  ====  =======  =============  ===========================  ======  ======
 
-Mode shift (``clk`` at 10 ns):
+Mode shift:
 
-=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
-level    group        dir  side  budget  890a10d layouts  b0ed883 layouts              margin  agrees
-=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
-mf_bank  ``la_*``     in   max   690     632.6            591.9, u_bank1 la_data[267]  98.1    yes
-mf_bank  ``la_*``     in   min   20      49.9             30.7, u_bank0 la_data[268]   10.7    yes
-mf_bank  ``lkp_*``    in   max   620     547.4            570.0, u_bank1 lkp_tag[1]    50.0    yes
-mf_bank  ``lkp_*``    in   min   30      70.7             32.9, u_bank0 lkp_tag[3]     2.9     yes
-mf_bank  ``res*``     out  max   750     632.2            638.5, u_bank0 res_len[2]    111.5   yes
-mf_bank  ``res*``     out  min   0       45.3             42.9, u_bank3 res_slot[0]    42.9    yes
-mf_bank  ``rst_n``    in   max   440     315.7            319.4, u_bank0 rst_n         120.6   yes
-mf_bank  ``rst_n``    in   min   0       72.3             36.8, u_bank1 rst_n          36.8    yes
-mf_bank  ``scan_*``   in   max   2500    334.2            403.2, u_bank2 scan_in[1]    2096.8  yes
-mf_bank  ``scan_*``   in   min   0       41.3             5.2, u_bank1 scan_in[1]      5.2     yes
-mf_bank  ``scan_*``   out  max   2530    2523.5           2341.7, u_bank1 scan_out[0]  188.3   yes
-mf_bank  ``scan_*``   out  min   0       117.2            113.6, u_bank2 scan_out[1]   113.6   yes
-mf_bank  ``ww_*``     in   max   700     646.6            598.2, u_bank1 ww_data[107]  101.8   yes
-mf_bank  ``ww_*``     in   min   20      49.0             27.8, u_bank2 ww_data[33]    7.8     yes
-mf_seq   ``cr_*``     out  max   510     500.8            481.2, cr_count[0]           28.8    yes
-mf_seq   ``cr_*``     out  min   0       120.9            156.5, cr_count[1]           156.5   yes
-mf_seq   ``la_*``     in   max   690     667.8            690.8, la_data[234]          -0.8    no
-mf_seq   ``la_*``     in   min   80      133.6            147.9, la_group[1]           67.9    yes
-mf_seq   ``m_seq_*``  in   max   2150    2081.3           2078.2, m_seq_ready          71.8    yes
-mf_seq   ``m_seq_*``  in   min   0       6.6              -16.2, m_seq_ready           -16.2   no
-mf_seq   ``m_seq_*``  out  max   2290    2238.5           2261.9, m_seq_rec[36]        28.1    yes
-mf_seq   ``m_seq_*``  out  min   0       101.6            76.2, m_seq_last             76.2    yes
-mf_seq   ``res*``     in   max   780     732.2            735.5, res0_len[2]           44.5    yes
-mf_seq   ``res*``     in   min   70      104.0            97.6, res3_slot[0]           27.6    yes
-mf_seq   ``rst_n``    in   max   350     338.9            304.5, rst_n                 45.5    yes
-mf_seq   ``rst_n``    in   min   0       116.1            79.6, rst_n                  79.6    yes
-mf_seq   ``scan_*``   in   max   2540    554.4            440.8, scan_in[0]            2099.2  yes
-mf_seq   ``scan_*``   in   min   0       47.8             95.6, scan_in[1]             95.6    yes
-mf_seq   ``scan_*``   out  max   2400    2342.6           2253.6, scan_out[0]          146.4   yes
-mf_seq   ``scan_*``   out  min   0       152.9            111.0, scan_out[1]           111.0   yes
-mf_seq   ``ww_*``     in   max   710     668.3            688.9, ww_data[214]          21.1    yes
-mf_seq   ``ww_*``     in   min   80      140.8            116.4, ww_line[1]            36.4    yes
-=======  ===========  ===  ====  ======  ===============  ===========================  ======  ======
+=======  ===========  ===  ====  ======  =============  ===========================  ======  ======
+level    group        dir  side  budget  b0ed883 worst  8112c60, least margin        margin  agrees
+=======  ===========  ===  ====  ======  =============  ===========================  ======  ======
+mf_bank  ``la_*``     in   max   690     591.9          596.5, u_bank0 la_data[166]  93.5    yes
+mf_bank  ``la_*``     in   min   20      30.7           53.1, u_bank0 la_data[141]   33.1    yes
+mf_bank  ``lkp_*``    in   max   620     570.0          515.3, u_bank2 lkp_pos[6]    104.7   yes
+mf_bank  ``lkp_*``    in   min   30      32.9           63.7, u_bank2 lkp_bucket[7]  33.7    yes
+mf_bank  ``res*``     out  max   750     638.5          653.1, u_bank2 res_len[3]    96.9    yes
+mf_bank  ``res*``     out  min   0       42.9           26.0, u_bank3 res_len[2]     26.0    yes
+mf_bank  ``rst_n``    in   max   440     319.4          379.0, u_bank2 rst_n         61.0    yes
+mf_bank  ``rst_n``    in   min   0       36.8           36.9, u_bank1 rst_n          36.9    yes
+mf_bank  ``scan_*``   in   max   2500    403.2          398.2, u_bank2 scan_in[0]    2101.8  yes
+mf_bank  ``scan_*``   in   min   0       5.2            5.6, u_bank1 scan_in[1]      5.6     yes
+mf_bank  ``scan_*``   out  max   2530    2341.7         2403.8, u_bank1 scan_out[1]  126.2   yes
+mf_bank  ``scan_*``   out  min   0       113.6          112.4, u_bank2 scan_out[1]   112.4   yes
+mf_bank  ``ww_*``     in   max   700     598.2          652.8, u_bank3 ww_data[118]  47.2    yes
+mf_bank  ``ww_*``     in   min   20      27.8           40.3, u_bank2 ww_data[121]   20.3    yes
+mf_seq   ``cr_*``     out  max   510     481.2          372.4, cr_count[0]           137.6   yes
+mf_seq   ``cr_*``     out  min   0       156.5          53.8, cr_count[1]            53.8    yes
+mf_seq   ``la_*``     in   max   780     690.8          696.9, la_data[265]          83.1    yes
+mf_seq   ``la_*``     in   min   80      147.9          126.8, la_group[2]           46.8    yes
+mf_seq   ``m_seq_*``  in   max   2200    2078.2         2151.1, m_seq_ready          48.9    yes
+mf_seq   ``m_seq_*``  in   min   0       -16.2          34.5, m_seq_ready            34.5    yes
+mf_seq   ``m_seq_*``  out  max   2290    2261.9         2278.2, m_seq_lit_data[6]    11.8    yes
+mf_seq   ``m_seq_*``  out  min   0       76.2           93.2, m_seq_valid            93.2    yes
+mf_seq   ``res*``     in   max   780     735.5          735.0, res2_slot[0]          45.0    yes
+mf_seq   ``res*``     in   min   70      97.6           79.5, res3_len[2]            9.5     yes
+mf_seq   ``rst_n``    in   max   350     304.5          321.9, rst_n                 28.1    yes
+mf_seq   ``rst_n``    in   min   0       79.6           99.7, rst_n                  99.7    yes
+mf_seq   ``scan_*``   in   max   2540    440.8          470.9, scan_in[1]            2069.1  yes
+mf_seq   ``scan_*``   in   min   0       95.6           81.9, scan_in[2]             81.9    yes
+mf_seq   ``scan_*``   out  max   2580    2253.6         2290.9, scan_out[0]          289.1   yes
+mf_seq   ``scan_*``   out  min   0       111.0          107.5, scan_out[1]           107.5   yes
+mf_seq   ``ww_*``     in   max   770     688.9          714.7, ww_data[244]          55.3    yes
+mf_seq   ``ww_*``     in   min   80      116.4          139.2, ww_group[3]           59.2    yes
+=======  ===========  ===  ====  ======  =============  ===========================  ======  ======
 
-On the layouts of ``b0ed883`` three groups of ``mf_seq`` disagree, and
-``make own-budget`` fails on them (``runs/port_budgets.rst``):
-
-* ``m_seq_ready`` reaches ``u_seq`` 18.3 ps (func) and 16.2 ps (shift)
-  before the partition's mean clock arrival at SS, where its budget assumes
-  no change before it. It comes straight from the chip port, whose input
-  delay counts from the flat design's reference register, and the top adds
-  no delay on it, since the partition's view asks for none. ``u_seq`` holds
-  the path with 77.6 ps at SS and 34.4 ps at FF in its own sign-off, and the
-  flat hold path meets.
-* ``la_*`` in shift takes 690.8 ps against 690 ps, where the func budget
-  was raised to 720 ps and the shift one was not. Shift runs at 10 ns.
-
-``ww_*`` of ``mf_seq`` in func agrees with 1.1 ps to spare. The banks'
-results, which overran their budget by 30.1 ps in release 1.1, now take
-638.5 ps of the 670 ps. The figures of the groups inside the design are the
-same in both modes, because they count only data launched by ``clk`` from
-the mean clock arrival, which the case analysis of shift does not move. The
-``m_seq_`` figures and the scan outputs' include the port delays of the top
-(450 ps in and 400 ps out in func, 2000 ps in shift). ``scan_en`` and
-``scan_mode`` are held by case analysis and untimed. The flat timing of the
-same layouts, with all paths across the partition boundaries, is
-recorded in ``runs/flat_timing.rst``.
+On the layouts of ``8112c60`` every group agrees, and ``make own-budget``
+passes. The least margins are 5.6 ps at the hold of the banks'
+``scan_in[1]``, 9.5 ps at the hold of ``mf_seq``'s ``res*`` and 12.9 ps at
+``mf_seq``'s ``m_seq_`` outputs in func. On ``b0ed883`` three groups of
+``mf_seq`` had disagreed (``m_seq_ready`` 18.3 ps early against a minimum
+of 0, ``la_*`` in shift 0.8 ps over). The figures of the groups inside the
+design are the same in both modes, because they count only data launched
+by ``clk`` from the mean clock arrival, which the case analysis of shift
+does not move. The ``m_seq_`` figures and the scan outputs' include the
+port delays of the top (450 ps in and 400 ps out in func, 2000 ps in
+shift). ``scan_en`` and ``scan_mode`` are held by case analysis and
+untimed. The flat timing of the same layouts, with all paths across the
+partition boundaries, is recorded in ``runs/flat_timing.rst``.

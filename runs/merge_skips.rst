@@ -39,3 +39,14 @@ configuration now stand in ``signoff/culiacan_mf.toml`` and act on
   LOCK PASS
 
 The top's sign-off run of release 2.0 runs the faults (``runs/signoff_runs.rst``).
+
+Later change to mf_seq
+----------------------
+
+The proof above holds the partitions as boxes. After it, ``mf_seq`` took
+the read reuse of its window copies (commit ``982b424``,
+``runs/power_recovery.rst``), which changes when its macros are enabled
+and adds six registers to each copy, but nothing at its ports. That was
+checked by the bench (15 of 15 runs) and the copy's unit test
+(``make copy-unit``). No equivalence run compares the new ``mf_seq`` with
+that of release 1.1, since their macro enables differ by design.

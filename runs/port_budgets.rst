@@ -424,3 +424,76 @@ The run was stopped there. These three groups stay open; the approaches
 left are a hold stage in the top for ``m_seq_ready`` toward ``u_seq`` (the
 top can then pad it as it pads the broadcast buses) with the shift budget
 raised alone, and a placement fix for the overflow.
+
+Budget views and budgets by pin
+-------------------------------
+
+The next builds were made in a scratch clone with the read reuse of
+``mf_seq`` (``runs/power_recovery.rst``), partitions and top at 8 threads,
+each followed by ``make own-budget OWN_FROM=final OWN_THREADS=3``.
+
+**m_seq_ minimum of -40 ps again.** With the new ``mf_seq`` RTL the
+partition added two hold buffers behind ``m_seq_ready``, and its global
+route check stopped on setup instead of overflow::
+
+  grt_setup_ns_slow -0.036
+  u_output.credits[0]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R) 1213.84 1249.91  -36.07 (VIOLATED)
+
+``m_seq_ready`` has 600 ps of input delay and a short path to the credit
+count, so the partition cannot take both an earlier minimum and the same
+maximum. The minimum went back to 0.
+
+**A delay stage at the top.** The top's layout put one buffer in front of
+``u_seq/m_seq_ready``, kept from repair. ``m_seq_ready`` then agreed on
+both sides (27.2 ps at FF, 590.8 ps of 600 at SS), but with the new
+``mf_seq`` layout four other groups did not: the banks' results (673.3 of
+670 ps), ``mf_seq``'s ``la_*`` in func (722.8 of 720), and its ``ww_*`` in
+both modes (713.5 of 690 and 710). Between the two layouts the top's
+arrivals into ``u_seq`` moved by 20 to 55 ps.
+
+**Whole buses at the derived budget.** ``ww_*`` at 770 ps and ``la_*`` at
+780 ps in ``mf_seq`` failed its global route check, with an overflow of
+one track and setup misses at the clock gates that ``ww_slot`` and
+``la_valid`` enable, which sit near the root of the tree::
+
+  u_line_gate.u_icg/ENA (ICGx2_ASAP7_75t_R) 1042.15 1121.99  -79.84 (VIOLATED)
+  u_lookahead_gate.u_icg/ENA (ICGx2_ASAP7_75t_R) 1041.45 1112.22  -70.77 (VIOLATED)
+
+The top delivered those controls early (``ww_slot`` 403.6 ps, ``la_valid``
+506.1 ps), and only the data bits late. The data bits therefore got budgets
+of their own (``ww_data*`` 770 ps, ``la_data*`` 780 ps), their controls
+kept 690 and 720 ps, and the budget table now judges every pin against the
+line that applies to it (``scripts/own/README.rst``). The banks' results
+went to 730 ps. Both partitions then routed, but the table still failed on
+three groups: ``m_seq_ready`` took 623.1 of 620 ps with the delay stage,
+``mf_seq``'s ``scan_out`` in shift 2528.5 of 2400 ps, and the hold side of
+the banks' ``ww_*`` came to 13.1 ps at ``u_bank2 ww_data[57]`` against 20.
+
+**Budget views.** The last miss shows why the top did not keep to the
+hold budgets: it repairs hold against the partitions' timing views, and a
+view asks of each input only what the partition's own paths need. In the
+top's timing of ``u_bank2 ww_data[57]`` at FF, the view's hold arc was
+103.7 ps after the bank's clock pin, 4.9 ps before the bank's mean register
+arrival, where the budget asks for 20 ps after it::
+
+  172.8  172.8   clock network delay (propagated)
+    8.0  180.8   clock uncertainty
+  103.7  264.1   library hold time
+        -294.0   data arrival time
+          29.9   slack (MET)
+
+Each view session now also writes a copy of the view whose hold arcs are
+raised by the partition's own hold slack at its budget, input by input
+(``flow/scripts/abstract.tcl``), and the top's layout reads those copies
+at SS and FF. The hand-off keeps the plain views. The fixed delay stage
+went, since the budget views pad ``m_seq_ready`` where needed,
+``m_seq_``'s maximum went to 660 ps (the partition's own path from it had
+55.2 ps at 620) and the shift budget of ``mf_seq``'s scan outputs to
+2580 ps. The next build agreed in every group, with the least margins
+7.7 ps (hold of the banks' ``scan_in[1]``), 12.9 ps (``m_seq_`` outputs at
+SS) and 14.8 ps (hold of ``mf_seq``'s ``res*``). Flat timing of that build
+passed in both modes (func SS setup +18.7 ps, FF hold +6.3 ps), and so did
+the skew check (spread 45.6 ps at SS, within 50 ps of the mean).
+
+The release 2.0 run (``runs/signoff_runs.rst``) repeats these budgets and
+views from an empty build; its table is in ``doc/timing.rst``.

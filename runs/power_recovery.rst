@@ -63,6 +63,29 @@ on the global route buffers the long spine nets, 6,008 cells in release
 cells (2,782 down), but the top's final hold in mode shift at FF came out
 at -14 ps. Not adopted.
 
+**Read reuse in the window copies** (RTL, commit ``982b424``). The
+breakdown of the release 2.0 run of ``b0ed883`` put 16.08 of ``mf_seq``'s
+27.27 mW standard-cell share in its six window macros, 15.01 mW of it at
+their clock pins::
+
+  macro                6      9336.6    15.0419   15.0129    0.2608     0.7734   16.0761
+
+Every window slot read both macros of each of the three copies, although
+with one offset consecutive groups read the same pair of words for eight
+groups, and the macros hold their output until the next read. Each macro
+now remembers the word that its output holds and is enabled for a read
+only when it must deliver another word, or when that word was written
+since. The function at the ports is unchanged: the bench passed its 15 runs
+on this RTL, and a unit test of the copy (``make copy-unit``) compares the
+field at every transfer and each macro's enable with a model of the rule
+and fails on two planted faults. In the unit test's traffic, 1,101 of 1,416
+read slots enabled no macro. A layout of this RTL at 8 threads, with the
+budgets of ``b0ed883`` but 750 ps for ``la_*`` in shift, gave ``power_mw`` 42.17 mW (``signoff run
+signoff/mf_seq.toml --only power``), 9.10 mW below the goal of 49.64 mW.
+Like the bank's memory gates, the saving rests on the abstract memory
+model, which charges a full clock edge whether or not the macro is
+enabled.
+
 Results
 -------
 
@@ -70,25 +93,22 @@ Results
 level       release     release     share off      aim
             1.1 (mW)    2.0 (mW)
 ==========  ==========  ==========  =============  ==================
-mf_bank     51.90       44.24       7.66 (24.0%)   met
-mf_seq      52.49       51.02       1.47 (5.2%)    missed by 1.38 mW
-top, own    7.72        7.50        0.22 (2.8%)    missed by 0.55 mW
+mf_bank     51.90       44.50       7.40 (23.2%)   met
+mf_seq      52.49       42.11       10.38 (36.4%)  met
+top, own    7.72        7.59        0.13 (1.7%)    missed by 0.64 mW
 ==========  ==========  ==========  =============  ==================
 
-The release 2.0 figures are the integration build's (partitions, and the
-top with the clock gates), and the release run's are in
-``runs/signoff_runs.rst``. The top's ``power_mw`` goal is met, because the
-banks beat their aim by far, but its own cells are not.
+The release 2.0 figures are those of the closing run of ``8112c60``
+(``runs/signoff_runs.rst``). The top's ``power_mw`` goal is met (228.91 mW
+against 252.63 mW), but its own cells are not.
 
-``mf_seq`` stays 1.38 mW short after three attempts (the memory gates, the
-hold budgets, and power recovery, which on the bank gave 0.14%). Its
-macros are enabled in 93% of cycles, and most of its register power is in
-the window copies' aligned registers, whose gates are open in 99.5% of the
-workload's cycles because a repeat offset is tested at every slot. The
-top's own cells stay 0.55 mW short after three attempts (its register
-gates, the hold budgets, which move 620 hold buffers into the top, and
-power recovery, which broke shift hold). Most of the top's own power is in
-the slew buffers of the broadcast buses (2.05 mW on ``la_data`` alone in
-release 1.1), whose cure is a different distribution of the buses along a
-trunk, a floorplan change left for a later release. Both stand in
-``signoff/pending``.
+``mf_seq`` met its aim with the fourth attempt, the read reuse, after the
+memory gates, the hold budgets and power recovery had left it 1.38 mW
+short. Its window macros fell from 16.08 to 6.96 mW, and ``signoff/pending``
+no longer lists its goal. The top's own cells stay 0.64 mW short after
+three attempts (its register gates, the hold budgets, which move hold
+buffers into the top, and power recovery, which broke shift hold). Most of
+the top's own power is in the slew buffers of the broadcast buses
+(``repair load_slew*``, 2.30 mW in the closing run), whose cure is a
+different distribution of the buses along a trunk, a floorplan change left
+for a later release. It stands in ``signoff/pending``.

@@ -102,10 +102,28 @@ documents, run records and the hand-off waivers only.
 Release 2.0
 -----------
 
-Release 2.0 is not released. Its run, a clean ``make signoff
-SIGNOFF_FLAGS=--record`` of ``b0ed883`` (``runs/signoff_runs.rst``), gave
-``SIGNOFF PASS`` for ``mf_bank`` only: ``mf_seq`` stays ``SIGNOFF OPEN`` on
-its own power goal (51.27 mW against 49.64 mW, after three attempts,
-``runs/power_recovery.rst``), and the top on ``levels``, which follows it.
-``signoff run --release`` is made only when every level passes, so none was
-run, and no commit is named as release 2.0.
+Release 2.0 comes from the closing run of commit ``8112c60``, a clean
+``make signoff SIGNOFF_FLAGS=--record`` that gave ``SIGNOFF PASS`` at every
+level and passed every project check (``runs/signoff_runs.rst``). In the
+same clone and on its layouts we ran the sign-off command with
+``--release`` at each level, one run at a time::
+
+  signoff run signoff/LEVEL.toml --release -j 8 --out build/signoff/LEVEL.release
+
+The partitions passed, with the ``record`` check comparing 17 figures each
+with those that the closing run had recorded::
+
+  SIGNOFF PASS mf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mf_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+TOP_RELEASE
+
+``make handoff`` in the same clone first failed its port comparison at SS
+(``FAIL m_seq_ready hold: model -436.5 ps against flat -386.6 ps``),
+because the session that writes the top's Liberty read the library lists
+of the top's layout, which name the partitions' budget views since
+``908c194``. Commit ``a134870`` maps them back to the views as laid out,
+and changes nothing else that a layout reads. The clone was moved to it and
+``make handoff`` run again:
+
+HANDOFF

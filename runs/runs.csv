@@ -83,3 +83,9 @@ clean_39615e8_top,culiacan_mf,final,0.000,0.000,-0.003,0,0,-,18520,39615e8,raise
 crossing_uncertainty_45,culiacan_mf,final,0.000,0.000,0.009,0,0,-,18921,39615e8,clk to axil_clk hold uncertainty 45 ps; hold +31 ps at SS and +9 ps at FF; setup +37 ps at SS
 crossing_uncertainty_65,culiacan_mf,final,0.000,0.000,0.010,0,0,-,18686,39615e8,clk to axil_clk hold uncertainty 65 ps; hold +33 ps at SS and +10 ps at FF; setup +46 ps at SS; flat shift FF hold +10.5 ps; adopted in b0ed883
 budgets_d3474e8_seq,mf_seq,grt,-0.007,-,0.012,1,-,-,-,d3474e8,m_seq_ inputs at -40 ps minimum and la_ 750 ps in shift; global route overflow of 1 track away from block edges; run stopped
+read_reuse_seq,mf_seq,final,0.000,0.000,0.011,0,0,-,-,982b424,read reuse in the window copies with b0ed883 budgets (la_ shift 750): power_mw 42.172 (goal 49.64); scratch build at 8 threads
+read_reuse_min40_seq,mf_seq,grt,-0.036,-,0.011,0,-,-,-,982b424,m_seq_ inputs at -40 ps minimum: two hold buffers behind m_seq_ready; setup -36.1 ps at SS into u_output.credits[0]; check stopped
+delay_stage_top,culiacan_mf,final,0.000,0.000,0.010,0,0,-,-,982b424,one buffer in front of u_seq/m_seq_ready: m_seq_ready agreed (27.2 ps FF / 590.8 ps SS) but bank res_ 673.3/670 and mf_seq la_ 722.8/720 and ww_ 713.5/690 did not
+whole_bus_770_seq,mf_seq,grt,-0.080,-,0.035,1,-,-,-,982b424,ww_* 770 and la_* 780 ps in func: setup -79.8 ps at u_line_gate enable from ww_slot and -70.8 at u_lookahead_gate; overflow of 1 track; check stopped
+pin_budgets_top,culiacan_mf,final,0.000,0.000,0.012,0,0,-,-,982b424,data bits 770/780 ps and a 42 um top spare grid: budget table failed on bank ww_ hold (13.1/20 ps) and m_seq_ready (623.1/620) and mf_seq scan_out shift (2528.5/2400)
+budget_views_top,culiacan_mf,final,0.000,0.000,0.006,0,0,-,-,218d72f,top reads budget views; m_seq_ 660 ps: every budget group agreed (least margin 7.7 ps); flat func SS setup +18.7 ps and FF hold +6.3 ps

@@ -1,8 +1,62 @@
 Whole sign-off runs
 ===================
 
-Release 2.0 run
----------------
+Release 2.0 closing run
+-----------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+``8112c60`` (sign-off command 1.6d), with ``build/`` linked to an empty
+folder under ``/var/cache`` and ``../shared`` beside the clone, built every
+level from synthesis to GDS and judged each. It started at 21:58, and the
+top's sign-off run ended at 23:41, its ``drc`` check taking 2,675 s. CI
+ran beside it in another clone. This run carries the read reuse of
+``mf_seq`` (``runs/power_recovery.rst``), the budget views and the raised
+port budgets (``runs/port_budgets.rst``) and the top's spares on a 42 um
+grid (``runs/spare_cells.rst``):
+
+================  ======  ====  =============================================
+configuration     passed  open  figures
+================  ======  ====  =============================================
+mf_bank           28      0     setup +7.0 ps (SS), hold +11.3 ps (FF), drop
+                                0.32%, 44.50 mW, 22,590 cells placed
+mf_seq            28      0     setup +6.0 ps, hold +10.5 ps, drop 0.24%,
+                                42.11 mW, 26,873 cells placed
+culiacan_mf       31      0     setup +48.8 ps, hold +5.8 ps, drop 0.89%,
+                                228.91 mW, 17,714 cells placed
+================  ======  ====  =============================================
+
+The verdict lines::
+
+  SIGNOFF PASS mf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mf_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS culiacan_mf: 31 passed; not applicable: frozen, antenna, record
+
+``mf_seq``'s ``goals`` check passed (``power_mw`` 42.11 mW against 49.64),
+and the top's ``levels`` check with it. The top's ``faults`` check found
+all eight planted faults (8 of 8 items). The ``mutants`` check of
+``mf_seq`` noted three new survivors in the read reuse, which the copy's
+unit test kills (``tb/survivors.rst``). The figures that ``--record`` wrote
+to ``runs/signoff.csv`` are those of this run.
+
+Every project check of the same run passed (``make own``, 163 ``PASS``
+lines and no ``FAIL``), and ``make signoff`` ended without an error. Scan
+shifted all 12 chains (the 11 ``clk`` chains hold 1,451 or 1,452 flops),
+the skew at the crossing registers spread 46.4 ps at SS, all within 50 ps
+of the mean, the port budget table agreed in every group (least margin
+5.6 ps, ``doc/timing.rst``), the SKIPS and window copy unit tests and the
+DR-1 assertion passed, and flat timing gave::
+
+  PASS flat func slow: setup WNS 23.8 ps, hold WNS 27.1 ps
+  PASS flat func fast: setup WNS 271.4 ps, hold WNS 5.8 ps
+  PASS flat shift slow: setup WNS 882.4 ps, hold WNS 27.1 ps
+  PASS flat shift fast: setup WNS 939.1 ps, hold WNS 5.8 ps
+
+Against the run of ``b0ed883`` below, ``mf_seq`` lost 13.4 ps of setup
+slack and the flat design 3.9 ps of hold at FF, both to the raised port
+budgets, and the banks gained 311 hold buffers each.
+
+Release 2.0 run of b0ed883
+--------------------------
 
 One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
 ``b0ed883`` (sign-off command 1.6d), with ``build/`` linked to an empty

@@ -168,6 +168,30 @@ level            spares  ties  clusters  share of logic cells   worst reach
 top              477     106   53        5.04% of 9,473         19.1 um
 ===============  ======  ====  ========  =====================  ===========
 
+The top on a 42 um grid
+-----------------------
+
+The share of the top stood at 5.04% because the 25 um grid gave it 53
+clusters, each with the whole mix of nine cells, for 9,473 logic cells.
+A grid as wide as the reach allows gives fewer clusters: on 42 um the
+diagonal of a grid cell is 59 um, so no point lies more than about 30 um
+from its cell's centre. The earlier 42 um build had missed setup at the
+global route on ``s_axis_tlast`` (see above), with the register clock gates
+and the old partition views. It was tried again with the budget views and
+the read reuse of ``mf_seq`` (``runs/port_budgets.rst``)::
+
+  spares: 243 spares (2.58% of 9434 logic cells) and 54 ties in 27 clusters, 34.6 um2
+  spares: every point of the rows lies within 28.3 um of a cluster (limit 30.0 um)
+
+This time the global route check passed (setup -18 ps at SS against its
+floor of -25 ps, no overflow away from the block edges), and the flow's
+final reports gave +48 ps of setup at SS and +6 ps of hold at FF. The 243
+spares are 1.3% of the top's placed cells, but still 2.6% of its logic
+cells at placement, the base of the other levels' 1.5%. Fewer clusters than
+27 would leave points of the lanes beyond 30 um, and smaller clusters would
+no longer hold the whole mix, so the top stays above 1.5% of its logic
+cells by that count. The release 2.0 run uses the 42 um grid.
+
 Not checked
 -----------
 
