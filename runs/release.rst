@@ -116,7 +116,7 @@ with those that the closing run had recorded::
   SIGNOFF PASS mf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS mf_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-TOP_RELEASE
+The top's release run was still running when this record was written.
 
 ``make handoff`` in the same clone first failed its port comparison at SS
 (``FAIL m_seq_ready hold: model -436.5 ps against flat -386.6 ps``),
@@ -126,4 +126,4 @@ of the top's layout, which name the partitions' budget views since
 and changes nothing else that a layout reads. The clone was moved to it and
 ``make handoff`` run again:
 
-HANDOFF
+Its result follows in this record once the run has ended.

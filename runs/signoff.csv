@@ -2,19 +2,19 @@ name,figure,value
 culiacan_mf,bench_bytes_per_kcycle,4000
 culiacan_mf,bench_droop_ready_cycles,3
 culiacan_mf,bench_latency_max_cycles,14
-culiacan_mf,cell_area_um2,2182.79
+culiacan_mf,cell_area_um2,2077.48
 culiacan_mf,core_area_um2,132194
 culiacan_mf,die_area_um2,133864
 culiacan_mf,excepted_endpoints,32
 culiacan_mf,exceptions,14
-culiacan_mf,hold_slack_ns,0.009688
+culiacan_mf,hold_slack_ns,0.005774
 culiacan_mf,max_delays_ns,1
 culiacan_mf,period_ns,1
-culiacan_mf,power_mw,237.228
-culiacan_mf,setup_slack_ns,0.047699
+culiacan_mf,power_mw,228.909
+culiacan_mf,setup_slack_ns,0.048779
 culiacan_mf,synth_cells,6204
 culiacan_mf,timed_endpoints,13278
-culiacan_mf,wire_length_um,311376
+culiacan_mf,wire_length_um,309055
 culiacan_mf-eco1,bench_bytes_per_kcycle,4000
 culiacan_mf-eco1,bench_droop_ready_cycles,3
 culiacan_mf-eco1,bench_latency_max_cycles,14
@@ -34,30 +34,30 @@ culiacan_mf-eco1,wire_length_um,315561
 mf_bank,bench_bytes_per_kcycle,4000
 mf_bank,bench_droop_ready_cycles,3
 mf_bank,bench_latency_max_cycles,14
-mf_bank,cell_area_um2,3119.2
+mf_bank,cell_area_um2,3173.37
 mf_bank,core_area_um2,18570.3
 mf_bank,die_area_um2,18881.1
 mf_bank,excepted_endpoints,0
 mf_bank,exceptions,4
-mf_bank,hold_slack_ns,0.010944
+mf_bank,hold_slack_ns,0.011349
 mf_bank,period_ns,1
-mf_bank,power_mw,44.2438
-mf_bank,setup_slack_ns,0.008802
+mf_bank,power_mw,44.5031
+mf_bank,setup_slack_ns,0.006952
 mf_bank,synth_cells,17173
 mf_bank,timed_endpoints,11564
-mf_bank,wire_length_um,260597
+mf_bank,wire_length_um,258582
 mf_seq,bench_bytes_per_kcycle,4000
 mf_seq,bench_droop_ready_cycles,3
 mf_seq,bench_latency_max_cycles,14
-mf_seq,cell_area_um2,3957.84
+mf_seq,cell_area_um2,3957.01
 mf_seq,core_area_um2,24937.9
 mf_seq,die_area_um2,25303.9
 mf_seq,excepted_endpoints,0
 mf_seq,exceptions,4
-mf_seq,hold_slack_ns,0.011655
+mf_seq,hold_slack_ns,0.010508
 mf_seq,period_ns,1
-mf_seq,power_mw,51.2723
-mf_seq,setup_slack_ns,0.019439
-mf_seq,synth_cells,21890
-mf_seq,timed_endpoints,18286
-mf_seq,wire_length_um,368068
+mf_seq,power_mw,42.1099
+mf_seq,setup_slack_ns,0.006028
+mf_seq,synth_cells,21892
+mf_seq,timed_endpoints,18454
+mf_seq,wire_length_um,371139
