@@ -231,8 +231,10 @@ document leaves that count open. Its run is recorded in
 
 A script that cannot run, or a check it cannot decide, is a failure. A
 miss stands in ``signoff/pending`` with its figure until it is closed. In
-the closing run every level was signed off and every own check passed, so
-the list is empty (``runs/signoff_runs.rst``).
+the release 2.0 closing run (``8112c60``) every level was signed off and
+every own check passed. The list holds one row of the project's own, the
+top's own power aim, which no check of the sign-off command judges
+(``runs/signoff_runs.rst``, ``runs/power_recovery.rst``).
 
 Coverage of the review
 ----------------------
