@@ -205,31 +205,31 @@ block that keeps these sites on the chip's bump grid is allowed.
 The static drop budget of the block is 2% of the supply, split into 1.6% in
 the top-level grid and 0.4% in each partition, because the drops of the two
 levels add. Drop
-outside the block, up to the bumps, is the chip's. The release 2.0 run measured
-these drops at 0.70 V (estimates, as the power behind them is):
+outside the block, up to the bumps, is the chip's. The release 2.0 closing
+run measured these drops at 0.70 V (estimates, as the power behind them is):
 
 ===========  ===========  =======  ================  ===========================================
 level        net          limit    drop              worst node
 ===========  ===========  =======  ================  ===========================================
-top          ``VDD``      1.6%     1.11%, 7.74 mV    a clock buffer in the spine at
-                                                     (205.74, 125.01) um
-top          ``VSS``      1.6%     1.09%, 7.61 mV    a filler cell in the spine at
-                                                     (172.21, 129.60) um
+top          ``VDD``      1.6%     0.81%, 5.67 mV    the root clock buffer in the spine at
+                                                     (196.18, 115.29) um
+top          ``VSS``      1.6%     0.89%, 6.20 mV    a leaf clock buffer in the spine at
+                                                     (172.48, 124.74) um
 top          ``VDD_SNS``  1.6%     0.10%, 0.73 mV    ``u_sensor`` at (187.12, 132.96) um
 ``mf_bank``  ``VDD``      0.4%     0.26%, 1.84 mV    a hash macro of way 0
 ``mf_bank``  ``VSS``      0.4%     0.32%, 2.25 mV    a hash macro of way 0
-``mf_seq``   ``VDD``      0.4%     0.35%, 2.44 mV    a clock buffer
-``mf_seq``   ``VSS``      0.4%     0.38%, 2.67 mV    a leaf clock buffer
+``mf_seq``   ``VDD``      0.4%     0.24%, 1.70 mV    a leaf clock buffer
+``mf_seq``   ``VSS``      0.4%     0.22%, 1.52 mV    an even macro of window copy 2
 ===========  ===========  =======  ================  ===========================================
 
 The run measured them with these words (``ir/NET.log`` of each level's
 sign-off run), for example at the top::
 
-  Worstcase IR drop: 7.74e-03 V
-  Percentage drop  : 1.11 %
+  Worstcase IR drop: 5.67e-03 V
+  Percentage drop  : 0.81 %
 
-Added over the two levels, the worst nodes give at most 1.46% on ``VDD``
-(1.11% and 0.35%) and 1.47% on ``VSS`` (1.09% and 0.38%), against the
+Added over the two levels, the worst nodes give at most 1.07% on ``VDD``
+(0.81% and 0.26%) and 1.21% on ``VSS`` (0.89% and 0.32%), against the
 2% of the specification.
 
 The power comes from the workload run's activity, without glitches, and
@@ -239,19 +239,20 @@ macro:
 ==================  ==========  ==========================================
 part                power       source
 ==================  ==========  ==========================================
-each ``mf_bank``    44.2 mW     its own sign-off run
-``mf_seq``          51.3 mW     its own sign-off run
-the top's cells     7.8 mW      the top's sign-off run, less the
+each ``mf_bank``    44.5 mW     its own sign-off run
+``mf_seq``          42.1 mW     its own sign-off run
+the top's cells     7.6 mW      the top's sign-off run, less the
                                 partitions and the sensor
-``VDD`` total       236.0 mW    337 mA at 0.70 V
+``VDD`` total       227.7 mW    325 mA at 0.70 V
 ``VDD_SNS``         0.6 mW      the sensor's Liberty
 ==================  ==========  ==========================================
 
-Eight instances draw about 1.9 W on ``VDD`` by these figures. The top's
-sign-off run reports 237.2 mW in all, because it counts the sensor at
+Eight instances draw about 1.8 W on ``VDD`` by these figures. The top's
+sign-off run reports 228.9 mW in all, because it counts the sensor at
 1.2 mW, twice its figure (``runs/sensor.rst``). The banks' saving against
-release 1.1 (51.9 mW) comes mostly from the memory clock gates, which the
-abstract memory model credits with its whole clock energy
+release 1.1 (51.9 mW) comes mostly from the memory clock gates, and that of
+``mf_seq`` (52.5 mW) from the read reuse of its window copies, both of
+which the abstract memory model credits with its whole clock energy
 (``runs/power_recovery.rst``).
 
 Sensor
@@ -403,6 +404,11 @@ A pattern therefore takes 1,448 shift cycles. In release 1.1 the two
 ``mf_seq`` chains of 2,058 flops set 2,058, while the top's 1,664 ``clk``
 flops formed chain 10 alone and the eight bank chains held 1,267 or 1,268.
 That is 29.6% fewer shift cycles for the same 16,003 flops.
+
+The read reuse of ``mf_seq``'s window copies adds 42 flops. In the release
+2.0 closing run (``8112c60``) the own scan check traced 16,045 flops in the
+12 chains: chain 0 holds 1,452, chains 1 to 10 hold 1,451 each and chain
+11 holds 83, so a pattern takes 1,452 shift cycles.
 
 The nine sensor control registers, which load on the falling edge of
 ``clk`` in mode ``shift``, stand at the head of the segment of chain 5, and
