@@ -266,8 +266,8 @@ keep-out is held by the top-level rows, which end 4 um from each block, and
 the nearest row lies 4.026 um from the body. No wire, via or supply shape
 below M7 lies over the body apart from the 22 M4 pin stubs at its west edge.
 ``VDD_SNS`` reaches it from its dedicated bump through the M9 strap and four
-M8 straps over the body, and dropped 0.10% in the release 2.0 run. Its
-interface meets timing in both modes, with that run's parasitics, at the
+M8 straps over the body, and dropped 0.10% in the release 2.0 closing run.
+Its interface meets timing in both modes, with that run's parasitics, at the
 slow (SS) and fast (FF) corners. The worst slacks of each group of pins over
 both corners, as the project's sensor timing check prints them, are as
 follows (estimates, because they rest on the sensor views):
@@ -275,14 +275,14 @@ follows (estimates, because they rest on the sensor views):
 =======  ==============================  ===============  ===============
 mode     pins                            setup            hold
 =======  ==============================  ===============  ===============
-func     ``sns_en``, ``sns_sel``,        3,325 ps         3,796 ps
+func     ``sns_en``, ``sns_sel``,        3,386 ps         3,742 ps
          ``sns_thr``
-func     ``sns_data``, ``sns_valid``     6,390 ps         312 ps
-func     ``sns_droop``                   949 ps           none
-shift    ``sns_en``, ``sns_sel``,        4,320 ps         4,805 ps
+func     ``sns_data``, ``sns_valid``     6,393 ps         318 ps
+func     ``sns_droop``                   1,003 ps         none
+shift    ``sns_en``, ``sns_sel``,        4,379 ps         4,751 ps
          ``sns_thr``
-shift    ``sns_data``, ``sns_valid``     8,390 ps         312 ps
-shift    ``sns_droop``                   949 ps           none
+shift    ``sns_data``, ``sns_valid``     8,393 ps         318 ps
+shift    ``sns_droop``                   1,003 ps         none
 =======  ==============================  ===============  ===============
 
 Because ``sns_droop`` is asynchronous, its figure is the slack against the
