@@ -102,8 +102,8 @@ their own direction, 400 ps for ``s_axis_tready`` out of the west edge and
 450 ps for ``m_seq_ready`` into the east edge. The resets have no budget. They are
 bounded by ``set_max_delay`` of 1.0 ns from the pin to their synchronizers.
 In mode ``func`` the scan inputs are held static and the scan outputs are
-not timed. In the release 2.0 run each port register saw its clock within
-25.5 ps of the mean arrival on ``clk`` and 2.5 ps on ``axil_clk`` (SS),
+not timed. In the release 2.0 closing run each port register saw its clock
+within 21.1 ps of the mean arrival on ``clk`` and 2.6 ps on ``axil_clk`` (SS),
 against the sign-off limits of 50 and 100 ps.
 
 Clocks
