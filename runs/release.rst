@@ -126,4 +126,15 @@ of the top's layout, which name the partitions' budget views since
 and changes nothing else that a layout reads. The clone was moved to it and
 ``make handoff`` run again:
 
-Its result follows in this record once the run has ended.
+The first pass had already built and checked the assembled GDS and the
+supply pins (``GDS CHECK PASS``, ``SUPPLY PINS PASS``), which the fix does
+not touch. The second rebuilt the top's Liberty at each corner and
+printed::
+
+  COMPARE PASS corner slow
+  COMPARE PASS corner typical
+  COMPARE PASS corner fast
+  VIEWS PASS: 0 problems in build/handoff
+
+The hand-off holds the spare maps of all three levels
+(``build/handoff/spares/``), 312, 375 and 243 spares.
