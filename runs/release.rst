@@ -116,7 +116,13 @@ with those that the closing run had recorded::
   SIGNOFF PASS mf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS mf_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run was still running when this record was written.
+The top passed as well, with the ``record`` check comparing 18 figures and
+the ``faults`` check finding all eight planted faults::
+
+  SIGNOFF PASS culiacan_mf: 32 passed; not applicable: frozen, antenna
+
+``frozen`` and ``antenna`` stay not applicable, because no table freezes
+the design and the kit has no antenna rules.
 
 ``make handoff`` in the same clone first failed its port comparison at SS
 (``FAIL m_seq_ready hold: model -436.5 ps against flat -386.6 ps``),
@@ -138,3 +144,9 @@ printed::
 
 The hand-off holds the spare maps of all three levels
 (``build/handoff/spares/``), 312, 375 and 243 spares.
+
+Release 2.0 is commit ``8112c60``. Later commits up to the one that carries
+this record change the hand-off model's script (``a134870``), a fault
+case of the window copy's unit test and documents, none of which a layout
+reads, so they build the same layouts. CI (``.ci/run`` in a clean clone
+with an empty ``HOME``) passed 17 of 17 steps in 1,685 s on ``8112c60``.
