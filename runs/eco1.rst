@@ -139,7 +139,7 @@ Its verdicts::
 
 ``record`` is not applicable in a run with ``--record``, which wrote the
 ECO's 16 figures into ``runs/signoff.csv``; the other levels' figures came
-out unchanged. The partitions' runs found no ``../shared/lock`` beside the
+out unchanged. The partitions' runs found no locked files beside the
 clean checkout, so ``lock`` was not applicable there. The lock was then
 made visible to the checkout and the top's and the ECO's runs compared it,
 and ``signoff run signoff/LEVEL.toml --only lock`` on each partition

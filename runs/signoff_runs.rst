@@ -6,7 +6,7 @@ Release 2.0 closing run
 
 One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
 ``8112c60`` (sign-off command 1.6d), with ``build/`` linked to an empty
-folder under ``/var/cache`` and ``../shared`` beside the clone, built every
+folder under ``/var/cache`` and the locked files beside the clone, built every
 level from synthesis to GDS and judged each. It started at 21:58, and the
 top's sign-off run ended at 23:41, its ``drc`` check taking 2,675 s. CI
 ran beside it in another clone. This run carries the read reuse of
@@ -60,7 +60,7 @@ Release 2.0 run of b0ed883
 
 One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
 ``b0ed883`` (sign-off command 1.6d), with ``build/`` linked to an empty
-folder under ``/var/cache`` and ``../shared`` beside the clone so that the
+folder under ``/var/cache`` and the locked files beside the clone so that the
 lock was compared, built every level from synthesis to GDS and judged each.
 It started at 16:13, and the top's sign-off run ended at 17:37, its
 ``drc`` check alone taking 2,445 s:
@@ -147,7 +147,7 @@ culiacan_mf-eco1  32      0       setup +53.0 ps, hold +6.7 ps, drop 1.193%,
 
 Every level's figures equal those of the release 1.0 closing run, and
 the layouts of release 1.0 came out byte for byte as recorded in
-``runs/repeatability.rst``. The partitions' runs found no ``../shared/lock``
+``runs/repeatability.rst``. The partitions' runs found no locked files
 beside the checkout (``lock`` not applicable); their lock was compared in
 runs of its own afterwards and passed. The own checks passed on both tops.
 The ECO is recorded in ``runs/eco1.rst``.
