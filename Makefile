@@ -73,6 +73,7 @@ $(foreach level,$(LEVELS),\
 
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco2.mk
 
 # Layout results, unless the flow names its own
 $(foreach level,$(LEVELS),\
