@@ -46,3 +46,82 @@ $(ECO2_SYNTH)/$(TOP.eco2).v: $(ECO2_DIR)/stamps/synth.sha256
 
 .PHONY: eco2-synth
 eco2-synth: $(ECO2_SYNTH)/$(TOP.eco2).v
+
+# The ECO on the routed release 2.0 top
+# It runs in a flow variant of its own beside the release's results, from a
+# copy of the release's final database. Connectivity is edited first, the
+# changed nets are then routed in a scratch session with every other wire
+# held, and the variant's finishing stages write the GDS and the reports.
+ECO2_VARIANT   := eco2
+ECO2_RESULTS   := $(call flow_work,culiacan_mf)/results/asap7/culiacan_mf/$(ECO2_VARIANT)
+ECO2_FINAL     := $(abspath $(ECO2_DIR)/final)
+ECO2_HELD      := M5 M6 M7
+ECO2_ROUTE     := M2-M4
+ECO2_SPARE_MAP := $(call flow_final,culiacan_mf)/culiacan_mf_spares.txt
+eco2_make       = $(call flow_make,culiacan_mf,$(1),final) FLOW_VARIANT=$(ECO2_VARIANT) FLOW_OUT=$(ECO2_FINAL)
+eco2_run        = $(call eco2_make) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) $(4) \
+  > $(ECO2_FINAL)/$(3).log 2>&1 || { tail -n 30 $(ECO2_FINAL)/$(3).log; exit 1; }
+
+$(ECO2_DIR)/stamps/route.sha256: $(call flow_final,culiacan_mf)/culiacan_mf.def FORCE
+	@$(call stamp,$@,$(OPENROAD_EXE) $(FLOW_THREADS) $(ECO2_HELD) $(ECO2_ROUTE),eco/eco2/change.tcl \
+	  eco/spare_eco.tcl eco/held_def.py eco/route_held.tcl eco/finish_held.tcl \
+	  $(call flow_results,culiacan_mf)/6_final.odb $(ECO2_SPARE_MAP) $(FLOW_DIR)/culiacan_mf/config.mk $(FLOW_DIR)/flow.mk)
+
+$(ECO2_RESULTS)/5_route.odb: $(ECO2_DIR)/stamps/route.sha256
+	@echo "ECO of the routed top in spare cells"
+	@rm -rf $(ECO2_RESULTS) $(ECO2_FINAL)
+	@mkdir -p $(ECO2_RESULTS) $(ECO2_FINAL)
+	cp $(call flow_results,culiacan_mf)/6_final.odb $(ECO2_RESULTS)/5_9_start.odb
+	cp $(call flow_results,culiacan_mf)/6_final.sdc $(ECO2_RESULTS)/5_9_start.sdc
+	$(call eco2_run,,eco/spare_eco.tcl,5_9_eco2_connect,ECO_CHANGE=$(abspath eco/eco2/change.tcl) \
+	  ECO_SPARE_MAP=$(abspath $(ECO2_SPARE_MAP)) ECO_HELD_LAYERS='$(ECO2_HELD)')
+	python3 eco/held_def.py scratch --connected $(ECO2_RESULTS)/5_9_connected.def --plan $(ECO2_FINAL)/eco_nets.txt \
+	  --held $(ECO2_HELD) M8 M9 --out $(ECO2_RESULTS)/5_9_scratch.def --report $(ECO2_FINAL)/scratch.txt
+	$(call eco2_run,,eco/route_held.tcl,5_9_eco2_route,ECO_SCRATCH_DEF=$(ECO2_RESULTS)/5_9_scratch.def \
+	  ECO_PLAN=$(ECO2_FINAL)/eco_nets.txt ECO_ROUTE_LAYERS=$(ECO2_ROUTE) \
+	  ECO_ROUTED_DEF=$(ECO2_RESULTS)/5_9_routed.def)
+	python3 eco/held_def.py splice --connected $(ECO2_RESULTS)/5_9_connected.def --plan $(ECO2_FINAL)/eco_nets.txt \
+	  --scratch $(ECO2_RESULTS)/5_9_scratch.def --routed $(ECO2_RESULTS)/5_9_routed.def --held $(ECO2_HELD) M8 M9 \
+	  --out $(ECO2_RESULTS)/5_9_spliced.def --report $(ECO2_FINAL)/splice.txt
+	$(call eco2_run,,eco/finish_held.tcl,5_9_eco2_finish,ECO_SPLICED_DEF=$(ECO2_RESULTS)/5_9_spliced.def \
+	  ECO_SPARES_USED=$(ECO2_FINAL)/spares_used.txt ECO_SPARE_MAP=$(abspath $(ECO2_SPARE_MAP)))
+	cp $(ECO2_RESULTS)/5_9_start.sdc $(ECO2_RESULTS)/5_route.sdc
+
+.PHONY: eco2-route
+eco2-route: $(ECO2_RESULTS)/5_route.odb
+
+$(ECO2_FINAL)/$(TOP.eco2).def: $(ECO2_RESULTS)/5_route.odb eco/spare_map.tcl eco/picture.tcl
+	@echo "final of the ECO top"
+	$(call eco2_make) do-finish do-gds > $(ECO2_FINAL)/finish.log 2>&1 \
+	  || { tail -n 30 $(ECO2_FINAL)/finish.log; exit 1; }
+	$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),\
+	  $(call eco2_run,,$(FLOW_DIR)/scripts/report_final.tcl,6_9_report_$(mode)_$(corner),\
+	  FLOW_MODE=$(mode) FLOW_CORNER=$(corner) FLOW_MODE_SDC=$(abspath constraints/culiacan_mf_$(mode).sdc));))
+	$(call eco2_run,,$(FLOW_DIR)/scripts/report_layout.tcl,6_9_report_layout)
+	$(call eco2_run,,$(FLOW_DIR)/scripts/report_bumps.tcl,6_9_report_bumps)
+	$(call eco2_run,,eco/spare_map.tcl,6_9_spare_map,ECO_SPARES_USED=$(ECO2_FINAL)/spares_used.txt \
+	  ECO_SPARE_MAP=$(abspath $(ECO2_SPARE_MAP)))
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_FINAL)/$(TOP.eco2).v
+	cp $(ECO2_RESULTS)/6_final.spef $(ECO2_FINAL)/$(TOP.eco2).spef
+	$(FLOW_PYTHON) $(FLOW_DIR)/scripts/gds_unique.py $(ECO2_RESULTS)/6_final.gds $(ECO2_FINAL)/$(TOP.eco2).gds
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL)/$(TOP.eco2).def
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(ECO2_FINAL) \
+	  $(call eco2_make,$(shell command -v $(FLOW_VIEWER))) run \
+	  RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/picture.tcl) RUN_LOG_NAME_STEM=6_9_picture \
+	  > $(ECO2_FINAL)/picture.log 2>&1 || { tail -n 30 $(ECO2_FINAL)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(ECO2_FINAL) \
+	  $(call eco2_make,$(shell command -v $(FLOW_VIEWER))) run \
+	  RUN_SCRIPT=$(abspath eco/picture.tcl) RUN_LOG_NAME_STEM=6_9_picture_eco2 \
+	  ECO_CELLS=$(ECO2_FINAL)/spares_used.txt ECO_NAME=eco2 \
+	  > $(ECO2_FINAL)/picture_eco2.log 2>&1 || { tail -n 30 $(ECO2_FINAL)/picture_eco2.log; exit 1; }
+	grep -v '^  ' $(ECO2_FINAL)/eco.txt > $(ECO2_FINAL)/summary.txt
+	cat $(ECO2_FINAL)/layout.txt $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),\
+	  $(ECO2_FINAL)/timing_$(mode)_$(corner).txt)) >> $(ECO2_FINAL)/summary.txt
+	@cat $(ECO2_FINAL)/summary.txt
+
+.PHONY: eco2-final build-eco2 signoff-eco2
+eco2-final: $(ECO2_FINAL)/$(TOP.eco2).def
+build-eco2: eco2-src eco2-synth eco2-final
+
+signoff-eco2: build-eco2
+	$(SIGNOFF) run signoff/culiacan_mf-eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF)

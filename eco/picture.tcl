@@ -1,6 +1,6 @@
 # Picture of the ECO's cells in the routed top: the released cells in one
-# colour and the cells that the ECO added in another, over the area that
-# holds them
+# colour and the cells that the ECO added or used in another, over the area
+# that holds them
 
 set level $::env(DESIGN_NAME)
 set out $::env(FLOW_OUT)
@@ -18,12 +18,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Cells of the ECO, by the names in its record
+# Cells of the ECO, the first word of each line of its list
 set added {}
-set channel [open $out/eco.txt]
+set channel [open $::env(ECO_CELLS)]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^  added (\S+)} $line -> name]} {
-    lappend added $name
+  if {[llength $line]} {
+    lappend added [lindex $line 0]
   }
 }
 close $channel
