@@ -82,11 +82,11 @@ the table answers SLVERR (``2'b10``), reads as zero and ignores writes.
 =======  ========  ======  ==========  ==============================================
 offset   name      access  reset       fields
 =======  ========  ======  ==========  ==============================================
-0x000    ID        RO      0x4D460002  identification, revision 2 (0x4D460001
-                                       in release 1.0)
+0x000    ID        RO      0x4D460003  identification, revision 3 (release 2.1),
+                                       0x4D460002 in releases 1.1 and 2.0,
+                                       0x4D460001 in release 1.0
 0x004    CTRL      RW      0           [0] sns_en, [2:1] sns_sel, [13:8] sns_thr
-0x008    STATUS    mixed   0           [0] droop_sticky (W1C), [1] droop_live (RO),
-                                       [2] starting (RO, reset or start-up active)
+0x008    STATUS    mixed   0           status bits, in the table below
 0x00C    SENSOR    RO      0           [9:0] data of the last sample, [13:12] its
                                        sns_sel, [16] new (set by a sample, cleared
                                        by reading this register)
@@ -96,6 +96,19 @@ offset   name      access  reset       fields
 0x018    SKIPS     RO      0           lookups that lost bank arbitration in the
                                        crossbar, wrapping
 =======  ========  ======  ==========  ==============================================
+
+STATUS holds the following bits.
+
+=====  ===============  ======  ==============  ========  ===================================
+bit    name             access  in reset        reset by  meaning
+=====  ===============  ======  ==============  ========  ===================================
+0      droop_sticky     W1C     0               rst_n     a droop alert came after the
+                                                          start-up
+1      droop_live       RO      follows alert   none      the synchronized droop alert
+2      starting         RO      1               rst_n     reset or start-up active
+3      skips_wrapped    W1C     0               rst_n     SKIPS has wrapped (release 2.1,
+                                                          reads 0 in release 2.0)
+=====  ===============  ======  ==============  ========  ===================================
 
 CTRL and SCRATCH are ``axil_clk`` registers and are reset by ``axil_rst_n``
 only. STATUS, SENSOR, BLOCKS and SKIPS are held in the ``clk`` domain and are
@@ -112,11 +125,20 @@ The lost lookups of group *g* enter SKIPS at the fourth ``clk`` edge after
 the edge of the slot that issued its hash, which is the edge that accepted
 beat *g+1*, or the edge of the block's first flush slot for its last group.
 The count is exact for any traffic and stalls, and a reset of
-``axil_rst_n`` alone leaves it counting. While ``rst_n`` is low the register
-block still answers, and BLOCKS and SKIPS read zero once the reset has
-passed its synchronizer, for a read accepted at the fourth ``clk`` edge
-after ``rst_n`` falls or later. A read accepted earlier may return the
-count from before the reset.
+``axil_rst_n`` alone leaves it counting.
+
+STATUS.skips_wrapped (release 2.1) is set at the ``clk`` edge at which SKIPS
+passes 0xFFFFFFFF and wraps, whatever the increment that carries it over.
+SKIPS at 0xFFFFFFFE plus 3 lost lookups, for example, reads 0x00000001
+after that edge and sets the bit, while 0xFFFFFFFC plus 3 reads 0xFFFFFFFF
+and does not. SKIPS keeps counting from the wrapped value. The bit stays
+set until a W1C clears it or ``rst_n`` resets it.
+
+While ``rst_n`` is low the register block still answers, and BLOCKS, SKIPS
+and STATUS.skips_wrapped read zero once the reset has passed its
+synchronizer, for a read accepted at the fourth ``clk`` edge after
+``rst_n`` falls or later. A read accepted earlier may return the values
+from before the reset takes effect at the third edge.
 
 AXI4-Lite protocol
 ~~~~~~~~~~~~~~~~~~
@@ -153,4 +175,28 @@ a block's last beat leaving less than three    the read returns the old count
 ``clk`` edges before the read's edge
 a hash issue less than five ``clk`` edges      SKIPS returns the count without that
 before the read's edge                         group's lost lookups
+a W1C of skips_wrapped taking effect at the    the bit stays set (release 2.1)
+edge where SKIPS wraps
+SKIPS wrapping at the handshake edge of a W1C  the W1C clears the bit one ``clk`` edge later,
+of skips_wrapped                               so that wrap is not recorded (release 2.1)
+SKIPS wrapping at the handshake edge of a      the read returns bit 3 as it was before the
+STATUS read                                    wrap, and a wrap at the ``clk`` edge before
+                                               the handshake edge is returned (release 2.1)
+a W1C of skips_wrapped and a STATUS read       the read returns bit 3 before the clear, and
+accepted at the same ``axil_clk`` edge         a read accepted at a later ``axil_clk`` edge
+                                               returns it cleared unless SKIPS has wrapped
+                                               again (release 2.1)
+SKIPS wrapping while ``rst_n`` is low          from the third ``clk`` edge after the fall
+                                               SKIPS is held at zero and cannot wrap. A
+                                               wrap at the first or second edge sets the
+                                               bit, and the reset clears it at the third
+                                               (release 2.1)
+a W1C of skips_wrapped accepted while          the reset holds the bit at zero from the
+``rst_n`` is low                               third ``clk`` edge after the fall, so only a
+                                               W1C taking effect before that edge acts
+                                               (release 2.1)
+``axil_rst_n`` low alone, while skips_wrapped  the bit keeps its value and a wrap still
+is set or SKIPS wraps                          sets it. A W1C whose handshake edge came
+                                               before the fall of ``axil_rst_n`` still
+                                               clears it one ``clk`` edge later (release 2.1)
 =============================================  ===============================================
