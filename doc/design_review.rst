@@ -6,10 +6,13 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row is a fault shown with a failing case. DR-1 to DR-9 came
 from that review, DR-10 to DR-13 from reading the plan against the
-requirements later, DR-14 from the review of the release 1.1 change, and
+requirements later, DR-14 from the review of the release 1.1 change,
 DR-15 to DR-18 from the review of the release 2.0 changes (memory and
 register clock gates, hold budgets, spare cells and the balanced scan
-chains). Every fix is in the specification or the flow.
+chains), and DR-19 on from the review of the release 2.1 change (the SKIPS
+wrap flag and ID revision 3, built from spare cells). The fixes of DR-1 to
+DR-18 are in the specification or the flow. Those of DR-19 on, with the
+tests that cover them, belong to the release 2.1 change.
 
 A fault is high where it gives a wrong output, a lost transfer or a stuck
 port, and medium where it makes a block's output depend on the blocks before
@@ -250,3 +253,190 @@ counts on the spine edges, the latency of 14 cycles against 16 with streaming
 input, the offset-history loop of 5 cycles against 7 with the derated SRAM
 access time, the droop response within 4 cycles, the IR split, 12 scan chains
 at 100 MHz, the hash insert order and bypass, and the output beat rate.
+
+Release 2.1 change
+------------------
+
+Release 2.1 adds STATUS bit 3 (``skips_wrapped``, W1C) and ID revision 3 as
+a metal-only ECO on the routed release 2.0 top, with each new register a
+spare ``DFFHQNx1`` and its logic from spare gates. We worked the patched RTL
+through resets, the gated SKIPS clock, the ``clk`` and ``axil_clk``
+crossing and scan, edge by edge, and the spare-cell build through the
+integration notes. In the rows below, A is the ``clk`` edge that is also the
+``axil_clk`` handshake edge of a W1C to STATUS, and A+1 the ``clk`` edge
+after it. Spare and clock figures are those of the release 2.0 closing
+run's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - A spare flop takes its ``CLK`` from the nearest leaf net, and most
+       flops around the new ones sit on gated leaves: 76 of the 83 ``clk``
+       flops of ``mf_top_status`` (SKIPS, BLOCKS and the sample) and 64 of
+       the 83 ``axil_clk`` flops (SCRATCH and the read data). With
+       ``skips_wrapped`` and ``wrap_clear_seen`` on a ``skip_clk`` leaf, a
+       W1C accepted at A during idle input (``lookups_lost`` zero at A+1
+       and A+2) gives them no edge. Bit 3 stays 1, and the next lost lookup
+       finds ``wrap_clear`` low again. With ``wrap_clear`` on a
+       ``scratch_clk`` leaf, no W1C of bit 3 ever takes effect.
+     - high
+     - Each new flop takes a leaf net of its clock's free-running tree,
+       one whose trace back to the clock pin passes no clock gate. The ECO
+       script traces the chosen leaf and stops on a gate.
+     - That trace in the ECO record, seen to fail once on a ``skip_clk``
+       leaf. A new ``+test=skips`` case on the ECO netlist that clears bit
+       3 during idle input and reads it back as 0.
+   * - DR-20
+     - ``droop_sticky`` keeps a set at A as well as at A+1
+       (``droop_set_prev``), and the header of ``mf_top_status`` says so
+       for every clear from ``axil_clk``. ``skips_wrapped`` keeps only a
+       wrap at A+1. Software reads STATUS and writes 0x8 to it, both
+       accepted at A, while SKIPS goes from 0xFFFFFFFE to 0x1 at A. The
+       read returns bit 3 as 0, the wrap sets it at A and the clear removes
+       it at A+1, so later reads show SKIPS below its old count and bit 3
+       at 0. The
+       specification asks for the clear "as ``droop_sticky``", which can
+       be read either way.
+     - medium
+     - Either keep a wrap at A as ``droop_sticky`` keeps a droop, with the
+       carry registered for one edge (a fourth spare flop), or state that
+       a wrap at A is cleared and correct the module header. The interface
+       document's table of requests that meet gets a row for a W1C of bit
+       3 against a wrap in both cases.
+     - A ``+test=skips`` case with the wrap at each ``clk`` edge from A-1
+       to A+2 and a STATUS read after each, checked against the model.
+   * - DR-21
+     - The top-level bench cannot reach the wrap. SKIPS grows by at most 3
+       a cycle and wraps after 1.43 x 10^9 cycles at the earliest. The
+       SKIPS unit test presets counts below the wrap but checks the counter
+       alone, on the RTL. A wrong carry then passes every run, for example
+       one that sets the flag only on a sum of zero and so misses
+       0xFFFFFFFE + 3 = 0x1, and the spare-gate version of the flag is
+       never simulated.
+     - medium
+     - The unit test also checks STATUS bit 3 and runs on the ECO netlist
+       too, with SKIPS preset by a deposit on the 32 ``skip_count`` flops.
+       Its cases are the six increments that wrap (0xFFFFFFFF + 1, + 2 and
+       + 3, 0xFFFFFFFE + 2 and + 3, 0xFFFFFFFD + 3), the three that end on
+       0xFFFFFFFF, and ``rst_n`` and ``axil_rst_n`` alone after a wrap.
+     - ``make skips-unit`` on the RTL and the ECO netlist. A fault in the
+       ECO's sign-off configuration that sets the flag only on a sum of
+       zero must fail it.
+   * - DR-22
+     - The top holds 243 spares in 27 clusters, so each cluster has one of
+       each of the nine cells. The change needs three ``DFFHQNx1``
+       (``wrap_clear`` on ``axil_clk``, ``wrap_clear_seen`` and
+       ``skips_wrapped`` on ``clk``) and logic that the routed netlist
+       lacks. ID bit 0 turns from 0 to 1 and STATUS bit 3 stops being a
+       constant, so ``s_axil_rdata[0]`` and ``[3]`` each take a new term
+       gated by a decode of ``s_axil_araddr[11:2]`` (index 0 and index 2),
+       and ``wrap_clear`` needs the STATUS write decode with
+       ``s_axil_wdata[3]``. Where no decoded net can be reused, the decodes
+       take about 20 two-input gates at one ``NAND2x1`` and one ``NOR2x1``
+       a cluster, spread over clusters 42 um apart, on port paths that have
+       900 ps after their 1,100 ps input delay.
+     - medium
+     - Map the patched cones onto nets of the routed netlist before any
+       wiring, and list the spare and cluster of each gate. The carry
+       needs one gate, because an increment of at most 3 carries out
+       exactly when ``skip_count[31]`` is 1 at its Q and 0 at its D outside
+       reset. The
+       reset terms take ``core_rst_n`` and ``axil_core_rst_n``, as the
+       registers beside the new ones do, never a synchronizer output.
+     - The mapping list against the spare map of the routed top. Setup at
+       SS from ``s_axil_araddr`` to ``s_axil_rdata[0]`` and ``[3]`` and
+       from ``s_axil_awaddr`` and ``s_axil_wdata`` to ``wrap_clear`` in
+       the ECO's sign-off. The equivalence check of the ECO netlist against
+       the patched netlist.
+   * - DR-23
+     - No cell can be added for hold. At FF the ``clk`` registers see
+       their clock from 293 to 326 ps and the ``axil_clk`` registers from
+       325 to 328 ps, so ``skips_wrapped`` on an early ``clk`` leaf
+       launches into ``s_axil_rdata[3]`` up to 35 ps before that flop's
+       clock. The crossings from ``clk`` into ``axil_clk`` carry extra hold
+       margin in the release 2.0 layout, and a cluster next to the read
+       data flops adds almost no wire. Each new flop also adds a sink and its wire to a leaf that
+       may clock port registers.
+     - medium
+     - Take the ``clk`` leaf of ``skips_wrapped`` among the late ones, and
+       the cluster so that the wire to the read data gives the margin, with
+       a spare ``BUFx2`` where it falls short.
+     - Hold at FF and setup at SS, in modes func and shift, of every path
+       into and out of the three flops, and the port register skew, in the
+       ECO's sign-off run.
+   * - DR-24
+     - The three new flops stand outside the chains (DR-18). In shift they
+       still clock, and their data inputs follow the shifted
+       ``skip_count``, ``lkp_lost``, reset and write channel flops, so they
+       leave shift in an arbitrary state. In capture, ``skips_wrapped``
+       feeds ``s_axil_rdata[3]`` of chain 11 with a value that no pattern
+       sets, and the carry, the clear and bit 3's read term are observed
+       only through it. A scan check that only traces the chains still
+       finds its 16,045 flops and does not notice the three.
+     - medium
+     - The ECO's sign-off record lists the three instances as not
+       scanned. The scan check takes that list and fails on any other flop
+       outside the chains apart from the synchronizer and catcher flops.
+       Both resets after shift, as the integration notes ask, clear the
+       new flops.
+     - The own scan check on the ECO netlist, seen to fail once with one
+       name removed from the list.
+   * - DR-25
+     - The final stage fails when a spare is no longer fixed and
+       don't-touch, has an input off its tie or an output on a net. The
+       ECO clears don't-touch on every spare it uses and connects it, so
+       the first one fails the stage. The ``[frozen]`` table of an ECO
+       excepts only new flops and swept cells, while the used spare flops
+       become new sinks of the clock tree. Relaxing these checks as a whole
+       would also pass a spare that was moved or wired by mistake.
+     - medium
+     - The ECO writes the used spares by name in its record. The final
+       stage checks those for master, place and fixed status only and the
+       other spares as before, the ``[frozen]`` table excepts the used
+       spare flops as clock sinks, and the new spare map marks them used
+       so that a later ECO does not take them.
+     - The ECO's final stage and sign-off, seen to fail once on a spare
+       that is connected but missing from the record.
+
+The same review found these cases sound:
+
+- The carry for increments of 1, 2 and 3. The 33-bit sum carries for
+  0xFFFFFFFF + 1 and for 0xFFFFFFFE + 3, after which SKIPS reads 0x1, and
+  not for 0xFFFFFFFC + 3, which ends on 0xFFFFFFFF. SKIPS itself still
+  wraps.
+- The gated SKIPS clock against the free-running flag. The carry can be 1
+  only where ``lookups_lost`` is not zero, which is exactly where
+  ``skip_clk`` runs, so the flag and the count change at the same edge, and
+  a read at any edge sees both before the wrap or both after it.
+- ``rst_n`` alone. Both clear at the third ``clk`` edge after ``rst_n``
+  falls, so a read accepted at the fourth or later returns 0 for both, and
+  one at the third returns the old values of both. A clear still high when
+  the reset ends acts once more on a bit that is already 0, and SKIPS starts
+  again from 0, so no wrap can meet it.
+- ``axil_rst_n`` alone. It resets ``wrap_clear`` to 0, which gives no clear
+  and leaves bit 3 and SKIPS as they are. Its synchronous reset comes two
+  ``axil_clk`` edges after the readies drop, so a clear accepted before
+  them still runs both of its ``clk`` edges.
+- Both resets together, and a W1C accepted in the first cycle after
+  ``axil_rst_n`` ends while the core is still in reset or start-up. The
+  clear acts on a bit that is already 0.
+- The W1C pulse. ``wrap_clear`` is high for one ``axil_clk`` cycle, is seen
+  at A+1 and A+2 and acts once, at A+1, and a wrap at A+1 wins. Writes are
+  accepted at least two ``axil_clk`` cycles apart, so ``wrap_clear_seen``
+  is low again before the next clear. Bit 3 lies in the byte under
+  ``s_axil_wstrb[0]``, and a write of 0x9 clears both sticky bits at A+1.
+- The crossing. ``wrap_clear`` launches at A and is captured at A+1, 1 ns
+  later, as ``sticky_clear`` is, and a read accepted in the cycle of the
+  W1C returns the value before it.
+- ID reads 0x4D460003, STATUS bits 31:4 stay 0, and addresses from 0x01C
+  still answer SLVERR.
+- Scan shift. The chains keep their lengths and polarities, because the
+  spares were never stitched, and ``scan_en`` still opens ``skip_clk`` in
+  shift.
