@@ -208,6 +208,11 @@ SKIPS unit test              the counter and its read path from
                              the 32-bit wrap, and reads at each ``clk``
                              edge after ``rst_n`` falls
                              (``make skips-unit``, also in CI)
+skips_wrapped unit test      release 2.1's STATUS bit 3 on the patched
+                             RTL (``make wrap-unit``, also in CI) and on
+                             the ECO top's netlist (``make wrap-gates``):
+                             the wrap by each increment, a W1C around the
+                             wrap edge and reads after each reset
 window copy unit test        one repeat window copy of ``mf_seq`` against
                              a model of the window and of the read reuse:
                              the field after every transfer, and each
@@ -228,6 +233,25 @@ return the count from before the reset or zero when no lookup was lost
 around the fall, and it is not judged otherwise, since the interface
 document leaves that count open. Its run is recorded in
 ``runs/skips_unit.rst``.
+
+Release 2.1 adds STATUS bit 3, ``skips_wrapped``, which is set at the ``clk``
+edge where SKIPS wraps and cleared by a W1C, and raises ID to revision 3.
+The patch in ``eco/eco2`` also moves the top bench and the model to the new
+ID and bit. The bench never wraps SKIPS, so it checks only that the bit
+reads zero wherever it reads STATUS in full. The skips_wrapped unit test
+(``tb/wrap``) covers the rest. It writes SKIPS just below the wrap and
+carries it over by 1, 2 and 3. It places a W1C so that its clear edge falls
+one edge after a wrap, at it, or one edge before it, and reads STATUS at the
+handshake edge and at the next ``axil_clk`` edge. Each read is judged
+against the bench's own model of the rule, in which a wrap at the clear edge
+wins. After ``rst_n`` falls in mid-traffic, STATUS and SKIPS are read at the
+same edges 1 to 4 of two equal falls, and they must agree, since one reset
+clears both. Which of the two values a read at edges 1 to 3 returns is left
+open, as for SKIPS. The first read after ``rst_n`` ends must show the bit
+clear, and the first read after ``axil_rst_n`` alone must show it set. The
+same bench runs on the netlist, where it writes SKIPS and forces the lost
+lookups through release 2.0 instance names. Its runs are recorded in
+``runs/wrap_unit.rst``.
 
 A script that cannot run, or a check it cannot decide, is a failure. A
 miss stands in ``signoff/pending`` with its figure until it is closed. In
