@@ -125,3 +125,4 @@ build-eco2: eco2-src eco2-synth eco2-final
 
 signoff-eco2: build-eco2
 	$(SIGNOFF) run signoff/culiacan_mf-eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF)
+include eco/eco2_tests.mk

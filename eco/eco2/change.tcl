@@ -32,11 +32,17 @@ set eco_rewires {
 }
 
 # Spares: name, master, pins
+# wdata[0] and wdata[3] come from their ports with no register between, so
+# each clear register's data input takes spare buffers for hold at the fast
+# corner: the XOR2, whose B input stays on its tie, is one of them.
 set eco_spares {
   {spare_017_02 NAND2x1_ASAP7_75t_R  {A write_status_w0 B wdata0 Y sticky_clear_n}}
-  {spare_017_00 INVx2_ASAP7_75t_R    {A sticky_clear_n Y sticky_clear_d}}
+  {spare_017_00 INVx2_ASAP7_75t_R    {A sticky_clear_n Y sticky_clear_early}}
+  {spare_017_01 BUFx2_ASAP7_75t_R    {A sticky_clear_early Y sticky_clear_d}}
   {spare_017_04 AOI22x1_ASAP7_75t_R  {A1 write_status_w0 A2 wdata3 Y wrap_clear_n}}
-  {spare_017_05 OAI22x1_ASAP7_75t_R  {A1 wrap_clear_n A2 wrap_clear_n B1 wrap_clear_n B2 wrap_clear_n Y wrap_clear_d}}
+  {spare_017_05 OAI22x1_ASAP7_75t_R  {A1 wrap_clear_n A2 wrap_clear_n B1 wrap_clear_n B2 wrap_clear_n Y wrap_clear_early}}
+  {spare_018_01 BUFx2_ASAP7_75t_R    {A wrap_clear_early Y wrap_clear_late}}
+  {spare_018_06 XOR2x1_ASAP7_75t_R   {A wrap_clear_late Y wrap_clear_d}}
   {spare_017_08 DFFHQNx1_ASAP7_75t_R {CLK {clock axil_clk} D wrap_clear_d QN wrap_clear_qn}}
   {spare_014_03 NOR2x1_ASAP7_75t_R   {A wrap_clear_qn B core_rst Y wrap_seen_d}}
   {spare_014_08 DFFHQNx1_ASAP7_75t_R {CLK {clock clk} D wrap_seen_d QN wrap_seen_qn}}
