@@ -126,3 +126,67 @@ build-eco2: eco2-src eco2-synth eco2-final
 signoff-eco2: build-eco2
 	$(SIGNOFF) run signoff/culiacan_mf-eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF)
 include eco/eco2_tests.mk
+
+# Own checks on the ECO top: the sign-off run's export of the ECO layout
+# with the partitions' own, and the patched RTL for the four-state start.
+# The scan check shifts the 12 chains at their release 2.0 lengths, since
+# the spare flops that the ECO used stay outside them.
+ECO2_OWN_CHECKS := own-scan-culiacan_mf own-xcheck-rtl own-xcheck-layout own-layout-culiacan_mf \
+  $(addprefix own-sensor-timing-,$(OWN_MODES)) own-skew own-flat own-budget
+
+.PHONY: own-eco2
+own-eco2: eco2-src
+	$(MAKE) --no-print-directory -k $(ECO2_OWN_CHECKS) OWN_FROM=signoff OWN_OUT=build/own/eco2 \
+	  OWN_SIGNOFF.culiacan_mf=$(ECO2_SIGNOFF) OWN_RTL='$(sort $(wildcard $(ECO2_SRC)/rtl/*.v))'
+	$(MAKE) --no-print-directory wrap-gates WRAP_NETLIST=$(ECO2_SIGNOFF)/layout/final.v
+
+# Hand-off views come from the ECO top
+HANDOFF_TOP_FINAL     := $(ECO2_FINAL)
+HANDOFF_TOP_RESULTS   := $(ECO2_RESULTS)
+HANDOFF_TOP_MAKE_ARGS := FLOW_VARIANT=$(ECO2_VARIANT) FLOW_OUT=$(ECO2_FINAL)
+
+# Bench of the ECO's configuration on the patched copy, for CI
+.PHONY: bench-eco2
+bench-eco2: eco2-src
+	$(SIGNOFF) run signoff/culiacan_mf-eco2.toml -j $(THREADS) --only lock,design,bench --out $(ECO2_SIGNOFF).bench
+
+# Equivalence of the ECO top's routed netlist with the patched synthesis.
+# Scan is held off, the scan outputs leave both copies, and the partitions'
+# scan inputs are connected in the copy of the routed netlist as the
+# synthesized netlist connects them (eco/equiv_copy.py).
+ECO2_EQUIV := $(ECO2_DIR)/equiv
+ECO2_BOX_PINS := $(addsuffix /scan_in,u_bank0 u_bank1 u_bank2 u_bank3 u_seq)
+
+$(ECO2_EQUIV)/pass: $(ECO2_FINAL)/$(TOP.eco2).def $(ECO2_SYNTH)/$(TOP.eco2).v eco/equiv_copy.py tools/equiv_eco.tcl
+	@echo "equivalence of the ECO top with the patched synthesis"
+	@rm -f $@
+	EQUIV_GOLDEN=$(ECO2_SYNTH)/$(TOP.eco2).v EQUIV_CANDIDATE=$(ECO2_FINAL)/$(TOP.eco2).v EQUIV_TOP=$(TOP.eco2) \
+	  EQUIV_LIBS='$(EQUIV_LIBS) build/mf_bank/views/mf_bank_slow.lib build/mf_seq/views/mf_seq_slow.lib $(SENSOR_LIB)' \
+	  EQUIV_CLOCKS='$(CLOCKS.eco2)' EQUIV_CONSTANTS='scan_en scan_mode' EQUIV_DROP_OUTPUTS=scan_out \
+	  EQUIV_BOX_PINS='$(ECO2_BOX_PINS)' EQUIV_THREADS=4 EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_OUT=$(ECO2_EQUIV) \
+	  tclsh tools/equiv_eco.tcl > $(ECO2_DIR)/equiv.log 2>&1 || { tail -n 30 $(ECO2_DIR)/equiv.log; exit 1; }
+	@tail -n 5 $(ECO2_DIR)/equiv.log
+	@touch $@
+
+.PHONY: eco2-equiv
+eco2-equiv: $(ECO2_EQUIV)/pass
+
+# The same check with the release 2.0 routed top as the candidate, which
+# lacks the change and must be found different
+$(ECO2_DIR)/equiv_fault/pass: $(call flow_final,culiacan_mf)/culiacan_mf.def $(ECO2_SYNTH)/$(TOP.eco2).v eco/equiv_copy.py tools/equiv_eco.tcl
+	@echo "equivalence of the release 2.0 top with the patched synthesis, which must fail"
+	@rm -f $@
+	@if EQUIV_GOLDEN=$(ECO2_SYNTH)/$(TOP.eco2).v EQUIV_CANDIDATE=$(call flow_final,culiacan_mf)/culiacan_mf.v EQUIV_TOP=$(TOP.eco2) \
+	  EQUIV_LIBS='$(EQUIV_LIBS) build/mf_bank/views/mf_bank_slow.lib build/mf_seq/views/mf_seq_slow.lib $(SENSOR_LIB)' \
+	  EQUIV_CLOCKS='$(CLOCKS.eco2)' EQUIV_CONSTANTS='scan_en scan_mode' EQUIV_DROP_OUTPUTS=scan_out \
+	  EQUIV_BOX_PINS='$(ECO2_BOX_PINS)' EQUIV_THREADS=4 EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_OUT=$(ECO2_DIR)/equiv_fault \
+	  tclsh tools/equiv_eco.tcl > $(ECO2_DIR)/equiv_fault.log 2>&1; then \
+	  tail -n 5 $(ECO2_DIR)/equiv_fault.log; echo "FAIL equivalence fault: the release 2.0 top passed"; exit 1; fi
+	@grep -q '^equivalence exit 1$$' $(ECO2_DIR)/equiv_fault.log \
+	  || { tail -n 5 $(ECO2_DIR)/equiv_fault.log; echo "FAIL equivalence fault: the check ended without a difference"; exit 1; }
+	@grep -i "verdict" $(ECO2_DIR)/equiv_fault.log | tail -n 1
+	@echo "PASS equivalence fault: the release 2.0 top differs from the patched synthesis"
+	@touch $@
+
+.PHONY: eco2-equiv-fault
+eco2-equiv-fault: $(ECO2_DIR)/equiv_fault/pass
