@@ -90,7 +90,7 @@ $(ECO2_RESULTS)/5_route.odb: $(ECO2_DIR)/stamps/route.sha256
 .PHONY: eco2-route
 eco2-route: $(ECO2_RESULTS)/5_route.odb
 
-$(ECO2_FINAL)/$(TOP.eco2).def: $(ECO2_RESULTS)/5_route.odb eco/spare_map.tcl eco/picture.tcl
+$(ECO2_FINAL)/$(TOP.eco2).def: $(ECO2_RESULTS)/5_route.odb eco/spare_map.tcl eco/picture.tcl eco/report_flops.tcl
 	@echo "final of the ECO top"
 	$(call eco2_make) do-finish do-gds > $(ECO2_FINAL)/finish.log 2>&1 \
 	  || { tail -n 30 $(ECO2_FINAL)/finish.log; exit 1; }
@@ -101,6 +101,9 @@ $(ECO2_FINAL)/$(TOP.eco2).def: $(ECO2_RESULTS)/5_route.odb eco/spare_map.tcl eco
 	$(call eco2_run,,$(FLOW_DIR)/scripts/report_bumps.tcl,6_9_report_bumps)
 	$(call eco2_run,,eco/spare_map.tcl,6_9_spare_map,ECO_SPARES_USED=$(ECO2_FINAL)/spares_used.txt \
 	  ECO_SPARE_MAP=$(abspath $(ECO2_SPARE_MAP)))
+	$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),\
+	  $(call eco2_run,,eco/report_flops.tcl,6_9_flops_$(mode)_$(corner),FLOW_MODE=$(mode) FLOW_CORNER=$(corner) \
+	  FLOW_MODE_SDC=$(abspath constraints/culiacan_mf_$(mode).sdc) ECO_SPARES_USED=$(ECO2_FINAL)/spares_used.txt);))
 	cp $(ECO2_RESULTS)/6_final.v $(ECO2_FINAL)/$(TOP.eco2).v
 	cp $(ECO2_RESULTS)/6_final.spef $(ECO2_FINAL)/$(TOP.eco2).spef
 	$(FLOW_PYTHON) $(FLOW_DIR)/scripts/gds_unique.py $(ECO2_RESULTS)/6_final.gds $(ECO2_FINAL)/$(TOP.eco2).gds
