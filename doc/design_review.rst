@@ -289,10 +289,13 @@ run's layout.
      - high
      - Each new flop takes a leaf net of its clock's free-running tree,
        one whose trace back to the clock pin passes no clock gate. The ECO
-       script traces the chosen leaf and stops on a gate.
-     - That trace in the ECO record, seen to fail once on a ``skip_clk``
-       leaf. A new ``+test=skips`` case on the ECO netlist that clears bit
-       3 during idle input and reads it back as 0.
+       script offers only such leaves, and the spare map after the ECO
+       traces each used flop's clock back to its port again.
+     - The trace in ``eco/spare_map.tcl`` at the ECO's final stage, seen to
+       fail in ``make eco2-spare-map-fault`` with ``spare_018_08`` moved
+       onto the SKIPS counter's gated clock. ``make wrap-gates`` on the
+       routed ECO netlist clears bit 3 with no lost lookup around the
+       clear and reads it back as 0.
    * - DR-20
      - ``droop_sticky`` keeps a set at A as well as at A+1
        (``droop_set_prev``), and the header of ``mf_top_status`` says so
@@ -305,13 +308,12 @@ run's layout.
        specification asks for the clear "as ``droop_sticky``", which can
        be read either way.
      - medium
-     - Either keep a wrap at A as ``droop_sticky`` keeps a droop, with the
-       carry registered for one edge (a fourth spare flop), or state that
-       a wrap at A is cleared and correct the module header. The interface
-       document's table of requests that meet gets a row for a W1C of bit
-       3 against a wrap in both cases.
-     - A ``+test=skips`` case with the wrap at each ``clk`` edge from A-1
-       to A+2 and a STATUS read after each, checked against the model.
+     - A wrap at A is cleared, as the change asks: the clear takes effect
+       at A+1, and only a wrap at that edge wins. The interface document
+       gives the outcome of a W1C against a wrap at A and at A+1, and the
+       module header now speaks of the droop set alone.
+     - ``make wrap-unit`` and ``make wrap-gates``, with the W1C timed one
+       edge before, at and after the wrap and STATUS read after each.
    * - DR-21
      - The top-level bench cannot reach the wrap. SKIPS grows by at most 3
        a cycle and wraps after 1.43 x 10^9 cycles at the earliest. The
@@ -326,9 +328,12 @@ run's layout.
        Its cases are the six increments that wrap (0xFFFFFFFF + 1, + 2 and
        + 3, 0xFFFFFFFE + 2 and + 3, 0xFFFFFFFD + 3), the three that end on
        0xFFFFFFFF, and ``rst_n`` and ``axil_rst_n`` alone after a wrap.
-     - ``make skips-unit`` on the RTL and the ECO netlist. A fault in the
-       ECO's sign-off configuration that sets the flag only on a sum of
-       zero must fail it.
+     - ``make wrap-unit`` on the patched RTL and ``make wrap-gates`` on the
+       routed ECO netlist, with SKIPS written just below the wrap and
+       carried over by 1, 2 and 3. Five planted faults of the ECO's
+       sign-off configuration (never set, set on reaching 0xFFFFFFFF, set
+       by a reset with bit 31 high, clear wins, clear on the wrong bit)
+       fail it.
    * - DR-22
      - The top holds 243 spares in 27 clusters, so each cluster has one of
        each of the nine cells. The change needs three ``DFFHQNx1``
@@ -350,11 +355,11 @@ run's layout.
        reset. The
        reset terms take ``core_rst_n`` and ``axil_core_rst_n``, as the
        registers beside the new ones do, never a synchronizer output.
-     - The mapping list against the spare map of the routed top. Setup at
-       SS from ``s_axil_araddr`` to ``s_axil_rdata[0]`` and ``[3]`` and
-       from ``s_axil_awaddr`` and ``s_axil_wdata`` to ``wrap_clear`` in
-       the ECO's sign-off. The equivalence check of the ECO netlist against
-       the patched netlist.
+     - The change file ``eco/eco2/change.tcl``, which takes the decodes,
+       the carry into bit 31 and the resets from released nets and needs
+       15 gates and three flops of clusters 14, 17 and 18. Setup at SS in
+       the ECO's sign-off, and the equivalence of the ECO netlist with the
+       patched synthesis (``make eco2-equiv`` and sign-off ``equiv``).
    * - DR-23
      - No cell can be added for hold. At FF the ``clk`` registers see
        their clock from 293 to 326 ps and the ``axil_clk`` registers from
@@ -365,12 +370,13 @@ run's layout.
        data flops adds almost no wire. Each new flop also adds a sink and its wire to a leaf that
        may clock port registers.
      - medium
-     - Take the ``clk`` leaf of ``skips_wrapped`` among the late ones, and
-       the cluster so that the wire to the read data gives the margin, with
-       a spare ``BUFx2`` where it falls short.
+     - Each new flop takes the nearest free-running leaf, and the read term
+       of bit 3 enters ahead of the eight hold buffers of
+       ``s_axil_rdata[3]``. The two clear registers, fed from ports, take
+       spare buffers in series for hold at FF.
      - Hold at FF and setup at SS, in modes func and shift, of every path
-       into and out of the three flops, and the port register skew, in the
-       ECO's sign-off run.
+       into and out of the three flops (``eco/report_flops.tcl``), and the
+       port register skew, in the ECO's sign-off run.
    * - DR-24
      - The three new flops stand outside the chains (DR-18). In shift they
        still clock, and their data inputs follow the shifted
@@ -386,8 +392,10 @@ run's layout.
        outside the chains apart from the synchronizer and catcher flops.
        Both resets after shift, as the integration notes ask, clear the
        new flops.
-     - The own scan check on the ECO netlist, seen to fail once with one
-       name removed from the list.
+     - ``make own-scan-culiacan_mf`` in ``make own-eco2``, which fails on a
+       flop outside the chains that is neither an unused spare nor listed,
+       seen to fail in ``make own-eco2-scan-fault`` with one used spare
+       flop left off the list.
    * - DR-25
      - The final stage fails when a spare is no longer fixed and
        don't-touch, has an input off its tie or an output on a net. The
@@ -399,11 +407,12 @@ run's layout.
      - medium
      - The ECO writes the used spares by name in its record. The final
        stage checks those for master, place and fixed status only and the
-       other spares as before, the ``[frozen]`` table excepts the used
-       spare flops as clock sinks, and the new spare map marks them used
-       so that a later ECO does not take them.
-     - The ECO's final stage and sign-off, seen to fail once on a spare
-       that is connected but missing from the record.
+       other spares as before, and the new spare map marks them used so
+       that a later ECO does not take them.
+     - ``eco/spare_map.tcl`` at the ECO's final stage, seen to fail in
+       ``make eco2-spare-map-fault`` on a spare that is connected but
+       missing from the list. The ECO's ``[frozen]`` table keeps no clock
+       tree, so no exception is needed there.
 
 The same review found these cases sound:
 

@@ -488,35 +488,43 @@ input off its tie or an output on a net.
 Using a spare
 ~~~~~~~~~~~~~
 
-A metal-only ECO runs on the routed database of the level, as follows:
+A metal-only ECO runs on the routed database of the level. Release 2.1 was
+made this way on the top, and ``doc/eco.rst`` describes its scripts. The
+steps are:
 
-#. Find where the change must act, for example at the driver and the loads
-   of the net that it cuts, and take the nearest cluster from the spare map
-   that has the cells it needs.
-#. Clear don't-touch on each spare used and on its tie net
-   (``setDoNotTouch 0``). The database refuses to connect a pin to a
-   don't-touch net.
-#. Disconnect the spare's inputs from the tie net and connect them and its
-   output to the nets of the change. The tie cell stays in place, even
-   without loads, because removing it would change the base layers. A
-   spare flop takes its ``CLK`` from the nearest leaf net of the clock
-   tree. The clock skew at that flop must then be checked. A spare flop has
-   no scan input and no reset. Its reset, where the register needs one, is
-   a spare ``NOR2x1`` or ``AO22x1`` in front of its data input, as the
-   design's synchronous resets are. It stays outside the scan chains, so
-   the ECO lists that bit as not scanned in its sign-off record.
-#. Route in metal only: ``global_route -start_incremental``, then
-   ``odb::dbWire_destroy`` on each net whose pins changed,
-   ``global_route -end_incremental`` and ``detailed_route``. The router
-   can also move neighbouring wires. No cell is placed, moved or resized.
-#. Sign the result off with a configuration that has a ``[frozen]`` table
-   keeping ``base_layers`` against the released layout, which proves that
-   only metal and via layers changed.
-
-For example, an ECO that needs one more enable term on a register's input
-in ``u_bank0`` takes a ``NAND2x1`` and an ``INVx2`` of the cluster nearest
-that register. The two gates are disconnected from their tie and wired in
-front of the register's data input.
+#. Find where the change must act and take the nearest clusters of the
+   spare map that hold the cells it needs. Release 2.1 built the wrap flag
+   of SKIPS, its W1C clear and the two read changes from clusters 14, 17
+   and 18 in the spine, beside the status and register logic.
+#. Clear don't-touch on each spare used and on its tie nets, disconnect the
+   spare's inputs from the ties and connect them and its output to the nets
+   of the change. Inputs that the logic does not need stay on their tie,
+   and the tie cells stay in place even without loads, because removing
+   one would change the base layers. Released cells keep their master and
+   place, and only input pins move between nets.
+#. A spare flop takes its ``CLK`` from the nearest free-running leaf net
+   of its clock, reached from the port through buffers and an even number
+   of inverters and through no clock gate, because a flop behind a gate
+   would miss the edges at which it must clear. It has no reset, so its
+   reset is a spare gate in front of its data input, as the design's
+   synchronous resets are, and it stays outside the scan chains. The
+   three flops of release 2.1 (``spare_014_08``, ``spare_017_08`` and
+   ``spare_018_08``) are therefore not scanned, and the 12 chains keep
+   their release 2.0 lengths.
+#. A data input that comes from a port with no register between needs hold
+   margin at FF, which a metal-only ECO can only take from spare buffers
+   and gates in series. Release 2.1 put a ``BUFx2`` in front of
+   ``sticky_clear`` and a ``BUFx2`` and an ``XOR2x1`` with one input on its
+   tie in front of the new ``wrap_clear`` register.
+#. Route the changed nets with every other wire held, on M2 to M4, so that
+   M5 and above keep their masks: a net that lost a pin loses only the
+   branch into it, and a net that gained one gets a new branch from its
+   driver. A plain ``detailed_route`` on the routed database would also
+   move neighbouring wires and clock trunks.
+#. Sign the result off with a configuration whose ``[frozen]`` table keeps
+   ``base_layers`` and the placement against the released layout and holds
+   the upper layers, which proves that only metal and via layers below M5
+   changed.
 
 Hand-off views
 --------------

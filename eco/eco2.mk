@@ -137,11 +137,26 @@ include eco/eco2_tests.mk
 ECO2_OWN_CHECKS := own-scan-culiacan_mf own-xcheck-rtl own-xcheck-layout own-layout-culiacan_mf \
   $(addprefix own-sensor-timing-,$(OWN_MODES)) own-skew own-flat own-budget
 
-.PHONY: own-eco2
+ECO2_USED_FLOPS = $$(awk '$$7 == "used" && $$3 ~ /^DFF/ {print $$2}' $(ECO2_FINAL)/$(TOP.eco2)_spares.txt)
+
+.PHONY: own-eco2 own-eco2-scan-fault
 own-eco2: eco2-src
 	$(MAKE) --no-print-directory -k $(ECO2_OWN_CHECKS) OWN_FROM=signoff OWN_OUT=build/own/eco2 \
-	  OWN_SIGNOFF.culiacan_mf=$(ECO2_SIGNOFF) OWN_RTL='$(sort $(wildcard $(ECO2_SRC)/rtl/*.v))'
+	  OWN_SIGNOFF.culiacan_mf=$(ECO2_SIGNOFF) OWN_RTL='$(sort $(wildcard $(ECO2_SRC)/rtl/*.v))' \
+	  OWN_SCAN_UNSCANNED.culiacan_mf="$(OWN_SCAN_UNSCANNED.culiacan_mf) $(ECO2_USED_FLOPS)"
 	$(MAKE) --no-print-directory wrap-gates WRAP_NETLIST=$(ECO2_SIGNOFF)/layout/final.v
+
+# The scan check of the ECO top with one used spare flop left off its list,
+# which must fail
+own-eco2-scan-fault:
+	@if $(MAKE) --no-print-directory own-scan-culiacan_mf OWN_FROM=signoff OWN_OUT=build/own/eco2_fault \
+	  OWN_SIGNOFF.culiacan_mf=$(ECO2_SIGNOFF) \
+	  OWN_SCAN_UNSCANNED.culiacan_mf="$(OWN_SCAN_UNSCANNED.culiacan_mf) $$(echo $(ECO2_USED_FLOPS) | cut -d' ' -f2-)" \
+	  > build/own/eco2_scan_fault.log 2>&1; then \
+	  echo "FAIL scan fault: the ECO top passed with a used spare flop off the list"; exit 1; fi
+	@grep '^FAIL scan culiacan_mf: .* outside the chains' build/own/eco2_scan_fault.log \
+	  || { tail -n 20 build/own/eco2_scan_fault.log; exit 1; }
+	@echo "PASS scan fault: the ECO top failed with a used spare flop off the list"
 
 # Hand-off views come from the ECO top
 HANDOFF_TOP_FINAL     := $(ECO2_FINAL)
@@ -193,3 +208,28 @@ $(ECO2_DIR)/equiv_fault/pass: $(call flow_final,culiacan_mf)/culiacan_mf.def $(E
 
 .PHONY: eco2-equiv-fault
 eco2-equiv-fault: $(ECO2_DIR)/equiv_fault/pass
+
+# The spare map after the ECO, seen failing: a list of used spares that
+# leaves one out, and a layout whose spare flop is on a gated clock
+ECO2_FAULT_DIR := $(ECO2_DIR)/spare_fault
+
+.PHONY: eco2-spare-map-fault
+eco2-spare-map-fault: $(ECO2_FINAL)/$(TOP.eco2).def
+	@rm -rf $(ECO2_FAULT_DIR) && mkdir -p $(ECO2_FAULT_DIR)
+	grep -v '^spare_017_07 ' $(ECO2_FINAL)/spares_used.txt > $(ECO2_FAULT_DIR)/unlisted.txt
+	@if $(call eco2_make) run RUN_SCRIPT=$(abspath eco/spare_map.tcl) RUN_LOG_NAME_STEM=6_9_spare_fault_unlisted \
+	  FLOW_OUT=$(abspath $(ECO2_FAULT_DIR)) ECO_SPARES_USED=$(abspath $(ECO2_FAULT_DIR))/unlisted.txt \
+	  ECO_SPARE_MAP=$(abspath $(ECO2_SPARE_MAP)) > $(ECO2_FAULT_DIR)/unlisted.log 2>&1; then \
+	  echo "FAIL spare map fault: a used spare left off the list passed"; exit 1; fi
+	@grep '^FAIL spare map' $(ECO2_FAULT_DIR)/unlisted.log || { tail -n 20 $(ECO2_FAULT_DIR)/unlisted.log; exit 1; }
+	$(call eco2_make) run RUN_SCRIPT=$(abspath eco/spare_fault.tcl) RUN_LOG_NAME_STEM=6_9_spare_fault_layout \
+	  ECO_FAULT_FLOP=spare_018_08 ECO_FAULT_GATE=u_status.u_skip_gate.u_icg \
+	  ECO_LAYOUT=$(abspath $(ECO2_FAULT_DIR))/gated.odb > $(ECO2_FAULT_DIR)/layout.log 2>&1 \
+	  || { tail -n 20 $(ECO2_FAULT_DIR)/layout.log; exit 1; }
+	@if $(call eco2_make) run RUN_SCRIPT=$(abspath eco/spare_map.tcl) RUN_LOG_NAME_STEM=6_9_spare_fault_gated \
+	  FLOW_OUT=$(abspath $(ECO2_FAULT_DIR)) ECO_SPARES_USED=$(ECO2_FINAL)/spares_used.txt \
+	  ECO_LAYOUT=$(abspath $(ECO2_FAULT_DIR))/gated.odb \
+	  ECO_SPARE_MAP=$(abspath $(ECO2_SPARE_MAP)) > $(ECO2_FAULT_DIR)/gated.log 2>&1; then \
+	  echo "FAIL spare map fault: a spare flop on a gated clock passed"; exit 1; fi
+	@grep '^FAIL spare map' $(ECO2_FAULT_DIR)/gated.log || { tail -n 20 $(ECO2_FAULT_DIR)/gated.log; exit 1; }
+	@echo "PASS spare map fault: both faulty inputs failed"

@@ -1,12 +1,14 @@
 # Spare map of a level after a metal-only ECO: the released map with the
 # spares that the ECO used marked. Every spare keeps its master and place
 # and stays fixed. A spare left unused stays don't-touch, with its inputs
-# on a tie and its outputs open. A used one must be in the ECO's list.
+# on a tie and its outputs open. A used one must be in the ECO's list, and
+# a used flop must be clocked from a free-running leaf of its clock tree:
+# through buffers and an even number of inverters, with no clock gate.
 
 source $::env(FLOW_SCRIPTS)/util.tcl
 
 set level $::env(DESIGN_NAME)
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db [expr {[info exists ::env(ECO_LAYOUT)] ? $::env(ECO_LAYOUT) : "$::env(RESULTS_DIR)/6_final.odb"}]
 set block [flow_block]
 
 set used {}
@@ -53,6 +55,30 @@ foreach entry $entries {
   set state spare
   if {[dict exists $used $name]} {
     set state used
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+      set net [$clock getNet]
+      set inverted 0
+      set path {}
+      while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set driver_master [[$driver getInst] getMaster]
+        lappend path [[$driver getInst] getName]
+        if {![regexp {^(BUF|INV|HB)} [$driver_master getName]]} {
+          break
+        }
+        if {[string match INV* [$driver_master getName]]} {
+          set inverted [expr {!$inverted}]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || $inverted} {
+        lappend faults "$name/CLK is not on a free-running leaf: [join $path { < }]"
+      }
+    }
   } elseif {![string match TIE* $master]} {
     if {![$inst isDoNotTouch]} {
       lappend faults "$name is no longer don't-touch"

@@ -97,7 +97,11 @@ own-cells:
 
 # Scan shift through every chain, at each partition and on the assembled top
 # OWN_SCAN_DROP lists chains to expect one flop short, which must then fail.
+# OWN_SCAN_UNSCANNED.LEVEL lists the flops that stay outside the chains:
+# the reset synchronizers and the droop alert's catcher, and in an ECO the
+# spare flops that it used.
 OWN_SCAN_DROP ?=
+OWN_SCAN_UNSCANNED.culiacan_mf ?= u_reset_ctrl.u_*_sync.stage* u_sensor_if.u_droop_sync.caught*
 
 define own_scan_rules
 .PHONY: own-scan-$(1)
@@ -109,6 +113,7 @@ own-scan-$(1): own-cells
 	  --clocks $(OWN_SCAN_CLOCKS.$(1)) $(if $(OWN_SCAN_BALANCE.$(1)),--balance $(OWN_SCAN_BALANCE.$(1))) \
 	  --cells $(OWN_CELLS) --models $(OWN_MODELS.$(1)) \
 	  --bench tb/scan/scan_tb.sv --out $(OWN_OUT)/scan/$(1) $(foreach chain,$(OWN_SCAN_DROP),--drop-flop $(chain)) \
+	  $(foreach pattern,$(OWN_SCAN_UNSCANNED.$(1)),--unscanned '$(pattern)') \
 	  --simulate '$(OWN_SIM_NETLIST)' 2>&1 | tee $(OWN_OUT)/scan/$(1).log
 endef
 $(foreach level,$(OWN_PARTITIONS) $(OWN_TOP),$(eval $(call own_scan_rules,$(level))))

@@ -2,6 +2,7 @@
 """Scan chains of one level, traced in the netlist and shifted in simulation."""
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -275,6 +276,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--balance", type=float, metavar="PCT",
                         help="fail where a clock's longest chain lies more than PCT above that clock's mean")
+    parser.add_argument("--unscanned", action="append", default=[], metavar="PATTERN",
+                        help="a flop of the level that may stay outside the chains (a synchronizer, a spare flop in use)")
     parser.add_argument("--drop-flop", type=int, action="append", default=[], metavar="CHAIN",
                         help="expect the chain one flop shorter than traced, to see the shift fail")
     args = parser.parse_args()
@@ -354,6 +357,16 @@ def main():
         for position in falling:
             report.append(f"       falling-edge flop at position {position}: {chain.flops[position].name}")
     others = [instance.name for instance in module.instances if OTHER_FLOP.match(instance.cell)]
+
+    # A flop outside the chains is either a spare left unused, whose clock
+    # pin is on a tie cell, or one that the level lists
+    for instance in module.instances:
+        if not OTHER_FLOP.match(instance.cell):
+            continue
+        clock_source = level.source(level.pin_bit(instance, "CLK"))
+        unused_spare = clock_source[0] == "pin" and clock_source[1].cell.startswith("TIE")
+        if not unused_spare and not any(fnmatch.fnmatchcase(instance.name, pattern) for pattern in args.unscanned):
+            fail(f"{instance.name} is a flop outside the chains, and the level does not list it")
     for name, (inner_level, _) in partitions.items():
         others += [f"{name}/{instance.name}" for instance in inner_level.module.instances
                    if OTHER_FLOP.match(instance.cell)]
