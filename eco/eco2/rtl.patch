@@ -1,6 +1,6 @@
 diff -ru a/rtl/culiacan_mf.v b/rtl/culiacan_mf.v
---- a/rtl/culiacan_mf.v	2026-12-25 04:06:24.797301760 +0000
-+++ b/rtl/culiacan_mf.v	2026-12-25 04:06:28.008469364 +0000
+--- a/rtl/culiacan_mf.v	2026-12-25 04:44:26.089575887 +0000
++++ b/rtl/culiacan_mf.v	2026-12-25 04:44:26.103856981 +0000
 @@ -419,6 +419,7 @@
  
    // Registers
@@ -49,8 +49,8 @@ diff -ru a/rtl/culiacan_mf.v b/rtl/culiacan_mf.v
    );
  
 diff -ru a/rtl/mf_axil_regs.v b/rtl/mf_axil_regs.v
---- a/rtl/mf_axil_regs.v	2026-12-25 04:06:24.797426604 +0000
-+++ b/rtl/mf_axil_regs.v	2026-12-25 04:06:25.077830118 +0000
+--- a/rtl/mf_axil_regs.v	2026-12-25 04:44:26.089711722 +0000
++++ b/rtl/mf_axil_regs.v	2026-12-25 04:44:26.104345497 +0000
 @@ -39,15 +39,17 @@
    input  wire        sensor_new,
    input  wire [31:0] block_count,
@@ -96,15 +96,20 @@ diff -ru a/rtl/mf_axil_regs.v b/rtl/mf_axil_regs.v
        BLOCKS_INDEX:  read_value = block_count;
        SCRATCH_INDEX: read_value = scratch;
 diff -ru a/rtl/mf_top_status.v b/rtl/mf_top_status.v
---- a/rtl/mf_top_status.v	2026-12-25 04:06:24.799632591 +0000
-+++ b/rtl/mf_top_status.v	2026-12-25 04:06:25.078209860 +0000
-@@ -1,4 +1,4 @@
+--- a/rtl/mf_top_status.v	2026-12-25 04:44:26.091404537 +0000
++++ b/rtl/mf_top_status.v	2026-12-25 04:44:26.322624258 +0000
+@@ -1,7 +1,8 @@
 -// Status, sensor sample, block count and skip count registers, held in clk
 +// Status, sensor sample, block count, skip count and wrap registers, held in clk
  // for the register block. A clear from axil_clk arrives as a register that
  // is high for one axil_clk cycle, so it takes effect at the first clk edge
- // that sees it, and a set at that edge or the one before wins.
-@@ -14,6 +14,7 @@
+-// that sees it, and a set at that edge or the one before wins.
++// that sees it. A droop set at that edge or the one before wins, and a wrap
++// of SKIPS only at that edge.
+ module mf_top_status (
+   input  wire        clk,
+   input  wire        rst_n,
+@@ -14,6 +15,7 @@
    input  wire [1:0]  sample_sel,
  
    input  wire        sticky_clear,
@@ -112,7 +117,7 @@ diff -ru a/rtl/mf_top_status.v b/rtl/mf_top_status.v
    input  wire        sensor_read,
  
    input  wire        last_beat_out,
-@@ -24,7 +25,8 @@
+@@ -24,7 +26,8 @@
    output reg  [1:0]  sensor_sel,
    output reg         sensor_new,
    output reg  [31:0] block_count,
@@ -122,7 +127,7 @@ diff -ru a/rtl/mf_top_status.v b/rtl/mf_top_status.v
  );
  
    // Clears from axil_clk, once per request
-@@ -134,11 +136,33 @@
+@@ -134,11 +137,33 @@
      .gated_clk   (skip_clk)
    );
  
