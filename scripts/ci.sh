@@ -10,6 +10,7 @@ steps=(
   skips-unit
   wrap-unit
   wrap-unit-fault
+  bench-eco2
   copy-unit
   mutants
   coverage-mf_bank
