@@ -141,10 +141,13 @@ ECO2_USED_FLOPS = $$(awk '$$7 == "used" && $$3 ~ /^DFF/ {print $$2}' $(ECO2_FINA
 
 .PHONY: own-eco2 own-eco2-scan-fault
 own-eco2: eco2-src
-	$(MAKE) --no-print-directory -k $(ECO2_OWN_CHECKS) OWN_FROM=signoff OWN_OUT=build/own/eco2 \
-	  OWN_SIGNOFF.culiacan_mf=$(ECO2_SIGNOFF) OWN_RTL='$(sort $(wildcard $(ECO2_SRC)/rtl/*.v))' \
-	  OWN_SCAN_UNSCANNED.culiacan_mf="$(OWN_SCAN_UNSCANNED.culiacan_mf) $(ECO2_USED_FLOPS)"
-	$(MAKE) --no-print-directory wrap-gates WRAP_NETLIST=$(ECO2_SIGNOFF)/layout/final.v
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(ECO2_OWN_CHECKS) wrap-gates eco2-masks eco2-equiv OWN_FROM=signoff \
+	  OWN_OUT=build/own/eco2 OWN_SIGNOFF.culiacan_mf=$(ECO2_SIGNOFF) OWN_RTL='$(sort $(wildcard $(ECO2_SRC)/rtl/*.v))' \
+	  OWN_SCAN_UNSCANNED.culiacan_mf="$(OWN_SCAN_UNSCANNED.culiacan_mf) $(ECO2_USED_FLOPS)" \
+	  WRAP_NETLIST=$(ECO2_SIGNOFF)/layout/final.v || status=1; \
+	$(MAKE) --no-print-directory -k eco2-masks-fault eco2-spare-map-fault eco2-equiv-fault own-eco2-scan-fault || status=1; \
+	exit $$status
 
 # The scan check of the ECO top with one used spare flop left off its list,
 # which must fail
@@ -233,3 +236,20 @@ eco2-spare-map-fault: $(ECO2_FINAL)/$(TOP.eco2).def
 	  echo "FAIL spare map fault: a spare flop on a gated clock passed"; exit 1; fi
 	@grep '^FAIL spare map' $(ECO2_FAULT_DIR)/gated.log || { tail -n 20 $(ECO2_FAULT_DIR)/gated.log; exit 1; }
 	@echo "PASS spare map fault: both faulty inputs failed"
+
+# Masks that the ECO changed, from the release's GDS and the ECO's, with the
+# held layers checked; the same comparison with M3 held must fail
+ECO2_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+ECO2_HELD_GDS := V4 M5 V5 M6 V6 M7 V7
+
+.PHONY: eco2-masks eco2-masks-fault
+eco2-masks: $(ECO2_FINAL)/$(TOP.eco2).def
+	$(FLOW_PYTHON) eco/gds_layers.py --was $(call flow_final,culiacan_mf)/culiacan_mf.gds --now $(ECO2_FINAL)/$(TOP.eco2).gds \
+	  --layers $(ECO2_LYP) --held $(ECO2_HELD_GDS) --out $(ECO2_FINAL)/masks.txt
+
+eco2-masks-fault: $(ECO2_FINAL)/$(TOP.eco2).def
+	@if $(FLOW_PYTHON) eco/gds_layers.py --was $(call flow_final,culiacan_mf)/culiacan_mf.gds --now $(ECO2_FINAL)/$(TOP.eco2).gds \
+	  --layers $(ECO2_LYP) --held M3 --out $(ECO2_DIR)/masks_fault.txt > $(ECO2_DIR)/masks_fault.log 2>&1; then \
+	  echo "FAIL masks fault: the comparison passed with M3 held"; exit 1; fi
+	@grep '^FAIL gds layers: held layer M3' $(ECO2_DIR)/masks_fault.log
+	@echo "PASS masks fault: the comparison failed with M3 held"
