@@ -253,3 +253,9 @@ eco2-masks-fault: $(ECO2_FINAL)/$(TOP.eco2).def
 	  echo "FAIL masks fault: the comparison passed with M3 held"; exit 1; fi
 	@grep '^FAIL gds layers: held layer M3' $(ECO2_DIR)/masks_fault.log
 	@echo "PASS masks fault: the comparison failed with M3 held"
+
+# Spares used, with their distance to their loads, for the ECO's record
+.PHONY: eco2-spares
+eco2-spares: $(ECO2_FINAL)/$(TOP.eco2).def
+	python3 eco/spare_loads.py --def $(ECO2_FINAL)/$(TOP.eco2).def --used $(ECO2_FINAL)/spares_used.txt \
+	  | tee $(ECO2_FINAL)/spare_loads.txt
