@@ -239,3 +239,12 @@ says = "FAIL wrap unit"
 name = "id_revision_2"
 build = '''make eco2-src && sed -i -e "s/32'h4D46_0003/32'h4D46_0002/" build/eco2/src/rtl/mf_axil_regs.v'''
 fails = "bench"
+
+# The release 2.1 draw's survivor 13 (tb/survivors.rst): the W1C of bit 3
+# decoded at index 3, which the top bench cannot see because it never sets
+# the bit
+[[fault]]
+name = "wrap_clear_index"
+build = '''make eco2-src && sed -i -e "s/wrap_clear <= write_accept \& (write_index == STATUS_INDEX)/wrap_clear <= write_accept \& (write_index == 10'd3)/" build/eco2/src/rtl/mf_axil_regs.v'''
+command = "make wrap-unit"
+says = "FAIL wrap unit"
