@@ -89,3 +89,5 @@ delay_stage_top,culiacan_mf,final,0.000,0.000,0.010,0,0,-,-,982b424,one buffer i
 whole_bus_770_seq,mf_seq,grt,-0.080,-,0.035,1,-,-,-,982b424,ww_* 770 and la_* 780 ps in func: setup -79.8 ps at u_line_gate enable from ww_slot and -70.8 at u_lookahead_gate; overflow of 1 track; check stopped
 pin_budgets_top,culiacan_mf,final,0.000,0.000,0.012,0,0,-,-,982b424,data bits 770/780 ps and a 42 um top spare grid: budget table failed on bank ww_ hold (13.1/20 ps) and m_seq_ready (623.1/620) and mf_seq scan_out shift (2528.5/2400)
 budget_views_top,culiacan_mf,final,0.000,0.000,0.006,0,0,-,-,218d72f,top reads budget views; m_seq_ 660 ps: every budget group agreed (least margin 7.7 ps); flat func SS setup +18.7 ps and FF hold +6.3 ps
+eco2_first_route,culiacan_mf-eco2,final,0.000,0.000,-0.008,0,0,2077.5,17714,3f45d6d,metal-only ECO in 15 spares of clusters 14/17/18: routed with every other wire held; FF hold -8.4 ps into wrap_clear from s_axil_wdata[3] and +2.7 ps into sticky_clear
+eco2_hold_buffers,culiacan_mf-eco2,final,0.000,0.000,0.006,0,0,2077.5,17714,1def2d9,spare BUFx2 before sticky_clear and BUFx2+XOR2 before wrap_clear: 18 spares; sign-off 32 of 33 passed (record had no row yet); setup +33.9 ps SS; 40 nets rerouted; 0 cells added/removed/moved/resized
