@@ -69,8 +69,31 @@ id_revision_2              bench                  test regs: register 000 reads 
                                                   expected 4d460003 (5 of 15 items failed)
 =========================  =====================  ===============================================
 
+Routed ECO top
+--------------
+
+``make wrap-gates WRAP_NETLIST=build/eco2/final/culiacan_mf.v`` ran the
+test on the routed ECO top, with the partitions as their release 2.0 final
+netlists and the kit's cell models (commit ``1def2d9``)::
+
+  FIGURE wrap STATUS reads old/zero at clk edges 1 to 4 after rst_n fell: 1/0 1/0 1/0 0/1
+  FIGURE wrap SKIPS reads old/zero at clk edges 1 to 4 after rst_n fell: 1/0 1/0 1/0 0/1
+  FIGURE wrap reads: 80 exact, 12 in the open window after rst_n fell
+  PASS wrap gates
+
+``make own-eco2`` runs it on the sign-off export of the ECO top, and the
+release 2.1 run did so (``runs/eco2.rst``). The ECO's sign-off run drew a
+mutant of the new logic that the top bench cannot see, the W1C of bit 3
+decoded at index 3. The unit test fails on it::
+
+  FAIL wrap at 120.5 ns: STATUS after its W1C reads 00000008, expected skips_wrapped 0
+
+and the ECO's configuration plants it as the seventh fault,
+``wrap_clear_index`` (``tb/survivors.rst``).
+
 Not checked
 -----------
 
-The test has not run on the routed ECO top, which is built separately. The
-partitions ran as their release 2.0 final netlists only.
+The partitions ran as their release 2.0 final netlists only, not as their
+RTL. The netlist run has no timing (``-nospecify``), so it shows function,
+not the hold of the new paths, which the ECO's sign-off times.
