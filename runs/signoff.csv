@@ -31,6 +31,22 @@ culiacan_mf-eco1,setup_slack_ns,0.053014
 culiacan_mf-eco1,synth_cells,6236
 culiacan_mf-eco1,timed_endpoints,13266
 culiacan_mf-eco1,wire_length_um,315561
+culiacan_mf-eco2,bench_bytes_per_kcycle,4000
+culiacan_mf-eco2,bench_droop_ready_cycles,3
+culiacan_mf-eco2,bench_latency_max_cycles,14
+culiacan_mf-eco2,cell_area_um2,2077.48
+culiacan_mf-eco2,core_area_um2,132194
+culiacan_mf-eco2,die_area_um2,133864
+culiacan_mf-eco2,excepted_endpoints,32
+culiacan_mf-eco2,exceptions,14
+culiacan_mf-eco2,hold_slack_ns,0.005774
+culiacan_mf-eco2,max_delays_ns,1
+culiacan_mf-eco2,period_ns,1
+culiacan_mf-eco2,power_mw,228.918
+culiacan_mf-eco2,setup_slack_ns,0.033887
+culiacan_mf-eco2,synth_cells,6253
+culiacan_mf-eco2,timed_endpoints,13284
+culiacan_mf-eco2,wire_length_um,309771
 mf_bank,bench_bytes_per_kcycle,4000
 mf_bank,bench_droop_ready_cycles,3
 mf_bank,bench_latency_max_cycles,14
