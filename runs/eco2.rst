@@ -220,3 +220,83 @@ top it shifted the 12 chains at their release 2.0 lengths (1,452 and
 it failed (``make own-eco2-scan-fault``)::
 
   FAIL scan culiacan_mf: spare_014_08 is a flop outside the chains, and the level does not list it
+
+Own checks on the ECO top
+-------------------------
+
+``make own-eco2`` ran on the ECO's sign-off export, with the partitions'
+own, in the release 2.1 run. Every check passed:
+
+* scan: the 12 chains traced and shifted at their release 2.0 lengths,
+  16,045 flops, with the three spare flops listed as outside the chains
+* four-state start on the patched RTL and on the layout netlists
+* layout: the sensor's keep-out and its supplies, no wiring below M7 over
+  it (18,323 routed nets), the channels, pin sides and SLVT (9.0%)
+* the sensor's interface timing in both modes
+* skew at the crossing registers: spread 46.4 ps at SS, 43.8 ps at FF
+* flat timing over both levels: func setup +23.8 ps at SS and hold +5.8 ps
+  at FF, shift setup +883.1 ps at SS and hold +5.8 ps at FF
+* the port budget table: every group agrees, least margin 5.6 ps, as in
+  release 2.0
+* the ``skips_wrapped`` unit test on the routed ECO netlist (``PASS wrap
+  gates``, 80 reads exact)
+
+With commit ``030bf90`` pulled into the same clone (no layout input
+changed), ``make eco2-masks eco2-masks-fault eco2-spare-map-fault
+eco2-equiv eco2-equiv-fault own-eco2-scan-fault eco2-spares`` then passed:
+the masks and their fault case, both spare map faults, the equivalence
+(EQUIVALENT) and its fault case (NOT-EQUIVALENT), and the scan fault. These
+targets belong to ``make own-eco2`` from that commit on.
+
+Release 2.1 run
+---------------
+
+The release 2.1 run was one ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone of commit ``54e49f5`` with an empty build folder
+(``runs/signoff_runs.rst``). It rebuilt release 2.0 and the ECO top, and
+gave ``SIGNOFF PASS`` at every level::
+
+  SIGNOFF PASS mf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mf_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS culiacan_mf: 31 passed; not applicable: frozen, antenna, record
+  SIGNOFF PASS culiacan_mf-eco2: 32 passed; not applicable: antenna, record
+
+From the ECO's run: ``frozen`` 13 of 13 items (ports, pins, pin order,
+outline, placement, base layers and the layers V4, M5, V5, M6, V6, M7 and
+V7), ``goals`` 9 of 9 (cells added, removed, moved and resized 0, nets
+routed again 40), ``equiv`` and ``rtl`` 6 of 6 each, ``faults`` 14 of 14,
+``drc`` and ``lvs`` clean. Its mutant draw caught 28 of 30 (93.3%) and 19
+of 20 control mutants. Survivor 13 is new logic that the top bench cannot
+see, and the unit test kills it (``tb/survivors.rst``); the other two are
+the release's own.
+
+The ECO top's DEF, netlist and GDS equal those of the run judged above,
+and the reused partitions' views equal those of the release 2.0 closing
+run (first 16 digits of SHA-256)::
+
+  e0040a973fce1702  eco2/final/culiacan_mf.def
+  99b50b39c01ffcb4  eco2/final/culiacan_mf.v
+  7d28dca41782107c  eco2/final/culiacan_mf.gds
+  44c5e4ea253e23a8  culiacan_mf/final/culiacan_mf.def (release 2.0 top, the ECO's start)
+  f09464f616cf7e91  mf_bank/final/mf_bank.gds
+  bd8e9b647a8878d8  mf_bank/views/mf_bank.lef
+  4afb92682b4efcab  mf_bank/views/mf_bank_slow.lib
+  95a6e619fcaafbc8  mf_bank/views/mf_bank_typical.lib
+  9968daa5fbf9b954  mf_bank/views/mf_bank_fast.lib
+  8fe49b3d141f9bcd  mf_seq/final/mf_seq.gds
+  5f6a593632d5e601  mf_seq/views/mf_seq.lef
+  03470f17b033ec0a  mf_seq/views/mf_seq_slow.lib
+  670eb4face739137  mf_seq/views/mf_seq_typical.lib
+  1e31ac73de866b6a  mf_seq/views/mf_seq_fast.lib
+
+Not checked
+-----------
+
+The three new flops are not scanned, so stuck-at faults on the flag's
+logic are not observed by scan patterns. The ECO did not try a fourth
+spare flop to keep a wrap at the W1C's handshake edge, since the change
+asks only that a wrap at the clear's own edge win (DR-20). The clock leaf
+of ``skips_wrapped`` is 39.8 um from its nearest sink, and its arrival is
+within 9.4 ps of the registers that it talks to on ``clk`` at SS, which the
+skew check and the sign-off ``clocks`` check both accept; no leaf was
+compared by hand.

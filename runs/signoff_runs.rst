@@ -322,3 +322,50 @@ the skew at the crossing registers (spread 30.5 ps at SS), flat timing in
 both modes at SS and FF (func setup +53.3 ps at SS, hold +7.5 ps at FF)
 and the DR-1 window-slot assertion. The command printed no FAIL line, and
 the whole run took 58 min 54 s of wall time.
+
+Release 2.1 run
+---------------
+
+The release 2.1 run was ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of commit ``54e49f5``, with an empty build folder. It rebuilt
+release 2.0 at every level, then the ECO top from the routed release 2.0
+top, ran the whole sign-off run of each level and of the ECO's
+configuration, one at a time, with release 2.0's own checks beside the
+ECO's run, and then the ECO's own checks. The final DEF, netlist and GDS of
+every release 2.0 level, and the partitions' LEF and Liberty, came out byte
+for byte as in the release 2.0 closing run (``runs/eco2.rst`` lists the
+checksums). Its verdicts::
+
+  SIGNOFF PASS mf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mf_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS culiacan_mf: 31 passed; not applicable: frozen, antenna, record
+  SIGNOFF PASS culiacan_mf-eco2: 32 passed; not applicable: antenna, record
+
+``record`` is not applicable under ``--record``, which wrote the ECO's 16
+figures into ``runs/signoff.csv`` and left those of the other levels as
+they were. From the ECO's run::
+
+  PASS  frozen       13 of 13 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  ir           3 of 3 items passed
+  PASS  drc          3 of 3 items passed, 2255 s
+  PASS  lvs          7 of 7 items passed
+  PASS  goals        9 of 9 items passed
+  PASS  faults       14 of 14 items passed
+
+==================  =========  =========  ========  =========  =========
+level               setup SS   hold FF    drop      power      placed
+                                                               cells
+==================  =========  =========  ========  =========  =========
+mf_bank             +7.0 ps    +11.3 ps   0.322%    44.50 mW   22,590
+mf_seq              +6.0 ps    +10.5 ps   0.242%    42.11 mW   26,873
+culiacan_mf         +48.8 ps   +5.8 ps    0.886%    228.91 mW  17,714
+culiacan_mf-eco2    +33.9 ps   +5.8 ps    0.886%    228.92 mW  17,714
+==================  =========  =========  ========  =========  =========
+
+Every own check of release 2.0 passed (``make own``, 0 FAIL lines): scan
+shift of all chains, the four-state start, layout, loop, skew, flat timing,
+the port budget table, DR-1 and the SKIPS and window copy unit tests. The
+own checks of the ECO top are in ``runs/eco2.rst``.
