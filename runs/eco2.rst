@@ -296,7 +296,8 @@ The three new flops are not scanned, so stuck-at faults on the flag's
 logic are not observed by scan patterns. The ECO did not try a fourth
 spare flop to keep a wrap at the W1C's handshake edge, since the change
 asks only that a wrap at the clear's own edge win (DR-20). The clock leaf
-of ``skips_wrapped`` is 39.8 um from its nearest sink, and its arrival is
-within 9.4 ps of the registers that it talks to on ``clk`` at SS, which the
-skew check and the sign-off ``clocks`` check both accept; no leaf was
-compared by hand.
+of ``skips_wrapped`` is 39.8 um from its nearest sink. The registers that
+it talks to see their clock 9.4 ps earlier to 75.2 ps later at SS, the
+late end being the ``axil_clk`` read register, which sits about 75 ps after
+the ``clk`` registers by the release's own balance. The sign-off
+``clocks`` and own skew checks accept it, and no other leaf was tried.
