@@ -150,3 +150,49 @@ this record change the hand-off model's script (``a134870``), a fault
 case of the window copy's unit test and documents, none of which a layout
 reads, so they build the same layouts. CI (``.ci/run`` in a clean clone
 with an empty ``HOME``) passed 17 of 17 steps in 1,685 s on ``8112c60``.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the SKIPS wrap flag (STATUS bit 3) and ID revision 3 as a
+metal-only ECO on the routed release 2.0 top (``runs/eco2.rst``). Its
+layouts are those of the release 2.1 run, a clean ``make signoff
+SIGNOFF_FLAGS=--record`` of ``54e49f5``, which gave ``SIGNOFF PASS`` at
+every level and for ``culiacan_mf-eco2`` (``runs/signoff_runs.rst``).
+
+On those layouts, ``signoff run signoff/culiacan_mf-eco2.toml --release``
+ran from a clone of ``030bf90`` whose build folder was that run's. The
+commits in between change no layout input; they add the ECO's own fault
+cases to ``make own-eco2``, the seventh planted fault
+(``wrap_clear_index``) and the records. It passed::
+
+  PASS  frozen       13 of 13 items passed
+  PASS  drc          3 of 3 items passed, 1784 s
+  PASS  goals        9 of 9 items passed
+  PASS  faults       15 of 15 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS culiacan_mf-eco2: 33 passed; not applicable: antenna
+
+``record`` found every figure within 2% of the row that the release 2.1
+run wrote. The partitions' release runs of release 2.0 stand, since their
+layouts are those of release 2.0 byte for byte.
+
+``make handoff`` in the release 2.1 run's clone, moved to ``030bf90``,
+built the views with the top's from the ECO top and printed::
+
+  GDS CHECK PASS
+  SUPPLY PINS PASS
+  COMPARE PASS corner slow
+  COMPARE PASS corner typical
+  COMPARE PASS corner fast
+  VIEWS PASS: 0 problems in build/handoff
+
+The hand-off GDS of the top is the ECO top's, and its spare map marks the
+18 spares that the ECO used.
+
+CI (``.ci/run`` in a clean clone of ``030bf90`` with an empty ``HOME``)
+passed 20 of 20 steps in 1,085 s, among them the ``skips_wrapped`` unit
+test, its fault case and the ECO configuration's bench.
+
+Release 2.1 is commit ``030bf90``. Later commits up to the one that
+carries this record change documents and run records only.
