@@ -106,7 +106,7 @@ after that is the one judged below.
 Routing
 -------
 
-The nets whose pins changed are 37. 24 were routed anew: the 18 new nets,
+The nets whose pins changed are 40. 27 were routed anew: the 18 new nets,
 the six tie nets of the three clusters and three released nets that lost
 a pin and had no wire on M5 or above (``_02681_``, ``_02693_``,
 ``net4659``). The other 13 kept their wire: 12 got a branch from their
@@ -121,8 +121,9 @@ the five elements of its branch into ``_11218_/D``::
     M2 ( 196281 254727 ) VIA23
     M1 ( 196263 254727 ) VIA12
 
-The routing session held 18,296 nets with 302,985 shapes, routed 342 um
-of global route on M2 to M4, and the router ended with no violation. The
+The routing session held 18,296 nets with 302,985 shapes and routed 39
+nets (the 27 and the 12 branches) with 465 um of global route on M2 to M4,
+and the router ended with no violation. The
 whole ECO, from the released database to the routed stage, takes 17 s,
 and the finishing stages about 2 minutes, at 8 threads.
 
