@@ -6,6 +6,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 LEVELS    := mf_bank mf_seq culiacan_mf
+
+# Speed grade that synthesis and layout close (constraints/grade.tcl). The
+# layouts are built for 1.1 GHz and signed off at 1.0 and 1.1 GHz.
+GRADE     ?= 1100
 HASH_WAYS ?= 2
 THREADS   ?= 8
 
@@ -100,8 +104,8 @@ FORCE:
 # Synthesis
 define synth_rules
 $(STAMPS.$(1))/synth.sha256: FORCE
-	@$$(call stamp,$$@,$$(SYNTH_VERSION) $$(SYNTH_VT) $$(PARAMS.$(1)) $$(BLACKBOXES.$(1)) $$(RESETS.$(1)),\
-	  $$(RTL.$(1)) $$(SDC.$(1)) $$(STD_LIBS) $$(MACRO_LIBS.$(1)) $$(SIGNOFF_SDC_DIR)/sdc.tcl tools/synth.tcl tools/tools.mk)
+	@$$(call stamp,$$@,$$(SYNTH_VERSION) $$(SYNTH_VT) $$(PARAMS.$(1)) $$(BLACKBOXES.$(1)) $$(RESETS.$(1)) $$(GRADE),\
+	  $$(RTL.$(1)) $$(SDC.$(1)) constraints/grade.tcl $$(STD_LIBS) $$(MACRO_LIBS.$(1)) $$(SIGNOFF_SDC_DIR)/sdc.tcl tools/synth.tcl tools/tools.mk)
 
 $(SYNTH_DIR.$(1))/$(TOP.$(1)).v: $(STAMPS.$(1))/synth.sha256
 	@echo "synthesis of $(1)"

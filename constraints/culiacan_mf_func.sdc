@@ -1,9 +1,10 @@
 # Culiacan-MF top level, functional mode (times in ps, loads in fF)
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] grade.tcl]
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name axil_clk -period 2000 [get_ports axil_clk]
+create_clock -name clk -period $mf_period [get_ports clk]
+create_clock -name axil_clk -period [expr {2 * $mf_period}] [get_ports axil_clk]
 
 # The sample clock is clk divided by 8. It is defined on the buffer that the
 # clock mux wrapper places after the mux, because a clock on the divider
@@ -69,7 +70,7 @@ set_false_path -to [get_ports scan_out*]
 # Both resets assert asynchronously into their synchronizers and the ready
 # gates behind them. The bound keeps an assertion within one cycle of the
 # pin, and the release is retimed by the synchronizer, so hold does not apply.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+set_max_delay $mf_period -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 
 # Sensor
@@ -77,5 +78,5 @@ set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 # bound keeps it within one cycle of the sensor pin, and without a launching
 # clock hold does not apply. The sample interface (sns_en, sns_sel, sns_thr,
 # sns_data, sns_valid) is timed by the sensor's Liberty against sns_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_sensor/sns_droop]
+set_max_delay $mf_period -ignore_clock_latency -from [get_pins u_sensor/sns_droop]
 set_false_path -hold -through [get_pins u_sensor/sns_droop]

@@ -1,5 +1,6 @@
 # Culiacan-MF top level, scan shift mode (times in ps, loads in fF)
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] grade.tcl]
 
 # Clocks
 # scan_mode selects clk in place of the divided sample clock, so the sensor
@@ -52,12 +53,12 @@ set_output_delay {*}$register_clock -min 0 [get_ports s_axil_* -filter "directio
 # Both resets assert asynchronously into their synchronizers and the ready
 # gates behind them. The bound keeps an assertion within one cycle of the
 # pin, and the release is retimed by the synchronizer, so hold does not apply.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+set_max_delay $mf_period -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 
 # Sensor
 # The droop alert is asynchronous and sets the pulse catcher, which is kept
 # off the scan chains. The bound keeps it within one cycle of the sensor pin,
 # and without a launching clock hold does not apply.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_sensor/sns_droop]
+set_max_delay $mf_period -ignore_clock_latency -from [get_pins u_sensor/sns_droop]
 set_false_path -hold -from [get_pins u_sensor/sns_droop]

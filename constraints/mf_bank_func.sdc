@@ -1,8 +1,9 @@
 # Culiacan-MF partition mf_bank, functional mode (times in ps, loads in fF)
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] grade.tcl]
 
 # Clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $mf_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

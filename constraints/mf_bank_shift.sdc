@@ -1,5 +1,6 @@
 # Culiacan-MF partition mf_bank, scan shift mode (times in ps, loads in fF)
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] grade.tcl]
 
 # Clock
 create_clock -name clk -period 10000 [get_ports clk]

@@ -45,7 +45,7 @@ flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
 # The netlist and constraints are copied in as the stock flow's synthesis
 # results. The stock flow's stages run one after another (-j 1), also when
 # levels are built side by side. Marking them old keeps the stock flow from synthesizing again.
-flow_make = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow_make = MF_GRADE=$(GRADE) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_DIR)/$(1)/config.mk) \
   WORK_HOME=$(call flow_work,$(1)) \
   FLOW_NETLIST=$(call flow_results,$(1))/1_2_yosys.v \
@@ -79,8 +79,8 @@ FLOW_INPUTS.culiacan_mf = $(foreach level,mf_bank mf_seq,$(FLOW_BUILD)/$(level)/
 
 define flow_rules
 $(FLOW_BUILD)/$(1)/stamps/floorplan.sha256: synth-$(1) $(FLOW_AFTER.$(1)) FORCE
-	@$$(call stamp,$$@,$$(OPENROAD_EXE) $$(FLOW_THREADS) $$(FLOW_DONT_USE),\
-	  $$(call flow_netlist,$(1)) $$(call flow_sdc,$(1)) $(FLOW_DIR)/$(1)/config.mk \
+	@$$(call stamp,$$@,$$(OPENROAD_EXE) $$(FLOW_THREADS) $$(FLOW_DONT_USE) $$(GRADE),\
+	  $$(call flow_netlist,$(1)) $$(call flow_sdc,$(1)) constraints/grade.tcl $(FLOW_DIR)/$(1)/config.mk \
 	  $$(call flow_script_files,$(1)) $(FLOW_DIR)/flow.mk tools/pnr.mk $$(FLOW_INPUTS.$(1)))
 
 $(call flow_results,$(1))/2_floorplan.odb: $(FLOW_BUILD)/$(1)/stamps/floorplan.sha256
@@ -89,6 +89,7 @@ $(call flow_results,$(1))/2_floorplan.odb: $(FLOW_BUILD)/$(1)/stamps/floorplan.s
 	@rm -f $(call flow_results,$(1))/[2-9]_*
 	cp $$(call flow_netlist,$(1)) $(call flow_results,$(1))/1_2_yosys.v
 	cp $$(call flow_sdc,$(1)) $(call flow_results,$(1))/1_2_yosys.sdc
+	cp constraints/grade.tcl $(call flow_results,$(1))/grade.tcl
 	$$(call flow_make,$(1)) do-1_synth do-floorplan > $(FLOW_BUILD)/$(1)/place/floorplan.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/place/floorplan.log; exit 1; }
 
@@ -158,7 +159,7 @@ flow_run = $(call flow_make,$(1),,final) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/sc
 
 define final_rules
 $(FLOW_BUILD)/$(1)/stamps/route.sha256: FORCE
-	@$$(call stamp,$$@,,$(wildcard $(FLOW_ROUTE_SCRIPT_FILES)) constraints/$(1)_shift.sdc)
+	@$$(call stamp,$$@,$$(GRADE),$(wildcard $(FLOW_ROUTE_SCRIPT_FILES)) constraints/$(1)_shift.sdc constraints/grade.tcl)
 
 $(call flow_results,$(1))/4_cts.odb: $(FLOW_BUILD)/$(1)/place/$(1).def $(FLOW_BUILD)/$(1)/stamps/route.sha256
 	@echo "clock tree of $(1)"
