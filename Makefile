@@ -21,10 +21,11 @@ SIGNOFF         ?= signoff
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # Libraries
-# Slow corner only. RVT and LVT cover the 1 ns clock so far, which keeps
-# SLVT at zero against the specification's 35%.
-# Layout repair may use any threshold, so equivalence reads all three.
-SYNTH_VT  ?= RVT LVT
+# Slow corner only. RVT and LVT covered the 1 ns clock with no SLVT. At
+# 909 ps the estimate missed by 64 ps (mf_seq) and 86 ps (mf_bank) on them,
+# and by 37 and 67 ps with SLVT, at 3.6% and 11.9% of the cells against the
+# specification's 35%. Equivalence reads all three.
+SYNTH_VT  ?= RVT LVT SLVT
 KIT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 kit_libs   = $(foreach vt,$(1),\
   $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \

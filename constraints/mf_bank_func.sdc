@@ -32,22 +32,26 @@ set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # Every port is registered at the partition edge. The budgets of the spine
-# ports come from the flat timing of the routed top (runs/port_budgets.rst):
-# the top's wires to the four banks take up to 640 ps of the cycle.
+# ports come from the flat timing of the routed top, port by port, so that
+# they hold at either speed grade (doc/timing.rst): the top's wires to the
+# four banks take up to 650 ps of the cycle.
 set core_clock [at_mean_arrival clk]
 
 # Spine edge: lookups, window writes and lookahead in, results out
 set_input_delay {*}$core_clock -max 550 [get_ports rst_n]
 set_input_delay {*}$core_clock -max 680 [get_ports lkp_*]
-set_input_delay {*}$core_clock -max 690 [get_ports ww_*]
-set_input_delay {*}$core_clock -max 660 [get_ports la_*]
+set_input_delay {*}$core_clock -max 690 [get_ports {ww_line* ww_group*}]
+set_input_delay {*}$core_clock -max 680 [get_ports ww_data*]
+set_input_delay {*}$core_clock -max 660 [get_ports {la_count* la_group* la_data*}]
+# The clock gates' enables arrive early and get the most of the cycle
+set_input_delay {*}$core_clock -max 550 [get_ports {ww_en ww_slot* la_valid}]
 # Hold budgets: the top delivers the spine buses at least this late, so
 # that their hold padding sits once at the top's drivers and not at every
 # bank's inputs (runs/hold_budgets.rst)
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 30 [get_ports lkp_*]
 set_input_delay {*}$core_clock -min 20 [get_ports {ww_* la_*}]
-set_output_delay {*}$core_clock -max 730 [get_ports res_*]
+set_output_delay {*}$core_clock -max 700 [get_ports res_*]
 set_output_delay {*}$core_clock -min 0 [get_ports res_*]
 
 # Scan chains

@@ -31,22 +31,26 @@ set_load 5 [all_outputs]
 # because the abstract would count the clock port's driver into every arc.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-# Every port is registered at the partition edge. The budgets of the west
-# and east ports come from the flat timing of the routed top
-# (runs/port_budgets.rst); those of the east ports include the top's own
-# port delays.
+# Every port is registered at the partition edge. The budgets come from the
+# flat timing of the routed top, port by port, so that they hold at either
+# speed grade (doc/timing.rst): the top's arrival plus 50 ps where the
+# partition has room at 909 ps, and less where it has not.
 set core_clock [at_mean_arrival clk]
 
 # West edge: window writes, lookahead and bank results in, credits out
-set_input_delay {*}$core_clock -max 550 [get_ports rst_n]
-set_input_delay {*}$core_clock -max 690 [get_ports ww_*]
-set_input_delay {*}$core_clock -max 720 [get_ports la_*]
-# The data bits of both buses reach registers and the window macros' write
-# data, and get more of the cycle than the controls, which enable the clock
-# gates near the root of the tree
-set_input_delay {*}$core_clock -max 770 [get_ports ww_data*]
-set_input_delay {*}$core_clock -max 780 [get_ports la_data*]
-set_input_delay {*}$core_clock -max 790 [get_ports res*]
+# The controls that enable clock gates near the root of the tree arrive
+# early and get the most of the cycle. Banks 1 and 3 sit beside the
+# partition and deliver their results well before banks 0 and 2.
+set_input_delay {*}$core_clock -max 400 [get_ports rst_n]
+set_input_delay {*}$core_clock -max 550 [get_ports {ww_en ww_slot* la_valid}]
+set_input_delay {*}$core_clock -max 690 [get_ports {ww_line* ww_group*}]
+set_input_delay {*}$core_clock -max 740 [get_ports ww_data*]
+set_input_delay {*}$core_clock -max 620 [get_ports la_count*]
+set_input_delay {*}$core_clock -max 720 [get_ports la_group*]
+set_input_delay {*}$core_clock -max 730 [get_ports la_data*]
+set_input_delay {*}$core_clock -max 740 [get_ports res0_*]
+set_input_delay {*}$core_clock -max 550 [get_ports {res1_* res3_*}]
+set_input_delay {*}$core_clock -max 760 [get_ports res2_*]
 # Hold budgets, as for the banks (runs/hold_budgets.rst)
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 80 [get_ports {ww_* la_*}]
@@ -55,7 +59,7 @@ set_output_delay {*}$core_clock -max 550 [get_ports cr_*]
 set_output_delay {*}$core_clock -min 0 [get_ports cr_*]
 
 # East edge: output stream
-set_input_delay {*}$core_clock -max 660 [get_ports m_seq_* -filter "direction == input"]
+set_input_delay {*}$core_clock -max 630 [get_ports m_seq_* -filter "direction == input"]
 set_input_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == input"]
 set_output_delay {*}$core_clock -max 690 [get_ports m_seq_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == output"]

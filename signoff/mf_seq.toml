@@ -1,27 +1,5 @@
-# Culiacan-MF partition mf_seq
-include = "signoff/mf_seq.limits.toml"
-design = "designs/mf_seq.json"
-
-# Kit macro, with the project's behavioural model
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.v"]
-
-# Macros in the rest of the top, which the testbench runs
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "mf_sensor"
-lef = "views/mf_sensor/mf_sensor.lef"
-lib = { slow = "views/mf_sensor/mf_sensor_ss.lib", typical = "views/mf_sensor/mf_sensor_tt.lib", fast = "views/mf_sensor/mf_sensor_ff.lib" }
-model = ["views/mf_sensor/mf_sensor.v"]
-
-[files]
-synth = "build/mf_seq/synth/mf_seq.v"
-def = "build/mf_seq/final/mf_seq.def"
-gds = "build/mf_seq/final/mf_seq.gds"
+# Culiacan-MF partition mf_seq, 1.0 GHz
+include = ["signoff/mf_seq.limits.toml", "signoff/mf_seq.common.toml"]
 
 # Timing modes
 [[mode]]
@@ -31,148 +9,6 @@ sdc = ["constraints/mf_seq_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mf_seq_shift.sdc"]
-
-# Port budgets of the partition. Every port is registered at the partition's
-# edge, so the budget leaves the top's wire most of the cycle. The "*"
-# figures of func are the first budgets, those of shift the lowest derived
-# ones. The named entries below tighten them in each mode. A named entry
-# can only lower the minimum of "*", so "*" carries 80 ps, the largest hold budget (ww_*, la_*), and the
-# other ports' SDC minimum of 0 lies below it.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.08, 0.55]
-output_ns = [0.0, 0.55]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.08, 0.35]
-output_ns = [0.0, 0.51]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# Derived budgets, func: the worst arrival (inputs) or need (outputs) of
-# flat timing on the routed top and partitions, at SS and FF, from the mean
-# clock arrival at the sequencer's registers, plus 50 ps, rounded up to
-# 10 ps. rst_n (worst 0.27 ns) and cr_count (worst need 0.29 ns) keep "*".
-# The minimum of each input bus is the hold budget of the SDCs, as for the
-# banks (runs/hold_budgets.rst). On the release 2.0 layouts the top took
-# more than the budget at la_*, res*, the m_seq_ outputs and scan_in in func,
-# and those budgets follow (runs/port_budgets.rst).
-[[timing.port]]
-name = "ww_*"
-modes = ["func"]
-input_ns = [0.08, 0.69]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "la_*"
-modes = ["func"]
-input_ns = [0.08, 0.72]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# The data bits of both buses end at registers and macro write data, and
-# take more of the cycle than the controls, which enable clock gates
-[[timing.port]]
-name = "ww_data*"
-modes = ["func"]
-input_ns = [0.08, 0.77]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "la_data*"
-modes = ["func"]
-input_ns = [0.08, 0.78]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "res*"
-modes = ["func"]
-input_ns = [0.07, 0.79]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# The m_seq_ figures carry the top's own port delays (450 ps in, 400 ps
-# out). m_seq_ready reaches u_seq after the top's hold padding for its
-# budget of 0, which took it to 623.1 ps in one build, so its maximum is
-# 660 ps.
-[[timing.port]]
-name = "m_seq_*"
-modes = ["func"]
-input_ns = [0.0, 0.66]
-output_ns = [0.0, 0.69]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# scan_in reaches the first flop's SI, which func times as well
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.61]
-output_ns = [0.0, 0.55]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# Derived budgets, shift: taken the same way from flat timing in shift.
-# "*" holds the lowest of them, rst_n in and cr_count out, and the east
-# and scan ports carry the top's own 2.0 ns port delays.
-[[timing.port]]
-name = "ww_*"
-modes = ["shift"]
-input_ns = [0.08, 0.77]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "la_*"
-modes = ["shift"]
-input_ns = [0.08, 0.78]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "res*"
-modes = ["shift"]
-input_ns = [0.07, 0.78]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "m_seq_*"
-modes = ["shift"]
-input_ns = [0.0, 2.20]
-output_ns = [0.0, 2.29]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 2.54]
-output_ns = [0.0, 2.58]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow after synthesis"
-
-# The match length never exceeds 32, so the upper bits of its 13-bit record
-# field are zero, and bit 39 of the record is reserved as zero
-[[allow]]
-what = "constant_output"
-names = ["m_seq_rec[19]", "m_seq_rec[20]", "m_seq_rec[21]", "m_seq_rec[22]", "m_seq_rec[23]", "m_seq_rec[24]", "m_seq_rec[25]", "m_seq_rec[39]"]
-reason = "match length is at most 32, so record bits 25:19 are zero, and bit 39 is reserved as zero"
 
 # Power aim of release 2.0: at least 10% off the standard-cell share of
 # power_mw, which is power_mw less the macros' fixed 24 mW. Release 1.1 gave
