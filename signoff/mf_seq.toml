@@ -5,10 +5,12 @@ include = ["signoff/mf_seq.limits.toml", "signoff/mf_seq.common.toml"]
 [[mode]]
 name = "func"
 sdc = ["constraints/mf_seq_func.sdc"]
+vars = { MF_GRADE = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mf_seq_shift.sdc"]
+vars = { MF_GRADE = "1000" }
 
 # Power aim of release 2.0: at least 10% off the standard-cell share of
 # power_mw, which is power_mw less the macros' fixed 24 mW. Release 1.1 gave

@@ -3,7 +3,11 @@
 include tools/sim_checks.mk
 
 FLOW_HOME   ?= /opt/orfs/flow
-OWN_OUT     := build/own
+
+# Speed grade of the timing checks (constraints/grade.tcl). The 1.1 GHz
+# checks write beside the 1.0 GHz ones.
+OWN_GRADE   ?= 1000
+OWN_OUT     := build/own$(if $(filter-out 1000,$(OWN_GRADE)),-$(OWN_GRADE))
 OWN_SCRIPTS := scripts/own
 OWN_THREADS ?= 4
 OWN_PYTHON  ?= python3
@@ -174,7 +178,7 @@ define own_sensor_rules
 .PHONY: own-sensor-timing-$(1)
 own-sensor-timing-$(1): $(call own_seq_libs,SS)
 	@mkdir -p $(OWN_OUT)/layout
-	OWN_MODE=$(1) OWN_TOP=$(OWN_TOP) OWN_NETLIST=$(call own_netlist,$(OWN_TOP)) \
+	MF_GRADE=$(OWN_GRADE) OWN_MODE=$(1) OWN_TOP=$(OWN_TOP) OWN_NETLIST=$(call own_netlist,$(OWN_TOP)) \
 	OWN_SPEF=$(call own_spef,$(OWN_TOP),slow) OWN_SDC=constraints/$(OWN_TOP)_$(1).sdc OWN_SENSOR=u_sensor \
 	OWN_LIBS='$(call own_kit_libs,SS) $(foreach partition,$(OWN_PARTITIONS),$(call own_view,$(partition),slow)) $(OWN_SENSOR_VIEW.slow)' \
 	$(OWN_STA) -no_splash -threads $(OWN_THREADS) -exit $(OWN_SCRIPTS)/sensor_timing.tcl 2>&1 \
@@ -226,7 +230,7 @@ $(foreach test,$(OWN_DR1_TESTS),$(eval $(call own_dr1_rules,$(test))))
 own-dr1: $(addprefix own-dr1-,$(OWN_DR1_TESTS))
 
 # Flat timing and crossing skew, one mode and corner a session
-own_flat_env = OWN_MODE=$(1) OWN_CORNER=$(2) OWN_TOP=$(OWN_TOP) \
+own_flat_env = MF_GRADE=$(OWN_GRADE) OWN_MODE=$(1) OWN_CORNER=$(2) OWN_TOP=$(OWN_TOP) \
   OWN_TOP_NETLIST=$(call own_netlist,$(OWN_TOP)) OWN_TOP_SPEF=$(call own_spef,$(OWN_TOP),$(2)) \
   OWN_PARTITIONS='$(foreach partition,$(OWN_PARTITIONS),$(partition)=$(call own_netlist,$(partition))=$(call own_spef,$(partition),$(2)))' \
   OWN_LIBS='$(call own_kit_libs,$(OWN_KIT_CORNER.$(2))) $(OWN_MACRO_LIBS) $(OWN_SENSOR_VIEW.$(2))' \
