@@ -59,7 +59,7 @@ set_output_delay {*}$core_clock -max 550 [get_ports cr_*]
 set_output_delay {*}$core_clock -min 0 [get_ports cr_*]
 
 # East edge: output stream
-set_input_delay {*}$core_clock -max 630 [get_ports m_seq_* -filter "direction == input"]
+set_input_delay {*}$core_clock -max 610 [get_ports m_seq_* -filter "direction == input"]
 set_input_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == input"]
 set_output_delay {*}$core_clock -max 690 [get_ports m_seq_* -filter "direction == output"]
 set_output_delay {*}$core_clock -min 0 [get_ports m_seq_* -filter "direction == output"]

@@ -118,12 +118,14 @@ load_ff = 5
 
 # The m_seq_ figures carry the top's own port delays (450 ps in, 400 ps
 # out). m_seq_ready reaches u_seq after the top's hold padding for its
-# budget of 0, which took it to 623.1 ps in one build, so its maximum is
-# 630 ps.
+# budget of 0, which took it to 623.1 ps in one build and 602.2 ps in
+# release 2.0. It enables the output stage's clock gate, which the tree
+# clocks about 160 ps ahead of the registers, and at 909 ps that gate missed
+# setup by 27.9 ps at global route with 630 ps, so its maximum is 610 ps.
 [[timing.port]]
 name = "m_seq_*"
 modes = ["func"]
-input_ns = [0.0, 0.63]
+input_ns = [0.0, 0.61]
 output_ns = [0.0, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
