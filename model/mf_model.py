@@ -314,6 +314,25 @@ def lost_lookups(block):
     return sum(BlockModel(block).lost)
 
 
+# Register view
+
+ID_VALUE = 0x4D460003
+SKIPS_MODULUS = 1 << 32
+
+
+def skips_register(lost):
+    """SKIPS after the given number of lost lookups since reset."""
+    return lost % SKIPS_MODULUS
+
+
+def skips_wrapped(lost, lost_at_clear=0):
+    """STATUS.skips_wrapped after the given number of lost lookups since
+    reset. lost_at_clear is the count just before the clk edge at which the
+    last W1C of the bit took effect (0 for none), so a wrap at that very edge
+    still sets the bit."""
+    return int(lost // SKIPS_MODULUS > lost_at_clear // SKIPS_MODULUS)
+
+
 # Decoder and record checks
 
 def resolve_offset(code, literal_length, history):
@@ -437,7 +456,10 @@ def main(arguments):
         if beat.rec_valid:
             line += " LL=%d ML=%d OF=%d" % record
         print(line)
-    print("lost lookups %d" % sum(sum(item.lost) for item in found))
+    lost = sum(sum(item.lost) for item in found)
+    print("lost lookups %d" % lost)
+    print("ID %08x, SKIPS %08x, STATUS.skips_wrapped %d"
+          % (ID_VALUE, skips_register(lost), skips_wrapped(lost)))
     return 0
 
 

@@ -419,6 +419,7 @@ module culiacan_mf (
 
   // Registers
   wire        sticky_clear;
+  wire        wrap_clear;
   wire        sensor_read;
   wire        droop_sticky;
   wire [9:0]  sensor_data;
@@ -426,6 +427,7 @@ module culiacan_mf (
   wire        sensor_new;
   wire [31:0] block_count;
   wire [31:0] skip_count;
+  wire        skips_wrapped;
 
   // Last-beat handshake, registered beside the east port so that
   // m_seq_ready does not have to cross the die to the block counter
@@ -448,6 +450,7 @@ module culiacan_mf (
     .sample_data  (sample_data),
     .sample_sel   (sample_sel),
     .sticky_clear (sticky_clear),
+    .wrap_clear   (wrap_clear),
     .sensor_read  (sensor_read),
     .last_beat_out (last_beat_out),
     .lookups_lost (lkp_lost),
@@ -456,7 +459,8 @@ module culiacan_mf (
     .sensor_sel   (sensor_sel),
     .sensor_new   (sensor_new),
     .block_count  (block_count),
-    .skip_count   (skip_count)
+    .skip_count   (skip_count),
+    .skips_wrapped (skips_wrapped)
   );
 
   mf_axil_regs u_axil_regs (
@@ -489,10 +493,12 @@ module culiacan_mf (
     .sensor_new     (sensor_new),
     .block_count    (block_count),
     .skip_count     (skip_count),
+    .skips_wrapped  (skips_wrapped),
     .ctrl_sns_en    (ctrl_sns_en),
     .ctrl_sns_sel   (ctrl_sns_sel),
     .ctrl_sns_thr   (ctrl_sns_thr),
     .sticky_clear   (sticky_clear),
+    .wrap_clear     (wrap_clear),
     .sensor_read    (sensor_read)
   );
 

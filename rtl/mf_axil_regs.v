@@ -39,15 +39,17 @@ module mf_axil_regs (
   input  wire        sensor_new,
   input  wire [31:0] block_count,
   input  wire [31:0] skip_count,
+  input  wire        skips_wrapped,
 
   output reg         ctrl_sns_en,
   output reg  [1:0]  ctrl_sns_sel,
   output reg  [5:0]  ctrl_sns_thr,
   output reg         sticky_clear,
+  output reg         wrap_clear,
   output reg         sensor_read
 );
 
-  localparam [31:0] ID_VALUE = 32'h4D46_0002;
+  localparam [31:0] ID_VALUE = 32'h4D46_0003;
   localparam [9:0]  ID_INDEX = 10'd0;
   localparam [9:0]  CTRL_INDEX = 10'd1;
   localparam [9:0]  STATUS_INDEX = 10'd2;
@@ -95,6 +97,7 @@ module mf_axil_regs (
       ctrl_sns_sel <= 2'd0;
       ctrl_sns_thr <= 6'd0;
       sticky_clear <= 1'b0;
+      wrap_clear <= 1'b0;
     end else begin
       if (ctrl_write & s_axil_wstrb[0]) begin
         ctrl_sns_en <= s_axil_wdata[0];
@@ -103,6 +106,7 @@ module mf_axil_regs (
       if (ctrl_write & s_axil_wstrb[1])
         ctrl_sns_thr <= s_axil_wdata[13:8];
       sticky_clear <= write_accept & (write_index == STATUS_INDEX) & s_axil_wstrb[0] & s_axil_wdata[0];
+      wrap_clear <= write_accept & (write_index == STATUS_INDEX) & s_axil_wstrb[0] & s_axil_wdata[3];
     end
   end
 
@@ -147,7 +151,7 @@ module mf_axil_regs (
     case (read_index)
       ID_INDEX:      read_value = ID_VALUE;
       CTRL_INDEX:    read_value = {18'd0, ctrl_sns_thr, 5'd0, ctrl_sns_sel, ctrl_sns_en};
-      STATUS_INDEX:  read_value = {29'd0, starting, droop_live, droop_sticky};
+      STATUS_INDEX:  read_value = {28'd0, skips_wrapped, starting, droop_live, droop_sticky};
       SENSOR_INDEX:  read_value = {15'd0, sensor_new, 2'd0, sensor_sel, 2'd0, sensor_data};
       BLOCKS_INDEX:  read_value = block_count;
       SCRATCH_INDEX: read_value = scratch;

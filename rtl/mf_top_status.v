@@ -1,7 +1,8 @@
-// Status, sensor sample, block count and skip count registers, held in clk
+// Status, sensor sample, block count, skip count and wrap registers, held in clk
 // for the register block. A clear from axil_clk arrives as a register that
 // is high for one axil_clk cycle, so it takes effect at the first clk edge
-// that sees it, and a set at that edge or the one before wins.
+// that sees it. A droop set at that edge or the one before wins, and a wrap
+// of SKIPS only at that edge.
 module mf_top_status (
   input  wire        clk,
   input  wire        rst_n,
@@ -14,6 +15,7 @@ module mf_top_status (
   input  wire [1:0]  sample_sel,
 
   input  wire        sticky_clear,
+  input  wire        wrap_clear,
   input  wire        sensor_read,
 
   input  wire        last_beat_out,
@@ -24,7 +26,8 @@ module mf_top_status (
   output reg  [1:0]  sensor_sel,
   output reg         sensor_new,
   output reg  [31:0] block_count,
-  output reg  [31:0] skip_count
+  output reg  [31:0] skip_count,
+  output reg         skips_wrapped
 );
 
   // Clears from axil_clk, once per request
@@ -134,11 +137,33 @@ module mf_top_status (
     .gated_clk   (skip_clk)
   );
 
+  wire [32:0] skip_sum = {1'b0, skip_count} + {31'd0, lookups_lost};
+
   always @(posedge skip_clk) begin
     if (!rst_n)
       skip_count <= 32'd0;
     else
-      skip_count <= skip_count + {30'd0, lookups_lost};
+      skip_count <= skip_sum[31:0];
+  end
+
+  // SKIPS wrapped, W1C. The clear arrives as wrap_clear, high for one
+  // axil_clk cycle, and acts once, at the first clk edge that sees it. A
+  // wrap at that edge wins.
+  reg  wrap_clear_seen;
+  wire wrap_clear_now = wrap_clear & !wrap_clear_seen;
+  wire skip_carry = skip_sum[32];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wrap_clear_seen <= 1'b0;
+      skips_wrapped <= 1'b0;
+    end else begin
+      wrap_clear_seen <= wrap_clear;
+      if (skip_carry)
+        skips_wrapped <= 1'b1;
+      else if (wrap_clear_now)
+        skips_wrapped <= 1'b0;
+    end
   end
 
 endmodule

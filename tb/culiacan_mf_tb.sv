@@ -49,7 +49,7 @@ module culiacan_mf_tb;
   localparam logic [11:0] ADDR_BLOCKS = 12'h010;
   localparam logic [11:0] ADDR_SCRATCH = 12'h014;
   localparam logic [11:0] ADDR_SKIPS = 12'h018;
-  localparam logic [31:0] ID_VALUE = 32'h4d46_0002;
+  localparam logic [31:0] ID_VALUE = 32'h4d46_0003;
   localparam logic [31:0] CTRL_MASK = 32'h0000_3f07;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -1897,7 +1897,7 @@ module culiacan_mf_tb;
     #(0.5 * period);
     droop_force = 1'b0;
     wait_cycles(10);
-    expect_register(ADDR_STATUS, 32'h0000_0001, 32'h0000_0007);
+    expect_register(ADDR_STATUS, 32'h0000_0001, 32'h0000_000f);
 
     write_ctrl(ctrl_word(1'b1, 2, 0));
     write_scratch(random_word(), 4'hf);
@@ -1979,7 +1979,7 @@ module culiacan_mf_tb;
       // Registers after the reset
       pause_traffic();
       if (slot == 0) begin
-        expect_register(ADDR_STATUS, core ? 32'h0 : 32'h1, 32'h0000_0007);
+        expect_register(ADDR_STATUS, core ? 32'h0 : 32'h1, 32'h0000_000f);
         write_register(ADDR_STATUS, 32'h0000_0001);
       end
       if (registers) begin
@@ -2096,7 +2096,7 @@ module culiacan_mf_tb;
     wait_stream_done(8000);
     write_register(ADDR_STATUS, 32'h0000_0001);
     read_status(status);
-    if (status[2:0] !== 3'b000)
+    if (status[3:0] !== 4'b0000)
       fail($sformatf("STATUS reads %08h at the end", status));
   endtask
 
@@ -2123,9 +2123,9 @@ module culiacan_mf_tb;
     expect_register(12'h003, ID_VALUE);
     write_register(ADDR_ID, 32'h0);
     expect_register(ADDR_ID, ID_VALUE);
-    expect_register(ADDR_STATUS, 32'd0, 32'h0000_0007);
+    expect_register(ADDR_STATUS, 32'd0, 32'h0000_000f);
     write_register(ADDR_STATUS, 32'h0000_0006);
-    expect_register(ADDR_STATUS, 32'd0, 32'h0000_0007);
+    expect_register(ADDR_STATUS, 32'd0, 32'h0000_000f);
     check_blocks_register();
     check_skips_register();
     write_register(ADDR_SKIPS, 32'h0000_0000);
@@ -2479,7 +2479,7 @@ module culiacan_mf_tb;
     power_up(block_count - 1, 1'b1);
     powerup_en = 1'b0;
     read_status(status);
-    if (status[2:0] !== 3'b000)
+    if (status[3:0] !== 4'b0000)
       fail($sformatf("STATUS reads %08h after start-up with a power-up alert, expected 0", status));
     wait_stream_done(4000);
 
@@ -2521,7 +2521,7 @@ module culiacan_mf_tb;
         end
       join
       read_status(status);
-      if (status[2:0] !== 3'b000)
+      if (status[3:0] !== 4'b0000)
         fail($sformatf("STATUS reads %08h after an alert that ended %0d cycles into the start-up",
                        status, 6 + 8 * (i % 3)));
       $display("alert held %0d, ending %0d cycles after the release: beat taken %0d edges after it",
@@ -2550,7 +2550,7 @@ module culiacan_mf_tb;
         end
       join
       read_status(status);
-      if (status[2:0] !== 3'b000)
+      if (status[3:0] !== 4'b0000)
         fail($sformatf("STATUS reads %08h after an alert between edges %0d and %0d of the start-up",
                        status, 24 + i, 25 + i));
       $display("alert between edges %0d and %0d after the release: beat taken %0d edges after it",
