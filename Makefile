@@ -76,7 +76,6 @@ $(foreach level,$(LEVELS),\
   $(eval SYNTH_NETLIST.$(level) := $(SYNTH_DIR.$(level))/$(TOP.$(level)).v))
 
 include flow/flow.mk
-include eco/eco2.mk
 include flow/handoff.mk
 
 # Layout results, unless the flow names its own
@@ -214,11 +213,9 @@ coverage: $(addprefix coverage-,$(LEVELS))
 # first, since the top reads their views and layouts. The two partitions are
 # built side by side, and the top is built while the partitions' runs go on.
 # The partitions' runs call the command directly, so that they leave the
-# build's stamps to the top's build. Release 2.1's ECO top is built from the
-# routed top and judged last, while the project's own checks of release 2.0
-# run beside its run, and the own checks of the ECO top follow.
-# SIGNOFF_FLAGS adds options such as --record. Every level is run even when
-# one fails, and the target fails if any did.
+# build's stamps to the top's build. The project's own checks follow the
+# top's run. SIGNOFF_FLAGS adds options such as --record. Every level is run
+# even when one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_BUILD.mf_bank     = final-mf_bank views-mf_bank
 SIGNOFF_BUILD.mf_seq      = final-mf_seq views-mf_seq
@@ -243,12 +240,7 @@ signoff:
 	done; \
 	wait $$top || { status=1; tail -n 30 build/signoff/build-culiacan_mf.log; }; \
 	$(SIGNOFF) run signoff/culiacan_mf.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/culiacan_mf || status=1; \
-	$(MAKE) --no-print-directory build-eco2 > build/signoff/build-eco2.log 2>&1 || { status=1; tail -n 30 build/signoff/build-eco2.log; }; \
-	$(MAKE) --no-print-directory -k own OWN_FROM=signoff > build/signoff/own.log 2>&1 & own=$$!; \
-	$(SIGNOFF) run signoff/culiacan_mf-eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF) || status=1; \
-	wait $$own || status=1; \
-	cat build/signoff/own.log; \
-	$(MAKE) --no-print-directory own-eco2 || status=1; \
+	$(MAKE) --no-print-directory -k own OWN_FROM=signoff || status=1; \
 	exit $$status
 
 # Continuous integration

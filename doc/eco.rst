@@ -6,8 +6,11 @@ partitions and every released cell of the top stay where they are. Release
 1.1 added the SKIPS register this way, on the routed release 1.0 top, and
 release 2.0 then took the change into the RTL. A change that fits into the
 top's spare cells is made in metal only, as release 2.1 added the SKIPS
-wrap flag (STATUS bit 3) and ID revision 3 on the routed release 2.0 top.
-The scripts of both kinds stay in ``eco/`` for the next change.
+wrap flag (STATUS bit 3) and ID revision 3 on the routed release 2.0 top,
+and release 3.0 then took that change into the RTL. The general scripts of
+both kinds stay in ``eco/`` for the next change. They take the change and
+the ECO's name (``ECO_NAME``) from files and variables, so the next ECO
+brings a make include, a change and a sign-off configuration of its own.
 
 Sources
 -------
@@ -87,14 +90,16 @@ built from the spare cells of the released spare map
 (``build/culiacan_mf/final/culiacan_mf_spares.txt``, see the integration
 notes), and the released cells may only have input pins moved to other nets.
 
-The change is a file of its own (``eco/eco2/change.tcl``). It names each net
-that the change reads by a pin of a released cell, as it is before any edit,
-and lists the spares by name and master with the signal on each pin. A new
-net is named by the signal, a spare pin that the file leaves out stays on its
-tie, and a flop's clock is given as the clock port, from which the script
-takes the nearest free-running leaf. The logic was mapped by hand onto the
-spare mix of the three spine clusters nearest the registers that it serves
-(14, 17 and 18), using the forms that each cluster holds. For example, an
+The change is a file of its own (``ECO_CHANGE``, in release 2.1
+``eco/eco2/change.tcl``). It names each net that the change reads by a pin
+of a released cell, as it is before any edit, and lists the spares by name
+and master with the signal on each pin. A new net is named by the signal,
+with the ECO's name as a prefix, a spare pin that the file leaves out stays
+on its tie, and a flop's clock is given as the clock port, from which the
+script takes the nearest free-running leaf. In release 2.1 the logic was
+mapped by hand onto the spare mix of the three spine clusters nearest the
+registers that it serves (14, 17 and 18), using the forms that each cluster
+holds. For example, an
 AND of two nets is an ``AOI22x1`` with two inputs on the tie followed by an
 ``OAI22x1`` with its four inputs joined, when the cluster's ``AO22x1`` is
 taken, and an OR of two signals that are never both high is an ``XOR2x1``.
@@ -129,19 +134,19 @@ The ECO runs in four steps in a flow variant of its own:
 The final stage writes the spare map after the ECO with each spare marked
 ``spare`` or ``used``. It fails if a spare moved or changed master, if an
 unused spare is wired or no longer don't-touch, or if a used spare flop is
-not clocked from a free-running leaf (``eco/spare_map.tcl``;
-``make eco2-spare-map-fault`` shows both faults failing). It also reports
+not clocked from a free-running leaf (``eco/spare_map.tcl``; release
+2.1's ``make eco2-spare-map-fault`` showed both faults failing). It also reports
 each used flop's clock arrival against the registers that it talks to, and
 its worst setup and hold in and out, in both modes at SS and FF
 (``eco/report_flops.tcl``).
 
-The sign-off configuration ``signoff/culiacan_mf-eco2.toml`` keeps the
-ports, pins, pin order, outline, placement and base layers against the
-released DEF, and holds M5, M6 and M7 with the vias that land on them (V4
-to V7) through ``[frozen] layers``. Its goals hold the cells added,
-removed, moved and resized at zero and record the nets routed again.
-``make eco2-equiv`` proves the ECO netlist equal to the patched synthesis
-with the equivalence tool, and ``make eco2-equiv-fault`` shows the same
+Release 2.1's sign-off configuration (``signoff/culiacan_mf-eco2.toml``)
+kept the ports, pins, pin order, outline, placement and base layers against
+the released DEF, and held M5, M6 and M7 with the vias that land on them
+(V4 to V7) through ``[frozen] layers``. Its goals held the cells added,
+removed, moved and resized at zero and recorded the nets routed again. Its
+``make eco2-equiv`` proved the ECO netlist equal to the patched synthesis
+with the equivalence tool, and ``make eco2-equiv-fault`` showed the same
 check finding the release 2.0 top different.
 
 Release 2.1
@@ -150,5 +155,8 @@ Release 2.1
 Release 2.1 used 18 spares (three ``DFFHQNx1`` and 15 gates) in clusters
 14, 17 and 18, moved four released input pins, and routed 40 nets again,
 with no cell added, removed, moved or resized. Its records are in
-``runs/eco2.rst``.
+``runs/eco2.rst``. Its make rules, patches, change file and sign-off
+configuration are those of commit ``030bf90``, from which release 2.1 is
+rebuilt (see the README). Release 3.0 took the change into the RTL, where
+its three flops are ordinary scan flops.
 

@@ -9,6 +9,8 @@ source $::env(FLOW_SCRIPTS)/util.tcl
 load_design 5_9_start.odb 5_9_start.sdc
 source $::env(ECO_CHANGE)
 
+# New nets take the ECO's name as a prefix
+set net_prefix "$::env(ECO_NAME)_"
 set block [ord::get_db_block]
 set out $::env(FLOW_OUT)
 file mkdir $out
@@ -153,7 +155,7 @@ proc net_of {signal} {
   if {[dict exists $::released $signal]} {
     return [dict get $::released $signal]
   }
-  set name "eco2_$signal"
+  set name "$::net_prefix$signal"
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -225,7 +227,7 @@ foreach entry $eco_rewires {
 
 # Every new net has one driver and a load
 foreach net [$block getNets] {
-  if {![string match eco2_* [$net getName]]} {
+  if {![string match $net_prefix* [$net getName]]} {
     continue
   }
   set drivers 0
@@ -302,7 +304,7 @@ foreach name [lsort [dict keys $before]] {
       lappend gained $pin
     }
   }
-  if {[string match eco2_* $name] || ([llength $lost] && ![on_held_layers $net])} {
+  if {[string match $net_prefix* $name] || ([llength $lost] && ![on_held_layers $net])} {
     puts $routes "full [list $name]"
     incr full_count
     continue

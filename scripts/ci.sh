@@ -8,9 +8,6 @@ steps=(
   check-tools
   bench
   skips-unit
-  wrap-unit
-  wrap-unit-fault
-  bench-eco2
   copy-unit
   mutants
   coverage-mf_bank
