@@ -91,9 +91,43 @@ decoded at index 3. The unit test fails on it::
 and the ECO's configuration plants it as the seventh fault,
 ``wrap_clear_index`` (``tb/survivors.rst``).
 
+Merged RTL (release 3.0)
+------------------------
+
+Release 3.0 takes the change into ``rtl/``, so the test runs on the RTL
+itself and its targets live in ``scripts/own/own.mk``. ``make wrap-unit``
+passed on the merged RTL with the figures above (80 reads exact, 12 in the
+open window), and ``make wrap-unit-fault`` failed as it must::
+
+  FAIL wrap at 594.5 ns: STATUS after a W1C with a wrap 0 clk edges before its clear edge, read 1 axil_clk cycles after the handshake reads 00000000, expected skips_wrapped 1
+  PASS wrap fault: the test failed with a clear that wins over a wrap
+
+``make wrap-gates`` takes the top's netlist as the other own checks pick
+it: the sign-off run's layout export with ``OWN_FROM=signoff``, else the
+routed top, else the placed one, with the partitions' own. No layout of the
+merged RTL exists yet, so it was run on the synthesized netlists of all
+three levels (``WRAP_NETLIST`` and ``WRAP_PARTITIONS`` set to
+``build/<level>/synth/<level>.v``, GRADE 1100) and passed in 5 s with the
+same figures. The instance names that the test forces and deposits
+(``u_crossbar.lkp_lost``, ``u_status.skip_count``,
+``u_status.u_skip_gate.u_icg``) are those of the synthesized netlist, and
+the scan swap keeps them. Without a layout the target fails on the missing
+netlists.
+
+Six of the ECO's seven faults target the unit test and move to
+``signoff/culiacan_mf.toml`` as patches of the merged RTL
+(``tests/faults/``). Each was applied to a copy of the sources, and
+``make wrap-unit`` failed on each with the same first line as in the table
+above (``wrap_clear_index`` with the line of the mutant). ``id_revision_2``
+stays a bench fault.
+
 Not checked
 -----------
 
 The partitions ran as their release 2.0 final netlists only, not as their
 RTL. The netlist run has no timing (``-nospecify``), so it shows function,
 not the hold of the new paths, which the ECO's sign-off times.
+
+On the merged RTL the test has not yet run on a routed netlist, since no
+layout of release 3.0 exists, and the fault cases were applied by hand,
+not by the sign-off command's faults check.

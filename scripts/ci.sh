@@ -8,6 +8,8 @@ steps=(
   check-tools
   bench
   skips-unit
+  wrap-unit
+  wrap-unit-fault
   copy-unit
   mutants
   coverage-mf_bank

@@ -159,6 +159,53 @@ name = "skips_one_edge_late"
 build = '''sed -i -e "s/lookups_lost};/lost_late};/" -e "s/^  \/\/ Lookups that lost bank arbitration.*/  reg [1:0] lost_late;\n  always @(posedge clk) lost_late <= lookups_lost;\n\n&/" rtl/mf_top_status.v'''
 fails = "bench"
 
+# Faults planted in STATUS.skips_wrapped and ID. The top bench cannot
+# count SKIPS to 2^32 in its runs, so the wrap faults are caught by the
+# skips_wrapped unit test, which deposits SKIPS just below the wrap.
+[[fault]]
+name = "wrap_never_set"
+patch = "tests/faults/wrap_never_set.patch"
+command = "make wrap-unit"
+says = "FAIL wrap unit"
+
+[[fault]]
+name = "wrap_set_at_all_ones"
+patch = "tests/faults/wrap_set_at_all_ones.patch"
+command = "make wrap-unit"
+says = "FAIL wrap unit"
+
+[[fault]]
+name = "wrap_set_by_reset_bit31"
+patch = "tests/faults/wrap_set_by_reset_bit31.patch"
+command = "make wrap-unit"
+says = "FAIL wrap unit"
+
+[[fault]]
+name = "wrap_clear_wins"
+patch = "tests/faults/wrap_clear_wins.patch"
+command = "make wrap-unit"
+says = "FAIL wrap unit"
+
+[[fault]]
+name = "wrap_clear_bit"
+patch = "tests/faults/wrap_clear_bit.patch"
+command = "make wrap-unit"
+says = "FAIL wrap unit"
+
+# The W1C of bit 3 decoded at index 3, a mutant that the top bench cannot
+# see because it never sets the bit (tb/survivors.rst)
+[[fault]]
+name = "wrap_clear_index"
+patch = "tests/faults/wrap_clear_index.patch"
+command = "make wrap-unit"
+says = "FAIL wrap unit"
+
+# The top bench reads ID in most runs
+[[fault]]
+name = "id_revision_2"
+patch = "tests/faults/id_revision_2.patch"
+fails = "bench"
+
 # Power aim of release 2.0. The top's own cells drew 7.72 mW in release 1.1
 # (power_mw less the partitions' and the sensor's figures), and the aim is
 # 10% off that, 6.95 mW. power_mw adds the partitions at their own aims

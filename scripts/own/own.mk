@@ -89,7 +89,8 @@ own_lef  = $(call own_pick,build/$(1)/views/$(1).lef build/$(1)/abstract/$(1).le
 
 .PHONY: own own-scan own-xcheck own-layout own-loop own-skew own-flat own-dr1 own-cells
 
-own: own-scan own-xcheck own-layout own-loop own-skew own-flat own-budget own-dr1 skips-unit copy-unit
+own: own-scan own-xcheck own-layout own-loop own-skew own-flat own-budget own-dr1 skips-unit \
+  wrap-unit wrap-gates wrap-unit-fault copy-unit
 
 # Run-time copy of the kit's cell models for every threshold
 own-cells:
@@ -318,6 +319,58 @@ skips-unit-fault:
 	grep -q '^SKIPS FAIL' $(SKIPS_FAULT_DIR)/sim.log \
 	  || { echo "FAIL skips fault: the bench ended without SKIPS FAIL"; exit 1; }; \
 	echo "PASS skips fault: the test failed with bit $(SKIPS_FAULT_BIT) stuck at $(SKIPS_FAULT_LEVEL)"
+
+# STATUS.skips_wrapped at unit level, on the RTL and on the top's netlist
+WRAP_OUT   := $(OWN_OUT)/wrap
+WRAP_BENCH := tb/wrap/wrap_tb.sv
+WRAP_RTL   := models/asap7_cells.v $(addprefix rtl/,mf_clock_gate.v mf_reset_sync.v mf_reset_ctrl.v \
+  mf_top_status.v mf_axil_regs.v)
+
+.PHONY: wrap-unit wrap-gates wrap-unit-fault
+wrap-unit:
+	@mkdir -p $(WRAP_OUT)
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/run_bench.py --name "wrap unit" --top wrap_tb \
+	  --files $(WRAP_RTL) tb/wrap/wrap_units.sv $(WRAP_BENCH) --expect "WRAP PASS" \
+	  --out $(WRAP_OUT)/rtl --simulate '$(OWN_SIM_RTL)' 2>&1 | tee $(WRAP_OUT)/rtl.log
+
+# The top's netlist as the other own checks pick it, with the partitions'
+# own. The test reaches SKIPS and the lost lookups by their instance names,
+# which synthesis and layout keep.
+WRAP_NETLIST    ?= $(call own_netlist,$(OWN_TOP))
+WRAP_PARTITIONS ?= $(foreach partition,$(OWN_PARTITIONS),$(call own_netlist,$(partition)))
+
+wrap-gates: own-cells
+	@mkdir -p $(WRAP_OUT)
+	@echo "skips_wrapped on $(WRAP_NETLIST)"
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/run_bench.py --name "wrap gates" --top wrap_tb \
+	  --files $$(ls $(OWN_CELLS)/*.v) $(OWN_MODELS.$(OWN_TOP)) $(WRAP_PARTITIONS) $(WRAP_NETLIST) \
+	  tb/wrap/wrap_top.sv $(WRAP_BENCH) --expect "WRAP PASS" \
+	  --out $(WRAP_OUT)/gates --simulate '$(OWN_SIM_NETLIST)' 2>&1 | tee $(WRAP_OUT)/gates.log
+
+# The same test on a copy of mf_top_status.v whose clear wins over a wrap at
+# the same edge, which must fail. The target fails where the copy equals the
+# source, or where the bench ends without its own verdict, because a
+# simulation that could not run fails as well.
+WRAP_FAULT_DIR  := $(WRAP_OUT)/fault
+WRAP_FAULT_EDIT := s/if (skip_carry)/if (skip_carry \&\& !wrap_clear_now)/
+
+wrap-unit-fault:
+	@mkdir -p $(WRAP_FAULT_DIR)
+	sed "$(WRAP_FAULT_EDIT)" rtl/mf_top_status.v > $(WRAP_FAULT_DIR)/mf_top_status.v
+	@! cmp -s rtl/mf_top_status.v $(WRAP_FAULT_DIR)/mf_top_status.v \
+	  || { echo "FAIL wrap fault: no wrap line changed in rtl/mf_top_status.v"; exit 1; }
+	@diff rtl/mf_top_status.v $(WRAP_FAULT_DIR)/mf_top_status.v || true
+	@if $(OWN_PYTHON) $(OWN_SCRIPTS)/run_bench.py --name "wrap unit, a clear that wins over a wrap" \
+	  --top wrap_tb --files $(filter-out rtl/mf_top_status.v,$(WRAP_RTL)) $(WRAP_FAULT_DIR)/mf_top_status.v \
+	  tb/wrap/wrap_units.sv $(WRAP_BENCH) --expect "WRAP PASS" --out $(WRAP_FAULT_DIR) --simulate '$(OWN_SIM_RTL)' \
+	  > $(WRAP_FAULT_DIR)/run.log 2>&1; then \
+	  cat $(WRAP_FAULT_DIR)/run.log; \
+	  echo "FAIL wrap fault: the test passed with a clear that wins over a wrap"; exit 1; \
+	fi; \
+	cat $(WRAP_FAULT_DIR)/run.log; \
+	grep -q '^WRAP FAIL' $(WRAP_FAULT_DIR)/sim.log \
+	  || { echo "FAIL wrap fault: the bench ended without WRAP FAIL"; exit 1; }; \
+	echo "PASS wrap fault: the test failed with a clear that wins over a wrap"
 
 # Repeat window copy at unit level: the field at every transfer and the
 # macro enables of the read reuse

@@ -1,5 +1,5 @@
-// The ECO top's netlist, with SKIPS and the lost lookups reached by the
-// release 2.0 instance names
+// The top's netlist, with SKIPS and the lost lookups reached by their
+// instance names
 `timescale 1ns / 1ps
 
 module wrap_dut (
