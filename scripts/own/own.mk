@@ -99,8 +99,8 @@ own-cells:
 # Scan shift through every chain, at each partition and on the assembled top
 # OWN_SCAN_DROP lists chains to expect one flop short, which must then fail.
 # OWN_SCAN_UNSCANNED.LEVEL lists the flops that stay outside the chains:
-# the reset synchronizers and the droop alert's catcher, and in an ECO the
-# spare flops that it used.
+# the reset synchronizers and the droop alert's catcher. Every other flop of
+# the level must be in a chain, apart from unused spares.
 OWN_SCAN_DROP ?=
 OWN_SCAN_UNSCANNED.culiacan_mf ?= u_reset_ctrl.u_*_sync.stage* u_sensor_if.u_droop_sync.caught*
 

@@ -277,7 +277,7 @@ def main():
     parser.add_argument("--balance", type=float, metavar="PCT",
                         help="fail where a clock's longest chain lies more than PCT above that clock's mean")
     parser.add_argument("--unscanned", action="append", default=[], metavar="PATTERN",
-                        help="a flop of the level that may stay outside the chains (a synchronizer, a spare flop in use)")
+                        help="a flop of the level that may stay outside the chains (a synchronizer)")
     parser.add_argument("--drop-flop", type=int, action="append", default=[], metavar="CHAIN",
                         help="expect the chain one flop shorter than traced, to see the shift fail")
     args = parser.parse_args()
