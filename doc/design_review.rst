@@ -12,7 +12,8 @@ register clock gates, hold budgets, spare cells and the balanced scan
 chains), and DR-19 on from the review of the release 2.1 change (the SKIPS
 wrap flag and ID revision 3, built from spare cells). The fixes of DR-1 to
 DR-18 are in the specification or the flow. Those of DR-19 on, with the
-tests that cover them, belong to the release 2.1 change.
+tests that cover them, belong to the release 2.1 change, which release 3.0
+takes into the base RTL.
 
 A fault is high where it gives a wrong output, a lost transfer or a stuck
 port, and medium where it makes a block's output depend on the blocks before
@@ -267,6 +268,15 @@ integration notes. In the rows below, A is the ``clk`` edge that is also the
 after it. Spare and clock figures are those of the release 2.0 closing
 run's layout.
 
+Release 3.0 takes the change into the base RTL unchanged, so the
+functional rows DR-20 and DR-21 stand, with the unit test now on ``rtl/``
+and on the base top's netlist. The three flops are ordinary flops of the
+flow there: they take the clock tree and the scan chains like any other,
+and the scan check expects them in a chain. DR-19, DR-22, DR-23 and DR-25
+were about the spare-cell build and DR-24 about the unscanned flops, so
+they apply to release 2.1 alone, whose make rules, change file and
+configuration are those of commit ``030bf90``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 7 27 22
@@ -333,7 +343,8 @@ run's layout.
        carried over by 1, 2 and 3. Five planted faults of the ECO's
        sign-off configuration (never set, set on reaching 0xFFFFFFFF, set
        by a reset with bit 31 high, clear wins, clear on the wrong bit)
-       fail it.
+       fail it. From release 3.0 they are faults of
+       ``signoff/culiacan_mf.toml``.
    * - DR-22
      - The top holds 243 spares in 27 clusters, so each cluster has one of
        each of the nine cells. The change needs three ``DFFHQNx1``

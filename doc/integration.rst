@@ -486,10 +486,10 @@ changed its master or place, is no longer fixed and don't-touch, has an
 input off its tie or an output on a net.
 
 Release 2.1 took 18 of the top's spares, in clusters 14, 17 and 18. The
-top's map after that ECO (``build/eco2/final/culiacan_mf_spares.txt``,
-handed off as ``spares/culiacan_mf_spares.txt``) has a seventh column,
-``state``, which reads ``used`` for those 18 and ``spare`` for the rest.
-A later ECO takes only cells marked ``spare``.
+top's map after that ECO has a seventh column, ``state``, which reads
+``used`` for those 18 and ``spare`` for the rest, and a later ECO takes
+only cells marked ``spare``. Release 3.0 builds the change from the RTL, so
+its top is laid out afresh with every spare free again.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -536,12 +536,11 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views in ``build/handoff`` from the routed
-databases of the three levels. The top's views come from the release 2.1
-ECO top (``build/eco2/final``), and the partitions' from their release 2.0
-layouts, which the ECO reuses unchanged. Its rules depend on the final files
-of each level (``build/<level>/final/<level>.def``, or the ECO's, and the
+databases of the three levels (``build/<level>/final``). Its rules depend on
+the final files of each level (``build/<level>/final/<level>.def`` and the
 files written with it), and a stale layout is therefore rebuilt before its
-views are written. ``<level>`` is
+views are written. Release 2.1 took the top's views from its ECO top
+instead. ``<level>`` is
 ``culiacan_mf``, ``mf_bank`` or ``mf_seq``, and ``<corner>`` is ``slow``
 (SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V, 25 C) or ``fast`` (FF, 0.77 V,
 0 C).

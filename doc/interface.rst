@@ -65,12 +65,16 @@ chain    partition behind the segment
 11       none (``axil_clk`` flops)
 =======  ============================
 
-The layout sizes the top's segments so that the 15,920 ``clk`` flops share
-out evenly: every ``clk`` chain holds 1,447 or 1,448 flops, and a pattern
-takes 1,448 shift cycles, against 2,058 in release 1.1. Chain 11 holds 83
-flops. Every flop inverts the shifted bit, so a chain of odd length
-inverts. Which chains hold 1,448 flops follows the placement, and the
-integration notes give the release build's lengths and polarities.
+The layout sizes the top's segments so that the ``clk`` flops share out
+evenly, to within one flop. In release 3.0 the three flops of
+``skips_wrapped`` are scanned like every other flop, so the synthesized
+top holds 1,666 ``clk`` flops and 84 ``axil_clk`` flops, two and one more
+than in release 2.0. With the partitions' chains that makes 15,964 ``clk``
+flops: chains 0 to 2 will hold 1,452 and chains 3 to 10 1,451, and a
+pattern takes 1,452 shift cycles, against 2,058 in release 1.1. Chain 11
+will hold 84 flops. Every flop inverts the shifted bit, so a chain of odd
+length inverts, and chain 11 no longer does. The integration notes give
+the release build's lengths and polarities.
 
 Registers
 ---------
@@ -82,8 +86,8 @@ the table answers SLVERR (``2'b10``), reads as zero and ignores writes.
 =======  ========  ======  ==========  ==============================================
 offset   name      access  reset       fields
 =======  ========  ======  ==========  ==============================================
-0x000    ID        RO      0x4D460003  identification, revision 3 (release 2.1),
-                                       0x4D460002 in releases 1.1 and 2.0,
+0x000    ID        RO      0x4D460003  identification, revision 3 (from release
+                                       2.1), 0x4D460002 in releases 1.1 and 2.0,
                                        0x4D460001 in release 1.0
 0x004    CTRL      RW      0           [0] sns_en, [2:1] sns_sel, [13:8] sns_thr
 0x008    STATUS    mixed   0           status bits, in the table below
@@ -106,8 +110,8 @@ bit    name             access  in reset        reset by  meaning
                                                           start-up
 1      droop_live       RO      follows alert   none      the synchronized droop alert
 2      starting         RO      1               rst_n     reset or start-up active
-3      skips_wrapped    W1C     0               rst_n     SKIPS has wrapped (release 2.1,
-                                                          reads 0 in release 2.0)
+3      skips_wrapped    W1C     0               rst_n     SKIPS has wrapped (from release
+                                                          2.1, reads 0 in release 2.0)
 =====  ===============  ======  ==============  ========  ===================================
 
 CTRL and SCRATCH are ``axil_clk`` registers and are reset by ``axil_rst_n``
@@ -127,8 +131,9 @@ beat *g+1*, or the edge of the block's first flush slot for its last group.
 The count is exact for any traffic and stalls, and a reset of
 ``axil_rst_n`` alone leaves it counting.
 
-STATUS.skips_wrapped (release 2.1) is set at the ``clk`` edge at which SKIPS
-passes 0xFFFFFFFF and wraps, whatever the increment that carries it over.
+STATUS.skips_wrapped came with release 2.1 as an ECO and is part of the
+base RTL from release 3.0, with the same behaviour and ID revision. It is
+set at the ``clk`` edge at which SKIPS passes 0xFFFFFFFF and wraps, whatever the increment that carries it over.
 SKIPS at 0xFFFFFFFE plus 3 lost lookups, for example, reads 0x00000001
 after that edge and sets the bit, while 0xFFFFFFFC plus 3 reads 0xFFFFFFFF
 and does not. SKIPS keeps counting from the wrapped value. The bit stays

@@ -208,11 +208,11 @@ SKIPS unit test              the counter and its read path from
                              the 32-bit wrap, and reads at each ``clk``
                              edge after ``rst_n`` falls
                              (``make skips-unit``, also in CI)
-skips_wrapped unit test      release 2.1's STATUS bit 3 on the patched
-                             RTL (``make wrap-unit``, also in CI) and on
-                             the ECO top's netlist (``make wrap-gates``):
-                             the wrap by each increment, a W1C around the
-                             wrap edge and reads after each reset
+skips_wrapped unit test      STATUS bit 3 on the RTL (``make wrap-unit``,
+                             also in CI) and on the top's routed netlist
+                             (``make wrap-gates``): the wrap by each
+                             increment, a W1C around the wrap edge and
+                             reads after each reset
 window copy unit test        one repeat window copy of ``mf_seq`` against
                              a model of the window and of the read reuse:
                              the field after every transfer, and each
@@ -234,10 +234,10 @@ around the fall, and it is not judged otherwise, since the interface
 document leaves that count open. Its run is recorded in
 ``runs/skips_unit.rst``.
 
-Release 2.1 adds STATUS bit 3, ``skips_wrapped``, which is set at the ``clk``
-edge where SKIPS wraps and cleared by a W1C, and raises ID to revision 3.
-The patch in ``eco/eco2`` also moves the top bench and the model to the new
-ID and bit. The bench never wraps SKIPS, so it checks only that the bit
+Release 2.1 added STATUS bit 3, ``skips_wrapped``, which is set at the
+``clk`` edge where SKIPS wraps and cleared by a W1C, and raised ID to
+revision 3. Release 3.0 takes the change into the base RTL, and the top
+bench and the model read the new ID and bit. The bench never wraps SKIPS, so it checks only that the bit
 reads zero wherever it reads STATUS in full. The skips_wrapped unit test
 (``tb/wrap``) covers the rest. It writes SKIPS just below the wrap and
 carries it over by 1, 2 and 3. It places a W1C so that its clear edge falls
@@ -250,7 +250,8 @@ clears both. Which of the two values a read at edges 1 to 3 returns is left
 open, as for SKIPS. The first read after ``rst_n`` ends must show the bit
 clear, and the first read after ``axil_rst_n`` alone must show it set. The
 same bench runs on the netlist, where it writes SKIPS and forces the lost
-lookups through release 2.0 instance names. Its runs are recorded in
+lookups through their instance names. Six planted faults of
+``signoff/culiacan_mf.toml`` must fail it. Its runs are recorded in
 ``runs/wrap_unit.rst``.
 
 A script that cannot run, or a check it cannot decide, is a failure. A
