@@ -91,3 +91,4 @@ pin_budgets_top,culiacan_mf,final,0.000,0.000,0.012,0,0,-,-,982b424,data bits 77
 budget_views_top,culiacan_mf,final,0.000,0.000,0.006,0,0,-,-,218d72f,top reads budget views; m_seq_ 660 ps: every budget group agreed (least margin 7.7 ps); flat func SS setup +18.7 ps and FF hold +6.3 ps
 eco2_first_route,culiacan_mf-eco2,final,0.000,0.000,-0.008,0,0,2077.5,17714,3f45d6d,metal-only ECO in 15 spares of clusters 14/17/18: routed with every other wire held; FF hold -8.4 ps into wrap_clear from s_axil_wdata[3] and +2.7 ps into sticky_clear
 eco2_hold_buffers,culiacan_mf-eco2,final,0.000,0.000,0.006,0,0,2077.5,17714,1def2d9,spare BUFx2 before sticky_clear and BUFx2+XOR2 before wrap_clear: 18 spares; sign-off 32 of 33 passed (record had no row yet); setup +33.9 ps SS; 40 nets rerouted; 0 cells added/removed/moved/resized
+merge_wrap,culiacan_mf,synth,-,-,-,-,-,1529.1,6293,2349577,merged RTL with skips_wrapped at GRADE 1100 (909 ps): 1755 registers as in the 2.1 patched synthesis; estimate +4 ps; equivalence with the RTL passed (exit 0)

@@ -119,7 +119,8 @@ Six of the ECO's seven faults target the unit test and move to
 (``tests/faults/``). Each was applied to a copy of the sources, and
 ``make wrap-unit`` failed on each with the same first line as in the table
 above (``wrap_clear_index`` with the line of the mutant). ``id_revision_2``
-stays a bench fault.
+stays a bench fault. The sign-off command's faults check then caught all
+of them with the top's other faults (15 of 15, ``runs/merge_wrap.rst``).
 
 Not checked
 -----------
@@ -129,5 +130,4 @@ RTL. The netlist run has no timing (``-nospecify``), so it shows function,
 not the hold of the new paths, which the ECO's sign-off times.
 
 On the merged RTL the test has not yet run on a routed netlist, since no
-layout of release 3.0 exists, and the fault cases were applied by hand,
-not by the sign-off command's faults check.
+layout of release 3.0 exists.
