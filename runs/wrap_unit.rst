@@ -97,9 +97,9 @@ Merged RTL (release 3.0)
 Release 3.0 takes the change into ``rtl/``, so the test runs on the RTL
 itself and its targets live in ``scripts/own/own.mk``. ``make wrap-unit``
 passed on the merged RTL with the figures above (80 reads exact, 12 in the
-open window), and ``make wrap-unit-fault`` failed as it must::
+open window), and ``make wrap-unit-fault`` failed as it must, first at::
 
-  FAIL wrap at 594.5 ns: STATUS after a W1C with a wrap 0 clk edges before its clear edge, read 1 axil_clk cycles after the handshake reads 00000000, expected skips_wrapped 1
+  FAIL wrap at 556.5 ns: STATUS after a W1C with a wrap 0 clk edges before its clear edge, read 0 axil_clk cycles after the handshake reads 00000000, expected skips_wrapped 1
   PASS wrap fault: the test failed with a clear that wins over a wrap
 
 ``make wrap-gates`` takes the top's netlist as the other own checks pick
