@@ -88,17 +88,11 @@ export CTS_BALANCE_CLOCKS     = axil_clk:clk
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
 
 # Timing repair
-# The clk tree extracts faster than it is estimated, while the delay buffers
-# on axil_clk do not, so the crossings from clk into axil_clk carry extra
-# hold uncertainty on top of the specification's 8 ps. With 20 ps of it
-# (28 in all) the release 2.0 top came out at -2.6 ps of hold at SS on
-# u_status into the AXI4-Lite read data, 40.6 ps below the flow's aim: the
-# tree balanced axil_clk 14.8 ps ahead of clk on the estimate, and routed
-# it lagged clk by 41 ps. 57 ps (65 in all) gave +33 ps at SS and +10 ps
-# at FF on the same partitions, and 37 ps (45) gave +31 and +9
-# (runs/top_hold_crossing.rst).
+# The crossings between clk and axil_clk keep the specification's hold
+# uncertainty. axil_clk is balanced to clk again on the extracted wires after
+# detailed routing (runs/axil_balance.rst).
 export HOLD_SLACK_MARGIN            = 10
-export CTS_BALANCE_HOLD_UNCERTAINTY = 65
+export CTS_BALANCE_HOLD_UNCERTAINTY = 8
 
 # The clk inputs count from the register nearest the mean arrival of the
 # top's own registers. Across the chip the mean includes the partitions'

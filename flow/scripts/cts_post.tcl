@@ -11,37 +11,14 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean latency of a clock at its own registers, late at the slow corner.
-# Macros, clock gates and registers that drive a clock are left out.
-proc mean_latency {clock} {
-  set latencies {}
-  foreach pin [all_registers -rise_clock $clock -clock_pins] {
-    set cell [get_property $pin instance]
-    set master [[ord::get_db] findMaster [get_property $cell ref_name]]
-    if {$master eq "NULL" || [$master getType] eq "BLOCK" || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set drives_clock 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[get_property $output is_clock]} {
-        set drives_clock 1
-      }
-    }
-    if {!$drives_clock} {
-      lappend latencies [get_property $pin arrival_max_rise]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-}
-
 # Clocks built to a common latency
 # The tree builder balances each clock on its own. For each pair early:late
 # in CTS_BALANCE_CLOCKS, buffers go one at a time onto the early clock's
 # port net until it lags the other clock's registers by less than half a
-# buffer. They are kept from later repairs. The estimate prices the clock
-# trunks slower than they extract once routed, so the late clock comes out
-# ahead of the chain by a few tens of ps, and the crossings into the early
-# clock get extra hold uncertainty.
+# buffer. They are kept from later repairs. The estimate prices the late
+# clock's trunks slower than they extract, so once routed the chain comes
+# out late, and buffers are taken off it again on the extracted wires
+# (drt_post.tcl).
 if {[info exists ::env(CTS_BALANCE_CLOCKS)]} {
   foreach pair $::env(CTS_BALANCE_CLOCKS) {
     lassign [split $pair :] early late

@@ -211,10 +211,34 @@ proc inst_box {inst} {
   return [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
 }
 
-# Extra hold uncertainty on the paths from a clock into one whose tree was
-# built to its latency with delay buffers (CTS_BALANCE_CLOCKS). The estimate
-# prices the tree's wires slower than they extract, and the buffers do not
-# move with it, so these crossings lose hold after routing.
+# Mean arrival of a clock at its own registers, late (max) or early (min).
+# Macros, clock gates and registers that drive a clock are left out. With
+# both corners loaded, the late arrival is the slow corner's and the early
+# one the fast corner's.
+proc mean_latency {clock {min_max max}} {
+  set latencies {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set cell [get_property $pin instance]
+    set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+    if {$master eq "NULL" || [$master getType] eq "BLOCK" || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set drives_clock 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set drives_clock 1
+      }
+    }
+    if {!$drives_clock} {
+      lappend latencies [get_property $pin arrival_${min_max}_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# Hold uncertainty on the paths from a clock into one whose tree was built
+# to its latency with delay buffers (CTS_BALANCE_CLOCKS), for a balance that
+# leaves more than the constraints' own uncertainty covers
 proc balanced_clock_hold_uncertainty {} {
   if {![info exists ::env(CTS_BALANCE_CLOCKS)]} {
     return
