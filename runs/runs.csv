@@ -91,3 +91,5 @@ pin_budgets_top,culiacan_mf,final,0.000,0.000,0.012,0,0,-,-,982b424,data bits 77
 budget_views_top,culiacan_mf,final,0.000,0.000,0.006,0,0,-,-,218d72f,top reads budget views; m_seq_ 660 ps: every budget group agreed (least margin 7.7 ps); flat func SS setup +18.7 ps and FF hold +6.3 ps
 eco2_first_route,culiacan_mf-eco2,final,0.000,0.000,-0.008,0,0,2077.5,17714,3f45d6d,metal-only ECO in 15 spares of clusters 14/17/18: routed with every other wire held; FF hold -8.4 ps into wrap_clear from s_axil_wdata[3] and +2.7 ps into sticky_clear
 eco2_hold_buffers,culiacan_mf-eco2,final,0.000,0.000,0.006,0,0,2077.5,17714,1def2d9,spare BUFx2 before sticky_clear and BUFx2+XOR2 before wrap_clear: 18 spares; sign-off 32 of 33 passed (record had no row yet); setup +33.9 ps SS; 40 nets rerouted; 0 cells added/removed/moved/resized
+axil_routed_balance,culiacan_mf,final,0.000,0.000,0.007,0,0,2082.3,17729,3d6720b,GRADE=1000 from the tree on the release 2.0 placement: axil_clk balanced on the extracted wires (2 of 16 delay buffers off) and 8 ps crossing hold uncertainty; axil_clk lag 6 ps SS and -25 ps FF; clk to axil_clk hold +24.6 ps SS and +23.1 ps FF
+axil_routed_balance_1100,culiacan_mf,final,-0.020,-0.027,0.011,2,0,2074.0,17677,3d6720b,GRADE=1100 on the same 1000 ps placement and release 2.0 views as a check of the step only (its global route check failed on -64 ps setup and 1 track of overflow and was passed over); 2 buffers off; axil_clk lag 6 ps SS and -24 ps FF; clk to axil_clk hold +43.6 ps SS and +32.2 ps FF
