@@ -120,12 +120,14 @@ load_ff = 5
 # out). m_seq_ready reaches u_seq after the top's hold padding for its
 # budget of 0, which took it to 623.1 ps in one build and 602.2 ps in
 # release 2.0. It enables the output stage's clock gate, which the tree
-# clocks about 160 ps ahead of the registers, and at 909 ps that gate missed
-# setup by 27.9 ps at global route with 630 ps, so its maximum is 610 ps.
+# clocks about 150 ps ahead of the registers. At 909 ps that gate missed
+# setup at global route by 27.9 ps with 630 ps and by 28.6 ps with 610 ps,
+# so its maximum is 580 ps, and the top must deliver it 22 ps earlier than
+# in release 2.0, where it passed a hold buffer and a long BUFx2 wire.
 [[timing.port]]
 name = "m_seq_*"
 modes = ["func"]
-input_ns = [0.0, 0.61]
+input_ns = [0.0, 0.58]
 output_ns = [0.0, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
