@@ -210,26 +210,40 @@ coverage: $(addprefix coverage-,$(LEVELS))
 
 # Whole sign-off runs
 # Each level is built to GDS, the partitions with their hand-off views, and
-# then judged by a whole run of its own, one run at a time: the partitions
-# first, since the top reads their views and layouts. The two partitions are
-# built side by side, and the top is built while the partitions' runs go on.
+# then judged at both speed grades: LEVEL.toml at 1.0 GHz and
+# LEVEL-1100.toml at 1.1 GHz, on the same layout. The partitions come first,
+# since the top reads their views and layouts. The two partitions are built
+# side by side, and the top is built while the partitions' runs go on. The
+# two grades of a level are judged side by side, each on half the threads.
 # The partitions' runs call the command directly, so that they leave the
 # build's stamps to the top's build. The project's own checks follow the
-# top's run. SIGNOFF_FLAGS adds options such as --record. Every level is run
-# even when one fails, and the target fails if any did.
+# top's runs, at both grades. SIGNOFF_FLAGS adds options such as --record.
+# Every level is run even when one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_BUILD.mf_bank     = final-mf_bank views-mf_bank
 SIGNOFF_BUILD.mf_seq      = final-mf_seq views-mf_seq
 SIGNOFF_BUILD.culiacan_mf = final-culiacan_mf
+SIGNOFF_PAIR_THREADS     := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 define signoff_rules
-.PHONY: build-$(1) signoff-$(1)
+.PHONY: build-$(1) signoff-$(1) signoff-$(1)-1100
 build-$(1): $$(SIGNOFF_BUILD.$(1))
 
 signoff-$(1): build-$(1)
 	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
+
+signoff-$(1)-1100: build-$(1)
+	$(SIGNOFF) run signoff/$(1)-1100.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)-1100
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+# Both grades of level $$level side by side, each into its own log
+signoff_pair = $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_PAIR_THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$$level > build/signoff/$$level.log 2>&1 & first=$$!; \
+	$(SIGNOFF) run signoff/$$level-1100.toml -j $(SIGNOFF_PAIR_THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$$level-1100 > build/signoff/$$level-1100.log 2>&1 || status=1; \
+	wait $$first || status=1; \
+	tail -n 4 build/signoff/$$level.log build/signoff/$$level-1100.log
 
 .PHONY: signoff
 signoff:
@@ -237,11 +251,16 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 build-mf_bank build-mf_seq || status=1; \
 	$(MAKE) --no-print-directory build-culiacan_mf > build/signoff/build-culiacan_mf.log 2>&1 & top=$$!; \
 	for level in mf_bank mf_seq; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
+	  $(signoff_pair); \
 	done; \
 	wait $$top || { status=1; tail -n 30 build/signoff/build-culiacan_mf.log; }; \
-	$(SIGNOFF) run signoff/culiacan_mf.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/culiacan_mf || status=1; \
-	$(MAKE) --no-print-directory -k own OWN_FROM=signoff || status=1; \
+	level=culiacan_mf; $(signoff_pair); \
+	$(MAKE) --no-print-directory -k own OWN_FROM=signoff OWN_THREADS=$(SIGNOFF_PAIR_THREADS) \
+	  > build/signoff/own.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory -k own OWN_FROM=signoff OWN_GRADE=1100 OWN_THREADS=$(SIGNOFF_PAIR_THREADS) \
+	  > build/signoff/own-1100.log 2>&1 || status=1; \
+	wait $$own || status=1; \
+	cat build/signoff/own.log build/signoff/own-1100.log; \
 	exit $$status
 
 # Continuous integration

@@ -12,6 +12,10 @@ name = "shift"
 sdc = ["constraints/mf_seq_shift.sdc"]
 vars = { MF_GRADE = "1100" }
 
+# The power workload runs the bench's clock at the grade's period
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [[goal]]
 figure = "period_ns"
 max = 0.9091
