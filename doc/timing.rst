@@ -2,7 +2,8 @@ Timing budgets
 ==============
 
 Culiacan-MF runs from one main clock, ``clk``, at 1.0 GHz at the slow corner
-(SS, 0.63 V, 100 C). The pipeline behind the input register never stalls,
+(SS, 0.63 V, 100 C). From release 3.0 one layout is also signed off at a
+1.1 GHz speed grade (see Speed grades below). The pipeline behind the input register never stalls,
 and every decision is tied to a slot, so the budgets below count cycles with
 the input streaming and the sink ready. Figures marked as estimates rest on
 the SRAM macros' single typical view or on the platform's wire figures, and
@@ -22,6 +23,31 @@ sns_clk     clk divided by 8, generated  8.0 ns   rises with clk on the first of
 ==========  ===========================  =======  ==============================
 
 In mode ``shift`` every clock runs at 10 ns and ``sns_clk`` is ``clk``.
+
+Speed grades
+~~~~~~~~~~~~
+
+The layouts are built for 1.1 GHz and tested into two grades. The period is
+written once, in ``constraints/grade.tcl``, and every mode's constraints read
+it from there. ``MF_GRADE`` selects the grade: synthesis and layout build at
+make's ``GRADE`` (1100 by default), and each grade has its own sign-off
+configurations (``signoff/LEVEL.toml`` and ``signoff/LEVEL-1100.toml``).
+
+==========  ==========================  ==========================
+clock       1.0 GHz grade               1.1 GHz grade
+==========  ==========================  ==========================
+clk         1.0 ns                      909 ps
+axil_clk    2.0 ns (half of clk)        1,818 ps (550 MHz)
+sns_clk     8.0 ns (125 MHz)            7,272 ps (137.5 MHz)
+scan shift  10 ns (100 MHz)             10 ns (100 MHz)
+==========  ==========================  ==========================
+
+Uncertainty, derates and the top's port delays are the same at both grades
+(450 ps in on the west edge, 400 ps out on the east edge, 1.1 ns on
+AXI4-Lite), since the chip's neighbours do not speed up with this block. The
+bounds on the asynchronous reset and droop inputs follow the period. The
+sensor's figures stand as given, so at 1.1 GHz it is sampled at 137.5 MHz.
+The cycle targets (latency, loop, droop, throughput) do not change.
 Uncertainty is 30 ps for setup and 8 ps for hold in both modes, with a 5%
 derate on cells and nets, early and late. Paths through the SRAM macros carry
 a 10% derate on the macro, since they have only a typical view.
@@ -250,6 +276,53 @@ of its tree. The same figures stand in ``constraints/mf_bank_func.sdc``,
 ``mf_bank_shift.sdc``, ``mf_seq_func.sdc`` and ``mf_seq_shift.sdc``, and as
 ``[[timing.port]]`` entries in ``signoff/mf_bank.toml`` and
 ``signoff/mf_seq.toml``.
+
+Release 3.0 derived the budgets again, port by port, for both grades
+(``runs/speed_grade.rst``). A budget counts the top's wire, which does not
+shrink with the period, so a budget that holds at 909 ps holds at 1.0 ns as
+well, and the partition gains the 91 ps. Timed at 909 ps, the release 2.0
+partitions missed at their ports by up to 85 ps, mostly at clock-gate
+enables that had the budget of the data bits of their bus while the top
+delivers them 200 to 300 ps earlier. Each budget is now the worst arrival of
+its port name in the release 2.0 flat timing plus 50 ps, rounded up to
+10 ps and at least 550 ps, unless that leaves the partition too little of a
+909 ps cycle. There the top keeps less margin. The figures below are in ps;
+"2.0 slack" is the partition's own slack at 909 ps on its release 2.0
+layout with the release 2.0 budget.
+
+=======  ================  =======  =======  ========  ==========  ==========
+level    ports             flat     2.0      2.0       3.0 budget  top margin
+                           arrival  budget   slack
+=======  ================  =======  =======  ========  ==========  ==========
+mf_bank  ``ww_en``,        380,     690      -84,      550         134 to 170
+         ``ww_slot``,      416,              -26,
+         ``la_valid``      449               -15
+mf_bank  ``ww_data``       653      690      -12       680         27
+mf_bank  ``res_*`` (out)   653      730      -21       700         47
+mf_seq   ``rst_n``         322      550      -32       400         78
+mf_seq   ``ww_en``,        465,     690,     -75,      550         75 to 124
+         ``ww_slot``,      426,     690,     -74,
+         ``la_valid``      475      720      -85
+mf_seq   ``ww_data``       715      770      -30       740         25
+mf_seq   ``la_count``      534      720      +11       620         86
+mf_seq   ``la_data``       697      780      -38       730         33
+mf_seq   ``res0_*``        688      790      -19       740         52
+mf_seq   ``res1_*``,       417,     790      -30       550         121
+         ``res3_*``        429
+mf_seq   ``res2_*``        735      790      -27       760         25
+mf_seq   ``m_seq_ready``   602      660      -59       580         -22
+=======  ================  =======  =======  ========  ==========  ==========
+
+The other groups keep their release 2.0 budgets. ``m_seq_ready`` enables
+the output stage's clock gate in ``mf_seq``, which the tree clocks about
+150 ps ahead of the registers, so that gate needs 580 ps even on the new
+layout. The top must therefore deliver it 22 ps earlier than in release
+2.0, where it passed a hold buffer and a long ``BUFx2`` wire. In flat
+timing the gate sees the clock 21 ps later against the partition's mean
+than in the partition alone, which is why the release 2.0 design met the
+same path at 909 ps by 17.6 ps. The ``-min`` budgets are unchanged. The
+``*`` entry of ``mf_seq``'s configuration allows 400 ps in func for
+``rst_n``.
 
 The top keeps to the hold budgets by construction. Its layout reads a
 copy of each partition's timing view whose hold arcs are raised by the
