@@ -1,4 +1,4 @@
-# Clock gate check: SE on scan_en, GCLK to registers only, every clock timed.
+# Clock gate check: SE on scan_en (through buffers), GCLK to registers only, every clock timed.
 # A memory's own gate drives that memory's clock pins alone, and its SE is
 # tied low, since the memories are outside the scan chains.
 
@@ -19,6 +19,24 @@ proc tied_low {net} {
     }
   }
   return 0
+}
+
+# The net that drives a net through a chain of buffers, such as those that
+# repair puts on scan_en
+proc buffered_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
 }
 
 proc memory_gate {gated} {
@@ -50,7 +68,7 @@ foreach gate $gates {
     }
     continue
   }
-  if {[[$gate findITerm SE] getNet] ne $scan_enable} {
+  if {[buffered_source [[$gate findITerm SE] getNet]] ne $scan_enable} {
     lappend faults "$name: SE is not on scan_en"
   }
   foreach iterm [$gated getITerms] {
