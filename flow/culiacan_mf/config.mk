@@ -88,11 +88,6 @@ export CTS_BALANCE_CLOCKS     = axil_clk:clk
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
 
 # Timing repair
-# Repair may not swap commutative pins. At 909 ps the floorplan's repair
-# swapped ENA and SE of the SKIPS clock gate, which put scan_en on the
-# enable, and the clock gate check stopped the flow.
-export SKIP_PIN_SWAP = 1
-
 # The crossings between clk and axil_clk keep the specification's hold
 # uncertainty. axil_clk is balanced to clk again on the extracted wires after
 # detailed routing (runs/axil_balance.rst).
