@@ -12,7 +12,7 @@ FLOW_BUILD   ?= build
 # that a change to them leaves the placement standing.
 FLOW_ROUTE_SCRIPT_FILES := $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post.tcl grt_pre.tcl \
   grt_hold.tcl check_grt.tcl drt_post.tcl final_pre.tcl report_final.tcl report_layout.tcl report_bumps.tcl \
-  gds_unique.py congestion_map.tcl spare_map.tcl)
+  gds_unique.py congestion_map.tcl spare_map.tcl setup_eco.tcl)
 FLOW_SCRIPT_FILES := $(filter-out $(FLOW_ROUTE_SCRIPT_FILES),$(sort $(wildcard $(FLOW_DIR)/scripts/*.tcl)))
 # Scripts that only one level's settings name count for that level alone, so
 # that a change to the top's grid leaves the partitions standing.

@@ -125,7 +125,10 @@ export GRT_SETUP_FLOOR          = -25
 export GRT_HOLD_FLOOR           = 0
 
 # Detailed route
+# Paths left with less than 10 ps of setup slack on the extracted wires get
+# SLVT cells after routing (flow/scripts/setup_eco.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_post.tcl
+export FLOW_SETUP_ECO_MARGIN = 10
 
 # Finishing
 # The partitions' own GDS is merged in. The kit's memories inside them and

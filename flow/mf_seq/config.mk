@@ -87,12 +87,6 @@ export CTS_SKEW_LIMIT         = 30
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_TREE_ARGS)
 
 # Timing repair
-# At 909 ps the first layout came out 5.5 ps short at SS after routing, on
-# a bank result's input buffer that repair had left at BUFx2, while its
-# global route read -19 ps. Setup is repaired to 15 ps beyond met, so that
-# such paths keep their margin through extraction.
-export SETUP_SLACK_MARGIN = 15
-
 # 10 ps of hold margin covers the difference between the block alone and
 # the flat design, and between the flow's extraction and sign-off's.
 export HOLD_SLACK_MARGIN = 10
@@ -124,7 +118,10 @@ export GRT_SETUP_FLOOR = -25
 export GRT_HOLD_FLOOR  = 0
 
 # Detailed route
+# Paths left with less than 10 ps of setup slack on the extracted wires get
+# SLVT cells after routing (flow/scripts/setup_eco.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_post.tcl
+export FLOW_SETUP_ECO_MARGIN = 10
 
 # Finishing
 # The kit's memories have no layout.

@@ -167,3 +167,15 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "detailed route: [llength $nets] nets routed again"
   detailed_route {*}$::all_args
 }
+
+# Last setup misses
+# Cells on the paths that keep less than FLOW_SETUP_ECO_MARGIN of setup
+# slack on the extracted wires move to SLVT (flow/scripts/setup_eco.tcl).
+if {[info exists ::env(FLOW_SETUP_ECO_MARGIN)]} {
+  set_propagated_clock [all_clocks]
+  if {![info exists ::env(CTS_BALANCE_CLOCKS)]} {
+    define_process_corner -ext_model_index 0 X
+  }
+  read_routed_parasitics
+  source $::env(FLOW_SCRIPTS)/setup_eco.tcl
+}
