@@ -200,6 +200,28 @@ set nearest [lmap point $samples {expr {1e9}}]
 foreach centre $centres {
   add_centre $centre
 }
+# A shift can leave a point beyond reach (30.7 against 30 um on the top at
+# 909 ps), and that point then gets a cluster of its own, as above.
+set added 0
+while 1 {
+  set coverage 0.0
+  set worst_point {}
+  foreach point $samples distance $nearest {
+    if {$distance > $coverage} {
+      set coverage $distance
+      set worst_point $point
+    }
+  }
+  if {$coverage <= $reach} {
+    break
+  }
+  lappend centres $worst_point
+  add_centre $worst_point
+  incr added
+}
+if {$added} {
+  puts "spare cells: $added clusters added after the density shift"
+}
 set coverage [tcl::mathfunc::max {*}$nearest]
 if {$coverage > $reach} {
   error [format "spare clusters reach only %.1f um after the density shift, against %.1f um" $coverage $reach]
