@@ -148,6 +148,9 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare_rules,$(corner))))
 
 # Netlists, parasitics and constraints
+# The constraints of each grade stand alone: the line that reads the grade's
+# period from constraints/grade.tcl becomes that period.
+handoff_sdc = sed 's|^source \[file join \[file dirname \[info script\]\] grade.tcl\]$$|set mf_period '"$$(MF_GRADE=$(1) tclsh <<< 'source constraints/grade.tcl; puts $$mf_period')"'  ;\# speed grade $(1)|' $(2)
 # The kit's extraction rules hold one RC corner, so every corner's SPEF
 # name links to the one extraction of the level.
 define handoff_level_rules
@@ -161,9 +164,13 @@ $(HANDOFF)/spef/$(1).spef: $(call handoff_final,$(1)).def
 	$$(foreach corner,$(HANDOFF_CORNERS),ln -sfn $(1).spef $(HANDOFF)/spef/$(1)_$$(corner).spef;)
 
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF)/sdc/$(1)_$(mode).sdc: constraints/$(1)_$(mode).sdc
+$(HANDOFF)/sdc/$(1)_$(mode).sdc: constraints/$(1)_$(mode).sdc constraints/grade.tcl
 	@mkdir -p $$(dir $$@)
-	cp $$< $$@
+	$$(call handoff_sdc,1000,$$<) > $$@
+
+$(HANDOFF)/sdc/$(1)_$(mode)_1100.sdc: constraints/$(1)_$(mode).sdc constraints/grade.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call handoff_sdc,1100,$$<) > $$@
 )
 
 $(HANDOFF)/spares/$(1)_spares.txt: $(call handoff_final,$(1)).def
@@ -177,7 +184,8 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/$(HANDOFF_TOP).gds \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/mf_sensor_$(HANDOFF_SENSOR_CORNER.$(corner)).lib) \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/spef/$(level).spef) \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc \
+    $(HANDOFF)/sdc/$(level)_$(mode)_1100.sdc)) \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/spares/$(level)_spares.txt)
 HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/compare_$(corner).txt)
 
@@ -187,7 +195,7 @@ HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/compare_$(corn
 # pin check on a top LEF with VDD_SNS moved off its bump, and the GDS check
 # on a top with an empty partition and an empty spare cell. It passes only when each check fails as it should.
 handoff_check = $(HANDOFF_PYTHON) scripts/check_views.py views $(1) --top $(HANDOFF_TOP) \
-  --partitions $(HANDOFF_PARTITIONS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+  --partitions $(HANDOFF_PARTITIONS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) $(addsuffix _1100,$(HANDOFF_MODES))
 HANDOFF_FAULT ?= $(FLOW_BUILD)/handoff_fault
 
 .PHONY: handoff check-views check-views-fault
