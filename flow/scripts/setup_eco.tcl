@@ -4,8 +4,10 @@
 # miss setup at the slow corner by some ps. The cells of each path that has
 # less than FLOW_SETUP_ECO_MARGIN (ps) of slack move to SLVT, a few rounds
 # at most. An SLVT cell has the footprint and pins of its RVT and LVT twins,
-# so the wires stay as routed. A round that takes the worst hold slack below
-# the lower of its start and FLOW_SETUP_ECO_HOLD_FLOOR (ps) is undone.
+# so the wires stay as routed. A cell whose own hold slack is under
+# FLOW_SETUP_ECO_HOLD_GUARD (ps) keeps its threshold, since SLVT also makes
+# it faster at the fast corner. A round that takes the worst hold slack
+# below the lower of its start and FLOW_SETUP_ECO_HOLD_FLOOR (ps) is undone.
 
 proc slvt_twin {master} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
@@ -24,6 +26,13 @@ proc worst_hold {} {
 
 set margin $::env(FLOW_SETUP_ECO_MARGIN)
 set hold_floor [expr {[info exists ::env(FLOW_SETUP_ECO_HOLD_FLOOR)] ? $::env(FLOW_SETUP_ECO_HOLD_FLOOR) : 5}]
+set hold_guard [expr {[info exists ::env(FLOW_SETUP_ECO_HOLD_GUARD)] ? $::env(FLOW_SETUP_ECO_HOLD_GUARD) : 15}]
+
+# Hold slack at a pin in ps, as the timer reports it in user units
+proc pin_hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
 set setup_start [worst_setup]
 set hold_start [worst_hold]
 set hold_limit [expr {min($hold_start, $hold_floor)}]
@@ -38,9 +47,22 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   set swaps {}
   foreach path $paths {
+    # A clock gate at the end of the path moves too, for its setup time. Its
+    # own delay then shifts the registers behind it, which the round's hold
+    # check covers.
+    set end_pin [get_property $path endpoint]
+    set end_inst [[ord::get_db_block] findInst [get_full_name [get_property $end_pin instance]]]
+    if {$end_inst ne "NULL" && [string match ICG* [[$end_inst getMaster] getName]] \
+      && ![dict exists $swaps [$end_inst getName]]} {
+      set twin [slvt_twin [$end_inst getMaster]]
+      if {$twin ne "NULL"} {
+        dict set swaps [$end_inst getName] [$end_inst getMaster]
+        $end_inst swapMaster $twin
+      }
+    }
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
         continue
       }
       set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
@@ -48,7 +70,7 @@ for {set round 1} {$round <= 6} {incr round} {
         continue
       }
       set twin [slvt_twin [$inst getMaster]]
-      if {$twin eq "NULL"} {
+      if {$twin eq "NULL" || [pin_hold_slack $pin] < $hold_guard} {
         continue
       }
       dict set swaps [$inst getName] [$inst getMaster]
