@@ -80,3 +80,49 @@ On the extracted wires, the cells of each path with less than 10 ps of
 setup slack move to SLVT, whose footprint and pins equal the RVT and LVT
 twins, so no wire moves. On the routed layout of attempt 2 it moved 2 cells
 and took ``mf_seq`` from -11.1 to +10.5 ps, hold unchanged at +11.2 ps.
+
+The partitions were then laid out again with the ECO (``cab4dd1`` and its
+parents). ``mf_bank`` needed no swap (worst +14.3 ps on its extraction
+before the ECO, +16 ps in the flow's final report) and ``mf_seq`` moved 2
+cells (-7.8 to +8.7 ps; +11 ps in the final report).
+
+The top
+-------
+
+**1. The release 2.0 flow at 909 ps.** The first top on the 909 ps
+partitions stopped at the floorplan's clock gate check: repair had put a
+``BUFx5`` on ``scan_en`` ahead of the SKIPS clock gate and the partitions'
+scan enables, and the check wanted ``SE`` on the port net itself. The check
+now follows buffers (with ``ENA`` checked in place of ``SE`` it reports all
+12 gates, so it still fails on a gate whose test enable is wrong). A
+shifted spare cluster then left one point 30.7 um from a cluster against
+30 um, and clusters are now added after the shift as before it. The global
+route then read -146.0 ps at SS, all of it in the ingress: the clock gates
+of the window line, the hash issue and the beat history take their enables
+from ``s_axis_tvalid`` (450 ps input delay, about 200 um from the west
+edge), and the tree clocks them about 220 ps ahead of the registers behind
+them, with 62 ps of setup time. The same class was -23.7 ps in flat timing
+of release 2.0 at 909 ps, and its global route had read +1.9 ps at 1.0 ns.
+The registers fed from ``s_axis_tvalid`` (``beat_count``, ``ww_line``,
+``credits``) read -100 to -116 ps there too. The global route check
+stopped the flow (its floor was -25 ps).
+
+**2. Routing past the global route check.** With the floor lowered for one
+run, routing gave -72 ps at SS in the flow's report (-76.1 ps on the
+ECO's extraction), and the setup ECO of the partitions' first version
+reached +1.4 ps with 88 cells but took hold to 1.1 ps, so it undid its
+round. With a hold guard (a cell whose own hold slack is under 15 ps keeps
+its threshold) it moved 40 cells and left -21.5 ps, all at the three
+ingress clock gates, whose path cells were then all SLVT. Moving the gates
+themselves to SLVT (setup time 62 to about 40 ps) gave +1.4 ps with 43
+cells and hold unchanged at 9.7 ps. The ECO now moves a clock gate that
+ends a failing path, and the top's global route floor is -160 ps, since the
+global route reads this class 70 ps worse than routing does.
+
+**3. The top on the final partitions** (``cab4dd1``). Global route -106 ps,
+routed -33.3 ps before the ECO, which moved 6 cells to +8.7 ps; the flow's
+final report gave +9 ps setup and +11 ps hold at FF. A timing-only
+sign-off run of ``culiacan_mf-1100`` on it passed slack, clocks, sdc,
+constrained, exceptions, electrical, corners, parasitics and crossings
+(setup +7.4 ps, hold +10.2 ps), and flat timing at 909 ps passed at SS
+(+12.5 ps). No RTL was changed.
