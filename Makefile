@@ -208,6 +208,13 @@ $(foreach level,$(LEVELS),$(eval $(call coverage_rules,$(level))))
 .PHONY: coverage
 coverage: $(addprefix coverage-,$(LEVELS))
 
+# Sign-off configurations of both grades, read without running a check
+.PHONY: validate
+validate:
+	@for config in $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level)-1100.toml); do \
+	  echo "$$config"; $(SIGNOFF) validate $$config || exit 1; \
+	done
+
 # Whole sign-off runs
 # Each level is built to GDS, the partitions with their hand-off views, and
 # then judged at both speed grades: LEVEL.toml at 1.0 GHz and

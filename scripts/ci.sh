@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 steps=(
   check-tools
+  validate
   bench
   skips-unit
   wrap-unit
