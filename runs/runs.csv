@@ -94,3 +94,13 @@ eco2_hold_buffers,culiacan_mf-eco2,final,0.000,0.000,0.006,0,0,2077.5,17714,1def
 merge_wrap,culiacan_mf,synth,-,-,-,-,-,1529.1,6293,2349577,merged RTL with skips_wrapped at GRADE 1100 (909 ps): 1755 registers as in the 2.1 patched synthesis; estimate +4 ps; equivalence with the RTL passed (exit 0)
 axil_routed_balance,culiacan_mf,final,0.000,0.000,0.007,0,0,2082.3,17729,3d6720b,GRADE=1000 from the tree on the release 2.0 placement: axil_clk balanced on the extracted wires (2 of 16 delay buffers off) and 8 ps crossing hold uncertainty; axil_clk lag 6 ps SS and -25 ps FF; clk to axil_clk hold +24.6 ps SS and +23.1 ps FF
 axil_routed_balance_1100,culiacan_mf,final,-0.020,-0.027,0.011,2,0,2074.0,17677,3d6720b,GRADE=1100 on the same 1000 ps placement and release 2.0 views as a check of the step only (its global route check failed on -64 ps setup and 1 track of overflow and was passed over); 2 buffers off; axil_clk lag 6 ps SS and -24 ps FF; clk to axil_clk hold +43.6 ps SS and +32.2 ps FF
+g1100_before,culiacan_mf,flat,-0.067,-2.130,-,-,-,-,-,c15f1ea,release 2.0 layouts of the 54e49f5 clean run timed at 909 ps (own-flat-func-slow OWN_GRADE=1100): 98 endpoints; bank FIFO pointer to fetch offset -67.2; SKIPS counter -38.6; candidate compare -35.2; seq loop to window gates -35.0; s_axis_tvalid to ingress gates -23.7
+g1100_bank_a1,mf_bank,final,0.000,0.000,0.005,5,0,3153.2,22144,a579c66,first 909 ps layout: budgets port by port and SLVT in synthesis; global route +10 ps; routed +16 ps setup; 3.4% SLVT; sign-off of mf_bank-1100 passed slack (+12.2/+8.6 ps)
+g1100_seq_a1,mf_seq,grt,-0.028,-,0.031,0,-,-,-,a579c66,first 909 ps layout stopped at the global route check: m_seq_ready to the output stage clock gate -27.9 ps with a 630 ps budget
+g1100_seq_a1b,mf_seq,grt,-0.029,-,0.030,1,-,-,-,e698f68,m_seq_ready 610 ps: the gate still -28.6 ps on the new netlist
+g1100_seq_a1c,mf_seq,final,-0.006,-0.006,0.011,0,0,-,26767,3c25cb2,m_seq_ready 580 ps: global route -19 ps; routed -5.5 ps at res2_offset[11] through a BUFx2 input buffer
+g1100_seq_a2,mf_seq,final,-0.008,-0.008,0.011,1,0,-,27006,5492c3a,setup repaired 15 ps beyond met: same path -8.2 ps; margin not kept
+g1100_seq_a3,mf_seq,final,0.000,0.000,0.011,2,0,3957.1,26767,239f39e,setup ECO after routing: 2 cells to SLVT, -7.8 to +8.7 ps on its extraction; +11 ps in the final report
+g1100_top_a1,culiacan_mf,grt,-0.146,-,0.028,0,-,-,-,98f8816,first 909 ps top (after the clock gate check and spare reach fixes): ingress clock gates from s_axis_tvalid -146 ps at global route; stopped at the -25 ps floor
+g1100_top_a1b,culiacan_mf,final,-0.072,-1.037,0.010,0,0,2080.3,17715,239f39e,the same top routed past the floor: setup ECO reached +1.4 ps with 88 cells but hold 1.1 ps and undid the round; with the hold guard and the gates 43 cells to +1.4 ps (run on the routed database)
+g1100_top_a2,culiacan_mf,final,0.000,0.000,0.011,0,0,2086.1,17815,cab4dd1,top on the final partitions: global route -106 ps; ECO 6 cells -33.3 to +8.7 ps; final +9 ps setup; timing-only sign-off of culiacan_mf-1100 passed (+7.4/+10.2 ps); flat func SS +12.5 ps at 909 ps
