@@ -50,30 +50,60 @@ culiacan_mf-eco2,wire_length_um,309771
 mf_bank,bench_bytes_per_kcycle,4000
 mf_bank,bench_droop_ready_cycles,3
 mf_bank,bench_latency_max_cycles,14
-mf_bank,cell_area_um2,3173.37
+mf_bank,cell_area_um2,3153.17
 mf_bank,core_area_um2,18570.3
 mf_bank,die_area_um2,18881.1
 mf_bank,excepted_endpoints,0
 mf_bank,exceptions,4
-mf_bank,hold_slack_ns,0.011349
+mf_bank,hold_slack_ns,0.008616
 mf_bank,period_ns,1
-mf_bank,power_mw,44.5031
-mf_bank,setup_slack_ns,0.006952
-mf_bank,synth_cells,17173
+mf_bank,power_mw,44.3325
+mf_bank,setup_slack_ns,0.103169
+mf_bank,synth_cells,17167
 mf_bank,timed_endpoints,11564
-mf_bank,wire_length_um,258582
+mf_bank,wire_length_um,260782
+mf_bank-1100,bench_bytes_per_kcycle,4000
+mf_bank-1100,bench_droop_ready_cycles,3
+mf_bank-1100,bench_latency_max_cycles,14
+mf_bank-1100,cell_area_um2,3153.17
+mf_bank-1100,core_area_um2,18570.3
+mf_bank-1100,die_area_um2,18881.1
+mf_bank-1100,excepted_endpoints,0
+mf_bank-1100,exceptions,4
+mf_bank-1100,hold_slack_ns,0.008616
+mf_bank-1100,period_ns,0.909
+mf_bank-1100,power_mw,46.6612
+mf_bank-1100,setup_slack_ns,0.012169
+mf_bank-1100,synth_cells,17167
+mf_bank-1100,timed_endpoints,11564
+mf_bank-1100,wire_length_um,260782
 mf_seq,bench_bytes_per_kcycle,4000
 mf_seq,bench_droop_ready_cycles,3
 mf_seq,bench_latency_max_cycles,14
-mf_seq,cell_area_um2,3957.01
+mf_seq,cell_area_um2,3957.06
 mf_seq,core_area_um2,24937.9
 mf_seq,die_area_um2,25303.9
 mf_seq,excepted_endpoints,0
 mf_seq,exceptions,4
-mf_seq,hold_slack_ns,0.010508
+mf_seq,hold_slack_ns,0.010736
 mf_seq,period_ns,1
-mf_seq,power_mw,42.1099
-mf_seq,setup_slack_ns,0.006028
-mf_seq,synth_cells,21892
+mf_seq,power_mw,42.3205
+mf_seq,setup_slack_ns,0.097669
+mf_seq,synth_cells,21941
 mf_seq,timed_endpoints,18454
-mf_seq,wire_length_um,371139
+mf_seq,wire_length_um,372579
+mf_seq-1100,bench_bytes_per_kcycle,4000
+mf_seq-1100,bench_droop_ready_cycles,3
+mf_seq-1100,bench_latency_max_cycles,14
+mf_seq-1100,cell_area_um2,3957.06
+mf_seq-1100,core_area_um2,24937.9
+mf_seq-1100,die_area_um2,25303.9
+mf_seq-1100,excepted_endpoints,0
+mf_seq-1100,exceptions,4
+mf_seq-1100,hold_slack_ns,0.010736
+mf_seq-1100,period_ns,0.909
+mf_seq-1100,power_mw,44.0541
+mf_seq-1100,setup_slack_ns,0.006669
+mf_seq-1100,synth_cells,21941
+mf_seq-1100,timed_endpoints,18454
+mf_seq-1100,wire_length_um,372579
