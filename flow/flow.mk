@@ -18,7 +18,7 @@ FLOW_SCRIPT_FILES := $(filter-out $(FLOW_ROUTE_SCRIPT_FILES),$(sort $(wildcard $
 # that a change to the top's grid leaves the partitions standing.
 FLOW_OWN_SCRIPTS.mf_bank     := bank_macros.tcl bank_pins.tcl pdn_partition.tcl pdn_pins.tcl
 FLOW_OWN_SCRIPTS.mf_seq      := seq_macros.tcl seq_pins.tcl pdn_partition.tcl pdn_pins.tcl
-FLOW_OWN_SCRIPTS.culiacan_mf := top_floorplan.tcl top_pins.tcl pdn_top.tcl
+FLOW_OWN_SCRIPTS.culiacan_mf := top_floorplan.tcl top_pins.tcl pdn_top.tcl top_place_post.tcl
 FLOW_ALL_OWN_SCRIPTS := $(sort $(foreach level,mf_bank mf_seq culiacan_mf,$(FLOW_OWN_SCRIPTS.$(level))))
 flow_script_files = $(filter-out $(addprefix $(FLOW_DIR)/scripts/,$(filter-out $(FLOW_OWN_SCRIPTS.$(1)),$(FLOW_ALL_OWN_SCRIPTS))),$(FLOW_SCRIPT_FILES))
 

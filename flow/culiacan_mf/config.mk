@@ -68,7 +68,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # of the logic cells here. The grid is the widest that the reach allows. A
 # 25 um grid gave 53 clusters, 5.0% of the logic cells
 # (runs/spare_cells.rst).
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_post.tcl
+# Ports that lost their buffer in timing-driven placement get one of these
+# (flow/scripts/top_place_post.tcl)
+export PORT_BUFFER_CELL      = BUFx4_ASAP7_75t_SL
 export SPARE_PERCENT         = 1.5
 export SPARE_PITCH           = 42
 export SPARE_REACH           = 30
