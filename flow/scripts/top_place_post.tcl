@@ -48,7 +48,8 @@ foreach bterm [[flow_block] getBTerms] {
       puts "port buffers: $name drove [llength $loads] loads without a buffer"
     }
   } else {
-    if {$driver eq ""} {
+    # A constant output, tied off, does not switch and keeps its tie cell
+    if {$driver eq "" || [string match TIE* [[$driver getMaster] getName]]} {
       continue
     }
     if {[is_buffer $driver]} {
