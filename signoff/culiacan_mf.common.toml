@@ -14,19 +14,6 @@ model = ["models/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-# Hardened partitions, as their own layouts wrote them
-[[macro]]
-name = "mf_bank"
-lef = "build/mf_bank/views/mf_bank.lef"
-gds = "build/mf_bank/final/mf_bank.gds"
-lib = { slow = "build/mf_bank/views/mf_bank_slow.lib", typical = "build/mf_bank/views/mf_bank_typical.lib", fast = "build/mf_bank/views/mf_bank_fast.lib" }
-
-[[macro]]
-name = "mf_seq"
-lef = "build/mf_seq/views/mf_seq.lef"
-gds = "build/mf_seq/final/mf_seq.gds"
-lib = { slow = "build/mf_seq/views/mf_seq_slow.lib", typical = "build/mf_seq/views/mf_seq_typical.lib", fast = "build/mf_seq/views/mf_seq_fast.lib" }
-
 # Thermal and droop sensor, a black box
 [[macro]]
 name = "mf_sensor"
