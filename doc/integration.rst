@@ -3,27 +3,30 @@ Integration notes
 
 Culiacan-MF is a hard block of 515.376 x 259.74 um in ASAP7 that turns 4 KB
 storage blocks into Zstandard literals and sequence records at 4 bytes per
-cycle and 1.0 GHz. The accelerator holds eight instances. Each one is
+cycle, at 1.0 GHz or 1.1 GHz by speed grade. The accelerator holds eight instances. Each one is
 self-contained. It shares no state, clock divider or sensor with the others
 and needs only its clocks, resets, supplies and the two streams. The ports
 and registers are specified in the interface document (Culiacan-MF
 interface).
 
-Release 2.0 is a base spin. The SKIPS register, added to release 1.1 by an
-ECO on the routed top, is part of the RTL, the memories' clocks and the
-top's rarely loaded registers are gated, the spine buses carry hold budgets,
-every level holds spare cells for metal-only ECOs (see below), and the scan
-chains are balanced. The outline, pins, supplies and partition outlines are
-those of release 1.1; the scan chains and the partitions' port budgets
-changed, as the sections on them say.
+Release 3.0 is a base spin. Its layouts are built for 1.1 GHz (909 ps)
+and signed off at 1.0 GHz and at 1.1 GHz from the same layouts, and parts
+are sorted at test into the two speed grades (see Speed grades). The
+release 2.1 change (STATUS bit 3, ``skips_wrapped``, and ID 0x4D460003) is
+part of the RTL, and its three flops are ordinary scan flops. Every level
+carries fresh spare cells. ``axil_clk`` is balanced to ``clk`` on the
+extracted wires after detailed routing, so its crossings with ``clk`` need
+no extra hold margin, and a setup ECO after routing moves the cells of
+paths with less than 10 ps of setup slack to SLVT cells of the same
+footprint. The outline and the partition outlines are those of release
+2.0, and the pins keep their edges. The partitions' port budgets were derived again, port by port (see
+the timing document).
 
-The figures here come from the release 2.0 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean clone of commit ``8112c60`` with an
-empty build folder, unless a figure names another run. It gave ``SIGNOFF
-PASS`` at every level. The worst setup slack of the top was 48.8 ps at SS
-and its worst hold slack 5.8 ps at FF. Timing through the SRAM macros
-rests on their single typical view, and the sensor timing rests on the
-figures of its views. Both are therefore estimates. The same holds for
+The figures here come from the release 3.0 clean run, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of ``18a4895`` with an empty
+build folder, unless a figure names another run. Timing through the SRAM
+macros rests on their single typical view, and the sensor timing rests on
+the figures of its views. Both are therefore estimates. The same holds for
 power and static drop, which take the macros' power from the
 specification's figures.
 
@@ -54,19 +57,21 @@ Pins
 Each signal pin is a short stub on the die edge. The pin placer puts each
 one on a free track of its layer next to the logic that serves it, at least
 two tracks from its neighbour, so the pins have no uniform pitch. The table
-gives each edge as laid out (pin centres, from the released DEF). The
-exact pin positions are in the LEF.
+gives each edge as laid out (pin centres, from the top's DEF of the
+release 3.0 run). The pin placer ran again on the release 3.0 layout, so
+the west, east and south pins are not where release 2.0 had them, although
+each stays on its edge. The exact pin positions are in the LEF.
 
 =====  ==================================  =====  ===================  ===================  ==================
 edge   ports                               pins   layers               span                 closest pitch
 =====  ==================================  =====  ===================  ===================  ==================
-west   ``s_axis_*``                        35     19 on M4, 16 on M6   y = 107.916 to       0.096 um on M4,
-                                                                       148.428 um           0.128 um on M6
-east   ``m_seq_*``                         79     52 on M4, 27 on M6   y = 77.100 to        0.096 um on M4,
-                                                                       131.052 um           0.128 um on M6
+west   ``s_axis_*``                        35     20 on M4, 15 on M6   y = 133.932 to       0.096 um on M4,
+                                                                       151.884 um           0.128 um on M6
+east   ``m_seq_*``                         79     50 on M4, 29 on M6   y = 73.068 to        0.096 um on M4,
+                                                                       132.112 um           0.128 um on M6
 north  ``s_axil_*``, ``axil_clk``,         108    61 on M5, 47 on M7   x = 157.164 to       0.096 um on M5,
        ``axil_rst_n``                                                  237.072 um           0.128 um on M7
-south  ``clk``, ``rst_n``, ``scan_en``,    28     17 on M5, 11 on M7   x = 157.164 to       0.096 um on M5,
+south  ``clk``, ``rst_n``, ``scan_en``,    28     14 on M5, 14 on M7   x = 157.164 to       0.096 um on M5,
        ``scan_mode``, ``scan_in[11:0]``,                               237.072 um           0.128 um on M7
        ``scan_out[11:0]``
 =====  ==================================  =====  ===================  ===================  ==================
@@ -80,10 +85,11 @@ Port timing
 -----------
 
 Each port has a register next to its pin. The port budgets of the top are
-those of the specification and are set in the layout SDC of each mode. They count from
-the mean clock arrival at the port registers. Each input is driven by a
-``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF, and the minimum
-delays are zero.
+those of the specification and are set in the layout SDC of each mode.
+They are the same at both speed grades, since the chip's neighbours do not
+speed up with the block. They count from the mean clock arrival at the
+port registers. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each
+output loaded with 5 fF, and the minimum delays are zero.
 
 ============================================  =====  =========  ============  ==============  ==============
 ports                                         mode   direction  clock         input delay     output delay
@@ -99,49 +105,87 @@ every port                                    shift  both       both, 10 ns   2.
 
 The two handshake signals that run against their stream take the delay of
 their own direction, 400 ps for ``s_axis_tready`` out of the west edge and
-450 ps for ``m_seq_ready`` into the east edge. The resets have no budget. They are
-bounded by ``set_max_delay`` of 1.0 ns from the pin to their synchronizers.
-In mode ``func`` the scan inputs are held static and the scan outputs are
-not timed. In the release 2.0 closing run each port register saw its clock
-within 21.1 ps of the mean arrival on ``clk`` and 2.6 ps on ``axil_clk`` (SS),
-against the sign-off limits of 50 and 100 ps.
+450 ps for ``m_seq_ready`` into the east edge. The resets have no budget.
+They are bounded by ``set_max_delay`` of one ``clk`` period from the pin to
+their synchronizers, 1.0 ns at 1.0 GHz and 909 ps at 1.1 GHz. In mode
+``func`` the scan inputs are held static and the scan outputs are not
+timed.
 
 Clocks
 ------
 
-============  ========  ====================================================
-pin           func      requirement
-============  ========  ====================================================
-``clk``       1.0 GHz   free running, also while ``rst_n`` is asserted
-``axil_clk``  500 MHz   from the same source as ``clk``, every rising edge on
-                        a rising edge of ``clk``
-============  ========  ====================================================
+=============  =============  =============  ==========================================
+clock          1.0 GHz grade  1.1 GHz grade  requirement
+=============  =============  =============  ==========================================
+``clk``        1.0 GHz        1.1 GHz        free running, also while ``rst_n`` is
+                                             asserted
+``axil_clk``   500 MHz        550 MHz        from the same source as ``clk``, every
+                                             rising edge on a rising edge of ``clk``
+``sns_clk``    125 MHz        137.5 MHz      ``clk`` divided by 8 inside the block, not
+                                             a pin
+scan shift     100 MHz        100 MHz        both pins, mode ``shift``
+=============  =============  =============  ==========================================
 
-The crossings between the two are timed as synchronous paths, and the SDC
-assumes that both arrive at the block's pins together. Any difference in
-arrival must be given to the block's timing as clock latency. The sensor
-clock (``clk`` divided by 8) is generated inside the block and does not
-leave it. In
-mode ``shift`` both pins run at 100 MHz.
+The crossings between ``clk`` and ``axil_clk`` are timed as synchronous
+paths, and the SDC assumes that both arrive at the block's pins together.
+Any difference in arrival must be given to the block's timing as clock
+latency. The sensor clock does not leave the block.
 
 The clock trees of the block include the insertion delay of each
 partition, and the registers of all levels see the clock together. At the
-top-level registers the release 2.0 layout reports these insertion delays
-(the flow's final report of the top):
+top-level registers the release 3.0 layout reports these insertion delays
+(``clocks_func_slow.rpt`` and ``clocks_func_fast.rpt`` of the top's final
+stage, mean of early and late arrival, with the mean from the top's
+``summary.txt``):
 
 ============  ======  ===============================  ============
 clock         corner  pin to register, min/mean/max    spread
 ============  ======  ===============================  ============
-``clk``       SS      532 / 559 / 569 ps               37 ps
-``axil_clk``  SS      632 / 634 / 636 ps               4 ps
-``clk``       FF      293 / 316 / 326 ps               33 ps
-``axil_clk``  FF      325 / 327 / 328 ps               3 ps
+``clk``       SS      456 / 470 / 476 ps               20 ps
+``axil_clk``  SS      469 / 471 / 472 ps               3 ps
+``clk``       FF      246 / 253 / 261 ps               15 ps
+``axil_clk``  FF      242 / 243 / 245 ps               2 ps
 ============  ======  ===============================  ============
 
-``axil_clk`` is built to the latency of ``clk`` with delay buffers on its
-port net. It comes out later than ``clk``'s mean at SS once routed, and the
-crossings from ``clk`` into it carry extra hold margin in the layout
-(``runs/top_hold_crossing.rst``).
+The insertion delays do not depend on the grade, because both grades time
+the same layout. ``axil_clk`` drives only the AXI4-Lite registers, so its
+own tree is far shorter than that of ``clk``. The clock tree step builds it
+up to the latency of ``clk`` with ``BUFx4`` delay buffers on its port net,
+on the placement estimate. That estimate prices the long trunks of ``clk``
+slower than they extract, and in release 2.0 routing left ``axil_clk`` 75
+ps behind ``clk`` at SS, which the crossings had to cover with 57 ps of
+extra hold uncertainty (``runs/axil_balance.rst``). The balance is now made
+again after detailed routing. The flow extracts the routed wires, measures
+the lag of ``axil_clk`` behind the mean of ``clk`` at SS (late arrival) and
+at FF (early arrival), takes as many buffers off the chain at the port as
+make the larger of the two lags smallest, and routes the port net again.
+The route log of the top in the release 3.0 run::
+
+  routed clock balance: axil_clk lags clk by 28.2 ps at the slow corner and 6.2 ps at the fast one, 12 buffers of 35.0 / 16.0 ps, 1 taken off
+  routed clock balance: axil_clk lags clk by -4.6 ps at the slow corner and -9.0 ps at the fast one, 11 buffers left
+
+By the final reports' mean of early and late arrival, ``axil_clk`` then
+lies 1 ps behind ``clk`` at SS and 10 ps ahead of it at FF (table above).
+The crossings from ``clk`` into ``axil_clk`` carry only the specification's
+8 ps of hold uncertainty, as every other path does.
+
+Speed grades
+------------
+
+Every level is laid out once, for 1.1 GHz (909 ps), and the same layouts
+are signed off at 1.0 GHz and at 1.1 GHz. Parts are sorted at test into a
+1.0 GHz and a 1.1 GHz bin, and the chip times each bin with the constraints
+of its grade. The hand-off holds both sets (``sdc/<level>_<mode>.sdc`` for
+1.0 GHz and ``sdc/<level>_<mode>_1100.sdc`` for 1.1 GHz). Each file stands
+alone, with the period written in where the layout SDC reads it from
+``constraints/grade.tcl``. Only the period of ``clk`` and what follows
+from it differ between the two: ``axil_clk`` at twice the period,
+``sns_clk`` at eight times, and the bounds on the resets and on the droop
+alert at one period. Port delays, uncertainty and derates are the same.
+
+The partitions' port budgets are also the same at both grades. They are
+absolute figures, set so that they hold at 909 ps, and at 1.0 GHz the
+partition gains the other 91 ps (see the timing document).
 
 Resets
 ------
@@ -565,6 +609,8 @@ file                               corner     use
 ``spef/<level>.spef``              every      extracted parasitics, also under the name
                                               ``spef/<level>_<corner>.spef``
 ``sdc/<level>_<mode>.sdc``         every      constraints of mode ``func`` and ``shift``
+                                              at 1.0 GHz
+``sdc/<level>_<mode>_1100.sdc``    every      the same at 1.1 GHz (see Speed grades)
 ``compare_<corner>.txt``           each       the top's Liberty against flat timing
 ``spares/<level>_spares.txt``      none       the spare map of each level, for metal-only
                                               ECOs (see Spare cells)
