@@ -495,7 +495,8 @@ of the placed area (a row point with a placed cell within about 5 um) lies
 within 30 um of one. Each cluster then moves by up to 6 um to the least
 crowded free spot, and every spare keeps a free site on each side, since a
 cluster packed into the densest spot of ``mf_seq`` left the global route a
-track short. In the top the placed area is the lanes beside the partitions
+track short. Where the move leaves a point out of reach, a cluster is added
+there. In the top the placed area is the lanes beside the partitions
 (the spine, the channels and the margins), and the grid is 42 um, as wide
 as the 30 um reach allows. Because every cluster holds the whole mix and
 the top's logic is spread thin along the lanes, the top carries more than
@@ -513,14 +514,13 @@ chains leave them out. A cell is named ``spare_<cluster>_<index>``, a tie
 =============  ======  ====  ========  ======================  ============
 level          spares  ties  clusters  share of logic cells    worst reach
 =============  ======  ====  ========  ======================  ============
-``mf_bank``    312     72    24        1.58% of 19,688         21.1 um
-``mf_seq``     375     75    25        1.52% of 24,699         22.1 um
-top            243     54    27        2.57% of 9,471          28.3 um
+``mf_bank``    299     69    23        1.51% of 19,772         20.0 um
+``mf_seq``     375     75    25        1.52% of 24,640         21.1 um
+top            252     56    28        2.61% of 9,641          27.8 um
 =============  ======  ====  ========  ======================  ============
 
-The figures are those of the release 2.0 closing run's layouts (commit
-``8112c60``), from the header of each spare map (``runs/spare_cells.rst``
-has those of earlier layouts).
+The figures are those of the release 3.0 run's layouts, from the header of
+each spare map (``runs/spare_cells.rst`` has those of earlier layouts).
 
 The spare map ``build/<level>/final/<level>_spares.txt`` lists each spare
 and tie cell with its cluster, name, master, lower-left corner in um and
@@ -529,11 +529,12 @@ stage writes it from the routed database. The stage fails if a spare has
 changed its master or place, is no longer fixed and don't-touch, has an
 input off its tie or an output on a net.
 
-Release 2.1 took 18 of the top's spares, in clusters 14, 17 and 18. The
-top's map after that ECO has a seventh column, ``state``, which reads
-``used`` for those 18 and ``spare`` for the rest, and a later ECO takes
-only cells marked ``spare``. Release 3.0 builds the change from the RTL, so
-its top is laid out afresh with every spare free again.
+Release 2.1's ECO used 18 spares of the release 2.0 top, in clusters 14,
+17 and 18. The top's map after that ECO has a seventh column, ``state``,
+which reads ``used`` for those 18 and ``spare`` for the rest, and a later
+ECO on that top takes only cells marked ``spare``. Release 3.0 builds the
+change from the RTL and places its spares again at every level, so every
+spare of the release 3.0 top is free.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -559,8 +560,8 @@ steps are:
    reset is a spare gate in front of its data input, as the design's
    synchronous resets are, and it stays outside the scan chains. The
    three flops of release 2.1 (``spare_014_08``, ``spare_017_08`` and
-   ``spare_018_08``) are therefore not scanned, and the 12 chains keep
-   their release 2.0 lengths.
+   ``spare_018_08``) were therefore not scanned. In release 3.0 the same
+   registers come from the RTL and are scan flops in the chains.
 #. A data input that comes from a port with no register between needs hold
    margin at FF, which a metal-only ECO can only take from spare buffers
    and gates in series. Release 2.1 put a ``BUFx2`` in front of
@@ -653,10 +654,11 @@ a path delay. No difference is waived.
 
 The Liberty is written by the layout tool's timer with each gate input timed
 alone, as the flat timer and a chip's STA time them. By default that timer
-takes two inputs of one gate on one net as switching together. At
-``s_axil_arvalid`` the ECO's read-accept net drives two inputs of an AO32x1
-and of an OA332x1, and a model written that way was 16.0 ps pessimistic in
-hold and 21.0 ps in setup at SS (``runs/liberty_hold_trace.rst``).
+takes two inputs of one gate on one net as switching together. On the
+release 2.1 top the ECO's read-accept net at ``s_axil_arvalid`` drove two
+inputs of an AO32x1 and of an OA332x1, and a model written that way was
+16.0 ps pessimistic in hold and 21.0 ps in setup at SS
+(``runs/liberty_hold_trace.rst``).
 
 The partitions' Liberty in the hand-off is their timing as laid out. The
 top's own layout reads copies whose hold arcs are raised to each input's
