@@ -10,10 +10,11 @@ requirements later, DR-14 from the review of the release 1.1 change,
 DR-15 to DR-18 from the review of the release 2.0 changes (memory and
 register clock gates, hold budgets, spare cells and the balanced scan
 chains), and DR-19 on from the review of the release 2.1 change (the SKIPS
-wrap flag and ID revision 3, built from spare cells). The fixes of DR-1 to
-DR-18 are in the specification or the flow. Those of DR-19 on, with the
-tests that cover them, belong to the release 2.1 change, which release 3.0
-takes into the base RTL.
+wrap flag and ID revision 3, built from spare cells). DR-26 and DR-27
+cover the two steps that release 3.0 adds after detailed routing (the
+routed clock balance and the setup ECO). The fixes of DR-1 to DR-18 are in the specification or
+the flow. Those of DR-19 to DR-25, with the tests that cover them, belong
+to the release 2.1 change, which release 3.0 takes into the base RTL.
 
 A fault is high where it gives a wrong output, a lost transfer or a stuck
 port, and medium where it makes a block's output depend on the blocks before
@@ -460,3 +461,82 @@ The same review found these cases sound:
 - Scan shift. The chains keep their lengths and polarities, because the
   spares were never stitched, and ``scan_en`` still opens ``skip_clk`` in
   shift.
+
+Release 3.0
+-----------
+
+Release 3.0 takes the release 2.1 RTL as it is and lays every level out
+again for 909 ps, to be signed off at 1.0 GHz and at 1.1 GHz. No unit's
+cycle behaviour changed, so the functional rows above stand and no
+functional row is added. The two rows below come from the runs that led
+to the flow's new steps after detailed routing, and the cases after them
+from working the 1.1 GHz grade through the specification's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-26
+     - ``axil_clk`` was built to the latency of ``clk`` with delay buffers
+       on its port net, balanced on the placement estimate. The estimate
+       prices the long ``clk`` trunks slower than they extract, while the
+       buffers keep their delay, so routing moved ``axil_clk`` later
+       against ``clk`` at SS: by 56 ps on a release 2.0 candidate top
+       (``runs/top_hold_crossing.rst``), which then missed hold by 2.6 ps
+       from ``u_status`` into ``s_axil_rdata``, and by 75 ps on the
+       release 2.0 top (``runs/axil_balance.rst``). Release 2.0 covered
+       it with 57 ps of extra hold uncertainty on the ``clk`` to
+       ``axil_clk`` crossings (65 ps against the specification's 8 ps).
+     - medium
+     - The balance is made again on the routed wires
+       (``flow/scripts/drt_post.tcl``). After detailed routing the design
+       is extracted, the lag of ``axil_clk`` behind ``clk`` is measured at
+       SS and FF, and buffers are taken off the chain at the port until
+       the larger lag is smallest. The port net is then routed again. The
+       crossings carry 8 ps of hold uncertainty, as the specification
+       sets.
+     - The sign-off hold slack of the ``clk`` to ``axil_clk`` crossings
+       at SS and FF at both grades. ``runs/axil_balance.rst``. The step
+       stops the flow when a clock that it must balance has no delay
+       chain: run on the routed database with ``CTS_BALANCE_CLOCKS`` set
+       to ``clk:axil_clk``, it stopped with ``clock clk has no delay
+       buffers on its port net``.
+   * - DR-27
+     - The setup ECO after routing moves the cells of paths with less
+       than 10 ps of setup slack at SS to SLVT. SLVT also makes a cell
+       faster at FF, so a swap on a cell that a short path shares can
+       break hold, and no hold repair follows the ECO. On the first
+       909 ps top the ECO reached +1.4 ps of setup with 88 cells but took
+       the worst hold slack to 1.1 ps (``runs/speed_grade.rst``).
+     - medium
+     - A cell whose own hold slack at its output pin is under 15 ps
+       (``FLOW_SETUP_ECO_HOLD_GUARD``) keeps its threshold. A round that
+       takes the worst hold slack below the lower of its start and 5 ps
+       (``FLOW_SETUP_ECO_HOLD_FLOOR``) is undone, and the ECO stops there.
+     - The undone round of the 88-cell ECO, seen in
+       ``runs/speed_grade.rst``. Hold at FF in the sign-off runs of both
+       grades.
+
+These cases of the 1.1 GHz grade were found sound by reasoning:
+
+- The cycle targets. Latency, the offset-history loop, the droop response
+  and the beat rate are counted in ``clk`` cycles, and the RTL is
+  unchanged, so they keep their figures (14 of 16 cycles, 5 of 7, 3 of
+  4, one beat a cycle).
+- The sensor controls. They change on the falling edge of ``sns_clk``, half
+  a period from the sample edge, which at 137.5 MHz (7,272 ps) leaves
+  3,636 ps against the sensor's 0.5 ns of setup and 0.2 ns of hold. Its
+  outputs, valid at most 1.35 ns after its clock pin, are captured one
+  sensor period later.
+- The droop bound. The alert sets the pulse catcher through one wire, and
+  the bound of one period (909 ps) from the sensor pin leaves that wire
+  most of the cycle.
+- ``axil_clk`` stays half of ``clk`` and synchronous to it. Every
+  ``axil_clk`` and ``sns_clk`` edge still falls on a ``clk`` edge, so the
+  crossings keep at least one ``clk`` period (909 ps) and DR-8 holds as
+  before.
