@@ -12,9 +12,10 @@ register clock gates, hold budgets, spare cells and the balanced scan
 chains), and DR-19 on from the review of the release 2.1 change (the SKIPS
 wrap flag and ID revision 3, built from spare cells). DR-26 and DR-27
 cover the two steps that release 3.0 adds after detailed routing (the
-routed clock balance and the setup ECO). The fixes of DR-1 to DR-18 are in the specification or
-the flow. Those of DR-19 to DR-25, with the tests that cover them, belong
-to the release 2.1 change, which release 3.0 takes into the base RTL.
+routed clock balance and the setup ECO). The fixes of DR-1 to DR-18 are in
+the specification or the flow. Those of DR-19 to DR-25, with the tests
+that cover them, belong to the release 2.1 change, which release 3.0 takes
+into the base RTL.
 
 A fault is high where it gives a wrong output, a lost transfer or a stuck
 port, and medium where it makes a block's output depend on the blocks before
