@@ -405,66 +405,65 @@ so that scan does not write them.
 Chains 0 to 10 shift on ``clk``. Chain *k* runs from ``scan_in[k]``
 through a segment of the top's own ``clk`` flops into a partition's scan
 input, through that partition's chain, and out of the partition straight to
-``scan_out[k]``. Chain 11 holds the 83 ``axil_clk`` flops of the top alone.
+``scan_out[k]``. Chain 11 holds the top's ``axil_clk`` flops alone.
 Each partition stitches its chains by location after placement, and the top
 then stitches its segments after its own first placement.
 
 The segments are sized so that every ``clk`` chain holds the same number of
-flops. In release 2.0 the top has 1,664 ``clk`` flops, and the partitions'
-chains hold 1,267 and 1,268 (each bank) and 3 x 1,372 (``mf_seq``), 15,920
-flops in all, or 1,447.3 for each of the eleven chains. An even split of the
-top's flops (151 or 152 a segment) would already be within 10% of that
-mean, with the ``mf_seq`` chains at 1,524 (5.3% above it). Sized to the
-partitions' chains, the segments bring every chain to 1,447 or 1,448. The
-top's flow reads the partitions' chain lengths from the table that each
-partition's stitch writes beside its placement. Each flop of the top goes
-to the segment whose partition pin is nearest, within the sizes, so that
-the segment's wires stay in the spine near that pin, and the segment ends
-on the flop next to the pin.
+flops. The top's flow reads the partitions' chain lengths from the table
+that each partition's stitch writes beside its placement. Each flop of the
+top goes to the segment whose partition pin is nearest, within the sizes,
+so that the segment's wires stay in the spine near that pin, and the
+segment ends on the flop next to the pin.
 
-The lengths below are those of the project's scan shift simulation (``make
-own-scan``) in the run of ``runs/scan_balance.rst``, on the routed netlists
-of its layouts. Each chain shifted with the length and polarity given by its
-netlist, both on the assembled top and in the run of its partition.
+In release 3.0 the top has 1,666 ``clk`` flops and 84 ``axil_clk`` flops,
+since the release 2.1 change adds ``skips_wrapped`` and
+``wrap_clear_seen`` on ``clk`` and ``wrap_clear`` on ``axil_clk``. With the
+partitions' chains of 1,267 and 1,268 (each bank) and 3 x 1,386
+(``mf_seq``) that gives 15,964 ``clk`` flops, or 1,451.3 for each of the
+eleven chains, and the segments bring every chain to 1,451 or 1,452. The
+segments and the partitions' chains below are the stitch tables of the
+release 3.0 run (``scan_chains.txt`` beside each level's placement). The
+flops, cycles and polarity are those of the project's scan shift
+simulation in that run (``build/own/scan/culiacan_mf.log``), on the routed
+netlists. Each chain shifted with the length and polarity given by its
+netlist, and the check traced 16,048 flops in the 12 chains.
 
 =====  =======  =================================  ======  =========  ========
 chain  segment  partition chain                    flops   cycles     inverted
 =====  =======  =================================  ======  =========  ========
-0      181      ``u_bank0`` chain 0, 1,267         1,448   1,448      no
-1      180      ``u_bank0`` chain 1, 1,268         1,448   1,448      no
-2      181      ``u_bank1`` chain 0, 1,267         1,448   1,448      no
-3      179      ``u_bank1`` chain 1, 1,268         1,447   1,447      yes
-4      180      ``u_bank2`` chain 0, 1,267         1,447   1,447      yes
-5      179      ``u_bank2`` chain 1, 1,268         1,447   1,447      yes
-6      180      ``u_bank3`` chain 0, 1,267         1,447   1,447      yes
-7      179      ``u_bank3`` chain 1, 1,268         1,447   1,447      yes
-8      75       ``u_seq`` chain 0, 1,372           1,447   1,447      yes
-9      75       ``u_seq`` chain 1, 1,372           1,447   1,447      yes
-10     75       ``u_seq`` chain 2, 1,372           1,447   1,447      yes
-11     83       none (``axil_clk``)                83      83         yes
+0      185      ``u_bank0`` chain 0, 1,267         1,452   1,452      no
+1      184      ``u_bank0`` chain 1, 1,268         1,452   1,452      no
+2      185      ``u_bank1`` chain 0, 1,267         1,452   1,452      no
+3      183      ``u_bank1`` chain 1, 1,268         1,451   1,451      yes
+4      184      ``u_bank2`` chain 0, 1,267         1,451   1,451      yes
+5      183      ``u_bank2`` chain 1, 1,268         1,451   1,451      yes
+6      184      ``u_bank3`` chain 0, 1,267         1,451   1,451      yes
+7      183      ``u_bank3`` chain 1, 1,268         1,451   1,451      yes
+8      65       ``u_seq`` chain 0, 1,386           1,451   1,451      yes
+9      65       ``u_seq`` chain 1, 1,386           1,451   1,451      yes
+10     65       ``u_seq`` chain 2, 1,386           1,451   1,451      yes
+11     84       none (``axil_clk``)                84      84         no
 =====  =======  =================================  ======  =========  ========
 
-A pattern therefore takes 1,448 shift cycles. In release 1.1 the two
-``mf_seq`` chains of 2,058 flops set 2,058, while the top's 1,664 ``clk``
-flops formed chain 10 alone and the eight bank chains held 1,267 or 1,268.
-That is 29.6% fewer shift cycles for the same 16,003 flops.
-
-The read reuse of ``mf_seq``'s window copies adds 42 flops. In the release
-2.0 closing run (``8112c60``) the own scan check traced 16,045 flops in the
-12 chains: chain 0 holds 1,452, chains 1 to 10 hold 1,451 each and chain
-11 holds 83, so a pattern takes 1,452 shift cycles.
+A pattern therefore takes 1,452 shift cycles, as in release 2.0, whose
+chains held 16,045 flops. In release 1.1 the two ``mf_seq`` chains of 2,058
+flops set 2,058 cycles. In the routed netlist of the top,
+``skips_wrapped`` lies in chain 0, ``wrap_clear_seen`` in chain 1 and
+``wrap_clear`` in chain 11.
 
 The nine sensor control registers, which load on the falling edge of
-``clk`` in mode ``shift``, stand at the head of the segment of chain 5, and
-the 15 registers of the divided sample clock follow them. The chain still
+``clk`` in mode ``shift``, stand at the head of the segment of chain 1
+(``build/own/scan/culiacan_mf/chains.txt``), and the 15 registers of the
+divided sample clock follow them. The chain still
 shifts in one cycle for each of its registers.
 
 The flop at the end of a segment launches into the partition's first flop,
 whose clock arrives later by the partition's insertion delay. The top's flow
 repairs hold on these paths in mode ``shift``, where the partition's view
-gives the hold time at its ``scan_in`` pins. In the run above they met hold
-at FF by 84 ps or more. The same paths are timed in mode ``func``, where
-they carry no data.
+gives the hold time at its ``scan_in`` pins. In the run of
+``runs/scan_balance.rst`` they met hold at FF by 84 ps or more. The same
+paths are timed in mode ``func``, where they carry no data.
 
 Spare cells
 -----------
