@@ -310,27 +310,33 @@ keep-out is held by the top-level rows, which end 4 um from each block, and
 the nearest row lies 4.026 um from the body. No wire, via or supply shape
 below M7 lies over the body apart from the 22 M4 pin stubs at its west edge.
 ``VDD_SNS`` reaches it from its dedicated bump through the M9 strap and four
-M8 straps over the body, and dropped 0.10% in the release 2.0 closing run.
-Its interface meets timing in both modes, with that run's parasitics, at the
-slow (SS) and fast (FF) corners. The worst slacks of each group of pins over
-both corners, as the project's sensor timing check prints them, are as
+M8 straps over the body. Its interface meets timing in both modes at both
+grades, with the parasitics of the release 3.0 run, at the slow (SS) and
+fast (FF) corners. At 1.1 GHz the sensor is sampled at 137.5 MHz (7,272
+ps), since its own figures stay as given. The worst slacks of each group of
+pins over both corners, as the project's sensor timing check prints them
+(``build/own/layout/sensor_timing_<mode>.log`` at 1.0 GHz and
+``build/own-1100/layout/sensor_timing_<mode>.log`` at 1.1 GHz), are as
 follows (estimates, because they rest on the sensor views):
 
-=======  ==============================  ===============  ===============
-mode     pins                            setup            hold
-=======  ==============================  ===============  ===============
-func     ``sns_en``, ``sns_sel``,        3,386 ps         3,742 ps
+=======  ==============================  ===========  ===========  ===========  ===========
+mode     pins                            setup,       hold,        setup,       hold,
+                                         1.0 GHz      1.0 GHz      1.1 GHz      1.1 GHz
+=======  ==============================  ===========  ===========  ===========  ===========
+func     ``sns_en``, ``sns_sel``,        3,421 ps     3,728 ps     3,057 ps     3,364 ps
          ``sns_thr``
-func     ``sns_data``, ``sns_valid``     6,393 ps         318 ps
-func     ``sns_droop``                   1,003 ps         none
-shift    ``sns_en``, ``sns_sel``,        4,379 ps         4,751 ps
+func     ``sns_data``, ``sns_valid``     6,403 ps     300 ps       5,675 ps     300 ps
+func     ``sns_droop``                   901 ps       none         810 ps       none
+shift    ``sns_en``, ``sns_sel``,        4,415 ps     4,735 ps     4,415 ps     4,735 ps
          ``sns_thr``
-shift    ``sns_data``, ``sns_valid``     8,393 ps         318 ps
-shift    ``sns_droop``                   1,003 ps         none
-=======  ==============================  ===============  ===============
+shift    ``sns_data``, ``sns_valid``     8,403 ps     300 ps       8,403 ps     300 ps
+shift    ``sns_droop``                   901 ps       none         810 ps       none
+=======  ==============================  ===========  ===========  ===========  ===========
 
 Because ``sns_droop`` is asynchronous, its figure is the slack against the
-1.0 ns bound from the sensor pin to the pulse catcher.
+bound of one ``clk`` period from the sensor pin to the pulse catcher, 1.0
+ns at 1.0 GHz and 909 ps at 1.1 GHz. Mode ``shift`` runs at 10 ns at both
+grades, so only the droop bound differs there.
 
 The sensor's views, how they follow from its figures, and the checks of its
 placement, supply and timing are in ``runs/sensor.rst``.
