@@ -533,10 +533,12 @@ These cases of the 1.1 GHz grade were found sound by reasoning:
   a period from the sample edge, which at 137.5 MHz (7,272 ps) leaves
   3,636 ps against the sensor's 0.5 ns of setup and 0.2 ns of hold. Its
   outputs, valid at most 1.35 ns after its clock pin, are captured one
-  sensor period later.
+  sensor period later. The sensor timing check of the release 3.0 run
+  gives the controls 3,057 ps of setup slack and 3,364 ps of hold slack at
+  1.1 GHz (``build/own-1100/layout/sensor_timing_func.log``).
 - The droop bound. The alert sets the pulse catcher through one wire, and
   the bound of one period (909 ps) from the sensor pin leaves that wire
-  most of the cycle.
+  most of the cycle. The same check gives it 810 ps of slack.
 - ``axil_clk`` stays half of ``clk`` and synchronous to it. Every
   ``axil_clk`` and ``sns_clk`` edge still falls on a ``clk`` edge, so the
   crossings keep at least one ``clk`` period (909 ps) and DR-8 holds as
