@@ -167,7 +167,13 @@ The route log of the top in the release 3.0 run::
 By the final reports' mean of early and late arrival, ``axil_clk`` then
 lies 1 ps behind ``clk`` at SS and 10 ps ahead of it at FF (table above).
 The crossings from ``clk`` into ``axil_clk`` carry only the specification's
-8 ps of hold uncertainty, as every other path does.
+8 ps of hold uncertainty, as every other path does. In the top's sign-off
+runs of both grades (the endpoint slacks of ``timing/func/<corner>/sta.tsv``
+in ``culiacan_mf`` and ``culiacan_mf-1100``) their worst hold slack is 32.7
+ps at SS and 18.5 ps at FF, from ``u_status.skip_count[30]`` into
+``s_axil_rdata[30]``, and the crossings from ``axil_clk`` into ``clk`` keep
+193.9 ps and 75.2 ps. Both grades give the same hold figures, because hold
+is checked at the common edge of the two clocks, whatever the period.
 
 Speed grades
 ------------
