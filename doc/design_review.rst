@@ -502,8 +502,8 @@ from working the 1.1 GHz grade through the specification's figures.
        crossings carry 8 ps of hold uncertainty, as the specification
        sets.
      - The sign-off hold slack of the ``clk`` to ``axil_clk`` crossings
-       at SS and FF at both grades (release 3.0 run: +32.7 ps at SS and
-       +18.5 ps at FF, at 1.0 GHz and at 1.1 GHz), with the lags in the
+       at SS and FF at both grades (release 3.0 run: +64.5 ps at SS and
+       +38.7 ps at FF, at 1.0 GHz and at 1.1 GHz), with the lags in the
        top's route log. ``runs/axil_balance.rst``. The step
        stops the flow when a clock that it must balance has no delay
        chain: run on the routed database with ``CTS_BALANCE_CLOCKS`` set
@@ -536,11 +536,11 @@ These cases of the 1.1 GHz grade were found sound by reasoning:
   3,636 ps against the sensor's 0.5 ns of setup and 0.2 ns of hold. Its
   outputs, valid at most 1.35 ns after its clock pin, are captured one
   sensor period later. The sensor timing check of the release 3.0 run
-  gives the controls 3,057 ps of setup slack and 3,364 ps of hold slack at
+  gives the controls 3,061 ps of setup slack and 3,356 ps of hold slack at
   1.1 GHz (``build/own-1100/layout/sensor_timing_func.log``).
 - The droop bound. The alert sets the pulse catcher through one wire, and
   the bound of one period (909 ps) from the sensor pin leaves that wire
-  most of the cycle. The same check gives it 810 ps of slack.
+  most of the cycle. The same check gives it 817 ps of slack.
 - ``axil_clk`` stays half of ``clk`` and synchronous to it. Every
   ``axil_clk`` and ``sns_clk`` edge still falls on a ``clk`` edge, so the
   crossings keep at least one ``clk`` period (909 ps) and DR-8 holds as

@@ -24,7 +24,10 @@ the timing document).
 
 The figures here come from the release 3.0 clean run, ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean clone of ``18a4895`` with an empty
-build folder, unless a figure names another run. Timing through the SRAM
+build folder, unless a figure names another run. In that build the top
+was laid out again at ``990832d``, after two fixes of its port buffers
+(``156f4b1`` and ``990832d``), and the top's figures are those of that
+layout and of its sign-off runs. Timing through the SRAM
 macros rests on their single typical view, and the sensor timing rests on
 the figures of its views. Both are therefore estimates. The same holds for
 power and static drop, which take the macros' power from the
@@ -141,10 +144,10 @@ stage, mean of early and late arrival, with the mean from the top's
 ============  ======  ===============================  ============
 clock         corner  pin to register, min/mean/max    spread
 ============  ======  ===============================  ============
-``clk``       SS      456 / 470 / 476 ps               20 ps
-``axil_clk``  SS      469 / 471 / 472 ps               3 ps
-``clk``       FF      246 / 253 / 261 ps               15 ps
-``axil_clk``  FF      242 / 243 / 245 ps               2 ps
+``clk``       SS      437 / 443 / 454 ps               16 ps
+``axil_clk``  SS      440 / 441 / 443 ps               3 ps
+``clk``       FF      231 / 241 / 249 ps               17 ps
+``axil_clk``  FF      226 / 228 / 229 ps               2 ps
 ============  ======  ===============================  ============
 
 The insertion delays do not depend on the grade, because both grades time
@@ -161,18 +164,18 @@ at FF (early arrival), takes as many buffers off the chain at the port as
 make the larger of the two lags smallest, and routes the port net again.
 The route log of the top in the release 3.0 run::
 
-  routed clock balance: axil_clk lags clk by 28.2 ps at the slow corner and 6.2 ps at the fast one, 12 buffers of 35.0 / 16.0 ps, 1 taken off
-  routed clock balance: axil_clk lags clk by -4.6 ps at the slow corner and -9.0 ps at the fast one, 11 buffers left
+  routed clock balance: axil_clk lags clk by 24.4 ps at the slow corner and 3.4 ps at the fast one, 11 buffers of 35.4 / 16.1 ps, 1 taken off
+  routed clock balance: axil_clk lags clk by -8.9 ps at the slow corner and -12.0 ps at the fast one, 10 buffers left
 
 By the final reports' mean of early and late arrival, ``axil_clk`` then
-lies 1 ps behind ``clk`` at SS and 10 ps ahead of it at FF (table above).
+lies 2 ps ahead of ``clk`` at SS and 13 ps ahead of it at FF (table above).
 The crossings from ``clk`` into ``axil_clk`` carry only the specification's
 8 ps of hold uncertainty, as every other path does. In the top's sign-off
 runs of both grades (the endpoint slacks of ``timing/func/<corner>/sta.tsv``
-in ``culiacan_mf`` and ``culiacan_mf-1100``) their worst hold slack is 32.7
-ps at SS and 18.5 ps at FF, from ``u_status.skip_count[30]`` into
-``s_axil_rdata[30]``, and the crossings from ``axil_clk`` into ``clk`` keep
-193.9 ps and 75.2 ps. Both grades give the same hold figures, because hold
+in ``culiacan_mf`` and ``culiacan_mf-1100``) their worst hold slack is 64.5
+ps at SS and 38.7 ps at FF, from ``u_status.sensor_data`` into
+``s_axil_rdata``, and the crossings from ``axil_clk`` into ``clk`` keep
+174.1 ps and 68.6 ps. Both grades give the same hold figures, because hold
 is checked at the common edge of the two clocks, whatever the period.
 
 Speed grades
@@ -329,14 +332,14 @@ follows (estimates, because they rest on the sensor views):
 mode     pins                            setup,       hold,        setup,       hold,
                                          1.0 GHz      1.0 GHz      1.1 GHz      1.1 GHz
 =======  ==============================  ===========  ===========  ===========  ===========
-func     ``sns_en``, ``sns_sel``,        3,421 ps     3,728 ps     3,057 ps     3,364 ps
+func     ``sns_en``, ``sns_sel``,        3,425 ps     3,720 ps     3,061 ps     3,356 ps
          ``sns_thr``
-func     ``sns_data``, ``sns_valid``     6,403 ps     300 ps       5,675 ps     300 ps
-func     ``sns_droop``                   901 ps       none         810 ps       none
-shift    ``sns_en``, ``sns_sel``,        4,415 ps     4,735 ps     4,415 ps     4,735 ps
+func     ``sns_data``, ``sns_valid``     6,394 ps     302 ps       5,666 ps     302 ps
+func     ``sns_droop``                   908 ps       none         817 ps       none
+shift    ``sns_en``, ``sns_sel``,        4,411 ps     4,734 ps     4,411 ps     4,734 ps
          ``sns_thr``
-shift    ``sns_data``, ``sns_valid``     8,403 ps     300 ps       8,403 ps     300 ps
-shift    ``sns_droop``                   901 ps       none         810 ps       none
+shift    ``sns_data``, ``sns_valid``     8,394 ps     302 ps       8,394 ps     302 ps
+shift    ``sns_droop``                   908 ps       none         817 ps       none
 =======  ==============================  ===========  ===========  ===========  ===========
 
 Because ``sns_droop`` is asynchronous, its figure is the slack against the
@@ -527,7 +530,7 @@ level          spares  ties  clusters  share of logic cells    worst reach
 =============  ======  ====  ========  ======================  ============
 ``mf_bank``    299     69    23        1.51% of 19,772         20.0 um
 ``mf_seq``     375     75    25        1.52% of 24,640         21.1 um
-top            252     56    28        2.61% of 9,641          27.8 um
+top            252     56    28        2.61% of 9,642          27.8 um
 =============  ======  ====  ========  ======================  ============
 
 The figures are those of the release 3.0 run's layouts, from the header of
