@@ -196,6 +196,26 @@ The partitions' port budgets are also the same at both grades. They are
 absolute figures, set so that they hold at 909 ps, and at 1.0 GHz the
 partition gains the other 91 ps (see the timing document).
 
+Each grade has its own sign-off configuration of every level
+(``signoff/<level>.toml`` and ``signoff/<level>-1100.toml``), with the same
+limits. Worst slacks of the release 3.0 run, setup at SS and hold over all
+corners (``report.json`` of each partition's run, and the ``worst`` lines
+of ``timing/<mode>/<corner>/sta.tsv`` of the top's runs):
+
+===============  =====  ==============  ==============
+level            grade  setup           hold
+===============  =====  ==============  ==============
+``mf_bank``      1.0    103.2 ps        8.6 ps
+``mf_bank``      1.1    12.2 ps         8.6 ps
+``mf_seq``       1.0    97.7 ps         10.7 ps
+``mf_seq``       1.1    6.7 ps          10.7 ps
+top              1.0    99.6 ps         12.8 ps
+top              1.1    8.6 ps          12.8 ps
+===============  =====  ==============  ==============
+
+Both partitions gave ``SIGNOFF PASS`` at both grades. Setup at 1.0 GHz has the 91 ps that the layout does not use, while hold
+does not depend on the period.
+
 Resets
 ------
 
@@ -257,56 +277,54 @@ block that keeps these sites on the chip's bump grid is allowed.
 
 The static drop budget of the block is 2% of the supply, split into 1.6% in
 the top-level grid and 0.4% in each partition, because the drops of the two
-levels add. Drop
-outside the block, up to the bumps, is the chip's. The release 2.0 closing
-run measured these drops at 0.70 V (estimates, as the power behind them is):
+levels add. Drop outside the block, up to the bumps, is the chip's. The
+release 3.0 run measured these drops at 0.70 V and 1.0 GHz (estimates, as
+the power behind them is), from the ``ir`` check of each level's sign-off
+run:
 
 ===========  ===========  =======  ================  ===========================================
 level        net          limit    drop              worst node
 ===========  ===========  =======  ================  ===========================================
-top          ``VDD``      1.6%     0.81%, 5.67 mV    the root clock buffer in the spine at
-                                                     (196.18, 115.29) um
-top          ``VSS``      1.6%     0.89%, 6.20 mV    a leaf clock buffer in the spine at
-                                                     (172.48, 124.74) um
+top          ``VDD``      1.6%     0.82%, 5.76 mV    a row in the spine at (205.82, 119.07) um,
+                                                     south-east of the sensor
+top          ``VSS``      1.6%     0.97%, 6.77 mV    a row in the spine at (172.53, 131.22) um,
+                                                     west of the sensor
 top          ``VDD_SNS``  1.6%     0.10%, 0.73 mV    ``u_sensor`` at (187.12, 132.96) um
 ``mf_bank``  ``VDD``      0.4%     0.26%, 1.84 mV    a hash macro of way 0
 ``mf_bank``  ``VSS``      0.4%     0.32%, 2.25 mV    a hash macro of way 0
-``mf_seq``   ``VDD``      0.4%     0.24%, 1.70 mV    a leaf clock buffer
-``mf_seq``   ``VSS``      0.4%     0.22%, 1.52 mV    an even macro of window copy 2
+``mf_seq``   ``VDD``      0.4%     0.21%, 1.48 mV    a leaf clock buffer
+``mf_seq``   ``VSS``      0.4%     0.25%, 1.78 mV    a leaf clock buffer
 ===========  ===========  =======  ================  ===========================================
 
-The run measured them with these words (``ir/NET.log`` of each level's
-sign-off run), for example at the top::
+The top's figures come from ``ir/NET.log`` and ``ir/NET.voltage.csv`` of
+its sign-off run at 1.0 GHz, for example::
 
-  Worstcase IR drop: 5.67e-03 V
-  Percentage drop  : 0.81 %
+  Worstcase IR drop: 5.76e-03 V
+  Percentage drop  : 0.82 %
 
-Added over the two levels, the worst nodes give at most 1.07% on ``VDD``
-(0.81% and 0.26%) and 1.21% on ``VSS`` (0.89% and 0.32%), against the
-2% of the specification.
+Added over the two levels, the worst nodes give at most 1.08% on ``VDD``
+(0.82% and 0.26%) and 1.29% on ``VSS`` (0.97% and 0.32%), against the 2%
+of the specification. The partitions draw more at 1.1 GHz, and their
+drops there stay within 0.28% on ``VDD`` and 0.34% on ``VSS`` (the
+``-1100`` runs).
 
 The power comes from the workload run's activity, without glitches, and
 from the specification's 4 mW for each 64x256 macro and 2 mW for each 128x64
-macro:
+macro. Each grade's sign-off run takes the workload at its own period:
 
-==================  ==========  ==========================================
-part                power       source
-==================  ==========  ==========================================
-each ``mf_bank``    44.5 mW     its own sign-off run
-``mf_seq``          42.1 mW     its own sign-off run
-the top's cells     7.6 mW      the top's sign-off run, less the
-                                partitions and the sensor
-``VDD`` total       227.7 mW    325 mA at 0.70 V
-``VDD_SNS``         0.6 mW      the sensor's Liberty
-==================  ==========  ==========================================
+==================  ==========  ==========  ==========================================
+part                1.0 GHz     1.1 GHz     source
+==================  ==========  ==========  ==========================================
+each ``mf_bank``    44.3 mW     46.7 mW     its own sign-off runs
+``mf_seq``          42.3 mW     44.1 mW     its own sign-off runs
+``VDD_SNS``         0.6 mW      0.6 mW      the sensor's Liberty
+==================  ==========  ==========  ==========================================
 
-Eight instances draw about 1.8 W on ``VDD`` by these figures. The top's
-sign-off run reports 228.9 mW in all, because it counts the sensor at
-1.2 mW, twice its figure (``runs/sensor.rst``). The banks' saving against
-release 1.1 (51.9 mW) comes mostly from the memory clock gates, and that of
-``mf_seq`` (52.5 mW) from the read reuse of its window copies, both of
-which the abstract memory model credits with its whole clock energy
-(``runs/power_recovery.rst``).
+Each partition draws 4% to 5% more at 1.1 GHz than at 1.0 GHz. The
+top's own cells, its total on ``VDD`` and the draw of eight instances
+follow from ``power_mw`` of the top's sign-off runs, less the partitions
+and the sensor, which those runs count at 1.2 mW, twice its figure
+(``runs/sensor.rst``).
 
 Sensor
 ------
