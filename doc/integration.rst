@@ -202,19 +202,20 @@ limits. Worst slacks of the release 3.0 run, setup at SS and hold over all
 corners (``report.json`` of each partition's run, and the ``worst`` lines
 of ``timing/<mode>/<corner>/sta.tsv`` of the top's runs):
 
-===============  =====  ==============  ==============
-level            grade  setup           hold
-===============  =====  ==============  ==============
-``mf_bank``      1.0    103.2 ps        8.6 ps
-``mf_bank``      1.1    12.2 ps         8.6 ps
-``mf_seq``       1.0    97.7 ps         10.7 ps
-``mf_seq``       1.1    6.7 ps          10.7 ps
-top              1.0    99.6 ps         12.8 ps
-top              1.1    8.6 ps          12.8 ps
-===============  =====  ==============  ==============
+===============  =======  ==============  ==============
+level            grade    setup           hold
+===============  =======  ==============  ==============
+``mf_bank``      1.0 GHz  103.2 ps        8.6 ps
+``mf_bank``      1.1 GHz  12.2 ps         8.6 ps
+``mf_seq``       1.0 GHz  97.7 ps         10.7 ps
+``mf_seq``       1.1 GHz  6.7 ps          10.7 ps
+top              1.0 GHz  99.6 ps         12.8 ps
+top              1.1 GHz  8.6 ps          12.8 ps
+===============  =======  ==============  ==============
 
-Both partitions gave ``SIGNOFF PASS`` at both grades. Setup at 1.0 GHz has the 91 ps that the layout does not use, while hold
-does not depend on the period.
+Both partitions gave ``SIGNOFF PASS`` at both grades. Setup at 1.0 GHz has
+the 91 ps that the layout does not use, while hold does not depend on the
+period.
 
 Resets
 ------
