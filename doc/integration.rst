@@ -3,27 +3,33 @@ Integration notes
 
 Culiacan-MF is a hard block of 515.376 x 259.74 um in ASAP7 that turns 4 KB
 storage blocks into Zstandard literals and sequence records at 4 bytes per
-cycle and 1.0 GHz. The accelerator holds eight instances. Each one is
+cycle, at 1.0 GHz or 1.1 GHz by speed grade. The accelerator holds eight instances. Each one is
 self-contained. It shares no state, clock divider or sensor with the others
 and needs only its clocks, resets, supplies and the two streams. The ports
 and registers are specified in the interface document (Culiacan-MF
 interface).
 
-Release 2.0 is a base spin. The SKIPS register, added to release 1.1 by an
-ECO on the routed top, is part of the RTL, the memories' clocks and the
-top's rarely loaded registers are gated, the spine buses carry hold budgets,
-every level holds spare cells for metal-only ECOs (see below), and the scan
-chains are balanced. The outline, pins, supplies and partition outlines are
-those of release 1.1; the scan chains and the partitions' port budgets
-changed, as the sections on them say.
+Release 3.0 is a base spin. Its layouts are built for 1.1 GHz (909 ps)
+and signed off at 1.0 GHz and at 1.1 GHz from the same layouts, and parts
+are sorted at test into the two speed grades (see Speed grades). The
+release 2.1 change (STATUS bit 3, ``skips_wrapped``, and ID 0x4D460003) is
+part of the RTL, and its three flops are ordinary scan flops. Every level
+carries fresh spare cells. ``axil_clk`` is balanced to ``clk`` on the
+extracted wires after detailed routing, so its crossings with ``clk`` need
+no extra hold margin, and a setup ECO after routing moves the cells of
+paths with less than 10 ps of setup slack to SLVT cells of the same
+footprint. The outline and the partition outlines are those of release
+2.0, and the pins keep their edges. The partitions' port budgets were derived again, port by port (see
+the timing document).
 
-The figures here come from the release 2.0 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean clone of commit ``8112c60`` with an
-empty build folder, unless a figure names another run. It gave ``SIGNOFF
-PASS`` at every level. The worst setup slack of the top was 48.8 ps at SS
-and its worst hold slack 5.8 ps at FF. Timing through the SRAM macros
-rests on their single typical view, and the sensor timing rests on the
-figures of its views. Both are therefore estimates. The same holds for
+The figures here come from the release 3.0 clean run, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of ``18a4895`` with an empty
+build folder, unless a figure names another run. In that build the top
+was laid out again at ``990832d``, after two fixes of its port buffers
+(``156f4b1`` and ``990832d``), and the top's figures are those of that
+layout and of its sign-off runs. Timing through the SRAM
+macros rests on their single typical view, and the sensor timing rests on
+the figures of its views. Both are therefore estimates. The same holds for
 power and static drop, which take the macros' power from the
 specification's figures.
 
@@ -54,19 +60,21 @@ Pins
 Each signal pin is a short stub on the die edge. The pin placer puts each
 one on a free track of its layer next to the logic that serves it, at least
 two tracks from its neighbour, so the pins have no uniform pitch. The table
-gives each edge as laid out (pin centres, from the released DEF). The
-exact pin positions are in the LEF.
+gives each edge as laid out (pin centres, from the top's DEF of the
+release 3.0 run). The pin placer ran again on the release 3.0 layout, so
+the west, east and south pins are not where release 2.0 had them, although
+each stays on its edge. The exact pin positions are in the LEF.
 
 =====  ==================================  =====  ===================  ===================  ==================
 edge   ports                               pins   layers               span                 closest pitch
 =====  ==================================  =====  ===================  ===================  ==================
-west   ``s_axis_*``                        35     19 on M4, 16 on M6   y = 107.916 to       0.096 um on M4,
-                                                                       148.428 um           0.128 um on M6
-east   ``m_seq_*``                         79     52 on M4, 27 on M6   y = 77.100 to        0.096 um on M4,
-                                                                       131.052 um           0.128 um on M6
+west   ``s_axis_*``                        35     20 on M4, 15 on M6   y = 133.932 to       0.096 um on M4,
+                                                                       151.884 um           0.128 um on M6
+east   ``m_seq_*``                         79     50 on M4, 29 on M6   y = 73.068 to        0.096 um on M4,
+                                                                       132.112 um           0.128 um on M6
 north  ``s_axil_*``, ``axil_clk``,         108    61 on M5, 47 on M7   x = 157.164 to       0.096 um on M5,
        ``axil_rst_n``                                                  237.072 um           0.128 um on M7
-south  ``clk``, ``rst_n``, ``scan_en``,    28     17 on M5, 11 on M7   x = 157.164 to       0.096 um on M5,
+south  ``clk``, ``rst_n``, ``scan_en``,    28     14 on M5, 14 on M7   x = 157.164 to       0.096 um on M5,
        ``scan_mode``, ``scan_in[11:0]``,                               237.072 um           0.128 um on M7
        ``scan_out[11:0]``
 =====  ==================================  =====  ===================  ===================  ==================
@@ -80,10 +88,11 @@ Port timing
 -----------
 
 Each port has a register next to its pin. The port budgets of the top are
-those of the specification and are set in the layout SDC of each mode. They count from
-the mean clock arrival at the port registers. Each input is driven by a
-``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF, and the minimum
-delays are zero.
+those of the specification and are set in the layout SDC of each mode.
+They are the same at both speed grades, since the chip's neighbours do not
+speed up with the block. They count from the mean clock arrival at the
+port registers. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each
+output loaded with 5 fF, and the minimum delays are zero.
 
 ============================================  =====  =========  ============  ==============  ==============
 ports                                         mode   direction  clock         input delay     output delay
@@ -99,49 +108,114 @@ every port                                    shift  both       both, 10 ns   2.
 
 The two handshake signals that run against their stream take the delay of
 their own direction, 400 ps for ``s_axis_tready`` out of the west edge and
-450 ps for ``m_seq_ready`` into the east edge. The resets have no budget. They are
-bounded by ``set_max_delay`` of 1.0 ns from the pin to their synchronizers.
-In mode ``func`` the scan inputs are held static and the scan outputs are
-not timed. In the release 2.0 closing run each port register saw its clock
-within 21.1 ps of the mean arrival on ``clk`` and 2.6 ps on ``axil_clk`` (SS),
-against the sign-off limits of 50 and 100 ps.
+450 ps for ``m_seq_ready`` into the east edge. The resets have no budget.
+They are bounded by ``set_max_delay`` of one ``clk`` period from the pin to
+their synchronizers, 1.0 ns at 1.0 GHz and 909 ps at 1.1 GHz. In mode
+``func`` the scan inputs are held static and the scan outputs are not
+timed.
 
 Clocks
 ------
 
-============  ========  ====================================================
-pin           func      requirement
-============  ========  ====================================================
-``clk``       1.0 GHz   free running, also while ``rst_n`` is asserted
-``axil_clk``  500 MHz   from the same source as ``clk``, every rising edge on
-                        a rising edge of ``clk``
-============  ========  ====================================================
+=============  =============  =============  ==========================================
+clock          1.0 GHz grade  1.1 GHz grade  requirement
+=============  =============  =============  ==========================================
+``clk``        1.0 GHz        1.1 GHz        free running, also while ``rst_n`` is
+                                             asserted
+``axil_clk``   500 MHz        550 MHz        from the same source as ``clk``, every
+                                             rising edge on a rising edge of ``clk``
+``sns_clk``    125 MHz        137.5 MHz      ``clk`` divided by 8 inside the block, not
+                                             a pin
+scan shift     100 MHz        100 MHz        both pins, mode ``shift``
+=============  =============  =============  ==========================================
 
-The crossings between the two are timed as synchronous paths, and the SDC
-assumes that both arrive at the block's pins together. Any difference in
-arrival must be given to the block's timing as clock latency. The sensor
-clock (``clk`` divided by 8) is generated inside the block and does not
-leave it. In
-mode ``shift`` both pins run at 100 MHz.
+The crossings between ``clk`` and ``axil_clk`` are timed as synchronous
+paths, and the SDC assumes that both arrive at the block's pins together.
+Any difference in arrival must be given to the block's timing as clock
+latency. The sensor clock does not leave the block.
 
 The clock trees of the block include the insertion delay of each
 partition, and the registers of all levels see the clock together. At the
-top-level registers the release 2.0 layout reports these insertion delays
-(the flow's final report of the top):
+top-level registers the release 3.0 layout reports these insertion delays
+(``clocks_func_slow.rpt`` and ``clocks_func_fast.rpt`` of the top's final
+stage, mean of early and late arrival, with the mean from the top's
+``summary.txt``):
 
 ============  ======  ===============================  ============
 clock         corner  pin to register, min/mean/max    spread
 ============  ======  ===============================  ============
-``clk``       SS      532 / 559 / 569 ps               37 ps
-``axil_clk``  SS      632 / 634 / 636 ps               4 ps
-``clk``       FF      293 / 316 / 326 ps               33 ps
-``axil_clk``  FF      325 / 327 / 328 ps               3 ps
+``clk``       SS      437 / 443 / 454 ps               16 ps
+``axil_clk``  SS      440 / 441 / 443 ps               3 ps
+``clk``       FF      231 / 241 / 249 ps               17 ps
+``axil_clk``  FF      226 / 228 / 229 ps               2 ps
 ============  ======  ===============================  ============
 
-``axil_clk`` is built to the latency of ``clk`` with delay buffers on its
-port net. It comes out later than ``clk``'s mean at SS once routed, and the
-crossings from ``clk`` into it carry extra hold margin in the layout
-(``runs/top_hold_crossing.rst``).
+The insertion delays do not depend on the grade, because both grades time
+the same layout. ``axil_clk`` drives only the AXI4-Lite registers, so its
+own tree is far shorter than that of ``clk``. The clock tree step builds it
+up to the latency of ``clk`` with ``BUFx4`` delay buffers on its port net,
+on the placement estimate. That estimate prices the long trunks of ``clk``
+slower than they extract, and in release 2.0 routing left ``axil_clk`` 75
+ps behind ``clk`` at SS, which the crossings had to cover with 57 ps of
+extra hold uncertainty (``runs/axil_balance.rst``). The balance is now made
+again after detailed routing. The flow extracts the routed wires, measures
+the lag of ``axil_clk`` behind the mean of ``clk`` at SS (late arrival) and
+at FF (early arrival), takes as many buffers off the chain at the port as
+make the larger of the two lags smallest, and routes the port net again.
+The route log of the top in the release 3.0 run::
+
+  routed clock balance: axil_clk lags clk by 24.4 ps at the slow corner and 3.4 ps at the fast one, 11 buffers of 35.4 / 16.1 ps, 1 taken off
+  routed clock balance: axil_clk lags clk by -8.9 ps at the slow corner and -12.0 ps at the fast one, 10 buffers left
+
+By the final reports' mean of early and late arrival, ``axil_clk`` then
+lies 2 ps ahead of ``clk`` at SS and 13 ps ahead of it at FF (table above).
+The crossings from ``clk`` into ``axil_clk`` carry only the specification's
+8 ps of hold uncertainty, as every other path does. In the top's sign-off
+runs of both grades (the endpoint slacks of ``timing/func/<corner>/sta.tsv``
+in ``culiacan_mf`` and ``culiacan_mf-1100``) their worst hold slack is 64.5
+ps at SS and 38.7 ps at FF, from ``u_status.sensor_data`` into
+``s_axil_rdata``, and the crossings from ``axil_clk`` into ``clk`` keep
+174.1 ps and 68.6 ps. Both grades give the same hold figures, because hold
+is checked at the common edge of the two clocks, whatever the period.
+
+Speed grades
+------------
+
+Every level is laid out once, for 1.1 GHz (909 ps), and the same layouts
+are signed off at 1.0 GHz and at 1.1 GHz. Parts are sorted at test into a
+1.0 GHz and a 1.1 GHz bin, and the chip times each bin with the constraints
+of its grade. The hand-off holds both sets (``sdc/<level>_<mode>.sdc`` for
+1.0 GHz and ``sdc/<level>_<mode>_1100.sdc`` for 1.1 GHz). Each file stands
+alone, with the period written in where the layout SDC reads it from
+``constraints/grade.tcl``. Only the period of ``clk`` and what follows
+from it differ between the two: ``axil_clk`` at twice the period,
+``sns_clk`` at eight times, and the bounds on the resets and on the droop
+alert at one period. Port delays, uncertainty and derates are the same.
+
+The partitions' port budgets are also the same at both grades. They are
+absolute figures, set so that they hold at 909 ps, and at 1.0 GHz the
+partition gains the other 91 ps (see the timing document).
+
+Each grade has its own sign-off configuration of every level
+(``signoff/<level>.toml`` and ``signoff/<level>-1100.toml``), with the same
+limits. Worst slacks of the release 3.0 run, setup at SS and hold over all
+corners (``report.json`` of each partition's run, and the ``worst`` lines
+of ``timing/<mode>/<corner>/sta.tsv`` of the top's runs):
+
+===============  =======  ==============  ==============
+level            grade    setup           hold
+===============  =======  ==============  ==============
+``mf_bank``      1.0 GHz  103.2 ps        8.6 ps
+``mf_bank``      1.1 GHz  12.2 ps         8.6 ps
+``mf_seq``       1.0 GHz  97.7 ps         10.7 ps
+``mf_seq``       1.1 GHz  6.7 ps          10.7 ps
+top              1.0 GHz  99.6 ps         12.8 ps
+top              1.1 GHz  8.6 ps          12.8 ps
+===============  =======  ==============  ==============
+
+Both partitions gave ``SIGNOFF PASS`` at both grades. Setup at 1.0 GHz has
+the 91 ps that the layout does not use, while hold does not depend on the
+period.
 
 Resets
 ------
@@ -204,56 +278,54 @@ block that keeps these sites on the chip's bump grid is allowed.
 
 The static drop budget of the block is 2% of the supply, split into 1.6% in
 the top-level grid and 0.4% in each partition, because the drops of the two
-levels add. Drop
-outside the block, up to the bumps, is the chip's. The release 2.0 closing
-run measured these drops at 0.70 V (estimates, as the power behind them is):
+levels add. Drop outside the block, up to the bumps, is the chip's. The
+release 3.0 run measured these drops at 0.70 V and 1.0 GHz (estimates, as
+the power behind them is), from the ``ir`` check of each level's sign-off
+run:
 
 ===========  ===========  =======  ================  ===========================================
 level        net          limit    drop              worst node
 ===========  ===========  =======  ================  ===========================================
-top          ``VDD``      1.6%     0.81%, 5.67 mV    the root clock buffer in the spine at
-                                                     (196.18, 115.29) um
-top          ``VSS``      1.6%     0.89%, 6.20 mV    a leaf clock buffer in the spine at
-                                                     (172.48, 124.74) um
+top          ``VDD``      1.6%     0.82%, 5.76 mV    a row in the spine at (205.82, 119.07) um,
+                                                     south-east of the sensor
+top          ``VSS``      1.6%     0.97%, 6.77 mV    a row in the spine at (172.53, 131.22) um,
+                                                     west of the sensor
 top          ``VDD_SNS``  1.6%     0.10%, 0.73 mV    ``u_sensor`` at (187.12, 132.96) um
 ``mf_bank``  ``VDD``      0.4%     0.26%, 1.84 mV    a hash macro of way 0
 ``mf_bank``  ``VSS``      0.4%     0.32%, 2.25 mV    a hash macro of way 0
-``mf_seq``   ``VDD``      0.4%     0.24%, 1.70 mV    a leaf clock buffer
-``mf_seq``   ``VSS``      0.4%     0.22%, 1.52 mV    an even macro of window copy 2
+``mf_seq``   ``VDD``      0.4%     0.21%, 1.48 mV    a leaf clock buffer
+``mf_seq``   ``VSS``      0.4%     0.25%, 1.78 mV    a leaf clock buffer
 ===========  ===========  =======  ================  ===========================================
 
-The run measured them with these words (``ir/NET.log`` of each level's
-sign-off run), for example at the top::
+The top's figures come from ``ir/NET.log`` and ``ir/NET.voltage.csv`` of
+its sign-off run at 1.0 GHz, for example::
 
-  Worstcase IR drop: 5.67e-03 V
-  Percentage drop  : 0.81 %
+  Worstcase IR drop: 5.76e-03 V
+  Percentage drop  : 0.82 %
 
-Added over the two levels, the worst nodes give at most 1.07% on ``VDD``
-(0.81% and 0.26%) and 1.21% on ``VSS`` (0.89% and 0.32%), against the
-2% of the specification.
+Added over the two levels, the worst nodes give at most 1.08% on ``VDD``
+(0.82% and 0.26%) and 1.29% on ``VSS`` (0.97% and 0.32%), against the 2%
+of the specification. The partitions draw more at 1.1 GHz, and their
+drops there stay within 0.28% on ``VDD`` and 0.34% on ``VSS`` (the
+``-1100`` runs).
 
 The power comes from the workload run's activity, without glitches, and
 from the specification's 4 mW for each 64x256 macro and 2 mW for each 128x64
-macro:
+macro. Each grade's sign-off run takes the workload at its own period:
 
-==================  ==========  ==========================================
-part                power       source
-==================  ==========  ==========================================
-each ``mf_bank``    44.5 mW     its own sign-off run
-``mf_seq``          42.1 mW     its own sign-off run
-the top's cells     7.6 mW      the top's sign-off run, less the
-                                partitions and the sensor
-``VDD`` total       227.7 mW    325 mA at 0.70 V
-``VDD_SNS``         0.6 mW      the sensor's Liberty
-==================  ==========  ==========================================
+==================  ==========  ==========  ==========================================
+part                1.0 GHz     1.1 GHz     source
+==================  ==========  ==========  ==========================================
+each ``mf_bank``    44.3 mW     46.7 mW     its own sign-off runs
+``mf_seq``          42.3 mW     44.1 mW     its own sign-off runs
+``VDD_SNS``         0.6 mW      0.6 mW      the sensor's Liberty
+==================  ==========  ==========  ==========================================
 
-Eight instances draw about 1.8 W on ``VDD`` by these figures. The top's
-sign-off run reports 228.9 mW in all, because it counts the sensor at
-1.2 mW, twice its figure (``runs/sensor.rst``). The banks' saving against
-release 1.1 (51.9 mW) comes mostly from the memory clock gates, and that of
-``mf_seq`` (52.5 mW) from the read reuse of its window copies, both of
-which the abstract memory model credits with its whole clock energy
-(``runs/power_recovery.rst``).
+Each partition draws 4% to 5% more at 1.1 GHz than at 1.0 GHz. The
+top's own cells, its total on ``VDD`` and the draw of eight instances
+follow from ``power_mw`` of the top's sign-off runs, less the partitions
+and the sensor, which those runs count at 1.2 mW, twice its figure
+(``runs/sensor.rst``).
 
 Sensor
 ------
@@ -266,27 +338,33 @@ keep-out is held by the top-level rows, which end 4 um from each block, and
 the nearest row lies 4.026 um from the body. No wire, via or supply shape
 below M7 lies over the body apart from the 22 M4 pin stubs at its west edge.
 ``VDD_SNS`` reaches it from its dedicated bump through the M9 strap and four
-M8 straps over the body, and dropped 0.10% in the release 2.0 closing run.
-Its interface meets timing in both modes, with that run's parasitics, at the
-slow (SS) and fast (FF) corners. The worst slacks of each group of pins over
-both corners, as the project's sensor timing check prints them, are as
+M8 straps over the body. Its interface meets timing in both modes at both
+grades, with the parasitics of the release 3.0 run, at the slow (SS) and
+fast (FF) corners. At 1.1 GHz the sensor is sampled at 137.5 MHz (7,272
+ps), since its own figures stay as given. The worst slacks of each group of
+pins over both corners, as the project's sensor timing check prints them
+(``build/own/layout/sensor_timing_<mode>.log`` at 1.0 GHz and
+``build/own-1100/layout/sensor_timing_<mode>.log`` at 1.1 GHz), are as
 follows (estimates, because they rest on the sensor views):
 
-=======  ==============================  ===============  ===============
-mode     pins                            setup            hold
-=======  ==============================  ===============  ===============
-func     ``sns_en``, ``sns_sel``,        3,386 ps         3,742 ps
+=======  ==============================  ===========  ===========  ===========  ===========
+mode     pins                            setup,       hold,        setup,       hold,
+                                         1.0 GHz      1.0 GHz      1.1 GHz      1.1 GHz
+=======  ==============================  ===========  ===========  ===========  ===========
+func     ``sns_en``, ``sns_sel``,        3,425 ps     3,720 ps     3,061 ps     3,356 ps
          ``sns_thr``
-func     ``sns_data``, ``sns_valid``     6,393 ps         318 ps
-func     ``sns_droop``                   1,003 ps         none
-shift    ``sns_en``, ``sns_sel``,        4,379 ps         4,751 ps
+func     ``sns_data``, ``sns_valid``     6,394 ps     302 ps       5,666 ps     302 ps
+func     ``sns_droop``                   908 ps       none         817 ps       none
+shift    ``sns_en``, ``sns_sel``,        4,411 ps     4,734 ps     4,411 ps     4,734 ps
          ``sns_thr``
-shift    ``sns_data``, ``sns_valid``     8,393 ps         318 ps
-shift    ``sns_droop``                   1,003 ps         none
-=======  ==============================  ===============  ===============
+shift    ``sns_data``, ``sns_valid``     8,394 ps     302 ps       8,394 ps     302 ps
+shift    ``sns_droop``                   908 ps       none         817 ps       none
+=======  ==============================  ===========  ===========  ===========  ===========
 
 Because ``sns_droop`` is asynchronous, its figure is the slack against the
-1.0 ns bound from the sensor pin to the pulse catcher.
+bound of one ``clk`` period from the sensor pin to the pulse catcher, 1.0
+ns at 1.0 GHz and 909 ps at 1.1 GHz. Mode ``shift`` runs at 10 ns at both
+grades, so only the droop bound differs there.
 
 The sensor's views, how they follow from its figures, and the checks of its
 placement, supply and timing are in ``runs/sensor.rst``.
@@ -361,66 +439,65 @@ so that scan does not write them.
 Chains 0 to 10 shift on ``clk``. Chain *k* runs from ``scan_in[k]``
 through a segment of the top's own ``clk`` flops into a partition's scan
 input, through that partition's chain, and out of the partition straight to
-``scan_out[k]``. Chain 11 holds the 83 ``axil_clk`` flops of the top alone.
+``scan_out[k]``. Chain 11 holds the top's ``axil_clk`` flops alone.
 Each partition stitches its chains by location after placement, and the top
 then stitches its segments after its own first placement.
 
 The segments are sized so that every ``clk`` chain holds the same number of
-flops. In release 2.0 the top has 1,664 ``clk`` flops, and the partitions'
-chains hold 1,267 and 1,268 (each bank) and 3 x 1,372 (``mf_seq``), 15,920
-flops in all, or 1,447.3 for each of the eleven chains. An even split of the
-top's flops (151 or 152 a segment) would already be within 10% of that
-mean, with the ``mf_seq`` chains at 1,524 (5.3% above it). Sized to the
-partitions' chains, the segments bring every chain to 1,447 or 1,448. The
-top's flow reads the partitions' chain lengths from the table that each
-partition's stitch writes beside its placement. Each flop of the top goes
-to the segment whose partition pin is nearest, within the sizes, so that
-the segment's wires stay in the spine near that pin, and the segment ends
-on the flop next to the pin.
+flops. The top's flow reads the partitions' chain lengths from the table
+that each partition's stitch writes beside its placement. Each flop of the
+top goes to the segment whose partition pin is nearest, within the sizes,
+so that the segment's wires stay in the spine near that pin, and the
+segment ends on the flop next to the pin.
 
-The lengths below are those of the project's scan shift simulation (``make
-own-scan``) in the run of ``runs/scan_balance.rst``, on the routed netlists
-of its layouts. Each chain shifted with the length and polarity given by its
-netlist, both on the assembled top and in the run of its partition.
+In release 3.0 the top has 1,666 ``clk`` flops and 84 ``axil_clk`` flops,
+since the release 2.1 change adds ``skips_wrapped`` and
+``wrap_clear_seen`` on ``clk`` and ``wrap_clear`` on ``axil_clk``. With the
+partitions' chains of 1,267 and 1,268 (each bank) and 3 x 1,386
+(``mf_seq``) that gives 15,964 ``clk`` flops, or 1,451.3 for each of the
+eleven chains, and the segments bring every chain to 1,451 or 1,452. The
+segments and the partitions' chains below are the stitch tables of the
+release 3.0 run (``scan_chains.txt`` beside each level's placement). The
+flops, cycles and polarity are those of the project's scan shift
+simulation in that run (``build/own/scan/culiacan_mf.log``), on the routed
+netlists. Each chain shifted with the length and polarity given by its
+netlist, and the check traced 16,048 flops in the 12 chains.
 
 =====  =======  =================================  ======  =========  ========
 chain  segment  partition chain                    flops   cycles     inverted
 =====  =======  =================================  ======  =========  ========
-0      181      ``u_bank0`` chain 0, 1,267         1,448   1,448      no
-1      180      ``u_bank0`` chain 1, 1,268         1,448   1,448      no
-2      181      ``u_bank1`` chain 0, 1,267         1,448   1,448      no
-3      179      ``u_bank1`` chain 1, 1,268         1,447   1,447      yes
-4      180      ``u_bank2`` chain 0, 1,267         1,447   1,447      yes
-5      179      ``u_bank2`` chain 1, 1,268         1,447   1,447      yes
-6      180      ``u_bank3`` chain 0, 1,267         1,447   1,447      yes
-7      179      ``u_bank3`` chain 1, 1,268         1,447   1,447      yes
-8      75       ``u_seq`` chain 0, 1,372           1,447   1,447      yes
-9      75       ``u_seq`` chain 1, 1,372           1,447   1,447      yes
-10     75       ``u_seq`` chain 2, 1,372           1,447   1,447      yes
-11     83       none (``axil_clk``)                83      83         yes
+0      185      ``u_bank0`` chain 0, 1,267         1,452   1,452      no
+1      184      ``u_bank0`` chain 1, 1,268         1,452   1,452      no
+2      185      ``u_bank1`` chain 0, 1,267         1,452   1,452      no
+3      183      ``u_bank1`` chain 1, 1,268         1,451   1,451      yes
+4      184      ``u_bank2`` chain 0, 1,267         1,451   1,451      yes
+5      183      ``u_bank2`` chain 1, 1,268         1,451   1,451      yes
+6      184      ``u_bank3`` chain 0, 1,267         1,451   1,451      yes
+7      183      ``u_bank3`` chain 1, 1,268         1,451   1,451      yes
+8      65       ``u_seq`` chain 0, 1,386           1,451   1,451      yes
+9      65       ``u_seq`` chain 1, 1,386           1,451   1,451      yes
+10     65       ``u_seq`` chain 2, 1,386           1,451   1,451      yes
+11     84       none (``axil_clk``)                84      84         no
 =====  =======  =================================  ======  =========  ========
 
-A pattern therefore takes 1,448 shift cycles. In release 1.1 the two
-``mf_seq`` chains of 2,058 flops set 2,058, while the top's 1,664 ``clk``
-flops formed chain 10 alone and the eight bank chains held 1,267 or 1,268.
-That is 29.6% fewer shift cycles for the same 16,003 flops.
-
-The read reuse of ``mf_seq``'s window copies adds 42 flops. In the release
-2.0 closing run (``8112c60``) the own scan check traced 16,045 flops in the
-12 chains: chain 0 holds 1,452, chains 1 to 10 hold 1,451 each and chain
-11 holds 83, so a pattern takes 1,452 shift cycles.
+A pattern therefore takes 1,452 shift cycles, as in release 2.0, whose
+chains held 16,045 flops. In release 1.1 the two ``mf_seq`` chains of 2,058
+flops set 2,058 cycles. In the routed netlist of the top,
+``skips_wrapped`` lies in chain 0, ``wrap_clear_seen`` in chain 1 and
+``wrap_clear`` in chain 11.
 
 The nine sensor control registers, which load on the falling edge of
-``clk`` in mode ``shift``, stand at the head of the segment of chain 5, and
-the 15 registers of the divided sample clock follow them. The chain still
+``clk`` in mode ``shift``, stand at the head of the segment of chain 1
+(``build/own/scan/culiacan_mf/chains.txt``), and the 15 registers of the
+divided sample clock follow them. The chain still
 shifts in one cycle for each of its registers.
 
 The flop at the end of a segment launches into the partition's first flop,
 whose clock arrives later by the partition's insertion delay. The top's flow
 repairs hold on these paths in mode ``shift``, where the partition's view
-gives the hold time at its ``scan_in`` pins. In the run above they met hold
-at FF by 84 ps or more. The same paths are timed in mode ``func``, where
-they carry no data.
+gives the hold time at its ``scan_in`` pins. In the run of
+``runs/scan_balance.rst`` they met hold at FF by 84 ps or more. The same
+paths are timed in mode ``func``, where they carry no data.
 
 Spare cells
 -----------
@@ -451,7 +528,8 @@ of the placed area (a row point with a placed cell within about 5 um) lies
 within 30 um of one. Each cluster then moves by up to 6 um to the least
 crowded free spot, and every spare keeps a free site on each side, since a
 cluster packed into the densest spot of ``mf_seq`` left the global route a
-track short. In the top the placed area is the lanes beside the partitions
+track short. Where the move leaves a point out of reach, a cluster is added
+there. In the top the placed area is the lanes beside the partitions
 (the spine, the channels and the margins), and the grid is 42 um, as wide
 as the 30 um reach allows. Because every cluster holds the whole mix and
 the top's logic is spread thin along the lanes, the top carries more than
@@ -469,14 +547,13 @@ chains leave them out. A cell is named ``spare_<cluster>_<index>``, a tie
 =============  ======  ====  ========  ======================  ============
 level          spares  ties  clusters  share of logic cells    worst reach
 =============  ======  ====  ========  ======================  ============
-``mf_bank``    312     72    24        1.58% of 19,688         21.1 um
-``mf_seq``     375     75    25        1.52% of 24,699         22.1 um
-top            243     54    27        2.57% of 9,471          28.3 um
+``mf_bank``    299     69    23        1.51% of 19,772         20.0 um
+``mf_seq``     375     75    25        1.52% of 24,640         21.1 um
+top            252     56    28        2.61% of 9,642          27.8 um
 =============  ======  ====  ========  ======================  ============
 
-The figures are those of the release 2.0 closing run's layouts (commit
-``8112c60``), from the header of each spare map (``runs/spare_cells.rst``
-has those of earlier layouts).
+The figures are those of the release 3.0 run's layouts, from the header of
+each spare map (``runs/spare_cells.rst`` has those of earlier layouts).
 
 The spare map ``build/<level>/final/<level>_spares.txt`` lists each spare
 and tie cell with its cluster, name, master, lower-left corner in um and
@@ -485,11 +562,12 @@ stage writes it from the routed database. The stage fails if a spare has
 changed its master or place, is no longer fixed and don't-touch, has an
 input off its tie or an output on a net.
 
-Release 2.1 took 18 of the top's spares, in clusters 14, 17 and 18. The
-top's map after that ECO has a seventh column, ``state``, which reads
-``used`` for those 18 and ``spare`` for the rest, and a later ECO takes
-only cells marked ``spare``. Release 3.0 builds the change from the RTL, so
-its top is laid out afresh with every spare free again.
+Release 2.1's ECO used 18 spares of the release 2.0 top, in clusters 14,
+17 and 18. The top's map after that ECO has a seventh column, ``state``,
+which reads ``used`` for those 18 and ``spare`` for the rest, and a later
+ECO on that top takes only cells marked ``spare``. Release 3.0 builds the
+change from the RTL and places its spares again at every level, so every
+spare of the release 3.0 top is free.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -515,8 +593,8 @@ steps are:
    reset is a spare gate in front of its data input, as the design's
    synchronous resets are, and it stays outside the scan chains. The
    three flops of release 2.1 (``spare_014_08``, ``spare_017_08`` and
-   ``spare_018_08``) are therefore not scanned, and the 12 chains keep
-   their release 2.0 lengths.
+   ``spare_018_08``) were therefore not scanned. In release 3.0 the same
+   registers come from the RTL and are scan flops in the chains.
 #. A data input that comes from a port with no register between needs hold
    margin at FF, which a metal-only ECO can only take from spare buffers
    and gates in series. Release 2.1 put a ``BUFx2`` in front of
@@ -565,6 +643,8 @@ file                               corner     use
 ``spef/<level>.spef``              every      extracted parasitics, also under the name
                                               ``spef/<level>_<corner>.spef``
 ``sdc/<level>_<mode>.sdc``         every      constraints of mode ``func`` and ``shift``
+                                              at 1.0 GHz
+``sdc/<level>_<mode>_1100.sdc``    every      the same at 1.1 GHz (see Speed grades)
 ``compare_<corner>.txt``           each       the top's Liberty against flat timing
 ``spares/<level>_spares.txt``      none       the spare map of each level, for metal-only
                                               ECOs (see Spare cells)
@@ -607,10 +687,11 @@ a path delay. No difference is waived.
 
 The Liberty is written by the layout tool's timer with each gate input timed
 alone, as the flat timer and a chip's STA time them. By default that timer
-takes two inputs of one gate on one net as switching together. At
-``s_axil_arvalid`` the ECO's read-accept net drives two inputs of an AO32x1
-and of an OA332x1, and a model written that way was 16.0 ps pessimistic in
-hold and 21.0 ps in setup at SS (``runs/liberty_hold_trace.rst``).
+takes two inputs of one gate on one net as switching together. On the
+release 2.1 top the ECO's read-accept net at ``s_axil_arvalid`` drove two
+inputs of an AO32x1 and of an OA332x1, and a model written that way was
+16.0 ps pessimistic in hold and 21.0 ps in setup at SS
+(``runs/liberty_hold_trace.rst``).
 
 The partitions' Liberty in the hand-off is their timing as laid out. The
 top's own layout reads copies whose hold arcs are raised to each input's
