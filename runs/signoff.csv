@@ -2,19 +2,35 @@ name,figure,value
 culiacan_mf,bench_bytes_per_kcycle,4000
 culiacan_mf,bench_droop_ready_cycles,3
 culiacan_mf,bench_latency_max_cycles,14
-culiacan_mf,cell_area_um2,2077.48
+culiacan_mf,cell_area_um2,2052.57
 culiacan_mf,core_area_um2,132194
 culiacan_mf,die_area_um2,133864
 culiacan_mf,excepted_endpoints,32
 culiacan_mf,exceptions,14
-culiacan_mf,hold_slack_ns,0.005774
+culiacan_mf,hold_slack_ns,0.012805
 culiacan_mf,max_delays_ns,1
 culiacan_mf,period_ns,1
-culiacan_mf,power_mw,228.909
-culiacan_mf,setup_slack_ns,0.048779
-culiacan_mf,synth_cells,6204
-culiacan_mf,timed_endpoints,13278
-culiacan_mf,wire_length_um,309055
+culiacan_mf,power_mw,237.617
+culiacan_mf,setup_slack_ns,0.099623
+culiacan_mf,synth_cells,6283
+culiacan_mf,timed_endpoints,13290
+culiacan_mf,wire_length_um,325997
+culiacan_mf-1100,bench_bytes_per_kcycle,4000
+culiacan_mf-1100,bench_droop_ready_cycles,3
+culiacan_mf-1100,bench_latency_max_cycles,14
+culiacan_mf-1100,cell_area_um2,2052.57
+culiacan_mf-1100,core_area_um2,132194
+culiacan_mf-1100,die_area_um2,133864
+culiacan_mf-1100,excepted_endpoints,32
+culiacan_mf-1100,exceptions,14
+culiacan_mf-1100,hold_slack_ns,0.012805
+culiacan_mf-1100,max_delays_ns,0.909
+culiacan_mf-1100,period_ns,0.909
+culiacan_mf-1100,power_mw,238.351
+culiacan_mf-1100,setup_slack_ns,0.008623
+culiacan_mf-1100,synth_cells,6283
+culiacan_mf-1100,timed_endpoints,13290
+culiacan_mf-1100,wire_length_um,325997
 culiacan_mf-eco1,bench_bytes_per_kcycle,4000
 culiacan_mf-eco1,bench_droop_ready_cycles,3
 culiacan_mf-eco1,bench_latency_max_cycles,14
