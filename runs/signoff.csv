@@ -10,7 +10,7 @@ culiacan_mf,exceptions,14
 culiacan_mf,hold_slack_ns,0.012805
 culiacan_mf,max_delays_ns,1
 culiacan_mf,period_ns,1
-culiacan_mf,power_mw,237.617
+culiacan_mf,power_mw,228.302
 culiacan_mf,setup_slack_ns,0.099623
 culiacan_mf,synth_cells,6283
 culiacan_mf,timed_endpoints,13290
@@ -26,7 +26,7 @@ culiacan_mf-1100,exceptions,14
 culiacan_mf-1100,hold_slack_ns,0.012805
 culiacan_mf-1100,max_delays_ns,0.909
 culiacan_mf-1100,period_ns,0.909
-culiacan_mf-1100,power_mw,238.351
+culiacan_mf-1100,power_mw,240.085
 culiacan_mf-1100,setup_slack_ns,0.008623
 culiacan_mf-1100,synth_cells,6283
 culiacan_mf-1100,timed_endpoints,13290
