@@ -369,3 +369,48 @@ Every own check of release 2.0 passed (``make own``, 0 FAIL lines): scan
 shift of all chains, the four-state start, layout, loop, skew, flat timing,
 the port budget table, DR-1 and the SKIPS and window copy unit tests. The
 own checks of the ECO top are in ``runs/eco2.rst``.
+
+Release 3.0 runs
+----------------
+
+The release 3.0 run was ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of commit ``18a4895``, with an empty build folder. It laid out every
+level for 909 ps and judged each at both grades, two runs side by side.
+The partitions passed::
+
+  SIGNOFF PASS mf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mf_bank-1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mf_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mf_seq-1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its top failed ``electrical`` at both grades (``port_buffers``:
+``s_axis_tvalid`` met logic with no buffer), and the run was stopped. The
+top's flow was mended (``156f4b1``, ``990832d``, ``runs/speed_grade.rst``),
+and the top alone was laid out again in the same build folder at
+``990832d`` on the run's partitions, with ``make final-culiacan_mf
+FLOW_AFTER.culiacan_mf=``, since the mend changes no partition input but
+the hash of ``flow/flow.mk``. Its runs with ``--record``::
+
+  SIGNOFF PASS culiacan_mf: 31 passed; not applicable: frozen, antenna, record
+  SIGNOFF PASS culiacan_mf-1100: 31 passed; not applicable: frozen, antenna, record
+
+Those two runs counted each partition with the power of whichever of its
+runs they found (``mf_bank`` at 46.66 mW and ``mf_seq`` at 42.32 mW in
+both), so each top configuration now names its partitions' runs of its own
+grade (``4f2503b``), and ``--only power,ir,levels --record`` ran again at
+``d436676``: 228.30 mW and 0.963% drop at 1.0 GHz, 240.08 mW and 1.054% at
+1.1 GHz, 3 of 3 passed each. ``make own OWN_FROM=signoff`` ran at both
+grades on these layouts (``OWN_GRADE`` 1000 and 1100). Every own check
+passed but the port budget table, which fails at both grades on three
+groups of ``mf_seq`` (``runs/speed_grade.rst``).
+
+``signoff run --release`` on the partitions (at ``c3ee1d6``, whose
+partition inputs equal ``18a4895``'s)::
+
+  SIGNOFF PASS mf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mf_bank-1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mf_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mf_seq-1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` in a clean clone of ``be0ed95`` with an empty ``HOME``)
+passed 20 of 20 steps in 1,311 s.

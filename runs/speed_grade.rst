@@ -126,3 +126,75 @@ sign-off run of ``culiacan_mf-1100`` on it passed slack, clocks, sdc,
 constrained, exceptions, electrical, corners, parasitics and crossings
 (setup +7.4 ps, hold +10.2 ps), and flat timing at 909 ps passed at SS
 (+12.5 ps). No RTL was changed.
+
+The release 3.0 layouts
+-----------------------
+
+The clean run of ``18a4895`` (``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone with an empty build folder) laid out every level again. Its
+top failed one item at both grades: timing-driven placement had taken the
+buffer off ``s_axis_tvalid``, which then drove logic straight from the pin
+(electrical, ``port_buffers``). Every signal port of the top now keeps a
+buffer (``flow/scripts/top_place_post.tcl``). A first version also put
+buffers behind the tie cells of ten constant outputs, which left those nets
+without parasitics at sign-off, and tied-off outputs now keep their tie
+cell alone. The top was then laid out again in the same build folder at
+``990832d``, on the clean run's partitions. The figures below are those of
+the sign-off runs of that build.
+
+=============  ===========  ===========  ==========  ==========  ========  ========
+level          setup SS,    setup SS,    hold FF     SLVT        placed    est.
+               1.0 GHz      1.1 GHz      (both)      share       cells     shortest
+                                                                           period
+=============  ===========  ===========  ==========  ==========  ========  ========
+mf_bank        +103.2 ps    +12.2 ps     +8.6 ps     3.4%        22,144    897 ps
+mf_seq         +97.7 ps     +6.7 ps      +10.7 ps    5.6%        26,767    902 ps
+top            +99.6 ps     +8.6 ps      +12.8 ps    12.0%       17,399    900 ps
+flat (own)     +107.1 ps    +16.1 ps     +9.4 ps     n/a         n/a       893 ps
+=============  ===========  ===========  ==========  ==========  ========  ========
+
+The shortest period is the period less the SS setup slack at 909 ps, an
+estimate: every port delay and budget is absolute, so the whole slack moves
+with the period, but no layout was timed at a shorter period, and repair
+worked to 909 ps. The chip's bin therefore has about 7 ps of margin at
+1.1 GHz, set by ``mf_seq``.
+
+Against release 2.1, ``mf_bank`` has 446 fewer placed cells and its SLVT
+share fell from 9.4% to 3.4%, because synthesis at 909 ps with SLVT built
+faster structures that repair no longer had to mend. ``mf_seq`` has 106
+fewer cells and 5.6% SLVT (5.5%). The setup ECO moved 0 cells in
+``mf_bank``, 1 in ``mf_seq`` and 1 in the top.
+
+Power, from the sign-off command's workload at each grade's period:
+
+=============  ==========  ==========  ==========  ===================
+level          release     3.0,        3.0,        1.0 GHz goal
+               2.1         1.0 GHz     1.1 GHz     (release 2.0)
+=============  ==========  ==========  ==========  ===================
+mf_bank        44.50 mW    44.33 mW    46.66 mW    48.71 mW
+mf_seq         42.11 mW    42.32 mW    44.05 mW    49.64 mW
+top            228.92 mW   228.30 mW   240.08 mW   252.63 mW
+=============  ==========  ==========  ==========  ===================
+
+``axil_clk``
+------------
+
+``axil_clk`` is balanced to ``clk`` on the extracted wires after detailed
+routing (``runs/axil_balance.rst``), and the crossings keep the
+specification's 8 ps of hold uncertainty. On the final top the step found
+``axil_clk`` 24.4 ps late at SS and 3.4 ps at FF with 11 delay buffers,
+took one off, and left it 8.9 ps early at SS and 12.0 ps early at FF. The
+crossings from ``clk`` into ``axil_clk`` hold with 64.5 ps at SS and 38.7 ps
+at FF in the sign-off runs, at both grades.
+
+What was not checked
+--------------------
+
+The own port budget table fails at both grades on three groups of
+``mf_seq``: the top delivers ``m_seq_ready`` 607.5 ps after the mean clock
+arrival against the partition's budget of 580 ps, and the bank results'
+hold budget of 70 ps at ``res1_offset[0]`` by 65.9 ps. Flat timing, which
+times the same paths across the levels, passes at both grades (the first
+at 909 ps with the output stage's clock gate), so the miss is in the
+budgets' split and not in the design's timing. It stays a listed miss.
+The shortest periods were not run.
