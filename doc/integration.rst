@@ -213,9 +213,9 @@ top              1.0 GHz  99.6 ps         12.8 ps
 top              1.1 GHz  8.6 ps          12.8 ps
 ===============  =======  ==============  ==============
 
-Both partitions gave ``SIGNOFF PASS`` at both grades. Setup at 1.0 GHz has
-the 91 ps that the layout does not use, while hold does not depend on the
-period.
+Every level gave ``SIGNOFF PASS`` at both grades (28 checks for each
+partition, 31 for the top). Setup at 1.0 GHz has the 91 ps that the layout
+does not use, while hold does not depend on the period.
 
 Resets
 ------
@@ -318,14 +318,17 @@ part                1.0 GHz     1.1 GHz     source
 ==================  ==========  ==========  ==========================================
 each ``mf_bank``    44.3 mW     46.7 mW     its own sign-off runs
 ``mf_seq``          42.3 mW     44.1 mW     its own sign-off runs
+top's own cells     7.5 mW      8.2 mW      the top's runs, less the macros
 ``VDD_SNS``         0.6 mW      0.6 mW      the sensor's Liberty
+whole block         228.3 mW    240.1 mW    the top's ``power_mw``
+eight instances     1.83 W      1.92 W      eight times the block
 ==================  ==========  ==========  ==========================================
 
-Each partition draws 4% to 5% more at 1.1 GHz than at 1.0 GHz. The
-top's own cells, its total on ``VDD`` and the draw of eight instances
-follow from ``power_mw`` of the top's sign-off runs, less the partitions
-and the sensor, which those runs count at 1.2 mW, twice its figure
-(``runs/sensor.rst``).
+Each partition draws 4% to 5% more at 1.1 GHz than at 1.0 GHz. The top's
+figures are those of its ``--only power,ir,levels`` runs at ``d436676``,
+which count each partition with its run of the same grade; the top's
+whole runs had counted ``mf_bank`` at its 1.1 GHz figure at both grades.
+The sensor counts at 1.2 mW there, twice its figure (``runs/sensor.rst``).
 
 Sensor
 ------
