@@ -104,3 +104,8 @@ g1100_seq_a3,mf_seq,final,0.000,0.000,0.011,2,0,3957.1,26767,239f39e,setup ECO a
 g1100_top_a1,culiacan_mf,grt,-0.146,-,0.028,0,-,-,-,98f8816,first 909 ps top (after the clock gate check and spare reach fixes): ingress clock gates from s_axis_tvalid -146 ps at global route; stopped at the -25 ps floor
 g1100_top_a1b,culiacan_mf,final,-0.072,-1.037,0.010,0,0,2080.3,17715,239f39e,the same top routed past the floor: setup ECO reached +1.4 ps with 88 cells but hold 1.1 ps and undid the round; with the hold guard and the gates 43 cells to +1.4 ps (run on the routed database)
 g1100_top_a2,culiacan_mf,final,0.000,0.000,0.011,0,0,2086.1,17815,cab4dd1,top on the final partitions: global route -106 ps; ECO 6 cells -33.3 to +8.7 ps; final +9 ps setup; timing-only sign-off of culiacan_mf-1100 passed (+7.4/+10.2 ps); flat func SS +12.5 ps at 909 ps
+clean30_partitions,mf_bank,final,0.000,0.000,0.009,5,0,3153.2,22144,18a4895,release 3.0 clean run: SIGNOFF PASS mf_bank (setup +103.2 ps) and mf_bank-1100 (+12.2 ps) hold +8.6 ps; --release 29 passed at both grades
+clean30_partitions,mf_seq,final,0.000,0.000,0.011,1,0,3957.1,26767,18a4895,release 3.0 clean run: SIGNOFF PASS mf_seq (+97.7 ps) and mf_seq-1100 (+6.7 ps) hold +10.7 ps; setup ECO 1 cell; --release 29 passed at both grades
+clean30_top_first,culiacan_mf,final,0.000,0.000,0.008,0,0,-,17630,18a4895,clean run's top: +21 ps in the flow at 909 ps; sign-off failed electrical port_buffers (s_axis_tvalid drove logic from the pin) at both grades; run stopped
+top30_tie_buffers,culiacan_mf,final,0.000,0.000,0.012,0,0,-,-,156f4b1,top laid out again with every port buffered: 10 tied-off outputs got buffers whose nets had no parasitics at sign-off (parasitics failed at both grades); run stopped
+top30_final,culiacan_mf,final,0.000,0.000,0.013,0,0,2052.6,17399,990832d,release 3.0 top on the clean run's partitions: SIGNOFF PASS culiacan_mf (+99.6/+12.8 ps) and culiacan_mf-1100 (+8.6/+12.8 ps), 31 checks each; setup ECO 1 cell; power 228.30/240.08 mW at d436676
