@@ -67,6 +67,8 @@ if {$side eq "flat"} {
   }
   close $source
   close $sdc
+  # The copy reads the grade's period from beside itself
+  file copy -force [file join [file dirname $::env(HANDOFF_MODE_SDC)] grade.tcl] $work/grade.tcl
   source $::env(HANDOFF_FLAT_LOAD)
   if {[llength $failures]} {
     exit 1
