@@ -196,3 +196,51 @@ test, its fault case and the ECO configuration's bench.
 
 Release 2.1 is commit ``030bf90``. Later commits up to the one that
 carries this record change documents and run records only.
+
+Release 3.0
+-----------
+
+Release 3.0 is a base spin whose layouts are built for 909 ps and signed
+off at 1.0 GHz and 1.1 GHz (``runs/speed_grade.rst``), with release 2.1's
+wrap flag in the RTL. Its layouts are the partitions of the clean run of
+``18a4895`` and the top laid out again on them at ``990832d`` in the same
+build folder (``runs/signoff_runs.rst``). Every level gave ``SIGNOFF PASS``
+at both grades there.
+
+``signoff run signoff/LEVEL.toml --release`` and ``signoff/LEVEL-1100.toml
+--release`` ran on those layouts. The partitions' four ran from a clone of
+``c3ee1d6`` linked to the same build folder, and passed with 29 checks each.
+The top's two ran in the run's own clone from ``1d240fc``, whose record
+holds the top's power at each grade::
+
+  culiacan_mf:       PASS  slack 42 of 42, drc 3 of 3 (3788 s), faults 15 of 15, record 18 of 18
+                     SIGNOFF PASS culiacan_mf: 32 passed; not applicable: frozen, antenna
+  culiacan_mf-1100:  PASS  slack 42 of 42, drc 3 of 3 (3736 s), faults 15 of 15, record 18 of 18
+                     SIGNOFF PASS culiacan_mf-1100: 32 passed; not applicable: frozen, antenna
+
+The partitions' release runs::
+
+  SIGNOFF PASS mf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mf_bank-1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mf_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mf_seq-1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 3.0 is the commit that carries this record. The commits after
+``990832d`` change no layout input: they hold the records, the documents,
+the top configurations' partition run paths and the hand-off's port
+comparison.
+
+``make handoff`` in that clone, at ``a59c0f0``, with the levels' final
+files and views held as built (``make -o``), printed::
+
+  GDS CHECK PASS
+  SUPPLY PINS PASS
+  COMPARE PASS corner slow
+  COMPARE PASS corner typical
+  COMPARE PASS corner fast
+  VIEWS PASS: 0 problems in build/handoff
+
+The hand-off holds the SDC of each mode at each grade
+(``sdc/LEVEL_MODE.sdc`` and ``sdc/LEVEL_MODE_1100.sdc``). CI (``.ci/run``
+in a clean clone of ``be0ed95`` with an empty ``HOME``) passed 20 of 20
+steps in 1,311 s.
