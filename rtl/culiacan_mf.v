@@ -80,6 +80,13 @@ module culiacan_mf (
 
   assign s_axis_tready = stream_ready & stream_enable;
 
+  // The east port's valid is gated as the west port's ready is, so no beat
+  // leaves from the fall of rst_n on, before the synchronous reset reaches
+  // the sequencer's output register
+  wire seq_valid;
+
+  assign m_seq_valid = seq_valid & stream_enable;
+
   mf_credit u_credit (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -356,7 +363,7 @@ module culiacan_mf (
     .res3_len        (res_len[23:18]),
     .res3_offset     (res_offset[47:36]),
     .cr_count        (cr_count),
-    .m_seq_valid     (m_seq_valid),
+    .m_seq_valid     (seq_valid),
     .m_seq_ready     (m_seq_ready),
     .m_seq_lit_data  (m_seq_lit_data),
     .m_seq_lit_count (m_seq_lit_count),

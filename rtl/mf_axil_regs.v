@@ -1,7 +1,9 @@
 // AXI4-Lite register block. Each ready rises for one cycle once its request
 // is valid and no response of the same kind waits, and the response follows
-// in the next cycle. The clk-domain registers are read directly, since
-// axil_clk rises with clk and the crossing is timed.
+// in the next cycle. port_enable, the asynchronously asserted reset, gates
+// the ready and valid outputs, so none is high while the block is in reset.
+// The clk-domain registers are read directly, since axil_clk rises with clk
+// and the crossing is timed.
 module mf_axil_regs (
   input  wire        axil_clk,
   input  wire        rst_n,
@@ -19,7 +21,7 @@ module mf_axil_regs (
   input  wire        s_axil_wvalid,
   output wire        s_axil_wready,
   output wire [1:0]  s_axil_bresp,
-  output reg         s_axil_bvalid,
+  output wire        s_axil_bvalid,
   input  wire        s_axil_bready,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [11:0] s_axil_araddr,
@@ -28,7 +30,7 @@ module mf_axil_regs (
   output wire        s_axil_arready,
   output reg  [31:0] s_axil_rdata,
   output wire [1:0]  s_axil_rresp,
-  output reg         s_axil_rvalid,
+  output wire        s_axil_rvalid,
   input  wire        s_axil_rready,
 
   input  wire        droop_sticky,
@@ -60,6 +62,7 @@ module mf_axil_regs (
 
   // Write channel
   reg        write_ready;
+  reg        write_response;
   reg        write_error;
   reg [31:0] scratch;
 
@@ -69,20 +72,21 @@ module mf_axil_regs (
 
   assign s_axil_awready = write_ready & port_enable;
   assign s_axil_wready = write_ready & port_enable;
+  assign s_axil_bvalid = write_response & port_enable;
   assign s_axil_bresp = {write_error, 1'b0};
 
   always @(posedge axil_clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
       write_error <= 1'b0;
     end else begin
-      write_ready <= write_request & !write_ready & !s_axil_bvalid;
+      write_ready <= write_request & !write_ready & !write_response;
       if (write_accept) begin
-        s_axil_bvalid <= 1'b1;
+        write_response <= 1'b1;
         write_error <= (write_index > SKIPS_INDEX);
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
     end
   end
@@ -138,6 +142,7 @@ module mf_axil_regs (
 
   // Read channel
   reg        read_ready;
+  reg        read_response;
   reg        read_error;
   reg [31:0] read_value;
 
@@ -145,6 +150,7 @@ module mf_axil_regs (
   wire [9:0] read_index = s_axil_araddr[11:2];
 
   assign s_axil_arready = read_ready & port_enable;
+  assign s_axil_rvalid = read_response & port_enable;
   assign s_axil_rresp = {read_error, 1'b0};
 
   always @(*) begin
@@ -163,16 +169,16 @@ module mf_axil_regs (
   always @(posedge axil_clk) begin
     if (!rst_n) begin
       read_ready <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
       read_error <= 1'b0;
       sensor_read <= 1'b0;
     end else begin
-      read_ready <= s_axil_arvalid & !read_ready & !s_axil_rvalid;
+      read_ready <= s_axil_arvalid & !read_ready & !read_response;
       if (read_accept) begin
-        s_axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
         read_error <= (read_index > SKIPS_INDEX);
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
       sensor_read <= read_accept & (read_index == SENSOR_INDEX);
     end

@@ -48,8 +48,10 @@ module mf_sensor_if (
     .clk_out     (sns_clk)
   );
 
-  // Control copy in clk. It loads in the cycle before each sns_clk edge, so
-  // that edge never samples a register that changes with it.
+  // Control copy in clk. It loads in the cycle before each rising sns_clk
+  // edge, five clk cycles before the falling edge that launches the controls
+  // and three after it, so the launch never samples a register that changes
+  // with it.
   reg       ctrl_en_q;
   reg [1:0] ctrl_sel_q;
   reg [5:0] ctrl_thr_q;

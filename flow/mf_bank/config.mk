@@ -29,10 +29,9 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MACRO_PLACE_HALO    = 0 0
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_partition.tcl
-# M5 stripes every 2.7 um for each supply: at 5.4 um the rails dropped
-# 0.61% at a clock leaf buffer beside the lookup macros. Over the macros
-# they are wider, for the memories' current; at that width everywhere the
-# channel between the window macros overflowed (runs/partition_power.rst).
+# M5 stripes every 2.7 um for each supply, of one width over logic and
+# macros alike (no PDN_MACRO_M5_WIDTH): at 5.4 um the rails dropped 0.61%
+# at a clock leaf buffer beside the lookup macros (runs/partition_power.rst).
 export PDN_M5_PITCH        = 2.7
 export PDN_M5_WIDTH        = 0.12
 export PDN_M6_WIDTH        = 0.576
