@@ -222,8 +222,10 @@ sensor body     none below M7      M8, M9            M7 may cross it
 Power grid
 ----------
 
-Each partition has M1 and M2 rails along its rows, and vertical M5 straps
-and horizontal M6 stripes with a VDD and a VSS line every 5.4 um. M5 straps
+Each partition has M1 and M2 rails along its rows, vertical M5 straps with a
+VDD and a VSS line every 2.7 um in ``mf_bank`` and every 4.5 um in
+``mf_seq``, and horizontal M6 stripes with a VDD and a VSS line every
+5.4 um. M5 straps
 also run over the macros and join their M4 supply stripes. The partition's
 M6 stripes are its supply pins.
 
@@ -290,10 +292,10 @@ changes they led to are in ``runs/top_power.rst`` and
 Inside a partition the current flows from the M6 stripes down through M5 to
 the rails. A row draws about 0.65 uA per um of rail (8.4 mW over about
 10,000 um² of logic is 1.2 uA/um², and a rail serves 0.54 um of rows).
-Between M5 straps 5.4 um apart, with the M1 and M2 rails in parallel at
-about 28 ohm/um, the rail drops i r s² / 8, about 0.07 mV. A 64x256 macro
-draws 5.7 mA through about 60 M4 supply stripes, each crossed by six M5
-straps, and sees a fraction of a millivolt. We expect about 1 mV per
+Between M5 straps 4.5 um apart, with the M1 and M2 rails in parallel at
+about 28 ohm/um, the rail drops i r s² / 8, about 0.05 mV. A 64x256 macro
+draws 5.7 mA through about 60 M4 supply stripes, each crossed by 12 M5
+straps of each supply in ``mf_bank`` and 7 in ``mf_seq``, and sees a fraction of a millivolt. We expect about 1 mV per
 partition against its 2.8 mV.
 
 ``VDD_SNS`` carries 0.86 mA over at most about 20 um of M9 and M8 strap from

@@ -233,17 +233,20 @@ reset           minimum length       clears                              keeps
                 cycles (8 ns)        state                               SENSOR, BLOCKS
 ==============  ===================  ==================================  ==========================
 
-While ``rst_n`` is low, ``s_axis_tready`` is low and no beat leaves the east
-port. After its release the block starts up. The synchronizer and two reset
+While ``rst_n`` is low, ``s_axis_tready`` and ``m_seq_valid`` are low, so no
+beat enters or leaves. After its release the block starts up. The synchronizer and two reset
 stages take four edges. A start-up counter then runs 24 cycles to let the
 sensor clock start and to clear any false alert, and the ready register
 follows.
-``s_axis_tready`` therefore rises 29 ``clk`` cycles after the release, and
-STATUS reads ``starting`` as 1 until then. The AXI4-Lite readies stay low
-while ``axil_rst_n`` is low, and a request is accepted within 6
-``axil_clk`` cycles of its release. ``axil_rst_n`` alone also clears the
-sensor's enable, which takes effect two ``clk`` cycles and at most one sensor
-clock cycle later.
+``s_axis_tready`` therefore rises 29 ``clk`` cycles after the release. A
+STATUS read accepted before the edge at which ``s_axis_tready`` first rises
+returns ``starting`` as 1, and one accepted at or after that edge returns 0.
+The AXI4-Lite readies, ``s_axil_bvalid`` and ``s_axil_rvalid`` stay low while
+``axil_rst_n`` is low, and a request is accepted within 6 ``axil_clk`` cycles
+of its release. ``axil_rst_n`` alone also clears the sensor's enable. The
+sensor's control pins change 6 to 13 ``clk`` cycles after the ``clk`` edge at
+which CTRL is cleared, by the divider's phase, and the sensor takes them at
+its next rising edge, 4 cycles later.
 
 A reset asserted within the setup time of a clock edge may or may not stop a
 transfer at that edge. No transfer is accepted at any later edge.
@@ -401,10 +404,13 @@ records behind it by its length.
 With the input streaming and the sink ready, a beat is accepted in every
 cycle, across block boundaries too, and a sequence leaves at most 14 cycles
 after its last byte is accepted. After ``tlast`` the last record of the block
-leaves within 14 cycles, whatever the source does next. A block of fewer
-than nine beats holds ``s_axis_tready`` low until the flush of the block
-before it is over, so a stream of such short blocks runs below the full
-rate.
+leaves within 14 cycles, whatever the source does next. Both hold for blocks
+of eight beats or more, such as 4 KB blocks. A block of fewer than eight
+beats holds ``s_axis_tready`` low until the flush of the block before it is
+over, so a stream of such short blocks runs below the full rate. The records
+of a block that waits so leave up to 19 cycles after their last byte with 2
+or 3 beats, and up to 18, 17, 16 and 15 cycles with 4 to 7 beats. Its last
+beat leaves up to 22 - *n* cycles after its ``tlast``, for *n* beats.
 
 Output stream
 -------------

@@ -89,7 +89,8 @@ offset   name      access  reset       fields
 0x000    ID        RO      0x4D460003  identification, revision 3 (from release
                                        2.1), 0x4D460002 in releases 1.1 and 2.0,
                                        0x4D460001 in release 1.0
-0x004    CTRL      RW      0           [0] sns_en, [2:1] sns_sel, [13:8] sns_thr
+0x004    CTRL      RW      0           [0] sns_en, [2:1] sns_sel, [13:8] sns_thr,
+                                       other bits ignore writes and read as zero
 0x008    STATUS    mixed   0           status bits, in the table below
 0x00C    SENSOR    RO      0           [9:0] data of the last sample, [13:12] its
                                        sns_sel, [16] new (set by a sample, cleared
@@ -107,7 +108,12 @@ STATUS holds the following bits.
 bit    name             access  in reset        reset by  meaning
 =====  ===============  ======  ==============  ========  ===================================
 0      droop_sticky     W1C     0               rst_n     a droop alert came after the
-                                                          start-up
+                                                          start-up, set at every ``clk``
+                                                          edge at which the synchronized
+                                                          alert is high, so a W1C taking
+                                                          effect while it is high, or at
+                                                          the edge after it falls, leaves
+                                                          the bit set
 1      droop_live       RO      follows alert   none      the synchronized droop alert
 2      starting         RO      1               rst_n     reset or start-up active
 3      skips_wrapped    W1C     0               rst_n     SKIPS has wrapped (from release
@@ -151,18 +157,22 @@ AXI4-Lite protocol
 A write is accepted when both the address and the data are valid:
 ``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle, and
 ``s_axil_bvalid`` follows in the next cycle and holds until ``s_axil_bready``.
-No new write is accepted while a response waits. A read is accepted with
-``s_axil_arready`` for one cycle, ``s_axil_rvalid`` follows in the next cycle
-and holds until ``s_axil_rready``. One read and one write may be in progress
-together. Each ready rises one cycle after its request is seen, so
-back-to-back transfers of one kind are at least two ``axil_clk`` cycles
-apart.
+No new write is accepted while a write response waits. A read is accepted
+with ``s_axil_arready`` for one cycle, ``s_axil_rvalid`` follows in the next
+cycle and holds until ``s_axil_rready``, and no new read is accepted while
+the read data waits. One read and one write may be in progress together.
+Each ready rises one cycle after its request is seen. A request that waits
+behind a response is accepted two ``axil_clk`` cycles after that response's
+handshake, so a master that takes every response at once gets one write and
+one read every three ``axil_clk`` cycles.
 
 A W1C of STATUS and a clearing read of SENSOR take effect at the first
 ``clk`` edge after the ``axil_clk`` handshake edge. STATUS.droop_live shows
 the synchronized alert and is not masked during start-up. SENSOR[13:12] is
-the select that was applied at the edge that took the sample, and a CTRL
-change reaches the sensor's pins at most 9 ``clk`` cycles after the write.
+the select that was applied at the edge that took the sample. A CTRL
+change reaches the sensor's pins 6 to 13 ``clk`` cycles after the write, by
+the divider's phase, and the sensor takes it at its next rising edge, 4
+cycles later.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

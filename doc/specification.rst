@@ -345,6 +345,10 @@ lkp_bucket         9       bucket
 lkp_tag            4       tag
 =================  ======  ==================================================
 
+A bank reads the other fields only with ``lkp_slot``, and the block bit only
+from the ``lkp_start`` that empties its table, so their values are free in
+other cycles, the first block bit after reset included.
+
 ``ww_``: window slot, top to every partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -363,6 +367,10 @@ ww_line            7       line *m*
 ww_data            256     line data, byte 32m in bits 7:0
 =================  ======  ==================================================
 
+A partition reads ``ww_group`` and ``ww_en`` only with ``ww_slot``, and
+``ww_line`` and ``ww_data`` only with ``ww_en``, so their values are free in
+other cycles.
+
 ``la_``: lookahead, top to every partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -379,6 +387,9 @@ la_count           6       lookahead bytes inside the block, min(35, N - 4g)
 la_data            280     bytes 4g to 4g+34, byte 4g in bits 7:0; bytes past
                            ``la_count`` are zero
 =================  ======  ==================================================
+
+A partition reads the other fields only with ``la_valid``, so their values
+are free in other cycles.
 
 ``res_``: bank *k* to ``mf_seq``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,6 +408,9 @@ res_len            6       match length, 0 to 32
 res_offset         12      offset *p - c*
 =================  ======  ==================================================
 
+``mf_seq`` samples ``res_`` only at E3 of a compare slot, so the ports are
+free outside it, and a bank may leave ``res_valid`` high in other cycles.
+
 At the top ``mf_seq`` takes four such groups of ports, ``res0_`` to
 ``res3_``, one from each bank.
 
@@ -409,7 +423,9 @@ port               width   meaning
 cr_count           2       credits returned in this cycle, 0 to 2
 =================  ======  ==================================================
 
-``mf_seq`` also drives the east port ``m_seq_*`` of the top directly.
+``mf_seq`` also drives the east port ``m_seq_*`` of the top directly, but
+for ``m_seq_valid``, which the top gates with the reset synchronizer's
+asynchronously asserted output.
 
 Memories
 --------
@@ -467,7 +483,9 @@ Every flop has a synchronous reset, but for the reset synchronizers, the
 droop pulse catcher and its synchronizer, and data registers that are always
 written before they are read. Each reset input passes a two-flop synchronizer
 that asserts asynchronously. Its asynchronously asserted output gates the
-ready outputs of its domain and does nothing else. Two more flops of the same
+ready and valid outputs of its domain (``s_axis_tready`` and ``m_seq_valid``,
+or the AXI4-Lite readies, ``s_axil_bvalid`` and ``s_axil_rvalid``) and does
+nothing else. Two more flops of the same
 clock follow it, and the second drives every synchronous reset of the domain,
 directly or through one register copy for each partition, so that logic still
 running never sees a reset edge inside its setup window.
@@ -477,7 +495,7 @@ Reset of ``clk`` (``rst_n``)
 
 ``rst_n`` clears the pipeline, the window state, the credit counter, the
 sensor-domain registers and the ``clk`` status bits, and holds
-``s_axis_tready`` low. The AXI4-Lite registers keep their values. The
+``s_axis_tready`` and ``m_seq_valid`` low. The AXI4-Lite registers keep their values. The
 minimum length is 4 ``clk`` cycles. After the synchronous reset ends, a
 start-up counter of 24 ``clk`` cycles runs: the divider already runs, the
 sensor-domain reset stays asserted (three ``sns_clk`` edges fall in the 24
@@ -491,10 +509,12 @@ Reset of ``axil_clk`` (``axil_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``axil_rst_n`` returns the AXI4-Lite registers to their defaults, clears the
-AXI4-Lite channel state and holds ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` low. The minimum length is 4 ``axil_clk`` cycles (8 ns).
-Since the sensor control fields return to their defaults, the sensor is
-disabled two ``clk`` cycles and at most one ``sns_clk`` cycle later.
+AXI4-Lite channel state and holds ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` low. The minimum
+length is 4 ``axil_clk`` cycles (8 ns). Since the sensor control fields
+return to their defaults, the sensor's control pins change 6 to 13 ``clk``
+cycles after the ``clk`` edge at which CTRL is cleared, by the divider's
+phase, and the sensor takes them at its next rising edge, 4 cycles later.
 
 A reset asserted within the setup time of a clock edge may or may not stop a
 transfer at that edge; every edge after it accepts nothing.

@@ -77,11 +77,12 @@ its clock pin, as the sensor's timing model does. At the pins that gives:
 ==============================  ============  ==================================
 check                           requirement   consequence
 ==============================  ============  ==================================
-control setup                   0.35 ns       about 7.5 ns of slack in the 8 ns
-                                              cycle
-control hold                    0.35 ns       about 0.3 ns of delay must be added
-                                              on ``sns_en``, ``sns_sel`` and
-                                              ``sns_thr``
+control setup                   0.35 ns       launched at the falling edge,
+                                              about half a period (3.4 ns) to
+                                              spare
+control hold                    0.35 ns       launched at the falling edge,
+                                              about half a period (3.7 ns) to
+                                              spare
 ``sns_data``, ``sns_valid``     0.35 to 1.35  captured one ``sns_clk`` edge
                                 ns after the  later, with more than 6 ns to spare
                                 edge
@@ -89,15 +90,15 @@ control hold                    0.35 ns       about 0.3 ns of delay must be adde
                                               pulse catcher
 ==============================  ============  ==================================
 
-The hold delay on the nine control wires costs nothing against the 8 ns
-period at any corner.
+The falling-edge launch gives the nine control wires their hold without
+delay cells, at every corner.
 
 Resets
 ~~~~~~
 
 ``rst_n`` and ``axil_rst_n`` reach their synchronizers within 1.0 ns. The
 asynchronously asserted output of each synchronizer only gates the ready
-outputs of its domain. Two more flops of the same clock follow it, and the
+and valid outputs of its domain. Two more flops of the same clock follow it, and the
 second drives every synchronous reset of the domain through a register copy
 for each partition, so each reset net is an ordinary one-cycle timed path
 (DR-10).
@@ -127,8 +128,15 @@ E6     14      output handshake                                     east port
 
 The latency is 14 cycles against 16, so two cycles are spare. A longer match
 ends in a later beat and sees less. After ``tlast`` the flush slots start at
-once, so the last record of a block leaves 14 cycles after ``tlast`` whatever
-the source does next. A pause of the source between beats g+1 and g+8 delays
+once, so the last record of a block of eight beats or more leaves 14 cycles
+after ``tlast`` whatever the source does next. A block of *n* < 8 beats that
+ends while the previous block's flush still runs waits for that flush (Slots
+in the specification). Its records then leave up to 19 cycles after their
+last byte (blocks of 2 and 3 beats, and 18, 17, 16 and 15 for 4 to 7 beats),
+and its last beat up to 22 - *n* cycles after its ``tlast``. A 9-beat block
+followed at once by a 2-beat block of eight equal bytes, for example, gives
+the second block's record (LL 1, ML 7) 19 cycles after its last byte, which
+is also its ``tlast``. A pause of the source between beats g+1 and g+8 delays
 the record by the length of the pause, because the end of a match is known
 only from the bytes after it.
 
@@ -208,15 +216,15 @@ cycle  step
 0      beat b accepted, one credit taken
 8      E0 of group b
 12     E4 (a group without a beat returns its credit here)
-14     the beat leaves the east port
-15     ``cr_count`` driven from ``u_seq``'s register
-16     ``cr_count`` in the top's edge register
-17     ready register computed with the credit back
-18     the next beat that uses it can be accepted
+14     the beat leaves the east port, ``u_seq``'s credit register
+       loads
+15     ``cr_count`` in the top's edge register
+16     ready register computed with the credit back
+17     the next beat that uses it can be accepted
 =====  =============================================================
 
-At one beat a cycle, 18 credits are in flight, so 24 sustain the full rate
-with 6 to spare for register stages that the first flat timing may add. The
+At one beat a cycle, 17 credits are in flight, so 24 sustain the full rate
+with 7 to spare for register stages that the first flat timing may add. The
 workload run shows it: with the sink always ready it must accept a beat in
 every cycle, 4,000 bytes per 1,000 cycles.
 
