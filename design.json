@@ -82,7 +82,8 @@
       "+test=directed",
       "+test=sensor +seed=7",
       "+test=random +seed=8",
-      "+test=skips +seed=9"
+      "+test=skips +seed=9",
+      "+test=reset_valid +seed=10"
     ],
     "defines": [
       "CASES_DIR=\"tests/cases/\""

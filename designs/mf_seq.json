@@ -70,7 +70,8 @@
       "+test=regs +seed=6",
       "+test=directed",
       "+test=sensor +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=reset_valid +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

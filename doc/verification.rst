@@ -72,6 +72,8 @@ run. It ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
   empty.
 * No transfer completes at or after the edge at which a reset is asserted,
   nor while the logic behind the port is in reset or starting.
+* ``m_seq_valid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low at every
+  edge from the first one that sees their domain's reset.
 * AXI4-Lite responses follow their requests in the next cycle and hold until
   taken.
 
@@ -104,6 +106,17 @@ run. It ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``reset_both``
      - Both resets together, and staggered by up to three cycles.
      - ``reset``
+   * - ``reset_stream``
+     - ``rst_n`` for 4 to 8 cycles, 0.15 to 0.85 ns after an edge at which
+       a beat leaves, six times. No beat may leave from the next edge on, and
+       ``m_seq_valid`` must fall with ``rst_n``.
+     - blocks of random bytes made from the seed, one literal beat per group
+   * - ``reset_response``
+     - ``axil_rst_n`` at a random point of the cycle while a write and a
+       read response wait, six times, with the readies low or high. Neither
+       valid may be high at an edge in reset, and SCRATCH reads zero after
+       the release.
+     - the same blocks, idle
    * - ``droop``
      - Pulses of 0.3 cycles at seven phases, a 0.7-cycle pulse between two
        edges, an alert from the sensor model's supply code, an alert held
@@ -133,6 +146,11 @@ run. It ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
        ``axil_rst_n`` alone in mid-block. Every other run also compares SKIPS
        with the model at its end.
      - ``one_bank`` and every case's ``.skips.hex``
+
+The sign-off command takes twelve runs at most, so its list runs
+``reset_stream`` and ``reset_response`` one after the other as
+``+test=reset_valid``. Both fail on the RTL before the valids were gated
+(``runs/reset_valid.rst``).
 
 Three runs print the figures that the specification's goals bound.
 
@@ -273,6 +291,7 @@ run                                review rows
 ``+test=droop``                    DR-6
 ``+test=reset_clk``,               DR-7, DR-10
 ``reset_axil``, ``reset_both``
+``+test=reset_valid``              DR-7
 ``+test=sensor``                   DR-8, DR-12
 ``make own-dr1``                   DR-1
 timing report of the top           DR-8, DR-10 (planned)

@@ -24,11 +24,13 @@ module culiacan_mf_tb;
   localparam int READY_EDGE = 30;
   localparam int AXIL_READY_EDGE = 6;
 
-  // Edges after an assertion from which the outputs must be idle. A
-  // partition takes its reset through one register, so m_seq clears one
-  // edge after the top's own flops.
-  localparam int QUIET_EDGE = 5;
-  localparam int AXIL_QUIET_EDGE = 4;
+  // Edge after an assertion from which the outputs must be idle, counting
+  // the first edge that sees the reset as 1. The valids are gated by the
+  // synchronizer's asynchronously asserted output, as the readies are, so
+  // they must be low from that edge on, although the synchronous reset
+  // reaches the output registers some edges later.
+  localparam int QUIET_EDGE = 1;
+  localparam int AXIL_QUIET_EDGE = 1;
   localparam int POWERUP_CYCLES = 16;
   localparam int POWERUP_QUIET_EDGE = 8;
   localparam int POWERUP_AXIL_QUIET_EDGE = 6;
@@ -36,6 +38,10 @@ module culiacan_mf_tb;
   // A read accepted this many clk edges after a hash issue, or later, sees
   // the lookups that the issued group lost
   localparam int SKIPS_READ_EDGES = 5;
+
+  // Reads of SKIPS are judged from this many clk cycles after rst_n falls,
+  // once the synchronous reset has cleared the count
+  localparam int SKIPS_CLEAR_EDGES = 5;
 
   // Bounds of the bench's own
   localparam int AXIL_TIMEOUT_EDGES = 200;
@@ -1481,7 +1487,7 @@ module culiacan_mf_tb;
     logic [31:0] expected;
     bit done;
     read_register(ADDR_SKIPS, data, done);
-    if (!done || ar_accept_time < skips_clear_time + real'(QUIET_EDGE) * period)
+    if (!done || ar_accept_time < skips_clear_time + real'(SKIPS_CLEAR_EDGES) * period)
       return;
     expected = skips_expected(ar_accept_time);
     skips_reads++;
@@ -2560,6 +2566,268 @@ module culiacan_mf_tb;
     end
   endtask
 
+  // Blocks of random bytes in which every group gives a beat of four
+  // literals, so that the east port sends a beat in every cycle
+  task automatic make_literal_case(int count);
+    int length;
+    int beat;
+    int index;
+    bit literal_only;
+
+    case_name = "literals";
+    do begin
+      beat = 0;
+      for (int b = 0; b < count; b++) begin
+        length = 4 * random_range(60, 200);
+        block_length[b] = length;
+        block_first_beat[b] = beat;
+        block_beats[b] = length / 4;
+        for (int i = 0; i < length / 4; i++) begin
+          in_beat[beat + i] = {i == length / 4 - 1, random_word()};
+          block_of_beat[beat + i] = b;
+        end
+        beat += length / 4;
+      end
+      in_count = beat;
+      block_count = count;
+      predict_case();
+      literal_only = predicted_count == in_count;
+      for (int i = 0; i < predicted_count; i++)
+        if (predicted[i][75] || predicted[i][74:72] != 3'd4)
+          literal_only = 1'b0;
+    end while (!literal_only);
+
+    for (int b = 0; b < count; b++)
+      block_skips[b] = block_lost[b];
+    out_count = predicted_count;
+    for (int i = 0; i < predicted_count; i++)
+      out_beat[i] = predicted[i];
+    index = 0;
+    for (int b = 0; b < count; b++) begin
+      block_first_out[b] = index;
+      index += block_beats[b];
+      block_out_beats[b] = block_beats[b];
+    end
+    $display("case %s: %0d blocks, %0d beats, one literal beat per group", case_name, block_count, in_count);
+  endtask
+
+  // East port through each reset of reset_stream, from the first edge after
+  // the fall until the fresh block's first beat is taken
+
+  bit east_watch = 1'b0;
+  int east_watch_edges = 0;
+  int east_reset_beats = 0;
+  int east_first_edge = 0;
+  int east_last_edge = 0;
+  int east_run = 0;
+
+  always @(posedge clk) begin
+    if (m_seq_valid && m_seq_ready)
+      east_run++;
+    else
+      east_run = 0;
+    if (east_watch) begin
+      east_watch_edges++;
+      if (m_seq_valid !== 1'b0 && m_seq_ready) begin
+        if (east_reset_beats == 0)
+          east_first_edge = east_watch_edges;
+        east_last_edge = east_watch_edges;
+        east_reset_beats++;
+      end
+    end
+  end
+
+  // The valid must fall with rst_n, not at the next edge
+  always @(negedge rst_n) begin
+    if (east_watch) begin
+      #(0.01);
+      if (m_seq_valid !== 1'b0 && !rst_n)
+        fail("m_seq_valid still high 10 ps after rst_n fell");
+    end
+  end
+
+  always @(posedge m_seq_valid) begin
+    if (east_watch && !rst_n)
+      fail("m_seq_valid rose while rst_n is low");
+  end
+
+  // rst_n in a stream with a beat leaving in every cycle. It falls between
+  // 0.15 and 0.85 ns after an edge t with beats in flight, so the east port
+  // must send nothing from edge t+1 on. Block r + 1 of the literal case
+  // follows reset r.
+  task automatic reset_stream_rounds(int resets);
+    int waited;
+    int length;
+    real phase;
+
+    send_blocks(0, 1);
+
+    for (int r = 0; r < resets; r++) begin
+      // A handshake at each of the last eight edges
+      wait_cycles(random_range(30, 50));
+      waited = 0;
+      while (east_run < 8 && waited < 100) begin
+        wait_clk_drive();
+        waited++;
+      end
+      if (east_run < 8) begin
+        fail($sformatf("reset %0d: the east port did not send a beat in each of eight cycles", r));
+        break;
+      end
+
+      // Assert after edge t, hold, release
+      phase = real'(random_range(150, 850)) / 1000.0;
+      length = random_range(4, 8);
+      #(phase * period - drive_delay);
+      east_watch_edges = 0;
+      east_reset_beats = 0;
+      east_watch = 1'b1;
+      assert_rst_n(r + 1);
+      #(length * period);
+      release_rst_n();
+      check_stream_restart(1'b0);
+      east_watch = 1'b0;
+
+      $display("reset %0d: rst_n fell %.2f ns after edge t for %0d cycles, %0d beats left the east port from edge t+1 on, the fresh block's first beat taken %0d edges after the release",
+               r, phase * period, length, east_reset_beats, restart_edges);
+      if (east_reset_beats > 0)
+        fail($sformatf("reset %0d: %0d beats left the east port at edges t+%0d to t+%0d, rst_n fell %.2f ns after edge t",
+                       r, east_reset_beats, east_first_edge, east_last_edge, phase * period));
+    end
+
+    // The last block to its end, then the count of lost lookups
+    wait_stream_done(4000);
+    if (blocks_done != 1)
+      fail($sformatf("%0d blocks ended, expected only the last one", blocks_done));
+    check_skips_total();
+  endtask
+
+  // AXI4-Lite responses through each reset of reset_response
+
+  bit response_watch = 1'b0;
+  int response_watch_edges = 0;
+  int bvalid_reset_edges = 0;
+  int rvalid_reset_edges = 0;
+  int responses_taken_in_reset = 0;
+
+  always @(posedge axil_clk) begin
+    if (response_watch && !axil_rst_n) begin
+      response_watch_edges++;
+      if (s_axil_bvalid !== 1'b0)
+        bvalid_reset_edges++;
+      if (s_axil_rvalid !== 1'b0)
+        rvalid_reset_edges++;
+      if ((s_axil_bvalid !== 1'b0 && s_axil_bready) || (s_axil_rvalid !== 1'b0 && s_axil_rready)) begin
+        responses_taken_in_reset++;
+        fail($sformatf("AXI4-Lite response taken at axil_clk edge %0d in reset (bvalid %b, rvalid %b)",
+                       response_watch_edges, s_axil_bvalid, s_axil_rvalid));
+      end
+    end
+  end
+
+  // The valids must fall with axil_rst_n, not at the next edge
+  always @(negedge axil_rst_n) begin
+    if (response_watch) begin
+      #(0.01);
+      if ((s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) && !axil_rst_n)
+        fail($sformatf("s_axil_bvalid %b, s_axil_rvalid %b 10 ps after axil_rst_n fell", s_axil_bvalid, s_axil_rvalid));
+    end
+  end
+
+  always @(posedge s_axil_bvalid or posedge s_axil_rvalid) begin
+    if (response_watch && !axil_rst_n)
+      fail("s_axil_bvalid or s_axil_rvalid rose while axil_rst_n is low");
+  end
+
+  // A write of SCRATCH and a read of ID whose responses wait, since the
+  // master holds both readies low, when axil_rst_n falls at a random point
+  // of an axil_clk cycle. In even rounds the readies rise with the fall, so
+  // that a response still valid would be taken.
+  task automatic reset_response_rounds(int rounds);
+    real phase;
+    bit readies;
+
+    for (int round = 0; round < rounds; round++) begin
+      // Both requests accepted, both responses waiting
+      write_busy = 1'b1;
+      read_busy = 1'b1;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      s_axil_awaddr = ADDR_SCRATCH;
+      s_axil_wdata = random_word() | 32'h1;
+      s_axil_wstrb = 4'hf;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_araddr = ADDR_ID;
+      s_axil_arvalid = 1'b1;
+      fork
+        begin
+          do
+            wait_axil_drive();
+          while (!aw_accepted);
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+        end
+        begin
+          do
+            wait_axil_drive();
+          while (!ar_accepted);
+          s_axil_arvalid = 1'b0;
+        end
+      join
+      repeat (random_range(1, 3))
+        wait_axil_drive();
+      if (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) begin
+        fail($sformatf("round %0d: responses not waiting before axil_rst_n (bvalid %b, rvalid %b)",
+                       round, s_axil_bvalid, s_axil_rvalid));
+        break;
+      end
+
+      // Assert between two axil_clk edges, hold 4 axil_clk cycles, release
+      phase = real'(random_range(150, 1850)) / 1000.0;
+      readies = round % 2 == 0;
+      #(phase * period - drive_delay);
+      response_watch_edges = 0;
+      bvalid_reset_edges = 0;
+      rvalid_reset_edges = 0;
+      responses_taken_in_reset = 0;
+      response_watch = 1'b1;
+      assert_axil_rst_n();
+      s_axil_bready = readies;
+      s_axil_rready = readies;
+      #(2 * RESET_CYCLES * period);
+      response_watch = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      axil_rst_n = 1'b1;
+      write_busy = 1'b0;
+      read_busy = 1'b0;
+
+      $display("round %0d: axil_rst_n fell %.2f ns after an axil_clk edge, readies %0d; bvalid high at %0d and rvalid at %0d of %0d edges in reset, %0d responses taken",
+               round, phase * period, readies, bvalid_reset_edges, rvalid_reset_edges, response_watch_edges,
+               responses_taken_in_reset);
+      if (bvalid_reset_edges > 0 || rvalid_reset_edges > 0)
+        fail($sformatf("round %0d: s_axil_bvalid high at %0d and s_axil_rvalid at %0d axil_clk edges in reset",
+                       round, bvalid_reset_edges, rvalid_reset_edges));
+
+      // The register block after the release
+      expect_register(ADDR_SCRATCH, 32'd0);
+      expect_register(ADDR_ID, ID_VALUE);
+      write_scratch(random_word(), 4'hf);
+      expect_register(ADDR_SCRATCH, scratch_value);
+    end
+  endtask
+
+  // The two parts alone, or one after the other in a single run
+  task automatic run_reset_valid(bit stream, bit response);
+    make_literal_case(7);
+    power_up(0);
+    if (response)
+      reset_response_rounds(6);
+    if (stream)
+      reset_stream_rounds(6);
+  endtask
+
   // Start
 
   initial begin
@@ -2628,6 +2896,18 @@ module culiacan_mf_tb;
       "skips": begin
         watchdog_cycles = 40000;
         run_skips();
+      end
+      "reset_stream": begin
+        watchdog_cycles = 20000;
+        run_reset_valid(1'b1, 1'b0);
+      end
+      "reset_response": begin
+        watchdog_cycles = 10000;
+        run_reset_valid(1'b0, 1'b1);
+      end
+      "reset_valid": begin
+        watchdog_cycles = 20000;
+        run_reset_valid(1'b1, 1'b1);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
