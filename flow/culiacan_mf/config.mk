@@ -104,7 +104,14 @@ export CTS_BALANCE_HOLD_UNCERTAINTY = 8
 # sign-off, -2.2 ps flat; runs/flat_timing.rst). Their hold is repaired 20 ps
 # beyond the margin. The sensor and register clocks have no partition
 # registers, so their inputs keep the plain margin.
-export FLOW_PORT_HOLD_MARGIN = clk:20
+# Three inputs go without it. m_seq_ready lands in mf_seq, whose view
+# already asks for its hold budget, and the margin cost a second hold buffer
+# on the port's wire, which took its setup arrival past the budget (586.8 ps
+# against 580 ps). s_axis_tvalid and s_axis_tlast reach the ingress
+# registers beside the sensor through many gates, and the hold buffers that
+# the margin put on their trunk left those paths short of 909 ps
+# (runs/release_31.rst).
+export FLOW_PORT_HOLD_MARGIN = clk:20 m_seq_ready:0 s_axis_tvalid:0 s_axis_tlast:0
 
 # The test controls are constant in every mode, and their nets get their
 # slew repaired apart, after the global route.
@@ -131,10 +138,13 @@ export GRT_SETUP_FLOOR          = -160
 export GRT_HOLD_FLOOR           = 0
 
 # Detailed route
-# Paths left with less than 10 ps of setup slack on the extracted wires get
-# SLVT cells after routing (flow/scripts/setup_eco.tcl).
+# Paths left with less than 20 ps of setup slack on the extracted wires get
+# SLVT cells after routing, their end registers too (flow/scripts/setup_eco.tcl).
+# The final report read the top's worst path 6 ps below the ECO's own
+# extraction, so the ECO works to 20 ps here.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_post.tcl
-export FLOW_SETUP_ECO_MARGIN = 10
+export FLOW_SETUP_ECO_MARGIN = 20
+export FLOW_SETUP_ECO_REGISTERS = 1
 
 # Finishing
 # The partitions' own GDS is merged in. The kit's memories inside them and

@@ -27,6 +27,7 @@ proc worst_hold {} {
 set margin $::env(FLOW_SETUP_ECO_MARGIN)
 set hold_floor [expr {[info exists ::env(FLOW_SETUP_ECO_HOLD_FLOOR)] ? $::env(FLOW_SETUP_ECO_HOLD_FLOOR) : 5}]
 set hold_guard [expr {[info exists ::env(FLOW_SETUP_ECO_HOLD_GUARD)] ? $::env(FLOW_SETUP_ECO_HOLD_GUARD) : 15}]
+set registers [expr {[info exists ::env(FLOW_SETUP_ECO_REGISTERS)] && $::env(FLOW_SETUP_ECO_REGISTERS)}]
 
 # Hold slack at a pin in ps, as the timer reports it in user units
 proc pin_hold_slack {pin} {
@@ -49,13 +50,20 @@ for {set round 1} {$round <= 6} {incr round} {
   foreach path $paths {
     # A clock gate at the end of the path moves too, for its setup time. Its
     # own delay then shifts the registers behind it, which the round's hold
-    # check covers.
+    # check covers. With FLOW_SETUP_ECO_REGISTERS set, so does a register,
+    # whose setup time at SS is about 30 ps in RVT against 20 in SLVT,
+    # unless its output is short of hold.
     set end_pin [get_property $path endpoint]
     set end_inst [[ord::get_db_block] findInst [get_full_name [get_property $end_pin instance]]]
-    if {$end_inst ne "NULL" && [string match ICG* [[$end_inst getMaster] getName]] \
-      && ![dict exists $swaps [$end_inst getName]]} {
+    if {$end_inst ne "NULL" && ![dict exists $swaps [$end_inst getName]]} {
+      set end_master [[$end_inst getMaster] getName]
       set twin [slvt_twin [$end_inst getMaster]]
-      if {$twin ne "NULL"} {
+      set end_hold 1e9
+      foreach output [get_pins -quiet -of_objects [get_cells [$end_inst getName]] -filter "direction == output"] {
+        set end_hold [expr {min($end_hold, [pin_hold_slack $output])}]
+      }
+      if {$twin ne "NULL" && ([string match ICG* $end_master] \
+        || ($registers && [string match SDF* $end_master] && $end_hold >= $hold_guard))} {
         dict set swaps [$end_inst getName] [$end_inst getMaster]
         $end_inst swapMaster $twin
       }

@@ -268,11 +268,38 @@ proc port_hold_margin {} {
       lappend sources [get_full_name $source]
     }
   }
+  # An entry that names a port in place of a clock sets that port's own
+  # margin, 0 for none
+  set clock_names [lmap clock [all_clocks] {get_name $clock}]
+  set own {}
   foreach entry $::env(FLOW_PORT_HOLD_MARGIN) {
     lassign [split $entry :] name margin
+    if {$name ni $clock_names} {
+      set ports [get_ports -quiet $name]
+      if {![llength $ports]} {
+        error "port hold margin: $name is neither a clock nor a port"
+      }
+      foreach port $ports {
+        dict set own [get_full_name $port] $margin
+      }
+    }
+  }
+  dict for {name margin} $own {
+    if {$margin > 0} {
+      set path [lindex [find_timing_paths -from [get_ports $name] -path_delay min -group_path_count 1] 0]
+      set clock [get_name [get_property $path startpoint_clock]]
+      set_input_delay {*}[at_mean_arrival $clock] -min -add_delay [expr {-$margin}] [get_ports $name]
+    }
+    puts "port hold margin: $margin ps on $name"
+  }
+  foreach entry $::env(FLOW_PORT_HOLD_MARGIN) {
+    lassign [split $entry :] name margin
+    if {$name ni $clock_names} {
+      continue
+    }
     set ports {}
     foreach port [all_inputs] {
-      if {[get_full_name $port] in $sources} {
+      if {[get_full_name $port] in $sources || [dict exists $own [get_full_name $port]]} {
         continue
       }
       set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
