@@ -12,7 +12,8 @@ register clock gates, hold budgets, spare cells and the balanced scan
 chains), and DR-19 on from the review of the release 2.1 change (the SKIPS
 wrap flag and ID revision 3, built from spare cells). DR-26 and DR-27
 cover the two steps that release 3.0 adds after detailed routing (the
-routed clock balance and the setup ECO). The fixes of DR-1 to DR-18 are in
+routed clock balance and the setup ECO), and DR-28 the valid outputs in
+reset, mended in release 3.1. The fixes of DR-1 to DR-18 are in
 the specification or the flow. Those of DR-19 to DR-25, with the tests
 that cover them, belong to the release 2.1 change, which release 3.0 takes
 into the base RTL.
@@ -149,9 +150,10 @@ it, leaves the output open to two readings, or is a timing or routing risk.
        reset on different edges. Static timing covers only the
        synchronizer's clocked arc, and RTL simulation has no setup window.
      - high
-     - The asynchronously asserted output only gates the ready ports. Two
-       more flops of the same clock follow it, and the second drives every
-       synchronous reset, which is then a timed path.
+     - The asynchronously asserted output only gates the ready ports, and
+       from release 3.1 the valid ports too (DR-28). Two more flops of the
+       same clock follow it, and the second drives every synchronous reset,
+       which is then a timed path.
      - ``+test=reset_clk``, ``reset_axil``, ``reset_both``: each reset at its
        minimum length, in each of eight phases of a transfer between
        clocks. Sign-off runs on the netlists from random start states. The
@@ -545,3 +547,37 @@ These cases of the 1.1 GHz grade were found sound by reasoning:
   ``axil_clk`` and ``sns_clk`` edge still falls on a ``clk`` edge, so the
   crossings keep at least one ``clk`` period (909 ps) and DR-8 holds as
   before.
+
+Release 3.1
+-----------
+
+Release 3.1 mends the valid outputs in reset and lays every level out
+again. The row below was found after release 3.0, with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-28
+     - Only the ready outputs were gated by the synchronizers'
+       asynchronously asserted outputs. ``m_seq_valid`` came from
+       ``mf_seq``'s output register, which the synchronous reset clears at
+       the fourth ``clk`` edge, so with beats leaving in every cycle a beat
+       left at edges t+1 to t+4 after ``rst_n`` fell between t and t+1. A
+       waiting AXI4-Lite response stayed valid for three ``axil_clk``
+       edges after ``axil_rst_n`` fell, against the rule that RVALID and
+       BVALID are low in reset. The bench allowed both, since it judged the
+       valids from the fifth and the fourth edge.
+     - high
+     - ``m_seq_valid`` is gated in the top with ``stream_enable``, and
+       ``s_axil_bvalid`` and ``s_axil_rvalid`` in the register block with
+       the ``axil_rst_n`` synchronizer's output, as the readies are.
+     - ``+test=reset_valid`` (``reset_stream`` and ``reset_response``),
+       which fails on the release 3.0 RTL and passes on release 3.1's, and
+       the bench's judgement of every valid from the first edge that sees
+       its reset (``runs/reset_valid.rst``).

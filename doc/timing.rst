@@ -323,21 +323,27 @@ mf_seq   ``m_seq_ready``   602      660      -59       580         -22
 
 The other groups keep their release 2.0 budgets. ``m_seq_ready`` enables
 the output stage's clock gate in ``mf_seq``, which the tree clocks about
-150 ps ahead of the registers, so that gate needs 580 ps even on the new
-layout. The top must therefore deliver it 22 ps earlier than in release
-2.0, where it passed a hold buffer and a long ``BUFx2`` wire. In flat
-timing the gate sees the clock 21 ps later against the partition's mean
-than in the partition alone, which is why the release 2.0 design met the
-same path at 909 ps by 17.6 ps. The ``-min`` budgets are unchanged. The
+150 ps ahead of the registers, so that gate needs 580 ps. The top delivers
+it at 547.1 ps on the release 3.1 layouts. Its wire carries one hold buffer
+for the hold budget of 0, which the view of ``mf_seq`` asks for, and the
+top's extra hold margin of 20 ps on its ``clk`` inputs is left off this
+port, since it added a second buffer and took the arrival to 586.8 ps
+(``runs/release_31.rst``). In flat timing the gate sees the clock 21 ps
+later against the partition's mean than in the partition alone. The ``-min`` budgets are unchanged. The
 ``*`` entry of ``mf_seq``'s configuration allows 400 ps in func for
 ``rst_n``.
 
-The top keeps to the hold budgets by construction. Its layout reads a
-copy of each partition's timing view whose hold arcs are raised by the
-partition's own hold slack at the budget, input by input, so that the
-top's hold repair delivers every input no earlier than its budget
-(``flow/scripts/abstract.tcl``). The setup budgets are not built into the
-views, and the table below is what shows that the top keeps to them.
+The top's layout reads a copy of each partition's timing view whose hold
+arcs are raised by the partition's own hold slack at the budget, input by
+input, so that the top's hold repair delivers every input no earlier than
+its budget as the views see it (``flow/scripts/abstract.tcl``). Flat
+timing can read an input a few ps earlier than the views do: the bank
+results at ``mf_seq`` came 13.5 ps earlier on the release 3.0 layouts, 3.5
+ps under their budget of 70 ps. The setup budgets are not built into the
+views. The table below is what shows that the top keeps to both. On the
+release 3.1 layouts every group agrees at both grades, with the least
+margins at the hold of the bank results (0.4 ps, ``res3_offset[2]``) and
+of ``m_seq_ready`` (4.1 ps).
 
 ``make own-budget`` measures what the top takes at every partition pin in
 flat timing, counted from the mean clock arrival at that instance's

@@ -109,3 +109,13 @@ clean30_partitions,mf_seq,final,0.000,0.000,0.011,1,0,3957.1,26767,18a4895,relea
 clean30_top_first,culiacan_mf,final,0.000,0.000,0.008,0,0,-,17630,18a4895,clean run's top: +21 ps in the flow at 909 ps; sign-off failed electrical port_buffers (s_axis_tvalid drove logic from the pin) at both grades; run stopped
 top30_tie_buffers,culiacan_mf,final,0.000,0.000,0.012,0,0,-,-,156f4b1,top laid out again with every port buffered: 10 tied-off outputs got buffers whose nets had no parasitics at sign-off (parasitics failed at both grades); run stopped
 top30_final,culiacan_mf,final,0.000,0.000,0.013,0,0,2052.6,17399,990832d,release 3.0 top on the clean run's partitions: SIGNOFF PASS culiacan_mf (+99.6/+12.8 ps) and culiacan_mf-1100 (+8.6/+12.8 ps), 31 checks each; setup ECO 1 cell; power 228.30/240.08 mW at d436676
+top31_rtl,culiacan_mf,final,-0.036,-0.249,0.026,0,0,-,-,c24cafb,release 3.1 RTL on the release 3.0 flow: -99.1 ps before the setup ECO and -36.5 after it on the ingress paths from s_axis_tlast and s_axis_tvalid; port budget table failed m_seq_ready 586.8/580 and res hold 66.5/70
+seq31_mready_hold,mf_seq,grt,-0.170,-,-,1,-,-,-,c24cafb,m_seq_ready hold budget -50 ps: mf_seq put eight hold buffers on the pin's paths and missed setup by 170.3 ps at its global route; reverted
+top31_region,culiacan_mf,grt,-0.617,-,-,0,-,-,-,c24cafb,ingress registers in an inclusive placement region within 100 um of the west edge: window-write nets to u_bank0 detoured to the west edge and back; reverted
+top31_late_view,culiacan_mf,grt,-0.185,-,-,0,-,-,-,c24cafb,ingress registers clocked 42.9 ps late and the bank results' view raised 15 ps: m_seq_valid passed a gate in the spine and back after the repair at the tree; reverted
+top31_late,culiacan_mf,final,-0.016,-,0.019,0,0,-,-,c24cafb,ingress registers clocked 42.9 ps late, port hold margin off m_seq_ready: hold repair put up to five hold buffers on the paths from the pins; reverted
+top31_port_gate,culiacan_mf,grt,-0.239,-,-,0,-,-,-,c24cafb,m_seq_valid's gate moved beside its port buffer: the synchronizer net became a chain of seven BUFx2 (530 ps); reverted
+top31_margin_off,culiacan_mf,final,-0.001,-,0.009,0,0,-,-,c24cafb,port hold margin off m_seq_ready s_axis_tvalid s_axis_tlast: GRT -66.0 ps; setup ECO to +3.0 ps on its own extraction
+top31_hold5,culiacan_mf,grt,-0.161,-,-,0,-,-,-,c24cafb,the same with the flow's hold margin at 5 ps: stopped at the global route
+top31_derate,culiacan_mf,final,-0.008,-,0.009,0,0,-,-,c24cafb,the same with an early cell derate of 0.85 on the banks for hold repair and the ECO to 20 ps: bank results' hold margin 13.8 ps but setup -8.0 ps; left out
+top31_release,culiacan_mf,final,-0.001,-,0.009,0,0,-,-,a10d1f9,port hold margin off three inputs and the ECO to 20 ps with end registers: flow -0.7 ps at 909 ps, sign-off slack check +0.8 / +10.7 ps; every port budget group agrees at 1.1 GHz
