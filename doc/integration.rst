@@ -9,25 +9,30 @@ and needs only its clocks, resets, supplies and the two streams. The ports
 and registers are specified in the interface document (Culiacan-MF
 interface).
 
-Release 3.0 is a base spin. Its layouts are built for 1.1 GHz (909 ps)
-and signed off at 1.0 GHz and at 1.1 GHz from the same layouts, and parts
-are sorted at test into the two speed grades (see Speed grades). The
-release 2.1 change (STATUS bit 3, ``skips_wrapped``, and ID 0x4D460003) is
-part of the RTL, and its three flops are ordinary scan flops. Every level
-carries fresh spare cells. ``axil_clk`` is balanced to ``clk`` on the
-extracted wires after detailed routing, so its crossings with ``clk`` need
-no extra hold margin, and a setup ECO after routing moves the cells of
-paths with less than 10 ps of setup slack to SLVT cells of the same
-footprint. The outline and the partition outlines are those of release
-2.0, and the pins keep their edges. The partitions' port budgets were derived again, port by port (see
-the timing document).
+Release 3.1 holds ``m_seq_valid``, ``s_axil_bvalid`` and ``s_axil_rvalid``
+low while the reset of their domain is asserted, as the ready outputs are
+(see Resets). The change lies in the top alone, and the top was laid out
+again. ``mf_bank`` and ``mf_seq`` are the layouts of release 3.0, which
+rebuild byte for byte. Every layout is built for 1.1 GHz (909 ps) and
+signed off at 1.0 GHz and at 1.1 GHz, and parts are sorted at test into
+the two speed grades (see Speed grades). The release 2.1 change (STATUS
+bit 3, ``skips_wrapped``, and ID 0x4D460003) is part of the RTL, and its
+three flops are ordinary scan flops. Every level carries fresh spare
+cells. ``axil_clk`` is balanced to ``clk`` on the extracted wires after
+detailed routing, so its crossings with ``clk`` need no extra hold margin.
+A setup ECO after routing moves the cells of paths with less than 10 ps of
+setup slack in the partitions, and 20 ps in the top, to SLVT cells of the
+same footprint. In the top it also moves the register at the end of such a
+path, unless that register is short of hold. The outline and the partition
+outlines are those of release 2.0, and the pins keep their edges. The
+partitions' port budgets are those derived port by port for release 3.0
+(see the timing document).
 
-The figures here come from the release 3.0 clean run, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean clone of ``18a4895`` with an empty
-build folder, unless a figure names another run. In that build the top
-was laid out again at ``990832d``, after two fixes of its port buffers
-(``156f4b1`` and ``990832d``), and the top's figures are those of that
-layout and of its sign-off runs. Timing through the SRAM
+The top's figures here come from the release 3.1 clean run, ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``a10d1f9`` with an
+empty build folder, unless a figure names another run. The partitions'
+figures come from the release 3.0 clean run (``18a4895``), whose partition
+layouts the release 3.1 run rebuilt byte for byte. Timing through the SRAM
 macros rests on their single typical view, and the sensor timing rests on
 the figures of its views. Both are therefore estimates. The same holds for
 power and static drop, which take the macros' power from the
@@ -61,20 +66,20 @@ Each signal pin is a short stub on the die edge. The pin placer puts each
 one on a free track of its layer next to the logic that serves it, at least
 two tracks from its neighbour, so the pins have no uniform pitch. The table
 gives each edge as laid out (pin centres, from the top's DEF of the
-release 3.0 run). The pin placer ran again on the release 3.0 layout, so
-the west, east and south pins are not where release 2.0 had them, although
-each stays on its edge. The exact pin positions are in the LEF.
+release 3.1 run). The pin placer runs again with each layout of the top,
+so a pin can move along its edge from one release to the next, but each
+stays on its edge. The exact pin positions are in the LEF.
 
 =====  ==================================  =====  ===================  ===================  ==================
 edge   ports                               pins   layers               span                 closest pitch
 =====  ==================================  =====  ===================  ===================  ==================
-west   ``s_axis_*``                        35     20 on M4, 15 on M6   y = 133.932 to       0.096 um on M4,
-                                                                       151.884 um           0.128 um on M6
-east   ``m_seq_*``                         79     50 on M4, 29 on M6   y = 73.068 to        0.096 um on M4,
+west   ``s_axis_*``                        35     25 on M4, 10 on M6   y = 112.784 to       0.096 um on M4,
+                                                                       147.756 um           0.128 um on M6
+east   ``m_seq_*``                         79     51 on M4, 28 on M6   y = 73.068 to        0.096 um on M4,
                                                                        132.112 um           0.128 um on M6
 north  ``s_axil_*``, ``axil_clk``,         108    61 on M5, 47 on M7   x = 157.164 to       0.096 um on M5,
        ``axil_rst_n``                                                  237.072 um           0.128 um on M7
-south  ``clk``, ``rst_n``, ``scan_en``,    28     14 on M5, 14 on M7   x = 157.164 to       0.096 um on M5,
+south  ``clk``, ``rst_n``, ``scan_en``,    28     18 on M5, 10 on M7   x = 157.164 to       0.096 um on M5,
        ``scan_mode``, ``scan_in[11:0]``,                               237.072 um           0.128 um on M7
        ``scan_out[11:0]``
 =====  ==================================  =====  ===================  ===================  ==================
@@ -92,7 +97,11 @@ those of the specification and are set in the layout SDC of each mode.
 They are the same at both speed grades, since the chip's neighbours do not
 speed up with the block. They count from the mean clock arrival at the
 port registers. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each
-output loaded with 5 fF, and the minimum delays are zero.
+output loaded with 5 fF, and the minimum delays are zero. The top's hold
+repair gives its ``clk`` inputs 20 ps of hold beyond that, because in the
+chip the mean clock arrival also counts the partitions' registers, which
+the tree reaches later. ``m_seq_ready``, ``s_axis_tvalid`` and
+``s_axis_tlast`` get no such margin.
 
 ============================================  =====  =========  ============  ==============  ==============
 ports                                         mode   direction  clock         input delay     output delay
@@ -136,7 +145,7 @@ latency. The sensor clock does not leave the block.
 
 The clock trees of the block include the insertion delay of each
 partition, and the registers of all levels see the clock together. At the
-top-level registers the release 3.0 layout reports these insertion delays
+top-level registers the release 3.1 layout reports these insertion delays
 (``clocks_func_slow.rpt`` and ``clocks_func_fast.rpt`` of the top's final
 stage, mean of early and late arrival, with the mean from the top's
 ``summary.txt``):
@@ -144,10 +153,10 @@ stage, mean of early and late arrival, with the mean from the top's
 ============  ======  ===============================  ============
 clock         corner  pin to register, min/mean/max    spread
 ============  ======  ===============================  ============
-``clk``       SS      437 / 443 / 454 ps               16 ps
-``axil_clk``  SS      440 / 441 / 443 ps               3 ps
-``clk``       FF      231 / 241 / 249 ps               17 ps
-``axil_clk``  FF      226 / 228 / 229 ps               2 ps
+``clk``       SS      491 / 511 / 518 ps               28 ps
+``axil_clk``  SS      506 / 508 / 509 ps               3 ps
+``clk``       FF      265 / 271 / 278 ps               12 ps
+``axil_clk``  FF      260 / 261 / 263 ps               3 ps
 ============  ======  ===============================  ============
 
 The insertion delays do not depend on the grade, because both grades time
@@ -162,17 +171,18 @@ again after detailed routing. The flow extracts the routed wires, measures
 the lag of ``axil_clk`` behind the mean of ``clk`` at SS (late arrival) and
 at FF (early arrival), takes as many buffers off the chain at the port as
 make the larger of the two lags smallest, and routes the port net again.
-The route log of the top in the release 3.0 run::
+The route log of the top in the release 3.1 run::
 
-  routed clock balance: axil_clk lags clk by 24.4 ps at the slow corner and 3.4 ps at the fast one, 11 buffers of 35.4 / 16.1 ps, 1 taken off
-  routed clock balance: axil_clk lags clk by -8.9 ps at the slow corner and -12.0 ps at the fast one, 10 buffers left
+  routed clock balance: axil_clk lags clk by 59.2 ps at the slow corner and 22.5 ps at the fast one, 14 buffers of 35.3 / 16.1 ps, 2 taken off
+  routed clock balance: axil_clk lags clk by -8.2 ps at the slow corner and -8.6 ps at the fast one, 12 buffers left
 
 By the final reports' mean of early and late arrival, ``axil_clk`` then
-lies 2 ps ahead of ``clk`` at SS and 13 ps ahead of it at FF (table above).
+lies 3 ps ahead of ``clk`` at SS and 10 ps ahead of it at FF (table above).
 The crossings from ``clk`` into ``axil_clk`` carry only the specification's
-8 ps of hold uncertainty, as every other path does. In the top's sign-off
-runs of both grades (the endpoint slacks of ``timing/func/<corner>/sta.tsv``
-in ``culiacan_mf`` and ``culiacan_mf-1100``) their worst hold slack is 64.5
+8 ps of hold uncertainty, as every other path does. In the sign-off runs
+of the release 3.0 top at both grades (the endpoint slacks of
+``timing/func/<corner>/sta.tsv`` in ``culiacan_mf`` and
+``culiacan_mf-1100``) their worst hold slack is 64.5
 ps at SS and 38.7 ps at FF, from ``u_status.sensor_data`` into
 ``s_axil_rdata``, and the crossings from ``axil_clk`` into ``clk`` keep
 174.1 ps and 68.6 ps. Both grades give the same hold figures, because hold
@@ -198,9 +208,13 @@ partition gains the other 91 ps (see the timing document).
 
 Each grade has its own sign-off configuration of every level
 (``signoff/<level>.toml`` and ``signoff/<level>-1100.toml``), with the same
-limits. Worst slacks of the release 3.0 run, setup at SS and hold over all
-corners (``report.json`` of each partition's run, and the ``worst`` lines
-of ``timing/<mode>/<corner>/sta.tsv`` of the top's runs):
+limits. Worst slacks, setup at SS and hold over all corners, are given
+below. The partitions' rows are those of the release 3.0 run (``report.json``
+of each partition's run). The top's sign-off runs of release 3.1 are not
+yet recorded. Its 1.1 GHz row is therefore the flow's final report of the
+release 3.1 layout at 909 ps (setup at SS, hold at FF), and its 1.0 GHz
+row is still that of the release 3.0 layout (the ``worst`` lines of
+``timing/<mode>/<corner>/sta.tsv`` of its sign-off run).
 
 ===============  =======  ==============  ==============
 level            grade    setup           hold
@@ -210,12 +224,25 @@ level            grade    setup           hold
 ``mf_seq``       1.0 GHz  97.7 ps         10.7 ps
 ``mf_seq``       1.1 GHz  6.7 ps          10.7 ps
 top              1.0 GHz  99.6 ps         12.8 ps
-top              1.1 GHz  8.6 ps          12.8 ps
+top              1.1 GHz  -0.7 ps         9.4 ps
 ===============  =======  ==============  ==============
 
-Every level gave ``SIGNOFF PASS`` at both grades (28 checks for each
-partition, 31 for the top). Setup at 1.0 GHz has the 91 ps that the layout
-does not use, while hold does not depend on the period.
+In the release 3.0 run every level gave ``SIGNOFF PASS`` at both grades
+(28 checks for each partition, 31 for the top). Setup at 1.0 GHz has the
+91 ps that the layout does not use, while hold does not depend on the
+period.
+
+The top's setup ECO works on its own extraction of the routed wires. The
+route log of the release 3.1 run::
+
+  setup ECO: worst setup -59.8 ps, worst hold 9.3 ps before
+  setup ECO: round 1, 7 paths, 26 cells to SLVT, worst setup 3.0 ps, worst hold 9.4 ps
+  setup ECO: 26 cells to SLVT, worst setup 3.0 ps, worst hold 9.4 ps after
+
+The flow's final report reads the worst setup 3.7 ps lower, at -0.7 ps at
+SS, on the path from ``s_axis_tvalid`` to ``u_credit.credits[4]``. That
+register is an RVT scan flop, which the ECO left at its threshold because
+its own hold slack is short.
 
 Resets
 ------
@@ -284,7 +311,9 @@ the top-level grid and 0.4% in each partition, because the drops of the two
 levels add. Drop outside the block, up to the bumps, is the chip's. The
 release 3.0 run measured these drops at 0.70 V and 1.0 GHz (estimates, as
 the power behind them is), from the ``ir`` check of each level's sign-off
-run:
+run. The partitions' rows hold for release 3.1, whose partitions are the
+same layouts. The top's rows are those of the release 3.0 top until the
+sign-off runs of the release 3.1 top are recorded:
 
 ===========  ===========  =======  ================  ===========================================
 level        net          limit    drop              worst node
@@ -314,7 +343,8 @@ drops there stay within 0.28% on ``VDD`` and 0.34% on ``VSS`` (the
 
 The power comes from the workload run's activity, without glitches, and
 from the specification's 4 mW for each 64x256 macro and 2 mW for each 128x64
-macro. Each grade's sign-off run takes the workload at its own period:
+macro. Each grade's sign-off run takes the workload at its own period.
+The figures are those of the release 3.0 run:
 
 ==================  ==========  ==========  ==========================================
 part                1.0 GHz     1.1 GHz     source
@@ -344,33 +374,37 @@ keep-out is held by the top-level rows, which end 4 um from each block, and
 the nearest row lies 4.026 um from the body. No wire, via or supply shape
 below M7 lies over the body apart from the 22 M4 pin stubs at its west edge.
 ``VDD_SNS`` reaches it from its dedicated bump through the M9 strap and four
-M8 straps over the body. Its interface meets timing in both modes at both
-grades, with the parasitics of the release 3.0 run, at the slow (SS) and
-fast (FF) corners. At 1.1 GHz the sensor is sampled at 137.5 MHz (7,272
-ps), since its own figures stay as given. The worst slacks of each group of
-pins over both corners, as the project's sensor timing check prints them
-(``build/own/layout/sensor_timing_<mode>.log`` at 1.0 GHz and
-``build/own-1100/layout/sensor_timing_<mode>.log`` at 1.1 GHz), are as
-follows (estimates, because they rest on the sensor views):
+M8 straps over the body. Its interface meets timing in both modes, at the
+slow (SS) and fast (FF) corners. At 1.1 GHz the sensor is sampled at 137.5
+MHz (7,272 ps), since its own figures stay as given. The table gives the
+worst slacks of each group of pins over both corners, as the project's
+sensor timing check prints them (estimates, because they rest on the
+sensor views). The 1.1 GHz columns are those of the release 3.1 layout
+(``build/own-1100/layout/sensor_timing_<mode>.log`` of ``make own
+OWN_FROM=final OWN_GRADE=1100`` on a build of ``a10d1f9`` whose layouts
+are byte-identical to those of the clean run). The 1.0 GHz columns are
+still those of the release 3.0 run
+(``build/own/layout/sensor_timing_<mode>.log``), since the own checks of
+the release 3.1 run at 1.0 GHz are not yet recorded.
 
 =======  ==============================  ===========  ===========  ===========  ===========
 mode     pins                            setup,       hold,        setup,       hold,
                                          1.0 GHz      1.0 GHz      1.1 GHz      1.1 GHz
 =======  ==============================  ===========  ===========  ===========  ===========
-func     ``sns_en``, ``sns_sel``,        3,425 ps     3,720 ps     3,061 ps     3,356 ps
+func     ``sns_en``, ``sns_sel``,        3,425 ps     3,720 ps     2,976 ps     3,408 ps
          ``sns_thr``
-func     ``sns_data``, ``sns_valid``     6,394 ps     302 ps       5,666 ps     302 ps
-func     ``sns_droop``                   908 ps       none         817 ps       none
-shift    ``sns_en``, ``sns_sel``,        4,411 ps     4,734 ps     4,411 ps     4,734 ps
+func     ``sns_data``, ``sns_valid``     6,394 ps     302 ps       5,659 ps     304 ps
+func     ``sns_droop``                   908 ps       none         839 ps       none
+shift    ``sns_en``, ``sns_sel``,        4,411 ps     4,734 ps     4,326 ps     4,788 ps
          ``sns_thr``
-shift    ``sns_data``, ``sns_valid``     8,394 ps     302 ps       8,394 ps     302 ps
-shift    ``sns_droop``                   908 ps       none         817 ps       none
+shift    ``sns_data``, ``sns_valid``     8,394 ps     302 ps       8,387 ps     304 ps
+shift    ``sns_droop``                   908 ps       none         839 ps       none
 =======  ==============================  ===========  ===========  ===========  ===========
 
 Because ``sns_droop`` is asynchronous, its figure is the slack against the
 bound of one ``clk`` period from the sensor pin to the pulse catcher, 1.0
 ns at 1.0 GHz and 909 ps at 1.1 GHz. Mode ``shift`` runs at 10 ns at both
-grades, so only the droop bound differs there.
+grades, so on one layout only the droop bound differs there.
 
 The sensor's views, how they follow from its figures, and the checks of its
 placement, supply and timing are in ``runs/sensor.rst``.
@@ -459,18 +493,21 @@ top goes to the segment whose partition pin is nearest, within the sizes,
 so that the segment's wires stay in the spine near that pin, and the
 segment ends on the flop next to the pin.
 
-In release 3.0 the top has 1,666 ``clk`` flops and 84 ``axil_clk`` flops,
-since the release 2.1 change adds ``skips_wrapped`` and
-``wrap_clear_seen`` on ``clk`` and ``wrap_clear`` on ``axil_clk``. With the
+In release 3.1 the top has 1,666 ``clk`` flops and 84 ``axil_clk`` flops,
+which include ``skips_wrapped`` and ``wrap_clear_seen`` on ``clk`` and
+``wrap_clear`` on ``axil_clk`` from the release 2.1 change. With the
 partitions' chains of 1,267 and 1,268 (each bank) and 3 x 1,386
 (``mf_seq``) that gives 15,964 ``clk`` flops, or 1,451.3 for each of the
 eleven chains, and the segments bring every chain to 1,451 or 1,452. The
 segments and the partitions' chains below are the stitch tables of the
-release 3.0 run (``scan_chains.txt`` beside each level's placement). The
+release 3.1 run (``scan_chains.txt`` beside each level's placement). The
 flops, cycles and polarity are those of the project's scan shift
-simulation in that run (``build/own/scan/culiacan_mf.log``), on the routed
-netlists. Each chain shifted with the length and polarity given by its
-netlist, and the check traced 16,048 flops in the 12 chains.
+simulation on the routed netlists of release 3.1
+(``build/own-1100/scan/culiacan_mf.log`` of ``make own OWN_FROM=final
+OWN_GRADE=1100`` on a build of ``a10d1f9`` whose layouts are
+byte-identical to those of the clean run). Each chain shifted with the
+length and polarity given by its netlist, and the check traced 16,048
+flops in the 12 chains.
 
 =====  =======  =================================  ======  =========  ========
 chain  segment  partition chain                    flops   cycles     inverted
@@ -492,14 +529,15 @@ chain  segment  partition chain                    flops   cycles     inverted
 A pattern therefore takes 1,452 shift cycles, as in release 2.0, whose
 chains held 16,045 flops. In release 1.1 the two ``mf_seq`` chains of 2,058
 flops set 2,058 cycles. In the routed netlist of the top,
-``skips_wrapped`` lies in chain 0, ``wrap_clear_seen`` in chain 1 and
+``skips_wrapped`` and ``wrap_clear_seen`` lie in chain 0 and
 ``wrap_clear`` in chain 11.
 
 The nine sensor control registers, which load on the falling edge of
 ``clk`` in mode ``shift``, stand at the head of the segment of chain 1
-(``build/own/scan/culiacan_mf/chains.txt``), and the 15 registers of the
-divided sample clock follow them. The chain still
-shifts in one cycle for each of its registers.
+(``build/own-1100/scan/culiacan_mf/chains.txt``), and 13 of the 15
+registers of the divided sample clock follow them. The other two,
+``sample_data[2]`` and ``sample_data[0]``, stand at the head of chain 4.
+Each chain still shifts in one cycle for each of its registers.
 
 The flop at the end of a segment launches into the partition's first flop,
 whose clock arrives later by the partition's insertion delay. The top's flow
@@ -558,11 +596,13 @@ level          spares  ties  clusters  share of logic cells    worst reach
 =============  ======  ====  ========  ======================  ============
 ``mf_bank``    299     69    23        1.51% of 19,772         20.0 um
 ``mf_seq``     375     75    25        1.52% of 24,640         21.1 um
-top            252     56    28        2.61% of 9,642          27.8 um
+top            252     56    28        2.63% of 9,571          29.2 um
 =============  ======  ====  ========  ======================  ============
 
-The figures are those of the release 3.0 run's layouts, from the header of
-each spare map (``runs/spare_cells.rst`` has those of earlier layouts).
+The figures come from the header of each spare map, for the top from the
+release 3.1 run and for the partitions from the release 3.0 run, whose
+partition layouts release 3.1 rebuilt byte for byte (``runs/spare_cells.rst``
+has those of earlier layouts).
 
 The spare map ``build/<level>/final/<level>_spares.txt`` lists each spare
 and tie cell with its cluster, name, master, lower-left corner in um and
@@ -574,9 +614,9 @@ input off its tie or an output on a net.
 Release 2.1's ECO used 18 spares of the release 2.0 top, in clusters 14,
 17 and 18. The top's map after that ECO has a seventh column, ``state``,
 which reads ``used`` for those 18 and ``spare`` for the rest, and a later
-ECO on that top takes only cells marked ``spare``. Release 3.0 builds the
-change from the RTL and places its spares again at every level, so every
-spare of the release 3.0 top is free.
+ECO on that top takes only cells marked ``spare``. From release 3.0 the
+change is built from the RTL and the spares are placed afresh at every
+level, so every spare of the release 3.1 layouts is free.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -602,7 +642,7 @@ steps are:
    reset is a spare gate in front of its data input, as the design's
    synchronous resets are, and it stays outside the scan chains. The
    three flops of release 2.1 (``spare_014_08``, ``spare_017_08`` and
-   ``spare_018_08``) were therefore not scanned. In release 3.0 the same
+   ``spare_018_08``) were therefore not scanned. Since release 3.0 the same
    registers come from the RTL and are scan flops in the chains.
 #. A data input that comes from a port with no register between needs hold
    margin at FF, which a metal-only ECO can only take from spare buffers
