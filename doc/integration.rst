@@ -28,11 +28,10 @@ outlines are those of release 2.0, and the pins keep their edges. The
 partitions' port budgets are those derived port by port for release 3.0
 (see the timing document).
 
-The top's figures here come from the release 3.1 clean run, ``make
-signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``a10d1f9`` with an
-empty build folder, unless a figure names another run. The partitions'
-figures come from the release 3.0 clean run (``18a4895``), whose partition
-layouts the release 3.1 run rebuilt byte for byte. Timing through the SRAM
+The figures here come from the release 3.1 clean run, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of ``a10d1f9`` with an empty
+build folder, unless a figure names another run. The partitions' sign-off
+runs in it gave the same figures as in release 3.0. Timing through the SRAM
 macros rests on their single typical view, and the sensor timing rests on
 the figures of its views. Both are therefore estimates. The same holds for
 power and static drop, which take the macros' power from the
@@ -179,13 +178,12 @@ The route log of the top in the release 3.1 run::
 By the final reports' mean of early and late arrival, ``axil_clk`` then
 lies 3 ps ahead of ``clk`` at SS and 10 ps ahead of it at FF (table above).
 The crossings from ``clk`` into ``axil_clk`` carry only the specification's
-8 ps of hold uncertainty, as every other path does. In the sign-off runs
-of the release 3.0 top at both grades (the endpoint slacks of
-``timing/func/<corner>/sta.tsv`` in ``culiacan_mf`` and
-``culiacan_mf-1100``) their worst hold slack is 64.5
-ps at SS and 38.7 ps at FF, from ``u_status.sensor_data`` into
+8 ps of hold uncertainty, as every other path does. In the top's sign-off
+runs of both grades (the endpoint slacks of ``timing/func/<corner>/sta.tsv``
+in ``culiacan_mf`` and ``culiacan_mf-1100``) their worst hold slack is 59.1
+ps at SS and 31.5 ps at FF, from the BLOCKS and SKIPS counters into
 ``s_axil_rdata``, and the crossings from ``axil_clk`` into ``clk`` keep
-174.1 ps and 68.6 ps. Both grades give the same hold figures, because hold
+197.9 ps and 77.5 ps. Both grades give the same hold figures, because hold
 is checked at the common edge of the two clocks, whatever the period.
 
 Speed grades
@@ -208,13 +206,9 @@ partition gains the other 91 ps (see the timing document).
 
 Each grade has its own sign-off configuration of every level
 (``signoff/<level>.toml`` and ``signoff/<level>-1100.toml``), with the same
-limits. Worst slacks, setup at SS and hold over all corners, are given
-below. The partitions' rows are those of the release 3.0 run (``report.json``
-of each partition's run). The top's sign-off runs of release 3.1 are not
-yet recorded. Its 1.1 GHz row is therefore the flow's final report of the
-release 3.1 layout at 909 ps (setup at SS, hold at FF), and its 1.0 GHz
-row is still that of the release 3.0 layout (the ``worst`` lines of
-``timing/<mode>/<corner>/sta.tsv`` of its sign-off run).
+limits. Worst slacks of the release 3.1 run, setup at SS and hold over all
+corners (``report.json`` of each partition's run, and the ``worst`` lines
+of ``timing/<mode>/<corner>/sta.tsv`` of the top's runs):
 
 ===============  =======  ==============  ==============
 level            grade    setup           hold
@@ -223,14 +217,15 @@ level            grade    setup           hold
 ``mf_bank``      1.1 GHz  12.2 ps         8.6 ps
 ``mf_seq``       1.0 GHz  97.7 ps         10.7 ps
 ``mf_seq``       1.1 GHz  6.7 ps          10.7 ps
-top              1.0 GHz  99.6 ps         12.8 ps
-top              1.1 GHz  -0.7 ps         9.4 ps
+top              1.0 GHz  91.8 ps         10.7 ps
+top              1.1 GHz  0.8 ps          10.7 ps
 ===============  =======  ==============  ==============
 
-In the release 3.0 run every level gave ``SIGNOFF PASS`` at both grades
-(28 checks for each partition, 31 for the top). Setup at 1.0 GHz has the
-91 ps that the layout does not use, while hold does not depend on the
-period.
+In the release 3.1 run each partition gave ``SIGNOFF PASS`` at both
+grades with 28 checks. The top's runs had passed 26 checks at each grade,
+with none failed, when these figures were taken, and their verdict is not
+yet recorded here. Setup at 1.0 GHz has the 91 ps that the layout does not
+use, while hold does not depend on the period.
 
 The top's setup ECO works on its own extraction of the routed wires. The
 route log of the release 3.1 run::
@@ -242,7 +237,8 @@ route log of the release 3.1 run::
 The flow's final report reads the worst setup 3.7 ps lower, at -0.7 ps at
 SS, on the path from ``s_axis_tvalid`` to ``u_credit.credits[4]``. That
 register is an RVT scan flop, which the ECO left at its threshold because
-its own hold slack is short.
+its own hold slack is short. The sign-off timing of the same layout reads
+0.8 ps at 1.1 GHz (table above).
 
 Resets
 ------
@@ -309,19 +305,17 @@ block that keeps these sites on the chip's bump grid is allowed.
 The static drop budget of the block is 2% of the supply, split into 1.6% in
 the top-level grid and 0.4% in each partition, because the drops of the two
 levels add. Drop outside the block, up to the bumps, is the chip's. The
-release 3.0 run measured these drops at 0.70 V and 1.0 GHz (estimates, as
+release 3.1 run measured these drops at 0.70 V and 1.0 GHz (estimates, as
 the power behind them is), from the ``ir`` check of each level's sign-off
-run. The partitions' rows hold for release 3.1, whose partitions are the
-same layouts. The top's rows are those of the release 3.0 top until the
-sign-off runs of the release 3.1 top are recorded:
+run:
 
 ===========  ===========  =======  ================  ===========================================
 level        net          limit    drop              worst node
 ===========  ===========  =======  ================  ===========================================
-top          ``VDD``      1.6%     0.82%, 5.76 mV    a row in the spine at (205.82, 119.07) um,
-                                                     south-east of the sensor
-top          ``VSS``      1.6%     0.97%, 6.77 mV    a row in the spine at (172.53, 131.22) um,
-                                                     west of the sensor
+top          ``VDD``      1.6%     0.99%, 6.90 mV    a leaf clock buffer in the spine at
+                                                     (205.85, 127.71) um, east of the sensor
+top          ``VSS``      1.6%     0.74%, 5.20 mV    a clock buffer in the spine at
+                                                     (183.55, 116.64) um, south of the sensor
 top          ``VDD_SNS``  1.6%     0.10%, 0.73 mV    ``u_sensor`` at (187.12, 132.96) um
 ``mf_bank``  ``VDD``      0.4%     0.26%, 1.84 mV    a hash macro of way 0
 ``mf_bank``  ``VSS``      0.4%     0.32%, 2.25 mV    a hash macro of way 0
@@ -332,19 +326,20 @@ top          ``VDD_SNS``  1.6%     0.10%, 0.73 mV    ``u_sensor`` at (187.12, 13
 The top's figures come from ``ir/NET.log`` and ``ir/NET.voltage.csv`` of
 its sign-off run at 1.0 GHz, for example::
 
-  Worstcase IR drop: 5.76e-03 V
-  Percentage drop  : 0.82 %
+  Worstcase IR drop: 6.90e-03 V
+  Percentage drop  : 0.99 %
 
-Added over the two levels, the worst nodes give at most 1.08% on ``VDD``
-(0.82% and 0.26%) and 1.29% on ``VSS`` (0.97% and 0.32%), against the 2%
-of the specification. The partitions draw more at 1.1 GHz, and their
-drops there stay within 0.28% on ``VDD`` and 0.34% on ``VSS`` (the
-``-1100`` runs).
+Added over the two levels, the worst nodes give at most 1.25% on ``VDD``
+(0.99% and 0.26%) and 1.06% on ``VSS`` (0.74% and 0.32%), against the 2%
+of the specification. Every level draws more at 1.1 GHz. There the top's
+drops are 1.08% on ``VDD`` and 0.81% on ``VSS``, and the partitions' stay
+within 0.28% and 0.34% (the ``-1100`` runs), which adds up to at most
+1.36% and 1.15%.
 
 The power comes from the workload run's activity, without glitches, and
 from the specification's 4 mW for each 64x256 macro and 2 mW for each 128x64
 macro. Each grade's sign-off run takes the workload at its own period.
-The figures are those of the release 3.0 run:
+The figures are those of the release 3.1 run:
 
 ==================  ==========  ==========  ==========================================
 part                1.0 GHz     1.1 GHz     source
@@ -353,15 +348,15 @@ each ``mf_bank``    44.3 mW     46.7 mW     its own sign-off runs
 ``mf_seq``          42.3 mW     44.1 mW     its own sign-off runs
 top's own cells     7.5 mW      8.2 mW      the top's runs, less the macros
 ``VDD_SNS``         0.6 mW      0.6 mW      the sensor's Liberty
-whole block         228.3 mW    240.1 mW    the top's ``power_mw``
-eight instances     1.83 W      1.92 W      eight times the block
+whole block         227.7 mW    239.5 mW    the sum above, as the top's runs count it
+eight instances     1.82 W      1.92 W      eight times the block
 ==================  ==========  ==========  ==========================================
 
-Each partition draws 4% to 5% more at 1.1 GHz than at 1.0 GHz. The top's
-figures are those of its ``--only power,ir,levels`` runs at ``d436676``,
-which count each partition with its run of the same grade; the top's
-whole runs had counted ``mf_bank`` at its 1.1 GHz figure at both grades.
-The sensor counts at 1.2 mW there, twice its figure (``runs/sensor.rst``).
+Each partition draws 4% to 5% more at 1.1 GHz than at 1.0 GHz. The
+``power`` check of each top run counts every partition with its own run of
+the same grade, and its ``power/instances.tsv`` gives the top's own cells
+and the sensor. The whole block is their sum, because the top's
+``report.json`` with its ``power_mw`` was not yet written.
 
 Sensor
 ------
@@ -599,10 +594,8 @@ level          spares  ties  clusters  share of logic cells    worst reach
 top            252     56    28        2.63% of 9,571          29.2 um
 =============  ======  ====  ========  ======================  ============
 
-The figures come from the header of each spare map, for the top from the
-release 3.1 run and for the partitions from the release 3.0 run, whose
-partition layouts release 3.1 rebuilt byte for byte (``runs/spare_cells.rst``
-has those of earlier layouts).
+The figures are those of the release 3.1 run's layouts, from the header of
+each spare map (``runs/spare_cells.rst`` has those of earlier layouts).
 
 The spare map ``build/<level>/final/<level>_spares.txt`` lists each spare
 and tie cell with its cluster, name, master, lower-left corner in um and
