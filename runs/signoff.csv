@@ -2,35 +2,35 @@ name,figure,value
 culiacan_mf,bench_bytes_per_kcycle,4000
 culiacan_mf,bench_droop_ready_cycles,3
 culiacan_mf,bench_latency_max_cycles,14
-culiacan_mf,cell_area_um2,2052.57
+culiacan_mf,cell_area_um2,2083.77
 culiacan_mf,core_area_um2,132194
 culiacan_mf,die_area_um2,133864
 culiacan_mf,excepted_endpoints,32
 culiacan_mf,exceptions,14
-culiacan_mf,hold_slack_ns,0.012805
+culiacan_mf,hold_slack_ns,0.010658
 culiacan_mf,max_delays_ns,1
 culiacan_mf,period_ns,1
-culiacan_mf,power_mw,228.302
-culiacan_mf,setup_slack_ns,0.099623
-culiacan_mf,synth_cells,6283
+culiacan_mf,power_mw,228.305
+culiacan_mf,setup_slack_ns,0.091815
+culiacan_mf,synth_cells,6291
 culiacan_mf,timed_endpoints,13290
-culiacan_mf,wire_length_um,325997
+culiacan_mf,wire_length_um,324307
 culiacan_mf-1100,bench_bytes_per_kcycle,4000
 culiacan_mf-1100,bench_droop_ready_cycles,3
 culiacan_mf-1100,bench_latency_max_cycles,14
-culiacan_mf-1100,cell_area_um2,2052.57
+culiacan_mf-1100,cell_area_um2,2083.77
 culiacan_mf-1100,core_area_um2,132194
 culiacan_mf-1100,die_area_um2,133864
 culiacan_mf-1100,excepted_endpoints,32
 culiacan_mf-1100,exceptions,14
-culiacan_mf-1100,hold_slack_ns,0.012805
+culiacan_mf-1100,hold_slack_ns,0.010658
 culiacan_mf-1100,max_delays_ns,0.909
 culiacan_mf-1100,period_ns,0.909
-culiacan_mf-1100,power_mw,240.085
-culiacan_mf-1100,setup_slack_ns,0.008623
-culiacan_mf-1100,synth_cells,6283
+culiacan_mf-1100,power_mw,240.088
+culiacan_mf-1100,setup_slack_ns,0.000815
+culiacan_mf-1100,synth_cells,6291
 culiacan_mf-1100,timed_endpoints,13290
-culiacan_mf-1100,wire_length_um,325997
+culiacan_mf-1100,wire_length_um,324307
 culiacan_mf-eco1,bench_bytes_per_kcycle,4000
 culiacan_mf-eco1,bench_droop_ready_cycles,3
 culiacan_mf-eco1,bench_latency_max_cycles,14
