@@ -222,9 +222,7 @@ top              1.1 GHz  0.8 ps          10.7 ps
 ===============  =======  ==============  ==============
 
 In the release 3.1 run each partition gave ``SIGNOFF PASS`` at both
-grades with 28 checks. The top's runs had passed 26 checks at each grade,
-with none failed, when these figures were taken, and their verdict is not
-yet recorded here. Setup at 1.0 GHz has the 91 ps that the layout does not
+grades with 28 checks, and the top with 31. Setup at 1.0 GHz has the 91 ps that the layout does not
 use, while hold does not depend on the period.
 
 The top's setup ECO works on its own extraction of the routed wires. The
@@ -348,15 +346,16 @@ each ``mf_bank``    44.3 mW     46.7 mW     its own sign-off runs
 ``mf_seq``          42.3 mW     44.1 mW     its own sign-off runs
 top's own cells     7.5 mW      8.2 mW      the top's runs, less the macros
 ``VDD_SNS``         0.6 mW      0.6 mW      the sensor's Liberty
-whole block         227.7 mW    239.5 mW    the sum above, as the top's runs count it
-eight instances     1.82 W      1.92 W      eight times the block
+whole block         228.3 mW    240.1 mW    the top's ``power_mw``
+eight instances     1.83 W      1.92 W      eight times the block
 ==================  ==========  ==========  ==========================================
 
 Each partition draws 4% to 5% more at 1.1 GHz than at 1.0 GHz. The
 ``power`` check of each top run counts every partition with its own run of
 the same grade, and its ``power/instances.tsv`` gives the top's own cells
-and the sensor. The whole block is their sum, because the top's
-``report.json`` with its ``power_mw`` was not yet written.
+and the sensor. The whole block is the top's ``power_mw``, which counts the
+sensor at 1.2 mW, once in its Liberty and once as its stated draw, so it
+lies 0.6 mW above the sum of the rows.
 
 Sensor
 ------
@@ -374,26 +373,22 @@ slow (SS) and fast (FF) corners. At 1.1 GHz the sensor is sampled at 137.5
 MHz (7,272 ps), since its own figures stay as given. The table gives the
 worst slacks of each group of pins over both corners, as the project's
 sensor timing check prints them (estimates, because they rest on the
-sensor views). The 1.1 GHz columns are those of the release 3.1 layout
-(``build/own-1100/layout/sensor_timing_<mode>.log`` of ``make own
-OWN_FROM=final OWN_GRADE=1100`` on a build of ``a10d1f9`` whose layouts
-are byte-identical to those of the clean run). The 1.0 GHz columns are
-still those of the release 3.0 run
-(``build/own/layout/sensor_timing_<mode>.log``), since the own checks of
-the release 3.1 run at 1.0 GHz are not yet recorded.
+sensor views), from the release 3.1 run
+(``build/own/layout/sensor_timing_<mode>.log`` at 1.0 GHz and
+``build/own-1100/layout/sensor_timing_<mode>.log`` at 1.1 GHz).
 
 =======  ==============================  ===========  ===========  ===========  ===========
 mode     pins                            setup,       hold,        setup,       hold,
                                          1.0 GHz      1.0 GHz      1.1 GHz      1.1 GHz
 =======  ==============================  ===========  ===========  ===========  ===========
-func     ``sns_en``, ``sns_sel``,        3,425 ps     3,720 ps     2,976 ps     3,408 ps
+func     ``sns_en``, ``sns_sel``,        3,347 ps     3,768 ps     2,983 ps     3,404 ps
          ``sns_thr``
-func     ``sns_data``, ``sns_valid``     6,394 ps     302 ps       5,659 ps     304 ps
-func     ``sns_droop``                   908 ps       none         839 ps       none
-shift    ``sns_en``, ``sns_sel``,        4,411 ps     4,734 ps     4,326 ps     4,788 ps
+func     ``sns_data``, ``sns_valid``     6,384 ps     304 ps       5,656 ps     304 ps
+func     ``sns_droop``                   931 ps       none         840 ps       none
+shift    ``sns_en``, ``sns_sel``,        4,334 ps     4,783 ps     4,334 ps     4,783 ps
          ``sns_thr``
-shift    ``sns_data``, ``sns_valid``     8,394 ps     302 ps       8,387 ps     304 ps
-shift    ``sns_droop``                   908 ps       none         839 ps       none
+shift    ``sns_data``, ``sns_valid``     8,384 ps     304 ps       8,384 ps     304 ps
+shift    ``sns_droop``                   931 ps       none         840 ps       none
 =======  ==============================  ===========  ===========  ===========  ===========
 
 Because ``sns_droop`` is asynchronous, its figure is the slack against the

@@ -341,9 +341,12 @@ timing can read an input a few ps earlier than the views do: the bank
 results at ``mf_seq`` came 13.5 ps earlier on the release 3.0 layouts, 3.5
 ps under their budget of 70 ps. The setup budgets are not built into the
 views. The table below is what shows that the top keeps to both. On the
-release 3.1 layouts every group agrees at both grades, with the least
-margins at the hold of the bank results (0.4 ps, ``res3_offset[2]``) and
-of ``m_seq_ready`` (4.1 ps).
+release 3.1 layouts every group agrees at both grades but ``mf_seq``'s
+``m_seq_`` outputs: the top takes ``m_seq_valid`` 695.2 ps after the pin
+against 690 ps, since the gate that holds it low in reset stands on that
+path. The least margins of the others are at the hold of the bank results
+(0.1 ps, ``res3_offset[2]``) and of ``m_seq_ready`` (3.1 ps). These are
+figures of the release 3.1 run, on the sign-off command's extraction.
 
 ``make own-budget`` measures what the top takes at every partition pin in
 flat timing, counted from the mean clock arrival at that instance's

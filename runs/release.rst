@@ -225,7 +225,7 @@ The partitions' release runs::
   SIGNOFF PASS mf_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS mf_seq-1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 3.0 is the commit that carries this record. The commits after
+Release 3.0 is commit ``3864b87``. The commits after
 ``990832d`` change no layout input: they hold the records, the documents,
 the top configurations' partition run paths and the hand-off's port
 comparison.
@@ -244,3 +244,38 @@ The hand-off holds the SDC of each mode at each grade
 (``sdc/LEVEL_MODE.sdc`` and ``sdc/LEVEL_MODE_1100.sdc``). CI (``.ci/run``
 in a clean clone of ``be0ed95`` with an empty ``HOME``) passed 20 of 20
 steps in 1,311 s.
+
+Release 3.1
+-----------
+
+Release 3.1 holds the valid outputs low from the fall of their domain's
+reset (``runs/reset_valid.rst``) and lays the top out again
+(``runs/release_31.rst``). Its layouts are those of the clean run of
+``a10d1f9`` (``runs/signoff_runs.rst``), where every level gave ``SIGNOFF
+PASS`` at both grades. The partitions rebuilt byte for byte as in release
+3.0.
+
+``signoff run signoff/LEVEL.toml --release`` and ``signoff/LEVEL-1100.toml
+--release`` ran in the run's own clone, linked to its build folder. The
+partitions' four ran at ``a10d1f9``, whose record already held their
+figures, since they equal release 3.0's::
+
+  SIGNOFF PASS mf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mf_bank-1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mf_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mf_seq-1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's two ran at ``787b8e4``, which records the top's figures of the
+clean run::
+
+[TOPREL31]
+
+``make handoff`` in that clone at ``a10d1f9``, with the levels' final files
+and views held as built (``make -o``), printed::
+
+  GDS CHECK PASS
+  SUPPLY PINS PASS
+  COMPARE PASS corner slow
+  COMPARE PASS corner typical
+  COMPARE PASS corner fast
+  VIEWS PASS: 0 problems in build/handoff

@@ -125,3 +125,28 @@ Left out: the early derate of the banks took the bank results' hold margin
 to 13.8 ps but moved the repair at the clock tree so that setup ended at
 -8.0 ps, and the release does without it. The margin of 0.4 ps at the bank
 results is thin.
+
+The clean run
+-------------
+
+The clean run of ``a10d1f9`` (``runs/signoff_runs.rst``) rebuilt the same
+DEF at every level, and the sign-off command passed every configuration.
+Its own port budget table, on the sign-off command's extraction, failed one
+group at both grades::
+
+  FAIL budget table: mf_seq m_seq_ output max func: the top takes 695.2 ps at u_seq m_seq_valid, the layout's budget is 690 ps
+  FAIL budget table: mf_seq m_seq_ output max shift: the top takes 2294.8 ps at u_seq m_seq_valid, the layout's budget is 2290 ps
+
+On the flow's own extraction the same pin had read 689.7 ps, 0.3 ps inside
+the budget, and that table had passed; we had read only the groups that
+failed in release 3.0 and did not see how thin it was. The path runs from
+``mf_seq``'s pin through the gate that holds ``m_seq_valid`` low in reset,
+which placement put near the south edge between the pin and the
+synchronizer, and on to the port. The other groups agreed, with
+``m_seq_ready`` at 546.2 ps (budget 580) and 3.1 ps over its hold budget
+of 0, and the bank results 0.1 ps over their hold budget (70.1 ps). Flat
+timing passed at both grades (func SS +105.3 ps and +14.3 ps, FF +9.4 ps).
+The miss stands in ``signoff/pending``. A fix needs the top laid out again
+with the gate beside the port and the synchronizer's net buffered out to
+it, which the run that moved the gate (-239.2 ps above) did not manage, or
+a larger output budget and ``mf_seq`` laid out again.

@@ -414,3 +414,54 @@ partition inputs equal ``18a4895``'s)::
 
 CI (``.ci/run`` in a clean clone of ``be0ed95`` with an empty ``HOME``)
 passed 20 of 20 steps in 1,311 s.
+
+Release 3.1 runs
+----------------
+
+The release 3.1 run was ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of commit ``a10d1f9`` beside the locked files, with an empty build
+folder and 8 threads for layout. It started at 02:10 and laid out every
+level in about 6 minutes. ``mf_bank`` and ``mf_seq`` rebuilt byte for byte
+as in release 3.0 (the same DEF), and the top's DEF equals that of the
+working tree's build in ``runs/release_31.rst``. Each level was judged at
+both grades, two runs side by side with 4 cores each::
+
+  SIGNOFF PASS mf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mf_bank-1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mf_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mf_seq-1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS culiacan_mf: 31 passed; not applicable: frozen, antenna, record
+  SIGNOFF PASS culiacan_mf-1100: 31 passed; not applicable: frozen, antenna, record
+
+================  ======  ====  =============================================
+configuration     passed  open  figures
+================  ======  ====  =============================================
+mf_bank           28      0     setup +103.2 ps (SS), hold +8.6 ps (FF),
+                                44.33 mW, 22,144 cells placed
+mf_bank-1100      28      0     setup +12.2 ps, hold +8.6 ps, 46.66 mW
+mf_seq            28      0     setup +97.7 ps, hold +10.7 ps, 42.32 mW,
+                                26,767 cells placed
+mf_seq-1100       28      0     setup +6.7 ps, hold +10.7 ps, 44.05 mW
+culiacan_mf       31      0     setup +91.8 ps, hold +10.7 ps, drop 0.99%,
+                                228.31 mW, 17,709 cells placed
+culiacan_mf-1100  31      0     setup +0.8 ps, hold +10.7 ps, drop 1.08%,
+                                240.09 mW
+================  ======  ====  =============================================
+
+The top's ``drc`` took 2,807 s of its run at 1.0 GHz, and its mutants
+2,240 s. Each top configuration counts its partitions' runs of its own
+grade. ``make own OWN_FROM=signoff`` then ran at both grades
+(``OWN_GRADE`` 1000 and 1100) on these layouts. Every own check passed
+(scan of all 12 chains, the four-state start, layout, loop, skew, flat
+timing, sensor timing, DR-1, and the SKIPS, wrap and copy unit tests with
+their planted faults) but the port budget table, which failed at both
+grades on ``mf_seq``'s ``m_seq_`` outputs (``runs/release_31.rst``)::
+
+  FAIL budget table: mf_seq m_seq_ output max func: the top takes 695.2 ps at u_seq m_seq_valid, the layout's budget is 690 ps
+  PASS flat func slow: setup WNS 105.3 ps, hold WNS 29.3 ps
+  PASS flat func fast: setup WNS 280.6 ps, hold WNS 9.4 ps
+  PASS flat func slow: setup WNS 14.3 ps, hold WNS 29.3 ps        (1.1 GHz)
+
+The run therefore ended with ``make`` reporting the failed target. It ended
+at about 04:20, two hours and ten minutes after it started.
+
