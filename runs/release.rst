@@ -268,7 +268,10 @@ figures, since they equal release 3.0's::
 The top's two ran at ``787b8e4``, which records the top's figures of the
 clean run::
 
-[TOPREL31]
+  culiacan_mf:       PASS  slack 42 of 42, drc 3 of 3 (2770 s), faults 15 of 15, record 18 of 18
+                     SIGNOFF PASS culiacan_mf: 32 passed; not applicable: frozen, antenna
+  culiacan_mf-1100:  PASS  slack 42 of 42, drc 3 of 3 (2809 s), faults 15 of 15, record 18 of 18
+                     SIGNOFF PASS culiacan_mf-1100: 32 passed; not applicable: frozen, antenna
 
 ``make handoff`` in that clone at ``a10d1f9``, with the levels' final files
 and views held as built (``make -o``), printed::
@@ -279,3 +282,9 @@ and views held as built (``make -o``), printed::
   COMPARE PASS corner typical
   COMPARE PASS corner fast
   VIEWS PASS: 0 problems in build/handoff
+
+CI (``.ci/run`` in a clean clone of ``787b8e4`` with an empty ``HOME``)
+passed 20 of 20 steps in 988 s. Release 3.1 is the commit that names this
+record in the README. It carries the sign-off command's ``SIGNOFF PASS``
+at every level and grade, but the project's own port budget table fails
+on one group (``signoff/pending``), so the design is not signed off.
