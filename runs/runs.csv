@@ -118,4 +118,5 @@ top31_port_gate,culiacan_mf,grt,-0.239,-,-,0,-,-,-,c24cafb,m_seq_valid's gate mo
 top31_margin_off,culiacan_mf,final,-0.001,-,0.009,0,0,-,-,c24cafb,port hold margin off m_seq_ready s_axis_tvalid s_axis_tlast: GRT -66.0 ps; setup ECO to +3.0 ps on its own extraction
 top31_hold5,culiacan_mf,grt,-0.161,-,-,0,-,-,-,c24cafb,the same with the flow's hold margin at 5 ps: stopped at the global route
 top31_derate,culiacan_mf,final,-0.008,-,0.009,0,0,-,-,c24cafb,the same with an early cell derate of 0.85 on the banks for hold repair and the ECO to 20 ps: bank results' hold margin 13.8 ps but setup -8.0 ps; left out
-top31_release,culiacan_mf,final,-0.001,-,0.009,0,0,-,-,a10d1f9,port hold margin off three inputs and the ECO to 20 ps with end registers: flow -0.7 ps at 909 ps, sign-off slack check +0.8 / +10.7 ps; every port budget group agrees at 1.1 GHz
+top31_release,culiacan_mf,final,-0.001,-,0.009,0,0,-,-,a10d1f9,port hold margin off three inputs and the ECO to 20 ps with end registers: flow -0.7 ps at 909 ps, sign-off slack check +0.8 / +10.7 ps; every port budget group agrees at 1.1 GHz on the flow's extraction, m_seq_valid by 0.3 ps
+clean31,culiacan_mf,final,0.000,0.000,0.011,0,0,2083.8,17709,a10d1f9,release 3.1 clean run: SIGNOFF PASS every level at both grades (top +91.8/+0.8 ps setup, +10.7 ps hold); own port budget table fails m_seq_valid 695.2 ps against 690 ps on the sign-off extraction at both grades
